@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was worked through as a concrete
+case, and the plan was corrected. The findings S1 to S4 come from a second
+reading of the plan and were settled in the specification before the affected
+RTL was written. The last column names the bench run, assertion or flow run
+that covers each finding, and says where that run is still to come.
+
+Bench runs are the `+test=` runs of the top-level testbench (`tb/README.rst`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The row start rule used min(y + 4, 239). With height 16, row 12 waits
+       for row 16, which never comes, and the engine deadlocks.
+     - Rows wait for min(y + 4, H - 1), with H copied at the frame's start.
+     - bench `narrow` (heights 8 to 16) and `random`; a full-height run is
+       still to come
+   * - R2
+     - serious
+     - Nothing drained the horizontal window, so the last four columns of a
+       row's last pass waited for the next frame.
+     - Every pass ends with four flush columns that read nothing.
+     - bench `narrow` (a single frame must deliver its last row), watchdog
+   * - R3
+     - serious
+     - Port A of the winner buffer had two readers at each row boundary.
+     - The read-out starts after the last winner write, and the next row's
+       pass 0 trails it column by column.
+     - assertions in `asw_winner` (one port A user a cycle, ports A and B
+       never on one address), active in every bench run
+   * - R4
+     - serious
+     - A frame's last row came out only when the next frame started.
+     - The last row's read-out runs with no following pass; a row with no
+       pending read-out starts at once.
+     - bench `narrow` (single frame), `align` (engine disabled after a frame),
+       `core_reset` and `axi_reset` (first frame after each reset)
+   * - R5
+     - serious
+     - A misplaced flag or a reset released mid-frame left the pixel count
+       misaligned for ever.
+     - Pixels are dropped outside a frame until a flagged one; an early flag
+       pads the frame with zeros; a missing flag sets an error.
+     - bench `align`, `core_reset`
+   * - R6
+     - serious
+     - Clearing `enable` mid-frame, or an AXI4-Lite reset alone, wedged the
+       engine with ready low.
+     - `enable` is sampled only at a frame's first pixel; a started frame runs
+       to its end.
+     - bench `align`, `axi_reset`
+   * - R7
+     - serious
+     - With the clock pins east of the target macros the far sinks were over
+       2,050 um away, and the insertion delay estimate was 2.73 to 3.17 ns.
+     - Clock pins in a south channel near the middle; trunk on Metal4 and
+       Metal5 with a double-width rule; a per-level insertion budget.
+     - own insertion and skew script on the first clock tree, still to come
+   * - R8
+     - serious
+     - Widths below about 26 broke the winner buffer's port order.
+     - Width is clamped to 64 .. 376.
+     - bench `narrow` (width 64), `regs` (a smaller width reads back 64)
+   * - R9
+     - moderate
+     - The weight generators saw lane 0's target column, so lane 1's weights
+       were wrong.
+     - The lane delay line carries the target pixels and both target weight
+       sets.
+     - every bench run compares each output word with the model
+   * - R10
+     - moderate
+     - SRAM input hold of 0.9 to 1.1 ns at the slow corner against 0.35 ns
+       of flop clock-to-output.
+     - Early SRAM clocks by a tap off the trunk, delay cells for the rest,
+       counted in the area.
+     - routed hold at both corners, still to come
+   * - R11
+     - moderate
+     - Status was both kept and reset under a core reset, and one-cycle
+       events could be missed by the slower clock.
+     - Sticky status bits live in the `clk` domain, cleared by the core
+       reset, read over a one-period path.
+     - bench `core_reset`
+   * - R12
+     - moderate
+     - A frame could start between two writes of a multi-word table update.
+     - A `commit` bit; settings are copied at a frame's first pixel only when
+       it is set.
+     - bench `regs`
+   * - R13
+     - moderate
+     - An asynchronous reset assertion could change flops that the other
+       clock samples inside their setup window.
+     - Superseded by S1: both edges of each reset are timed.
+     - crossings check at sign-off; bench `core_reset`, `axi_reset`
+   * - R14
+     - minor
+     - Range 0 gave zero passes; widths above 512 alias the column address.
+     - Range, width and height are clamped.
+     - bench `regs`
+   * - R15
+     - minor
+     - The SRAM read budget used 6.45 ns of clock-to-output.
+     - Budget restated with 6.50 ns and the scan flop's setup.
+     - placed timing at the slow corner (runs/)
+   * - R16
+     - minor
+     - Five rows, not four, are processed after the last input row.
+     - Figure corrected to about 32,500 cycles.
+     - bench `workload`
+   * - S1
+     - serious
+     - `aresetn` falling 0.1 ns before an `aclk` edge reached the settings
+       and `commit` flops inside their setup window through the
+       synchronizer's asynchronous assertion; `rst_n` dropped
+       `pix_in_ready` and `disp_out_valid` at any moment.
+     - Each reset passes two flops without asynchronous clear, and its whole
+       domain resets synchronously from their output.
+     - crossings check at sign-off; bench `core_reset`, `axi_reset`
+   * - S2
+     - serious
+     - A post-filter taking one pixel every 21 cycles stretched the read-out,
+       and pass 0 with it, to 7,900 cycles, and a row to over 13,600.
+     - The interface requires the post-filter to accept a row within 1,800
+       cycles of its first valid.
+     - bench `workload`, run at one accepted word in four cycles
+   * - S3
+     - moderate
+     - After a core reset alone, the core's copied settings and the
+       registers could differ with no error.
+     - After either reset no frame starts until `commit` is set again.
+     - bench `core_reset`, `axi_reset`
+   * - S4
+     - moderate
+     - A setting written while a commit was pending was copied half updated.
+     - While `commit` is 1, writes to settings are refused with SLVERR;
+       writing 0 to `commit` cancels.
+     - bench `regs`
+   * - N1
+     - not taken
+     - Choosing LANES to come nearest 32,000 cells would add a lane only to
+       reach a size.
+     - The statement of work accepts two or three lanes and gives 32,000
+       cells as an estimate, so the lane count is set within that range from
+       the first synthesis; a third lane makes a row faster. The energy of a
+       row does not depend on the lane count, so the power ratios hold for
+       either.
+     - cell count at the first synthesis (specification, Lane count)

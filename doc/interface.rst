@@ -1,0 +1,205 @@
+Cutbank-ASW interface specification
+===================================
+
+This document specifies what is seen at the ports and registers of
+`cutbank_asw`. The function that maps a frame's images and settings to its
+disparities is given in the specification's Algorithm section.
+
+Ports
+-----
+
+=================  ====  =====  ==========  ==========================================
+Port               Dir   Width  Clock       Function
+=================  ====  =====  ==========  ==========================================
+clk                in    1                  core clock, 120 MHz
+aclk               in    1                  AXI4-Lite clock, 60 MHz, `clk` divided by
+                                            two, rising with every other `clk` edge
+rst_n              in    1      async       core reset, low active
+aresetn            in    1      async       AXI4-Lite reset, low active
+pix_in_valid       in    1      clk         pixel stream valid
+pix_in_ready       out   1      clk         pixel stream ready
+pix_in_data        in    16     clk         [7:0] reference pixel, [15:8] target pixel
+pix_in_sof         in    1      clk         first pixel of a frame
+disp_out_valid     out   1      clk         disparity stream valid
+disp_out_ready     in    1      clk         disparity stream ready
+disp_out_data      out   16     clk         [4:0] disparity, [14:5] cost, [15] set when
+                                            the cost is 1023
+disp_out_sof       out   1      clk         first pixel of a frame
+disp_out_eol       out   1      clk         last pixel of a row
+s_axi_awaddr       in    8      aclk        write address
+s_axi_awvalid      in    1      aclk
+s_axi_awready      out   1      aclk
+s_axi_wdata        in    32     aclk
+s_axi_wstrb        in    4      aclk        byte strobes
+s_axi_wvalid       in    1      aclk
+s_axi_wready       out   1      aclk
+s_axi_bresp        out   2      aclk        OKAY (0) or SLVERR (2)
+s_axi_bvalid       out   1      aclk
+s_axi_bready       in    1      aclk
+s_axi_araddr       in    8      aclk        read address
+s_axi_arvalid      in    1      aclk
+s_axi_arready      out   1      aclk
+s_axi_rdata        out   32     aclk
+s_axi_rresp        out   2      aclk        always OKAY
+s_axi_rvalid       out   1      aclk
+s_axi_rready       in    1      aclk
+scan_en            in    1                  scan shift enable, 0 in operation
+scan_mode          in    1                  test mode, bypasses the reset
+                                            synchronizers, 0 in operation
+scan_in            in    8                  scan chain inputs
+scan_out           out   8                  scan chain outputs
+=================  ====  =====  ==========  ==========================================
+
+Both streams follow the usual valid/ready rules: a transfer happens on a
+rising edge of `clk` where valid and ready are both high, and the sender holds
+valid and its data until then. The block's outputs come from flops.
+
+Pixel stream
+------------
+
+A frame is W x H pixel pairs in row order, the first one flagged by
+`pix_in_sof`. Frame alignment works as follows.
+
+* Outside a frame (after a reset, after a frame's last pixel, or while
+  `enable` is low), pixels are accepted and dropped until one carries
+  `pix_in_sof`.
+* A flagged pixel outside a frame is held (ready low) while the previous frame
+  is still in process (status `busy`). Once `busy` is low it is accepted. It
+  starts a frame when `enable` is 1 and either `commit` is 1 or the core holds
+  settings from an earlier commit (status `loaded`). Otherwise it is dropped.
+* A frame that has started runs to its end, whatever `enable` does later.
+* When a frame's last pixel is followed by a pixel without the flag, the
+  sticky error `sof_missing` is set and that pixel is dropped.
+* A flagged pixel inside a frame sets the sticky error `sof_early`. The block
+  then completes the current frame with zero pixels, holding `pix_in_ready`
+  low, and handles the flagged pixel as outside a frame. The output therefore
+  always carries whole frames.
+
+`pix_in_ready` is low while the core is in reset and while zero pixels are
+being inserted. The input queue holds 32 pixel pairs, so ready can stay high
+for up to 32 transfers while the engine cannot take them.
+
+Disparity stream
+----------------
+
+The block outputs one word per pixel, in row order, for every frame that
+started. `disp_out_sof` marks pixel (0, 0) and `disp_out_eol` marks column
+W - 1 of every row.
+
+The post-filter must accept each row of W pixels within 1,800 cycles of the
+row's first valid. The engine holds its row budget of 8,000 cycles only under
+that condition. Slower acceptance stalls the engine without loss of data.
+
+Registers
+---------
+
+The register file is an AXI4-Lite slave with 32-bit data and byte addresses.
+Address bits [1:0] are ignored. Addresses not listed read 0 and ignore writes,
+with response OKAY. Bits outside a register's fields read 0.
+
+=======  ===========  =====================================================  ==========
+Address  Name         Fields                                                 Reset
+=======  ===========  =====================================================  ==========
+0x00     CONTROL      [0] enable, [1] commit                                 0x0
+0x04     STATUS       [0] busy, [1] loaded (read only), [2] sof_early,        0x0
+                      [3] sof_missing (sticky, write 1 to clear)
+0x08     WIDTH        [8:0] frame width, 64 .. 376                           376
+0x0C     HEIGHT       [7:0] frame height, 8 .. 240                           240
+0x10     RANGE        [5:0] disparity range N_d, 1 .. 32                     32
+0x14     SHIFT        [2:0] vertical shift, [6:4] horizontal shift            0x22
+0x18     V_OFFSET     g[m] at [4m+3:4m], m = 0 .. 4, vertical pass           0x43210
+0x1C     H_OFFSET     g[m] at [4m+3:4m], m = 0 .. 4, horizontal pass         0x43210
+0x20     V_TABLE_LO   entry e at [4e+3:4e], e = 0 .. 7, vertical pass        0x89ABCDEF
+0x24     V_TABLE_HI   entry e at [4(e-8)+3:4(e-8)], e = 8 .. 15              0x01234567
+0x28     H_TABLE_LO   as V_TABLE_LO, horizontal pass                         0x89ABCDEF
+0x2C     H_TABLE_HI   as V_TABLE_HI, horizontal pass                         0x01234567
+=======  ===========  =====================================================  ==========
+
+The reset tables give entry e the weight 15 - e.
+
+Writes
+~~~~~~
+
+A write is accepted when the address and data are both valid and no write
+response is pending. Byte lanes whose strobe is low keep the register's
+current bytes. WIDTH, HEIGHT and RANGE are then clamped as 32-bit values to
+their limits: a value below the minimum is stored as the minimum, one above
+the maximum as the maximum, and the register reads back the stored value.
+
+The settings are the registers WIDTH to H_TABLE_HI. While `commit` is 1, a
+write to a setting changes nothing and is answered with SLVERR. CONTROL and
+STATUS can always be written. Writing CONTROL with `commit` 0 cancels a pending
+commit.
+
+Settings copy
+~~~~~~~~~~~~~
+
+`enable` and `commit` are sampled when a flagged pixel is accepted outside a
+frame. If the pixel starts a frame and `commit` is 1, all settings are copied
+into the core, status `loaded` is set and `commit` returns to 0 within two
+`clk` cycles. A frame uses the copied settings from its first pixel to its
+last output, so a multi-word update takes effect as a whole at one frame's
+start. A frame that starts with `commit` 0 uses the settings of the last copy.
+
+Status
+~~~~~~
+
+======== ==========================================================================
+Bit      Meaning
+======== ==========================================================================
+busy     a frame has started and its last output pixel has not been transferred
+loaded   the core holds settings from a commit since the last reset of either domain
+sof_early  a flagged pixel arrived inside a frame
+sof_missing  the pixel after a frame's last pixel had no flag
+======== ==========================================================================
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ===============================================
+Case                                            Outcome
+==============================================  ===============================================
+read and write of one register accepted on      the read returns the value before the write
+one edge
+write of CONTROL on the edge where the core     `commit` reads 0 afterwards and the frame uses
+takes a commit                                  the copied settings; `enable` takes the written
+                                                value
+write of a setting while `commit` is 1          SLVERR, no change
+write of 1 to a status bit on the edge where    the bit reads 1 afterwards (the event wins)
+the same event sets it again
+status read during or after a core reset        0 in every bit until the next event
+a frame start and a pixel of the previous       cannot meet: the frame starts only when `busy`
+frame's output                                  is low
+winner buffer port A and port B                 never on one address in one cycle, and port A
+                                                has one user a cycle (checked by assertions)
+==============================================  ===============================================
+
+Resets
+------
+
+The two resets are independent. Each is synchronized to its clock, so its
+effect begins two cycles of that clock after the port falls and ends two
+cycles after it rises.
+
+=========================  ===========================================================
+Reset                      Effect
+=========================  ===========================================================
+rst_n alone                clears the input queue, frame state, line-buffer schedule,
+                           lanes, winner control, output queue and the status bits;
+                           `pix_in_ready` and `disp_out_valid` are low during it. The
+                           AXI4-Lite registers keep their values and keep answering.
+                           Status reads 0. `loaded` is cleared, so no frame starts
+                           until software sets `commit` again.
+aresetn alone              returns every register to its reset value and holds all
+                           AXI4-Lite ready and valid outputs low. A frame in process
+                           finishes with the settings it copied. `loaded` is cleared,
+                           so no new frame starts until software sets `commit` again.
+=========================  ===========================================================
+
+Initialisation
+--------------
+
+After both resets, software writes the settings it needs, then writes CONTROL
+with `enable` and `commit` both 1. The next flagged pixel starts a frame with
+those settings. To change settings between frames, software waits until
+`commit` reads 0, writes the settings, and sets `commit` again.

@@ -1,0 +1,316 @@
+Cutbank-ASW specification
+=========================
+
+Cutbank-ASW aggregates stereo matching costs with adaptive support weights and
+picks one disparity for every pixel of a rectified stereo pair. It is the block
+`cutbank_asw`, a flat hard macro on IHP SG13G2 that runs at 120 MHz at the slow
+corner (1.08 V, 125 C). A rectifier upstream delivers a 376 x 240 reference and
+target image at 60 frames per second on one 16-bit stream, and a post-filter
+downstream takes one disparity per pixel over a 32-disparity range.
+
+The ports, registers and reset behaviour are specified in the interface
+specification (`interface.rst`). This document specifies the function, the
+schedule, the pipeline, the memories, the clocks and the physical plan.
+
+Algorithm
+---------
+
+A frame is W x H pixel pairs of 8 bits each, reference image ``R(x, y)`` and
+target image ``T(x, y)``. W, H and the disparity range N_d come from the
+settings copied at the frame's first pixel (W 64 to 376, H 8 to 240, N_d 1 to
+32). For pixel (x, y) and disparity d the target column is x - d.
+
+Two sets of settings exist, one for the vertical and one for the horizontal
+pass, each with a 16-entry table ``lut`` of 4-bit weights, a shift ``s`` (0 to
+7) and five 4-bit offsets ``g[0..4]`` indexed by the tap distance. Both views
+use the same set. The weight of a tap at distance m whose pixel differs from
+the centre pixel by ``delta`` is::
+
+    weight(delta, m) = lut[min(15, (|delta| >> s) + g[m])]
+
+Vertical pass. For column x, row y and disparity d, the taps are k = -4 .. 4.
+Tap k is inside the frame when 0 <= y + k <= H - 1; a tap outside it has
+combined weight 0. For a tap inside the frame::
+
+    w_ref  = weight_v(R(x, y+k) - R(x, y), |k|)
+    w_tgt  = weight_v(T(x-d, y+k) - T(x-d, y), |k|)
+    w      = (w_ref * w_tgt) >> 4
+    cost   = min(63, |R(x, y+k) - T(x-d, y+k)|)
+    N_v    = sum of w * cost over the taps      (at most 7,938, 13 bits)
+    D_v    = sum of w over the taps             (at most 126, 7 bits)
+    V(x,d) = 1023 if D_v = 0, else floor(16 * N_v / D_v)
+
+V is needed only where x - d >= 0, and is then at most 1008.
+
+Horizontal pass. For pixel (x, y) and disparity d, the taps are j = -4 .. 4.
+Tap j has combined weight 0 unless 0 <= x + j <= W - 1 and x - d + j >= 0.
+Otherwise::
+
+    w_ref  = weight_h(R(x+j, y) - R(x, y), |j|)
+    w_tgt  = weight_h(T(x-d+j, y) - T(x-d, y), |j|)
+    w      = (w_ref * w_tgt) >> 4
+    N_h    = sum of w * V(x+j, d)                (at most 128,898, 17 bits)
+    D_h    = sum of w                            (7 bits)
+    H(x,d) = 1023 if D_h = 0, else floor(N_h / D_h)
+
+Winner. Disparity d is a candidate at pixel x when d < N_d and d <= x, so d = 0
+is always one. The result of pixel (x, y) is the candidate with the smallest
+H(x, d). Ties go to the lower disparity. The output word carries that
+disparity, its cost H and a flag set when the cost is 1023.
+
+The reference model is `model/asw_model.py`. It computes a frame's outputs from
+its two images and its settings exactly as above, and the testbench holds its
+own copy of the same rules.
+
+Frame processing
+----------------
+
+Line buffers
+~~~~~~~~~~~~
+
+Each view keeps ten rows in two single-port SRAMs addressed by column: eight
+rows in a 512 x 64 macro (one byte lane a row) and two in a 512 x 16 macro. A
+row's storage is its slot, row mod 10. One read returns a whole column of ten
+rows. A pixel pair is written as one byte write with the bit mask in each
+view's buffer, in the same cycle.
+
+Row y is processed from rows y - 4 .. y + 4, which occupy nine slots. The tenth
+slot receives row y + 5. Row r may be written when r < 10 or when row r - 6,
+the last row that reads the slot's previous row, has issued all its passes.
+
+Passes
+~~~~~~
+
+A row takes P = ceil(N_d / LANES) passes. Pass p covers disparities p * LANES
+.. p * LANES + LANES - 1, one per lane. A pass issues one column a cycle, x = 0
+.. W - 1, and then four flush columns that read nothing and carry zero weights.
+The flush columns push the last four columns through the horizontal window.
+Column x of pass p reads the reference buffer at x and the target buffer at x -
+p * LANES. Lane l works on disparity p * LANES + l and takes the target pixels
+and target weights of the column issued l columns earlier, from a delay line
+that runs from one lane to the next.
+
+A line-buffer write takes the SRAM port for one cycle and leaves a bubble in
+the pass. Every column-indexed delay line and window therefore advances on
+valid columns and not on cycles. Passes of a row, and rows, run back to back.
+Tags (column, pass, first and last pass) travel with the data.
+
+Row y starts when the rows up to min(y + 4, H - 1) are complete. The height and
+width are those copied at the frame's start.
+
+Winner buffer
+~~~~~~~~~~~~~
+
+A two-port 512 x 16 SRAM holds the best cost and disparity of each column of
+the row in process. Pass 0 writes it on port B without reading. Later passes
+read it on port A, compare, and write back on port B. A stored entry is
+replaced only by a strictly lower cost, which keeps ties on the lower
+disparity. The last pass writes the final winners.
+
+Read-out
+~~~~~~~~
+
+The read-out of a row starts once the last pass has written its last winner.
+It reads port A column by column into a four-entry output queue. Port A is then
+free, because no pass reads it until the next row's pass 1. Column x of the
+next row's pass 0 is issued only after the read-out has read column x, so ports
+A and B never meet on one address and port A has one user a cycle. A row with
+no read-out pending starts at once. The read-out of a frame's last row runs
+with no following pass. The frame is processed when its last output pixel has
+been transferred, and only then is the first pixel of the next frame accepted.
+
+The minimum width of 64 keeps each pass's write of column x ahead of the next
+pass's read of it (the write trails the read of the same column by three
+cycles, and passes are at least 68 columns apart).
+
+Pipeline
+--------
+
+The pipeline has no stalls. Every stage carries a valid bit, a bubble is a
+cycle with the bit low, and every stage register loads only when its input is
+valid. The edges below count from the scheduler's command register, E0, of one
+column.
+
+=========  ===============================================================
+Edge       Registered
+=========  ===============================================================
+E0         command: SRAM address and enables, row slot and mask, tag
+E1         the line-buffer SRAMs latch the command
+E2         read capture registers, loaded straight from the macro outputs
+E3         rotated column of nine rows, row mask, tag
+E4, E5     vertical weights, both views (E5 is the lanes' input)
+E6 .. E8   combined weights and costs, products, sums N_v and D_v
+E9 .. E13  vertical divider, V at E13
+E12        horizontal pixel windows of the centre row, both views
+E14        horizontal weights, and V shifted into the lane's window
+E15 .. E17 combined weights, products, sums N_h and D_h
+E18 .. E22 horizontal divider, H at E22
+E23        best lane, and the port A read address of passes after the first
+E25        port A read capture
+E26        compare, port B write command
+E27        port B write latched; row_done after the last write of a row
+=========  ===============================================================
+
+Column x leaves the horizontal pass when column x + 4 is issued, so the depth
+from a line-buffer read of column x to the winner write of pixel x is 27
+cycles plus four columns, 31 cycles without bubbles. The row schedule bounds it
+at 40 cycles.
+
+Units
+-----
+
+================  =========================================================
+Unit              Function
+================  =========================================================
+asw_pix_in        input queue (32 pixel pairs with their flag), frame
+                  alignment, row and column counters, zero padding, settings
+                  copy, status, line-buffer write requests
+asw_linebuf       one view's two SRAMs, slot rotation, masked byte writes,
+                  read capture, 10-to-9 row rotator, centre-row window
+asw_sched         row start, pass sequencing, column issue, flush columns,
+                  write cycles, read-out interlock, row masks
+asw_weight        one 9-tap weight generator (vertical and horizontal, for
+                  each view: four instances)
+asw_lane          vertical pass, horizontal window and horizontal pass for
+                  one disparity (LANES instances)
+asw_div           pipelined divider, floor(N / D) with 1023 at D = 0, five
+                  stages (two in each lane)
+asw_winner        lane compare, read-modify-write of the winner buffer,
+                  read-out port
+asw_disp_out      read-out of a row's final winners, output queue, output
+                  stream, frame end
+asw_regs          AXI4-Lite slave and register file (aclk domain)
+wrappers          asw_sram_lb64, asw_sram_lb16, asw_sram_win, asw_clock_gate,
+                  asw_sync, asw_reset_sync
+================  =========================================================
+
+Memories
+--------
+
+=================  ===============================  =========================
+Instance           Macro                            Use
+=================  ===============================  =========================
+u_lb_ref.u_hi      RM_IHPSG13_1P_512x64_c2_bm_bist  reference slots 0 .. 7
+u_lb_ref.u_lo      RM_IHPSG13_1P_512x16_c2_bm_bist  reference slots 8, 9
+u_lb_tgt.u_hi      RM_IHPSG13_1P_512x64_c2_bm_bist  target slots 0 .. 7
+u_lb_tgt.u_lo      RM_IHPSG13_1P_512x16_c2_bm_bist  target slots 8, 9
+u_winner.u_ram     RM_IHPSG13_2P_512x16_c2_bm_bist  cost (10 bits) and
+                                                    disparity (5 bits)
+=================  ===============================  =========================
+
+The macros' clock-to-output is about 6.5 ns at the slow corner, so every output
+bit goes straight into a register placed at the pin. A_DLY and B_DLY are tied
+to 1, the BIST inputs are tied off, and the memory enable is held low while
+`scan_en` is high.
+
+Clocks, resets and modes
+------------------------
+
+=====  ========  =========  =========  ===========
+Mode   clk       aclk       scan_en    scan_mode
+=====  ========  =========  =========  ===========
+func   8.333 ns  16.667 ns  0          0
+shift  40 ns     40 ns      1          1
+=====  ========  =========  =========  ===========
+
+`aclk` is `clk` divided by two outside the block, with its rising edges on
+every other rising edge of `clk`. The two clocks are timed as one synchronous
+system, and a path between them has one `clk` period.
+
+Each domain's reset goes through two flops without asynchronous clear, so that
+both its assertion and its release are timed, and the whole domain resets
+synchronously from their output. In `scan_mode` the synchronizer is bypassed
+and the reset port drives the domain directly. What each reset does at the
+ports is given in the interface specification.
+
+A register that the other clock reads (the settings, `commit`, the status bits
+and `commit_taken`) changes only on its own domain's clock edge, so every
+crossing is an ordinary synchronous path.
+
+Scan has eight chains, seven on `clk` flops and one on `aclk` flops, so no
+chain crosses clocks. Clock gates are `sg13g2_slgcp_1` cells behind
+`asw_clock_gate`, with the test enable on `scan_en`.
+
+Power
+-----
+
+Every group of pipeline registers that loads on a condition sits behind its
+own clock gate, whose enable comes straight from a register, normally the
+valid bit of the stage before. Each lane's arithmetic sees its operands only
+through registers that load when the lane has valid work, so a lane whose
+disparity lies beyond the range, or a bubble, toggles nothing downstream.
+
+Full load is one row in every 8,000-cycle line time, half load one row in
+alternate line times, and idle has the clocks running and no frames. The
+energy of a row does not depend on LANES, so half-load power is close to the
+mean of full load and idle.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle 1.5 times as wide as it is tall, sized for 53%
+utilization (cells and macros over the core) from the first synthesis. The
+macros stand along the edges with 40 um halos, pins facing the core.
+
+=====================  ================================================
+Region                 Contents
+=====================  ================================================
+north, from the west   u_lb_ref.u_hi, then u_lb_ref.u_lo (R0, pins south)
+north-east corner      u_winner.u_ram (R0, pins south)
+south, from the west   u_lb_tgt.u_hi, then u_lb_tgt.u_lo (MX, pins north)
+west, middle           pixel input pins, input queue, write drivers
+centre band            rotators, weight generators, lanes, west to east
+north-east             winner, read-out, disparity pins (east edge, upper
+                       half)
+south channel          `clk`, `aclk`, `rst_n`, `aresetn` in a 60 um channel
+                       between u_lb_tgt.u_hi and u_lb_tgt.u_lo
+south-east             register file, AXI4-Lite and scan pins
+=====================  ================================================
+
+Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
+horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps, whose shapes are the block's supply pins. TopMetal2
+stays empty for the SoC. The clock trunk runs on Metal4 and Metal5 with a
+double-width, double-spacing rule, from the south channel to the centre.
+
+The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
+of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the
+slow corner), and delay cells pad the rest.
+
+Budgets
+-------
+
+Line time
+~~~~~~~~~
+
+At 120 MHz and 60 frames of 250 line times, a line time is 8,000 cycles. With
+LANES = 2 and a range of 32, a row takes 16 passes of 380 columns (6,080
+cycles), 376 write cycles for the incoming row and about 30 cycles from the
+last pass's last column to the first read-out read, about 6,490 cycles (81%).
+A post-filter that accepts a row in A cycles lengthens pass 0 to about A + 4
+cycles, so the row stays within 8,000 cycles while A is at most 1,800. The
+testbench's workload run prints the measured figure as ``FIGURE
+cycles_per_row``.
+
+The last five rows of a frame (235 to 239) need no new input and are processed
+in the vertical blanking, about 32,500 cycles against 80,000.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+8.333 - 0.25 - 1.05 x 6.50 = 1.26 ns remain for the wire to the capture
+register, its setup (0.29 ns for a scan flop) and skew, plus the SRAM clock's
+useful skew.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+At most 2.7 ns at the slow corner for both clocks, with 5% derate: pin to
+centre 0.8 ns, branch 0.6 ns, unit gate 0.35 ns, distribution 0.35 ns, stage
+gate and leaf 0.45 ns, with about 0.15 ns in reserve. Skew stays within 0.6 ns
+over the flops of both clocks.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+At most 3% of each rail, counted within the block.

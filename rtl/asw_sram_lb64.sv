@@ -1,0 +1,36 @@
+module asw_sram_lb64 (
+  input  logic        clk,
+  input  logic        test_en,
+  input  logic        read,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  input  logic [63:0] mask,
+  output logic [63:0] dout
+);
+
+  logic enable;
+
+  assign enable = (read | write) & ~test_en;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
+    .A_CLK      (clk),
+    .A_MEN      (enable),
+    .A_WEN      (write),
+    .A_REN      (read),
+    .A_ADDR     (addr),
+    .A_DIN      (din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (dout),
+    .A_BM       (mask),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+endmodule

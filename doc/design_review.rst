@@ -8,7 +8,8 @@ reading of the plan and were settled in the specification before the affected
 RTL was written. The last column names the bench run, assertion or flow run
 that covers each finding, and says where that run is still to come.
 
-Bench runs are the `+test=` runs of the top-level testbench (`tb/README.rst`).
+Bench runs are the `+test=` runs of the top-level testbench, described in
+the testbench's own document.
 
 .. list-table::
    :header-rows: 1

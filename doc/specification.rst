@@ -8,8 +8,8 @@ corner (1.08 V, 125 C). A rectifier upstream delivers a 376 x 240 reference and
 target image at 60 frames per second on one 16-bit stream, and a post-filter
 downstream takes one disparity per pixel over a 32-disparity range.
 
-The ports, registers and reset behaviour are specified in the interface
-specification (`interface.rst`). This document specifies the function, the
+The ports, registers and reset behaviour are specified in the Cutbank-ASW
+interface specification. This document specifies the function, the
 schedule, the pipeline, the memories, the clocks and the physical plan.
 
 Algorithm

@@ -51,7 +51,7 @@
   "model": "model/asw_model.py",
   "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cutbank_asw.func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cutbank_asw.func.sdc"]},
   "goal": {"figure": "bench_cycles_per_row", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

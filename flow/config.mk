@@ -1,0 +1,73 @@
+export DESIGN_NAME = cutbank_asw
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# kit views
+# views come from the flow's platform where it has a copy, as in sign-off: its technology LEF has other via
+# rules. The SRAMs' Liberty comes from the kit alone, because the platform's copy of the 512x64 view gives its
+# outputs a max_capacitance of 6.4e-14 pF, where sign-off reads the kit's 0.064 pF.
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(KIT_SRAM)/lef/$(1).lef)
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(call sram_lef,$(macro)))
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export SITE = CoreSite
+
+# constraints
+export SDC_FILE = constraints/cutbank_asw.func.sdc
+export SDC_HELPER = /opt/signoff/sdc.tcl
+
+# synthesis
+# registers map to sg13g2_dfrbpq_1 alone, so the scan swap has exactly one flop to replace
+export DONT_USE_CELLS = sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlygate* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+
+# floorplan
+export CORE_UTILIZATION = 53
+# height over width, for a die 1.5 times as wide as tall
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+export MACRO_PLACE_HALO = 40 40
+export MACRO_SPACING = 40
+export CLOCK_CHANNEL_WIDTH = 60
+export MACROS_NORTH = u_lb_ref*u_hi* u_lb_ref*u_lo*
+export MACROS_NORTH_EAST = u_winner*
+export MACROS_SOUTH = u_lb_tgt*u_hi* u_lb_tgt*u_lo*
+export MACRO_ORIENT_NORTH = R0
+export MACRO_ORIENT_SOUTH = MX
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PINS_WEST = pix_in_valid pix_in_sof pix_in_data* pix_in_ready
+export PINS_EAST_UPPER = disp_out_valid disp_out_sof disp_out_eol disp_out_data* disp_out_ready
+export PINS_SOUTH_CHANNEL = clk aclk rst_n aresetn
+export PINS_SOUTH_EAST = s_axi_* scan_en scan_mode scan_in* scan_out*
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS_CLK = 7
+export SCAN_CHAINS_ACLK = 1
+export SCAN_ASYNC_INPUTS = rst_n aresetn
+
+# power grid
+export PDN_RAIL_LAYER = Metal1
+export PDN_STRAP_V_LAYER = TopMetal1
+export PDN_STRAP_V_WIDTH = 2.2
+export PDN_STRAP_V_PITCH = 50.0
+export PDN_MACRO_STRAP_LAYER = Metal5
+export PDN_MACRO_STRAP_WIDTH = 2.2
+export PDN_MACRO_STRAP_PITCH = 20.0
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# placement repair
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100

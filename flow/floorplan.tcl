@@ -1,0 +1,183 @@
+source flow/setup.tcl
+
+read_kit_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# core from the synthesized area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
+set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
+
+# the die, not the core, has the planned aspect, so its height solves
+# (width - 2 margin_x) (height - 2 margin_y) = core area with width = height / CORE_ASPECT_RATIO.
+set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+set b [expr {2 * $margin_x + 2 * $ratio * $margin_y}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set height [expr {($b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
+set core_width [expr {$site_width * round(($ratio * $height - 2 * $margin_x) / $site_width)}]
+set core_height [expr {$row_height * round(($height - 2 * $margin_y) / $row_height)}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "cell and macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# tracks on Metal1 to Metal5 follow the cells' grid of 0.48 by 0.42 um, which the platform's tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macros by master, then by the name pattern of their place
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(SRAM_MACROS)} {
+        lappend macros $inst
+    }
+}
+
+proc find_macro {pattern} {
+    set found [lsearch -all -inline -glob [lmap inst $::macros {$inst getName}] $pattern]
+    if {[llength $found] != 1} {
+        fail "macro pattern $pattern matches [llength $found] instances: $found"
+    }
+    return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+
+proc um {value} {
+    expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc place_macro_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "%s %s at %.2f %.2f" [$inst getName] $orient $x $y]
+}
+
+proc macro_width {inst} {
+    expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc macro_height {inst} {
+    expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# macros snap to a whole site in x and to the row grid in y, so that the rows beside them stay whole.
+proc snap_x {value} {
+    expr {$::site_width * ceil($value / $::site_width - 1e-6)}
+}
+
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+
+proc north_y {inst} {
+    expr {$::core_bottom + $::row_height * floor(($::core_top - [macro_height $inst] - $::core_bottom) / $::row_height)}
+}
+
+# north edge from the west corner, pins south
+set x $core_left
+foreach pattern $::env(MACROS_NORTH) {
+    set inst [find_macro $pattern]
+    place_macro_at $inst $x [north_y $inst] $::env(MACRO_ORIENT_NORTH)
+    set x [snap_x [expr {$x + [macro_width $inst] + $::env(MACRO_SPACING)}]]
+}
+set north_end $x
+
+# north-east corner, pins south
+foreach pattern $::env(MACROS_NORTH_EAST) {
+    set inst [find_macro $pattern]
+    set x [expr {$site_width * floor(($core_right - [macro_width $inst]) / $site_width)}]
+    if {$x < $north_end} {
+        fail "[$inst getName] overlaps the north row"
+    }
+    place_macro_at $inst $x [north_y $inst] $::env(MACRO_ORIENT_NORTH)
+}
+
+# south edge from the west corner, pins north, with the clock channel after the first
+set x $core_left
+set channel {}
+foreach pattern $::env(MACROS_SOUTH) {
+    set inst [find_macro $pattern]
+    place_macro_at $inst $x $core_bottom $::env(MACRO_ORIENT_SOUTH)
+    set x [expr {$x + [macro_width $inst]}]
+    if {$channel eq ""} {
+        set channel [list $x [expr {$x + $::env(CLOCK_CHANNEL_WIDTH)}]]
+        set x [snap_x [lindex $channel 1]]
+        lset channel 1 $x
+    } else {
+        set x [snap_x [expr {$x + $::env(MACRO_SPACING)}]]
+    }
+}
+set south_end $x
+
+set planned [concat $::env(MACROS_NORTH) $::env(MACROS_NORTH_EAST) $::env(MACROS_SOUTH)]
+if {[llength $macros] != [llength $planned]} {
+    fail "the design has [llength $macros] macros, the floorplan places [llength $planned]"
+}
+
+# halos as hard placement blockages
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - [um $halo_x], [um $core_left])}]
+    set y0 [expr {max([$box yMin] - [um $halo_y], [um $core_bottom])}]
+    set x1 [expr {min([$box xMax] + [um $halo_x], [um $core_right])}]
+    set y1 [expr {min([$box yMax] + [um $halo_y], [um $core_top])}]
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst
+}
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# clock and reset pins in the south channel
+set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+set pitch 8.4
+set offset [expr {-$pitch * ([llength $::env(PINS_SOUTH_CHANNEL)] - 1) / 2.0}]
+foreach name $::env(PINS_SOUTH_CHANNEL) {
+    set x [expr {$site_width * round(($channel_middle + $offset) / $site_width)}]
+    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
+    set offset [expr {$offset + $pitch}]
+}
+
+# other pins by edge
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+set west_from [expr {$die_height / 3}]
+set west_to [expr {2 * $die_height / 3}]
+set east_from [expr {$die_height / 2}]
+set south_from [expr {$south_end + $halo_x}]
+set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] -region left:$west_from-$west_to
+set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST_UPPER)] -region right:$east_from-$die_height
+set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH_EAST)] -region bottom:$south_from-$die_width
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+
+save_stage 2_1_floorplan

@@ -131,3 +131,13 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*
+
+# layout picture of the placed or routed design
+PICTURE_DEF ?= $(FLOW_DIR)/3_place.def
+PICTURE ?= doc/images/cutbank_asw.png
+
+.PHONY: picture
+picture:
+	mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd def=$(PICTURE_DEF) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(PICTURE) -rd width=600

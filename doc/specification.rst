@@ -314,3 +314,12 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 At most 3% of each rail, counted within the block.
+
+Lane count
+----------
+
+The first synthesis of the full design (slow corner, registers kept) gave
+28,521 cells with LANES = 2 and 35,895 with LANES = 3, against the planned
+32,000. LANES = 2 comes nearer and is the value used. It meets the line budget
+with a row of about 6,490 cycles. The figures come from runs r01 and r02 of
+the run table.

@@ -63,10 +63,14 @@ A frame is W x H pixel pairs in row order, the first one flagged by
 * Outside a frame (after a reset, after a frame's last pixel, or while
   `enable` is low), pixels are accepted and dropped until one carries
   `pix_in_sof`.
-* A flagged pixel outside a frame is held (ready low) while the previous frame
-  is still in process (status `busy`). Once `busy` is low it is accepted. It
-  starts a frame when `enable` is 1 and either `commit` is 1 or the core holds
-  settings from an earlier commit (status `loaded`). Otherwise it is dropped.
+* Pixels pass through a 32-entry input queue, and the rules here apply where
+  they leave it. A flagged pixel outside a frame waits at the head of the
+  queue while the previous frame is still in process (status `busy`), so at
+  most 32 pixels of a new frame are accepted at the port before the previous
+  frame's last output word, and ready is then low. Once `busy` is low the
+  flagged pixel starts a frame when `enable` is 1 and either `commit` is 1 or
+  the core holds settings from an earlier commit (status `loaded`). Otherwise
+  it is dropped.
 * A frame that has started runs to its end, whatever `enable` does later.
 * When a frame's last pixel is followed by a pixel without the flag, the
   sticky error `sof_missing` is set and that pixel is dropped.
@@ -75,9 +79,8 @@ A frame is W x H pixel pairs in row order, the first one flagged by
   low, and handles the flagged pixel as outside a frame. The output therefore
   always carries whole frames.
 
-`pix_in_ready` is low while the core is in reset and while zero pixels are
-being inserted. The input queue holds 32 pixel pairs, so ready can stay high
-for up to 32 transfers while the engine cannot take them.
+`pix_in_ready` is low while the core is in reset, while zero pixels are being
+inserted and while the input queue is full.
 
 Disparity stream
 ----------------
@@ -134,8 +137,8 @@ commit.
 Settings copy
 ~~~~~~~~~~~~~
 
-`enable` and `commit` are sampled when a flagged pixel is accepted outside a
-frame. If the pixel starts a frame and `commit` is 1, all settings are copied
+`enable` and `commit` are sampled when a flagged pixel leaves the input
+queue outside a frame. If the pixel starts a frame and `commit` is 1, all settings are copied
 into the core, status `loaded` is set and `commit` returns to 0 within two
 `clk` cycles. A frame uses the copied settings from its first pixel to its
 last output, so a multi-word update takes effect as a whole at one frame's
@@ -170,6 +173,8 @@ the same event sets it again
 status read during or after a core reset        0 in every bit until the next event
 a frame start and a pixel of the previous       cannot meet: the frame starts only when `busy`
 frame's output                                  is low
+a core reset on the edge of a settings copy     `commit` may still read 1 afterwards; the next
+                                                frame then copies the settings again
 winner buffer port A and port B                 never on one address in one cycle, and port A
                                                 has one user a cycle (checked by assertions)
 ==============================================  ===============================================
@@ -192,8 +197,9 @@ rst_n alone                clears the input queue, frame state, line-buffer sche
                            until software sets `commit` again.
 aresetn alone              returns every register to its reset value and holds all
                            AXI4-Lite ready and valid outputs low. A frame in process
-                           finishes with the settings it copied. `loaded` is cleared,
-                           so no new frame starts until software sets `commit` again.
+                           finishes with the settings it copied. The status bits live
+                           in the core and are not cleared, except `loaded`, so no new
+                           frame starts until software sets `commit` again.
 =========================  ===========================================================
 
 Initialisation

@@ -117,7 +117,8 @@ next row's pass 0 is issued only after the read-out has read column x, so ports
 A and B never meet on one address and port A has one user a cycle. A row with
 no read-out pending starts at once. The read-out of a frame's last row runs
 with no following pass. The frame is processed when its last output pixel has
-been transferred, and only then is the first pixel of the next frame accepted.
+been transferred, and only then does the first pixel of the next frame leave
+the input queue and start a frame.
 
 The minimum width of 64 keeps each pass's write of column x ahead of the next
 pass's read of it (the write trails the read of the same column by three

@@ -19,13 +19,13 @@ export SYNTH_NETLIST = $(FLOW_DIR)/1_synth.v
 export SYNTH_STAGES = $(FLOW_DIR)/synth_stages
 export SYNTH_REPORT = $(REPORTS_DIR)/1_synth.rpt
 
-.PHONY: all synth floorplan place equiv early check-floorplan check-floorplan-bad check-place-faults bench ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco gds handoff signoff check-cts-faults equiv early check-floorplan check-floorplan-bad check-place-faults bench ci clean-flow FORCE
 all: place
 
 # content sums
 # a stage reruns when the sum of its inputs or the value of a setting changes. The sum file is rewritten only
 # then, so dates alone never trigger a stage.
-SETTING_NAMES := $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/config.mk)
+SETTING_NAMES := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/config.mk)
 
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(@D) $(REPORTS_DIR) $(LOG_DIR)
@@ -86,6 +86,103 @@ $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.def
 
 place: $(FLOW_DIR)/3_place.def
 
+# clock tree, shift-mode hold and the clock budget
+$(SUMS)/cts.sum: $(FLOW_DIR)/3_3_detail_place.odb flow/cts.tcl $(SETUP)
+$(FLOW_DIR)/4_1_cts.odb: $(SUMS)/cts.sum
+	$(call run_stage,$(PNR) flow/cts.tcl,4_1_cts)
+
+$(SUMS)/shift_hold.sum: $(FLOW_DIR)/4_1_cts.odb flow/shift_hold.tcl $(SETUP) $(SHIFT_SDC_FILE)
+$(FLOW_DIR)/4_2_shift_hold.odb: $(SUMS)/shift_hold.sum
+	$(call run_stage,$(PNR) flow/shift_hold.tcl,4_2_shift_hold)
+
+$(SUMS)/cts_report.sum: $(FLOW_DIR)/4_2_shift_hold.odb flow/cts_report.tcl $(SETUP)
+$(FLOW_DIR)/4_cts.odb: $(SUMS)/cts_report.sum
+	$(call run_stage,$(PNR) flow/cts_report.tcl,4_3_cts_report)
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
+
+cts: $(FLOW_DIR)/4_cts.def
+
+# routing
+$(SUMS)/global_route.sum: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(SETUP)
+$(FLOW_DIR)/5_1_global_route.odb: $(SUMS)/global_route.sum
+	$(call run_stage,$(PNR) flow/global_route.tcl,5_1_global_route)
+
+$(FLOW_DIR)/5_1_global_route.guide: $(FLOW_DIR)/5_1_global_route.odb
+
+$(SUMS)/route.sum: $(FLOW_DIR)/5_1_global_route.odb $(FLOW_DIR)/5_1_global_route.guide flow/route.tcl $(SETUP)
+$(FLOW_DIR)/5_2_route.odb: $(SUMS)/route.sum
+	$(call run_stage,$(PNR) flow/route.tcl,5_2_route)
+
+$(FLOW_DIR)/5_2_route.def: $(FLOW_DIR)/5_2_route.odb
+
+route: $(FLOW_DIR)/5_2_route.odb
+
+# eco on sign-off's parasitics
+# sign-off times the routed layout, and the eco repairs what it finds on the same parasitics. A failing
+# check is the eco's input, so only a run that ends in error stops here.
+ECO_INPUT = $(BUILD_DIR)/signoff/eco_input
+
+$(SUMS)/eco_input.sum: $(FLOW_DIR)/5_2_route.def $(SYNTH_NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) signoff/cutbank_asw.toml
+$(ECO_INPUT)/report.json: $(SUMS)/eco_input.sum
+	signoff run signoff/cutbank_asw.toml -j $(THREADS) --only slack,electrical -D layout=$(FLOW_DIR)/5_2_route \
+	  --out $(ECO_INPUT) > $(LOG_DIR)/5_3_eco_input.log 2>&1; test $$? -le 1
+	tail -3 $(LOG_DIR)/5_3_eco_input.log
+
+$(SUMS)/eco.sum: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUT)/report.json flow/eco.tcl $(SETUP)
+$(FLOW_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
+	$(call run_stage,ECO_PARASITICS=$(ECO_INPUT)/parasitics $(PNR) flow/eco.tcl,5_3_eco)
+
+eco: $(FLOW_DIR)/5_3_eco.odb
+
+# final layout, netlist, parasitics and gds
+$(SUMS)/finish.sum: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(SETUP) $(RCX_RULES)
+$(FLOW_DIR)/6_final.def: $(SUMS)/finish.sum
+	$(call run_stage,$(PNR) flow/finish.tcl,6_1_finish)
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.def
+
+$(SUMS)/gds.sum: $(FLOW_DIR)/6_final.def scripts/merge_gds.py $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SC_GDS) $(SRAM_GDS)
+$(FLOW_DIR)/6_final.gds: $(SUMS)/gds.sum
+	$(call run_stage,QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/merge_gds.py -rd def=$(FLOW_DIR)/6_final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(SC_GDS) $(SRAM_GDS)" \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd top=$(DESIGN_NAME) -rd out=$@,6_2_gds)
+
+gds: $(FLOW_DIR)/6_final.gds
+
+# hand-off views
+# each corner's timing view comes from a session with only that corner's libraries, so that no corner's
+# clock-to-output leaks into another's.
+VIEW_CORNERS = slow typ fast
+VIEWS = $(FLOW_DIR)/views
+HANDOFF = $(BUILD_DIR)/handoff
+
+$(SUMS)/views.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/abstract.tcl $(SETUP) $(TYP_LIB_FILES)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(SUMS)/views.sum
+	@mkdir -p $(VIEWS)
+	$(call run_stage,CORNERS=$* VIEW_DIR=$(VIEWS) $(PNR) flow/abstract.tcl,7_views_$*)
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/$(DESIGN_NAME)_slow.lib
+
+$(SUMS)/shift_sdc.sum: $(FLOW_DIR)/6_final.odb flow/shift_sdc.tcl $(SETUP) $(SHIFT_SDC_FILE)
+$(VIEWS)/$(DESIGN_NAME).shift.sdc: $(SUMS)/shift_sdc.sum
+	@mkdir -p $(VIEWS)
+	$(call run_stage,VIEW_DIR=$(VIEWS) $(PNR) flow/shift_sdc.tcl,7_shift_sdc)
+
+handoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc \
+	  $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(FLOW_DIR)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
+	cp $(FLOW_DIR)/6_final.sdc $(HANDOFF)/$(DESIGN_NAME).func.sdc
+	cp $(VIEWS)/$(DESIGN_NAME).shift.sdc $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME)_*.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# full sign-off of the final layout, with the project's own checks
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def check-floorplan
+	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
+
 # equivalence, rules in the tool include
 equiv: $(FLOW_DIR)/equiv/pass
 
@@ -114,12 +211,16 @@ check-floorplan-bad:
 check-place-faults: $(FLOW_DIR)/3_3_detail_place.odb
 	PNR="$(PNR)" tests/place_faults.sh $< $(FLOW_DIR)/faults
 
+# the clock report must stop on a late leaf, a long tree and a leaf over the fanout limit
+check-cts-faults: $(FLOW_DIR)/4_2_shift_hold.odb
+	PNR="$(PNR)" tests/cts_faults.sh $< $(FLOW_DIR)/cts_faults
+
 # testbench and lock, without a layout
 bench:
-	signoff run signoff/cutbank_asw.toml --only lock,design,bench
+	signoff run signoff/cutbank_asw.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
 
 # continuous integration
-CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults
+CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults check-cts-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

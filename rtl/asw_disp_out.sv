@@ -179,8 +179,8 @@ module asw_disp_out
 
   assign disp_out_valid = count != 3'd0;
   assign disp_out_data = fifo_entry[read_ptr][17:2];
-  assign disp_out_sof = fifo_entry[read_ptr][1];
-  assign disp_out_eol = fifo_entry[read_ptr][0];
+  assign disp_out_sof = disp_out_valid && fifo_entry[read_ptr][1];
+  assign disp_out_eol = disp_out_valid && fifo_entry[read_ptr][0];
 
   // frame end at the transfer of the last row's eol; rows are counted a cycle late, which is safe
   // because two eols are always at least a row width apart

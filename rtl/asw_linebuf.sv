@@ -4,6 +4,7 @@ module asw_linebuf
   parameter int TAGW = 1
 ) (
   input  logic                clk,
+  input  logic                ram_clk,
   input  logic                rst_n,
   input  logic                test_en,
   input  logic [8:0]          cfg_width,
@@ -49,7 +50,7 @@ module asw_linebuf
     mask_lo = {{8{cmd_slot[0]}}, {8{~cmd_slot[0]}}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ram_clk) begin
     if (rst_n) begin
       assert (!(cmd_write && read));
       assert (!cmd_valid || cmd_rot_base < 4'(SLOTS));
@@ -57,7 +58,7 @@ module asw_linebuf
   end
 
   asw_sram_lb64 u_hi (
-    .clk    (clk),
+    .clk    (ram_clk),
     .test_en(test_en),
     .read   (read),
     .write  (write_hi),
@@ -68,7 +69,7 @@ module asw_linebuf
   );
 
   asw_sram_lb16 u_lo (
-    .clk    (clk),
+    .clk    (ram_clk),
     .test_en(test_en),
     .read   (read),
     .write  (write_lo),

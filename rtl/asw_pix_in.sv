@@ -308,9 +308,18 @@ module asw_pix_in
     );
   end
 
+  // the frame size has a reset value because the pixel after a frame's first one is counted before the copy lands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_width <= 9'd376;
+      cfg_height <= 8'd240;
+    end else if (copying) begin
+      cfg_width <= reg_width;
+      cfg_height <= reg_height;
+    end
+  end
+
   always_ff @(posedge copy_gclk[0]) begin
-    cfg_width <= reg_width;
-    cfg_height <= reg_height;
     cfg_range <= reg_range;
     cfg_vshift <= reg_vshift;
     cfg_hshift <= reg_hshift;

@@ -34,7 +34,8 @@ module asw_sched
   output logic [TAPS-1:0]   cmd_row_mask,
   output logic signed [9:0] cmd_col_ref,
   output logic signed [9:0] cmd_col_tgt,
-  output tag_t              cmd_tag
+  output tag_t              cmd_tag,
+  output logic              datapath_en
 );
 
   localparam logic [5:0] LANE_STEP = 6'(LANES);
@@ -224,6 +225,26 @@ module asw_sched
     cmd_tag.pass <= pass_index;
     cmd_tag.first <= pass_first;
     cmd_tag.last <= pass_last;
+  end
+
+  // datapath clock, held on until the last column has left the lanes; open during reset so that
+  // the synchronous resets behind it act
+  localparam int DRAIN = LANE_LAT + LB_LAT + WEIGHT_LAT + 4;
+
+  logic [5:0] drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain <= 6'd0;
+      datapath_en <= 1'b1;
+    end else begin
+      if (col_go) begin
+        drain <= 6'(DRAIN);
+      end else if (drain != 6'd0) begin
+        drain <= drain - 6'd1;
+      end
+      datapath_en <= col_go || drain != 6'd0;
+    end
   end
 
   // checks

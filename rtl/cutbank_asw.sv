@@ -197,6 +197,7 @@ module cutbank_asw
   logic signed [9:0] cmd_col_ref;
   logic signed [9:0] cmd_col_tgt;
   tag_t              cmd_tag;
+  logic              datapath_en;
   logic              ro_busy;
   logic [8:0]        ro_count;
   logic              ro_done;
@@ -235,7 +236,19 @@ module cutbank_asw
     .cmd_row_mask(cmd_row_mask),
     .cmd_col_ref (cmd_col_ref),
     .cmd_col_tgt (cmd_col_tgt),
-    .cmd_tag     (cmd_tag)
+    .cmd_tag     (cmd_tag),
+    .datapath_en (datapath_en)
+  );
+
+  // one gate for the line buffers' pipelines, the weight generators and the lanes, which are idle
+  // between rows
+  logic datapath_clk;
+
+  asw_clock_gate u_cg_datapath (
+    .clk    (clk),
+    .enable (datapath_en),
+    .test_en(scan_en),
+    .gclk   (datapath_clk)
   );
 
   // line buffers
@@ -257,7 +270,8 @@ module cutbank_asw
   asw_linebuf #(
     .TAGW(TAG_BITS)
   ) u_lb_ref (
-    .clk         (clk),
+    .clk         (datapath_clk),
+    .ram_clk     (clk),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),
     .cfg_width   (cfg_width),
@@ -283,7 +297,8 @@ module cutbank_asw
   asw_linebuf #(
     .TAGW(1)
   ) u_lb_tgt (
-    .clk         (clk),
+    .clk         (datapath_clk),
+    .ram_clk     (clk),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),
     .cfg_width   (cfg_width),
@@ -328,7 +343,7 @@ module cutbank_asw
     .TAGW    (TAG_BITS),
     .PASS_PIX(1)
   ) u_weight_vref (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .rst_n     (core_rst_n),
     .test_en   (scan_en),
     .lut       (cfg_vtable),
@@ -348,7 +363,7 @@ module cutbank_asw
     .TAGW    (1),
     .PASS_PIX(1)
   ) u_weight_vtgt (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .rst_n     (core_rst_n),
     .test_en   (scan_en),
     .lut       (cfg_vtable),
@@ -368,7 +383,7 @@ module cutbank_asw
     .TAGW    (1),
     .PASS_PIX(0)
   ) u_weight_href (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .rst_n     (core_rst_n),
     .test_en   (scan_en),
     .lut       (cfg_htable),
@@ -388,7 +403,7 @@ module cutbank_asw
     .TAGW    (1),
     .PASS_PIX(0)
   ) u_weight_htgt (
-    .clk       (clk),
+    .clk       (datapath_clk),
     .rst_n     (core_rst_n),
     .test_en   (scan_en),
     .lut       (cfg_htable),
@@ -423,7 +438,7 @@ module cutbank_asw
       .LANES   (LANES),
       .HAS_NEXT(lane < LANES - 1)
     ) u_lane (
-      .clk              (clk),
+      .clk              (datapath_clk),
       .rst_n            (core_rst_n),
       .test_en          (scan_en),
       .cfg_width        (cfg_width),

@@ -1,0 +1,117 @@
+CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_SIM = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+# scan shift through every chain
+CHECK_SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
+CHECK_SCAN_REPORT ?= $(REPORTS_DIR)/3_2_scan_chains.rpt
+chain_lengths = $$(awk '$$1 ~ /^[0-9]+$$/ {printf "+chain_length_%d=%d ", $$1, $$3}' $(1))
+
+define scan_shift
+	timeout 1800 $(CHECK_SIM) +define+FUNCTIONAL -nospecify --top scan_shift_tb tests/scan/scan_shift_tb.sv \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(1) $(call chain_lengths,$(CHECK_SCAN_REPORT)) > $(2) 2>&1; \
+	  status=$$?; grep -E '^(pass|FIGURE|PASS|FAIL)' $(2); test $$status -eq 0 && grep -q '^PASS' $(2)
+endef
+
+check-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_REPORT) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan
+	$(call scan_shift,$<,$(CHECKS_DIR)/scan/scan_shift.log)
+
+# a chain with one link tied low must fail, and only that chain
+check-scan-bad: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_REPORT) $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_bad
+	sed -f tests/cases/scan_link_break.sed $< > $(CHECKS_DIR)/scan_bad/broken.v
+	! cmp -s $< $(CHECKS_DIR)/scan_bad/broken.v
+	! ($(call scan_shift,$(CHECKS_DIR)/scan_bad/broken.v,$(CHECKS_DIR)/scan_bad/scan_shift.log))
+	test $$(grep -c '^FAIL chain' $(CHECKS_DIR)/scan_bad/scan_shift.log) -eq 1
+	grep -q '^FIGURE scan_chains_intact 7' $(CHECKS_DIR)/scan_bad/scan_shift.log
+	@echo "the scan check refuses the broken chain"
+
+# four-state simulation of the rtl from an unknown start
+define xprop
+	timeout 1800 $(CHECK_SIM) +define+FUNCTIONAL --top xprop_tb tests/xprop/xprop_tb.sv tests/models/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS) $(1) > $(2) 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(2); test $$status -eq 0 && grep -q '^PASS' $(2)
+endef
+
+check-xprop: $(VERILOG_FILES) tests/xprop/xprop_tb.sv
+	@mkdir -p $(CHECKS_DIR)/xprop
+	$(call xprop,$(VERILOG_FILES),$(CHECKS_DIR)/xprop/xprop.log)
+
+# the register file without the reset of bvalid must show it unknown
+XPROP_BAD_FILE = rtl/asw_regs.sv
+XPROP_BAD_COPY = $(CHECKS_DIR)/xprop_bad/$(notdir $(XPROP_BAD_FILE))
+
+check-xprop-bad: $(VERILOG_FILES) tests/xprop/xprop_tb.sv tests/cases/xprop_bvalid_reset.sed
+	@mkdir -p $(CHECKS_DIR)/xprop_bad
+	sed -f tests/cases/xprop_bvalid_reset.sed $(XPROP_BAD_FILE) > $(XPROP_BAD_COPY)
+	! cmp -s $(XPROP_BAD_FILE) $(XPROP_BAD_COPY)
+	! ($(call xprop,$(patsubst $(XPROP_BAD_FILE),$(XPROP_BAD_COPY),$(VERILOG_FILES)),$(CHECKS_DIR)/xprop_bad/xprop.log))
+	grep -q '^FAIL cycle .* bvalid x' $(CHECKS_DIR)/xprop_bad/xprop.log
+	@echo "the x check finds the flop without a reset"
+
+# scratch clock tree
+$(CHECKS_DIR)/clock/scratch_cts.def: $(FLOW_DIR)/3_place.def scripts/clock_tree_scratch.tcl scripts/check_setup.tcl
+	@mkdir -p $(@D)
+	CHECK_PLACED_DEF=$< CHECK_CLOCK_TREE_DEF=$@ $(CHECK_PNR) scripts/clock_tree_scratch.tcl > $(@D)/scratch_cts.log 2>&1 \
+	  || { tail -20 $(@D)/scratch_cts.log; exit 1; }
+
+# clock insertion delay and skew at the slow corner
+CHECK_CLOCK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/4_cts.def) $(CHECKS_DIR)/clock/scratch_cts.def)
+CHECK_CLOCK_SPEF ?=
+
+define clock_check
+	CHECK_CLOCK_DEF=$(1) CHECK_CLOCK_SPEF=$(CHECK_CLOCK_SPEF) timeout 900 $(CHECK_PNR) scripts/check_clock.tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^(layout|parasitics|sram|clock|FIGURE|PASS|FAIL)' $(2); \
+	  test $$status -eq 0 && grep -q '^PASS' $(2)
+endef
+
+check-clock: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)/clock
+	$(call clock_check,$<,$(CHECKS_DIR)/clock/check_clock.log)
+
+# a flop behind eight delay cells must break both limits
+check-clock-bad: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)/clock_bad
+	CHECK_CLOCK_DEF=$< CHECK_CLOCK_BAD_DEF=$(CHECKS_DIR)/clock_bad/late_flop.def \
+	  $(CHECK_PNR) tests/cases/clock_late_flop.tcl > $(CHECKS_DIR)/clock_bad/late_flop.log 2>&1
+	! ($(call clock_check,$(CHECKS_DIR)/clock_bad/late_flop.def,$(CHECKS_DIR)/clock_bad/check_clock.log))
+	grep -q '^FAIL clock clk insertion delay' $(CHECKS_DIR)/clock_bad/check_clock.log
+	grep -q '^FAIL skew' $(CHECKS_DIR)/clock_bad/check_clock.log
+	@echo "the clock check refuses the late flop"
+
+# standard-cell power at three loads, activity from the bench on the netlist
+# registers start at 0, because from an unknown start the bench's frames stall in four states. A run that ends
+# with BENCH FAIL still gives its activity, and the power check then fails on its log.
+CHECK_POWER_NETLIST ?= $(FLOW_DIR)/3_place.v
+CHECK_POWER_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_POWER_SPEF ?=
+POWER_DIR = $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_POWER_NETLIST)))
+
+$(POWER_DIR)/%.saif: $(CHECK_POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS)
+	@mkdir -p $(@D)
+	timeout 3000 $(CHECK_SIM) +define+FUNCTIONAL -nospecify --x-initial 0 --top $(BENCH_TOP) \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_POWER_NETLIST) $(BENCH_FILES) +test=$* \
+	  --activity $@.new --activity-scope $(BENCH_TOP).dut > $(@D)/$*.log 2>&1; \
+	  grep -E '^(test|BENCH)' $(@D)/$*.log; grep -q '^BENCH ' $(@D)/$*.log
+	mv $@.new $@
+
+define power_check
+	CHECK_POWER_DEF=$(CHECK_POWER_DEF) CHECK_POWER_SPEF=$(CHECK_POWER_SPEF) CHECK_POWER_LIB_FILES="$(POWER_LIB_FILES)" \
+	  CHECK_POWER_SAIF_DIR=$(1) CHECK_POWER_SCOPE=$(BENCH_TOP)/dut \
+	  timeout 900 $(CHECK_PNR) scripts/check_power.tcl > $(2) 2>&1; \
+	  status=$$?; grep -E '^(layout|parasitics|test=|FIGURE|PASS|FAIL)' $(2); \
+	  test $$status -eq 0 && grep -q '^PASS' $(2)
+endef
+
+check-power: $(CHECK_POWER_DEF) $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).saif)
+	$(call power_check,$(POWER_DIR),$(POWER_DIR)/check_power.log)
+
+# full-load activity given for all three loads must break both shares
+check-power-bad: $(CHECK_POWER_DEF) $(POWER_DIR)/fullload.saif
+	@mkdir -p $(CHECKS_DIR)/power_bad
+	$(foreach load,$(POWER_LOADS),cp $(POWER_DIR)/fullload.saif $(CHECKS_DIR)/power_bad/$(load).saif; \
+	  cp $(POWER_DIR)/fullload.log $(CHECKS_DIR)/power_bad/$(load).log;)
+	! ($(call power_check,$(CHECKS_DIR)/power_bad,$(CHECKS_DIR)/power_bad/check_power.log))
+	grep -q '^FAIL halfload draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
+	grep -q '^FAIL idle draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
+	@echo "the power check refuses full-load activity at idle and half load"

@@ -242,3 +242,6 @@ picture:
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd def=$(PICTURE_DEF) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd out=$(PICTURE) -rd width=600
+
+include scripts/checks.mk
+include tools/checks.mk

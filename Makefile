@@ -220,7 +220,8 @@ bench:
 	signoff run signoff/cutbank_asw.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
 
 # continuous integration
-CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults check-cts-faults
+CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
+  check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -236,8 +236,15 @@ Power
 -----
 
 Every group of pipeline registers that loads on a condition sits behind its
-own clock gate, whose enable comes straight from a register, normally the
-valid bit of the stage before. Each lane's arithmetic sees its operands only
+own clock gate, whose enable comes from a register, normally the valid bit of
+the stage before, or from one level of logic on register outputs where a
+register loads in the cycle of its request (the command and write request
+registers, and the first stage of each lane). A unit gate above the stage
+gates of the line buffers' pipelines, the weight generators and the lanes
+stops their clock between rows. The scheduler holds its enable from each
+column issue until that column has left the lanes (26 cycles), and keeps it
+open during reset so that the synchronous resets behind it act. Two gate
+levels are the most that any flop sees. Each lane's arithmetic sees its operands only
 through registers that load when the lane has valid work, so a lane whose
 disparity lies beyond the range, or a bubble, toggles nothing downstream.
 

@@ -180,8 +180,18 @@ handoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef 
 	ls -l $(HANDOFF)
 
 # full sign-off of the final layout, with the project's own checks
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+# the own checks of what the sign-off command does not measure, on the routed design
+FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power
+FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIST=$(FLOW_DIR)/6_final.v \
+  CHECK_UTILIZATION_DEF=$(FLOW_DIR)/6_final.def CHECK_CLOCK_DEF=$(FLOW_DIR)/6_final.def \
+  CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
+  CHECK_POWER_DEF=$(FLOW_DIR)/6_final.def CHECK_POWER_SPEF=$(FLOW_DIR)/6_final.spef
+
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def check-floorplan
-	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full
+	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory $(FINAL_CHECK_FILES) $(FINAL_CHECKS)
 
 # equivalence, rules in the tool include
 equiv: $(FLOW_DIR)/equiv/pass
@@ -217,11 +227,11 @@ check-cts-faults: $(FLOW_DIR)/4_2_shift_hold.odb
 
 # testbench and lock, without a layout
 bench:
-	signoff run signoff/cutbank_asw.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
+	signoff run signoff/cutbank_asw.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
 
 # continuous integration
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
-  check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad
+  check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

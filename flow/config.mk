@@ -12,12 +12,18 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(call sram_lef,$(macro)))
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
+export CORNERS ?= slow fast
+export SC_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export SRAM_GDS = $(foreach macro,$(SRAM_MACROS),$(KIT_SRAM)/gds/$(macro).gds)
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export SITE = CoreSite
 
 # constraints
 export SDC_FILE = constraints/cutbank_asw.func.sdc
 export SDC_HELPER = /opt/signoff/sdc.tcl
+export SHIFT_SDC_FILE = constraints/cutbank_asw.shift.sdc
 
 # synthesis
 # registers map to sg13g2_dfrbpq_1 alone, so the scan swap has exactly one flop to replace
@@ -69,5 +75,40 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # placement repair
+export PORT_BUFFER = sg13g2_buf_1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# clock tree
+# leaves drive at most eight sinks, the library's fanout limit. Nets above the leaves form the trunk on
+# Metal4 and Metal5 under a rule of double width and spacing.
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export CTS_TRUNK_LAYERS = Metal4-Metal5
+export CTS_TRUNK_WIDTH = 2
+export CTS_TRUNK_SPACING = 2
+
+# the SRAM clock pins are moved from their leaves to a tap higher up the tree, so that they are clocked
+# about SRAM_CLOCK_EARLY ns before the mean register.
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_EARLY = 0.5
+export SRAM_TAP_BUFFER = sg13g2_buf_8
+
+# clock budget at the slow corner
+export CLOCK_INSERTION_LIMIT = 2.7
+export CLOCK_SKEW_LIMIT = 0.6
+
+# repair after the tree
+# delay cells, kept out of synthesis, pad the hold paths into the SRAMs
+export REPAIR_DONT_USE_CELLS = $(filter-out sg13g2_dlygate*,$(DONT_USE_CELLS))
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+export GRT_ADJUST_METAL2 = 0.5
+export GRT_ADJUST_METAL3 = 0.4
+export GRT_ADJUST_UPPER = 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# detailed route and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

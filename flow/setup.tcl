@@ -1,10 +1,9 @@
 # liberty by corner
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc read_kit_views {} {
@@ -41,9 +40,13 @@ proc read_constraints {sdc} {
     }
 }
 
-proc load_stage {stage} {
+# once the tree is built, the sdc's port budgets count from the registers' mean clock arrival
+proc load_stage {stage {sdc ""}} {
     read_db $::env(RESULTS_DIR)/$stage.odb
-    read_constraints $::env(SDC_FILE)
+    read_constraints [expr {$sdc eq "" ? $::env(SDC_FILE) : $sdc}]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
@@ -55,4 +58,13 @@ proc save_stage {stage} {
 proc fail {message} {
     puts "error: $message"
     exit 1
+}
+
+proc is_macro {instance} {
+    [[[ord::get_db_block] findInst [get_full_name $instance]] getMaster] isBlock
+}
+
+proc is_buffer {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    expr {[llength $cell] && ([get_property [lindex $cell 0] is_buffer] || [get_property [lindex $cell 0] is_inverter])}
 }

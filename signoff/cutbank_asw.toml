@@ -1,9 +1,16 @@
 include = "signoff/cutbank_asw.limits.toml"
 design = "design.json"
 
+# aclk is clk divided by two outside the block, with its rising edges on clk's
+related_clocks = [["aclk", "clk"]]
+
+# the eco stage times the routed layout before the eco with -D layout=build/flow/5_2_route
+[vars]
+layout = "build/flow/6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
+def = "$layout.def"
 gds = "build/flow/6_final.gds"
 
 [[macro]]
@@ -14,6 +21,16 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rresp"]
+reason = "every read answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is not decoded"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,14 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 6_final
+
+set corner [lindex $::env(CORNERS) 0]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
+    $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+# the abstract comes with the slow view
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+}

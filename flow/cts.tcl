@@ -1,0 +1,195 @@
+source flow/setup.tcl
+load_stage 3_3_detail_place
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+
+# clock trees
+# the skew bound keeps the builder from spending skew on timing, and it balances clk and aclk to each
+# other because paths between them are timed in one clk period.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr none
+report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
+
+# arrivals at the slow corner
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# late arrival of a rising edge that the clock's rising edge starts, empty where the pin sees it inverted
+proc arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp "\\($clock \\^\\) r \[0-9.\]+:(\[0-9.\]+)" $text -> late]} {
+        return ""
+    }
+    return $late
+}
+
+proc mean_register_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[is_macro [$pin instance]]} {
+            continue
+        }
+        set late [arrival $pin $clock]
+        if {$late eq ""} {
+            fail "no rising $clock arrival at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + $late}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+proc macro_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::env(SRAM_MACROS)} {
+            foreach name $::env(SRAM_CLOCK_PINS) {
+                if {[$inst findITerm $name] ne "NULL"} {
+                    lappend pins [get_pins [$inst getName]/$name]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# clock balance
+# the builder balances aclk against clk only as far as hold asks. Buffers at the root of the earlier
+# clock bring the two means together, so that the skew bound holds over the registers of both.
+set dbu [$block getDbUnitsPerMicron]
+set port_location {}
+foreach port {clk aclk} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    dict set port_location $port [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu + 10.0}]]
+}
+set balance_step 0.05
+for {set round 0} {$round < 10} {incr round} {
+    set clk_mean [mean_register_arrival clk]
+    set aclk_mean [mean_register_arrival aclk]
+    puts [format "mean register clock arrival: clk %.3f ns, aclk %.3f ns" $clk_mean $aclk_mean]
+    if {abs($clk_mean - $aclk_mean) < $balance_step} {
+        break
+    }
+    set early [expr {$clk_mean < $aclk_mean ? "clk" : "aclk"}]
+    insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -net $early -location [dict get $port_location $early] \
+        -buffer_name clock_balance -net_name clock_balance
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# early sram clocks
+# each sram clock pin leaves its leaf for a buffer on the tree net whose arrival, with the buffer's own
+# delay, comes nearest to SRAM_CLOCK_EARLY ns before the mean register, among nets with room under the
+# fanout limit. The buffers are kept from later repairs.
+set target [expr {[mean_register_arrival clk] - $::env(SRAM_CLOCK_EARLY)}]
+puts [format "sram clock target %.3f ns" $target]
+set tap_delay 0.15
+set taps {}
+foreach pin [macro_clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set net [$iterm getNet]
+    set chosen $net
+    set best [expr {abs([arrival $pin clk] - $target)}]
+    while {1} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set late [arrival $driver_pin clk]
+        set loads [llength [lsearch -all [lmap load [$net getITerms] {$load isInputSignal}] 1]]
+        if {$late ne "" && abs($late + $tap_delay - $target) < $best && $loads < $::env(CTS_CLUSTER_SIZE)} {
+            set best [expr {abs($late + $tap_delay - $target)}]
+            set chosen $net
+        }
+        foreach other [[$driver getInst] getITerms] {
+            if {[$other isInputSignal]} {
+                set net [$other getNet]
+            }
+        }
+    }
+    if {$chosen eq [$iterm getNet]} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set side [expr {[[$iterm getInst] getOrient] eq "MX" ? 20.0 : -20.0}]
+    lappend taps [insert_buffer -buffer_cell $::env(SRAM_TAP_BUFFER) -load_pins [get_full_name $pin] \
+        -location [list $x [expr {$y + $side}]] -buffer_name sram_clock_tap -net_name sram_clock]
+    puts "[get_full_name $pin] tapped from [$chosen getName]"
+}
+set_dont_touch $taps
+detailed_placement
+
+# trunk rule
+proc is_trunk {net} {
+    if {[$net getBTerms] ne ""} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+create_ndr -name clock_trunk \
+    -width [list $::env(CTS_TRUNK_LAYERS) *$::env(CTS_TRUNK_WIDTH)] \
+    -spacing [list $::env(CTS_TRUNK_LAYERS) *$::env(CTS_TRUNK_SPACING)]
+set trunk 0
+set queue [lmap port {clk aclk} {[$block findBTerm $port] getNet}]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[is_trunk $net]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "trunk nets under the double rule: $trunk"
+
+# port budgets after the tree
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach pin [macro_clock_pins] {
+    puts [format "%s clock arrival %.3f ns" [get_full_name $pin] [arrival $pin clk]]
+}
+
+# timing repair at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+save_stage 4_1_cts

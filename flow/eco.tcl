@@ -1,0 +1,104 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_2_route
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+set_dont_use $::env(REPAIR_DONT_USE_CELLS)
+
+# sign-off's parasitics
+foreach corner $::env(CORNERS) {
+    set files [glob -nocomplain $::env(ECO_PARASITICS)/$corner*.spef]
+    if {[llength $files] != 1} {
+        fail "expected one parasitics file of the $corner corner in $::env(ECO_PARASITICS), found [llength $files]"
+    }
+    read_spef -corner $corner [lindex $files 0]
+}
+
+proc violations {} {
+    with_output_to_variable text {report_worst_slack -max}
+    regexp {worst slack max (\S+)} $text -> setup
+    with_output_to_variable text {report_worst_slack -min}
+    regexp {worst slack min (\S+)} $text -> hold
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set count [llength [regexp -all -inline -line {\(VIOLATED\)} $limits]]
+    puts "setup slack $setup ns, hold slack $hold ns, limit violations $count"
+    expr {$setup < 0 || $hold < 0 || $count > 0}
+}
+
+if {![violations]} {
+    puts "nothing to repair"
+    save_stage 5_3_eco
+    exit 0
+}
+
+# pins of every net before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    lsort $pins
+}
+
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+
+# repair
+# cells that stand as they were are locked around the legalization, so that only new and resized cells
+# move.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $name
+    }
+}
+detailed_placement
+foreach name $locked {
+    [$block findInst $name] setPlacementStatus PLACED
+}
+
+# wires of the nets whose pins changed are routed again
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "nets routed again: $changed"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_antenna.rpt
+
+save_stage 5_3_eco

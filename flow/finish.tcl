@@ -1,0 +1,31 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_stage 5_3_eco
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# the database and the DEF come before extraction, which drops the router's patches
+write_def $::env(RESULTS_DIR)/6_final.def
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_verilog $::env(RESULTS_DIR)/6_final.v
+write_sdc -map_hpins $::env(RESULTS_DIR)/6_final.sdc
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+set report $::env(REPORTS_DIR)/6_final.rpt
+set out [open $report w]
+puts $out "extracted with the flow's rules, not sign-off's"
+close $out
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_design_area >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -corner slow -group_path_count 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 3 >> $report

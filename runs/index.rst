@@ -3,9 +3,13 @@ Runs
 
 Each row is one run of the flow from a committed state. WNS and TNS are setup
 slack at the slow corner, hold the worst hold slack at the fast corner, both in
-ns. Area is the design area (cells and macros) in square micrometres. Until the
-clock tree exists, clocks are ideal. A run that decided something has a record
-of its own, titled with the run's name.
+ns. Area is the design area (cells and macros) in square micrometres, or the
+standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
+from r03 on the figures are the sign-off command's, with extracted
+parasitics. A run that decided something has a record of its own, titled with
+the run's name. `signoff.csv` holds the figures of run r07 as the sign-off
+command wrote them with its --record option (make signoff
+SIGNOFF_ARGS=--record).
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +41,48 @@ of its own, titled with the run's name.
      - not run
      - not run
      - 1,058,446
+   * - r03
+     - 74f5cfd and flow under test
+     - full sign-off
+     - +1.446
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - cells 587,360
+   * - r04
+     - flow under test
+     - ECO input (slack, electrical)
+     - +1.405
+     - 0
+     - +0.031
+     - 0
+     - not run
+     - not recorded
+   * - r05
+     - flow under test
+     - clock tree (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - r06
+     - cbae67c and flow under test
+     - full sign-off
+     - +1.405
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - not recorded
+   * - r07
+     - 6783ab7 RTL, flow of 04ec79a
+     - full sign-off, SIGNOFF PASS
+     - +1.311
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - cells 591,342

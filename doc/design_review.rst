@@ -67,7 +67,8 @@ the testbench's own document.
        2,050 um away, and the insertion delay estimate was 2.73 to 3.17 ns.
      - Clock pins in a south channel near the middle; trunk on Metal4 and
        Metal5 with a double-width rule; a per-level insertion budget.
-     - own insertion and skew script on the first clock tree, still to come
+     - own clock check (make check-clock) on the routed design of run r07:
+       1.789 ns insertion, 0.256 ns skew
    * - R8
      - serious
      - Widths below about 26 broke the winner buffer's port order.
@@ -86,7 +87,8 @@ the testbench's own document.
        of flop clock-to-output.
      - Early SRAM clocks by a tap off the trunk, delay cells for the rest,
        counted in the area.
-     - routed hold at both corners, still to come
+     - routed hold in the full sign-off of run r07, +0.052 ns at the fast
+       corner; the delay cells count in the area
    * - R11
      - moderate
      - Status was both kept and reset under a core reset, and one-cycle
@@ -115,7 +117,8 @@ the testbench's own document.
      - minor
      - The SRAM read budget used 6.45 ns of clock-to-output.
      - Budget restated with 6.50 ns and the scan flop's setup.
-     - placed timing at the slow corner (runs/)
+     - placed timing at the slow corner (run r01) and routed timing (run
+       r07); the worst paths are these SRAM reads, +1.311 ns
    * - R16
      - minor
      - Five rows, not four, are processed after the last input row.

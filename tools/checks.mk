@@ -115,3 +115,11 @@ check-power-bad: $(CHECK_POWER_DEF) $(POWER_DIR)/fullload.saif
 	grep -q '^FAIL halfload draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
 	grep -q '^FAIL idle draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
 	@echo "the power check refuses full-load activity at idle and half load"
+
+# one full-size frame through the rtl, too long for the regular bench runs
+check-fullheight: $(VERILOG_FILES) $(BENCH_FILES)
+	@mkdir -p $(CHECKS_DIR)/fullheight
+	timeout 3000 $(CHECK_SIM) +define+FUNCTIONAL --x-initial 0 --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v \
+	  $(SRAM_MODELS) $(VERILOG_FILES) $(BENCH_FILES) +test=fullheight +period_ns=8.333 \
+	  > $(CHECKS_DIR)/fullheight/bench.log 2>&1; status=$$?; tail -3 $(CHECKS_DIR)/fullheight/bench.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(CHECKS_DIR)/fullheight/bench.log)" = "BENCH PASS"

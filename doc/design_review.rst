@@ -25,8 +25,8 @@ the testbench's own document.
      - The row start rule used min(y + 4, 239). With height 16, row 12 waits
        for row 16, which never comes, and the engine deadlocks.
      - Rows wait for min(y + 4, H - 1), with H copied at the frame's start.
-     - bench `narrow` (heights 8 to 16) and `random`; a full-height run is
-       still to come
+     - bench `narrow` (heights 8 to 16) and `random`; the full-height run
+       `fullheight` (make check-fullheight)
    * - R2
      - serious
      - Nothing drained the horizontal window, so the last four columns of a

@@ -1042,6 +1042,20 @@ module cutbank_asw_tb;
     wait_done(longint'(height) * row_cycles + 50000, "line-timed frame");
   endtask
 
+  // one frame of the full size, saturated input; too long for the regular runs
+  task automatic run_fullheight();
+    settings_t s;
+    pixels_t reference;
+    pixels_t target;
+    watchdog_cycles = 2000000;
+    s = sized_settings(376, 240, 32);
+    commit_settings(s);
+    ready_mode = READY_ALWAYS;
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1));
+    wait_done(1900000, "full-height frame");
+  endtask
+
   task automatic run_idle();
     settings_t s;
     watchdog_cycles = IDLE_CYCLES + 20000;
@@ -1677,6 +1691,7 @@ module cutbank_asw_tb;
       "narrow":       run_narrow();
       "regs":         run_regs();
       "random":       run_random();
+      "fullheight":   run_fullheight();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pause(16);

@@ -86,3 +86,12 @@ SIGNOFF_ARGS=--record).
      - 0
      - 0
      - cells 591,342
+   * - r08
+     - 6783ab7, routed layout of r07
+     - own power check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded

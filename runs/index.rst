@@ -95,3 +95,12 @@ SIGNOFF_ARGS=--record).
      - not run
      - not run
      - not recorded
+   * - r09
+     - 2f4d1ed, clean checkout
+     - make signoff, SIGNOFF PASS
+     - +1.311
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - cells 591,342

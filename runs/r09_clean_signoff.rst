@@ -26,5 +26,5 @@ cells, 51.974 mW). The own checks printed::
     FIGURE power_idle_pct 10.4
     PASS power check: idle and half load within their shares of full load
 
-The whole target took 62 minutes on eight threads, 42 of them in the sign-off
-command's DRC decks.
+The whole target took 62 minutes on eight threads; the sign-off command's
+DRC decks ended last among its checks.

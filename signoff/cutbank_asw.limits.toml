@@ -82,3 +82,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_cycles_per_row"
 max = 8000
+
+[[goal]]
+figure = "die_area_um2"
+max = 1864000

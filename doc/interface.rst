@@ -147,14 +147,14 @@ start. A frame that starts with `commit` 0 uses the settings of the last copy.
 Status
 ~~~~~~
 
-======== ==========================================================================
-Bit      Meaning
-======== ==========================================================================
-busy     a frame has started and its last output pixel has not been transferred
-loaded   the core holds settings from a commit since the last reset of either domain
-sof_early  a flagged pixel arrived inside a frame
+============ ==========================================================================
+Bit          Meaning
+============ ==========================================================================
+busy         a frame has started and its last output pixel has not been transferred
+loaded       the core holds settings from a commit since the last reset of either domain
+sof_early    a flagged pixel arrived inside a frame
 sof_missing  the pixel after a frame's last pixel had no flag
-======== ==========================================================================
+============ ==========================================================================
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -132,25 +132,25 @@ cycle with the bit low, and every stage register loads only when its input is
 valid. The edges below count from the scheduler's command register, E0, of one
 column.
 
-=========  ===============================================================
-Edge       Registered
-=========  ===============================================================
-E0         command: SRAM address and enables, row slot and mask, tag
-E1         the line-buffer SRAMs latch the command
-E2         read capture registers, loaded straight from the macro outputs
-E3         rotated column of nine rows, row mask, tag
-E4, E5     vertical weights, both views (E5 is the lanes' input)
-E6 .. E8   combined weights and costs, products, sums N_v and D_v
-E9 .. E13  vertical divider, V at E13
-E12        horizontal pixel windows of the centre row, both views
-E14        horizontal weights, and V shifted into the lane's window
-E15 .. E17 combined weights, products, sums N_h and D_h
-E18 .. E22 horizontal divider, H at E22
-E23        best lane, and the port A read address of passes after the first
-E25        port A read capture
-E26        compare, port B write command
-E27        port B write latched; row_done after the last write of a row
-=========  ===============================================================
+==========  ===============================================================
+Edge        Registered
+==========  ===============================================================
+E0          command: SRAM address and enables, row slot and mask, tag
+E1          the line-buffer SRAMs latch the command
+E2          read capture registers, loaded straight from the macro outputs
+E3          rotated column of nine rows, row mask, tag
+E4, E5      vertical weights, both views (E5 is the lanes' input)
+E6 .. E8    combined weights and costs, products, sums N_v and D_v
+E9 .. E13   vertical divider, V at E13
+E12         horizontal pixel windows of the centre row, both views
+E14         horizontal weights, and V shifted into the lane's window
+E15 .. E17  combined weights, products, sums N_h and D_h
+E18 .. E22  horizontal divider, H at E22
+E23         best lane, and the port A read address of passes after the first
+E25         port A read capture
+E26         compare, port B write command
+E27         port B write latched; row_done after the last write of a row
+==========  ===============================================================
 
 Column x leaves the horizontal pass when column x + 4 is issued, so the depth
 from a line-buffer read of column x to the winner write of pixel x is 27
@@ -253,12 +253,113 @@ alternate line times, and idle has the clocks running and no frames. The
 energy of a row does not depend on LANES, so half-load power is close to the
 mean of full load and idle.
 
+Supply feed
+~~~~~~~~~~~
+
+The block's supply pins are its TopMetal1 straps, 33 of VDD and 33 of VSS,
+vertical, 2.2 um wide and 1,092.86 um long, with one strap of each net every
+50 um. The sign-off IR-drop analysis feeds every strap as an ideal supply over
+its whole length. In the SoC a strap is fed only where a TopMetal2 strap of
+the same net crosses it, every 100 um, through five TopVia2 cuts (Cutbank-ASW
+integration notes, section Power grid). The drop along the TopMetal1 strap
+between two crossings and through the cuts comes on top of the sign-off
+figure, and is derived here.
+
+The load is taken as uniform along the strap, and each segment between two
+crossings is fed at both ends. The worst point then lies midway, where::
+
+    dV = I_seg x R_seg / 8,    R_seg = R_sq x p / w
+
+I_seg is the current drawn along one segment, p the crossing pitch and w the
+strap width. Each crossing passes about I_seg through its cuts.
+
+=====================  ===============  ================================================
+Input                  Value            Source
+=====================  ===============  ================================================
+supply                 1.20 V           typical corner
+power                  51.97 mW         sign-off of runs r07 and r09, typical corner,
+                                        testbench workload run
+current I per rail     43.31 mA         power over supply
+straps per net N       33               routed DEF of run r07
+strap length L         1,092.86 um      routed DEF of run r07
+strap width w          2.2 um           routed DEF of run r07
+crossing pitch p       100 um           Cutbank-ASW integration notes
+R_sq of TopMetal1      0.021 ohm/sq     the kit's technology LEF (RESISTANCE RPERSQ),
+                                        the maximum of RSTM1 (minimum 15, target 18,
+                                        maximum 21 mohm/sq) in the SG13G2 Process
+                                        Specification, section 2.13
+TopVia2                2.2 ohm a cut    the kit's technology LEF, the maximum of RTV2
+                                        (0.5, 1.1, 2.2 ohm) in section 2.14 of the same
+                                        document
+=====================  ===============  ================================================
+
+The sign-off power is taken because its workload run sends frames back to back
+and draws more than full load (31.24 mW in run r08). The uniform share spreads
+the current evenly over the straps and along them, so I_seg = I / N x p / L.
+The worst segment comes from the sign-off's power of every instance in the
+same run, given to the nearest VDD strap (an SRAM spread over its outline) and
+summed over a 100 um window along each strap. It is 0.435 mW (0.363 mA) on the
+strap at x = 460.08 um, three times the uniform share.
+
+=====================  ==================  ==================
+Per segment            Uniform share       Worst segment
+=====================  ==================  ==================
+I_seg                  0.120 mA            0.363 mA
+R_seg                  0.955 ohm           0.955 ohm
+strap, I_seg R_seg/8   0.014 mV, 0.001%    0.043 mV, 0.004%
+cuts, I_seg x 2.2/5    0.053 mV, 0.004%    0.160 mV, 0.013%
+=====================  ==================  ==================
+
+The 3% limit (Budgets, Static IR drop) counts within the block. Applied here
+to the whole path from the SoC's supply to the cells, it still holds with 2.5%
+given to the top.
+
+==================================  ===================  =======================
+Part of the path                    Drop, worst point    Source
+==================================  ===================  =======================
+block, from ideal TopMetal1 straps  0.679 mV, 0.057%     sign-off of runs r07
+to the cells                                             and r09, VDD (VSS
+                                                         0.664 mV)
+TopMetal1 between two crossings     0.043 mV, 0.004%     worst segment above
+TopVia2 cuts at a crossing          0.160 mV, 0.013%     worst segment above
+the top, from its supply to the     30.0 mV, 2.5%        share given to the top
+TopVia2 cuts
+total                               30.9 mV, 2.57%       limit 36 mV, 3%
+==================================  ===================  =======================
+
+The sheet resistance of TopMetal1 rises by 3,700 ppm/K (section 2.13 of the
+process specification), so at 125 C the strap's drop is 37% higher (0.059 mV
+for the worst segment), which changes the total by less than 0.01%. A strap
+fed only at its two ends would add 1.71 mV (0.14%) with the uniform share, so
+the 100 um pitch is not critical.
+
 Floorplan and clocking
 ----------------------
 
-The block is a rectangle 1.5 times as wide as it is tall, sized for 53%
-utilization (cells and macros over the core) from the first synthesis. The
-macros stand along the edges with 40 um halos, pins facing the core.
+The block is a rectangle 1.5 times as wide as it is tall, with a fixed outline
+of 1,670.88 x 1,115.10 um (1,863,198 um2). The macros stand along the edges
+with 40 um halos, pins facing the core.
+
+The outline was sized once, from the netlist of the frozen RTL, and is given as
+numbers in the floorplan settings, so that a later netlist keeps the rectangle
+that the SoC reserves. The floorplan then reports its utilization against the
+fixed core.
+
+==========================  ==============================================
+Step                        Value
+==========================  ==============================================
+cells and macros            954,832 um2 (synthesized netlist, 28,687 cells)
+core area at 53%            954,832 / 0.53 = 1,801,570 um2
+margins                     10 um, rounded up to a whole site (10.08 um)
+                            and a whole row (11.34 um)
+die height h                (1.5 h - 2 x 10.08) (h - 2 x 11.34) = core area
+core                        1,650.72 x 1,092.42 um, 3,439 sites of 0.48 um
+                            by 289 rows of 3.78 um
+core box                    (10.08, 11.34) to (1,660.80, 1,103.76)
+die box                     (0, 0) to (1,670.88, 1,115.10), width over
+                            height 1.498
+utilization                 52.95% of the core
+==========================  ==============================================
 
 =====================  ================================================
 Region                 Contents

@@ -32,10 +32,9 @@ export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
 # floorplan
-export CORE_UTILIZATION = 53
-# height over width, for a die 1.5 times as wide as tall
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 10
+# fixed outline of 1,670.88 x 1,115.10 um, derived in the specification's floorplan section
+export DIE_AREA = 0 0 1670.88 1115.10
+export CORE_AREA = 10.08 11.34 1660.80 1103.76
 export MACRO_PLACE_HALO = 40 40
 export MACRO_SPACING = 40
 export CLOCK_CHANNEL_WIDTH = 60

@@ -9,34 +9,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core from the synthesized area
+# fixed outline
+# the die and core boxes are numbers of the settings, derived once in the specification's floorplan section,
+# so that a later netlist keeps the rectangle that the SoC reserves.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+puts [format "cell and macro area %.0f um2, %.2f%% of the %.2f x %.2f um core, die %s" $cell_area \
+    [expr {100.0 * $cell_area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}] \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $::env(DIE_AREA)]
+
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 set site_width 0.48
 set row_height 3.78
-set margin_x [expr {$site_width * ceil($::env(CORE_MARGIN) / $site_width)}]
-set margin_y [expr {$row_height * ceil($::env(CORE_MARGIN) / $row_height)}]
-
-# the die, not the core, has the planned aspect, so its height solves
-# (width - 2 margin_x) (height - 2 margin_y) = core area with width = height / CORE_ASPECT_RATIO.
-set ratio [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set b [expr {2 * $margin_x + 2 * $ratio * $margin_y}]
-set c [expr {4 * $margin_x * $margin_y - $core_area}]
-set height [expr {($b + sqrt($b * $b - 4 * $ratio * $c)) / (2 * $ratio)}]
-set core_width [expr {$site_width * round(($ratio * $height - 2 * $margin_x) / $site_width)}]
-set core_height [expr {$row_height * round(($height - 2 * $margin_y) / $row_height)}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "cell and macro area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site $::env(SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # tracks on Metal1 to Metal5 follow the cells' grid of 0.48 by 0.42 um, which the platform's tracks miss.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -85,10 +74,10 @@ proc snap_x {value} {
     expr {$::site_width * ceil($value / $::site_width - 1e-6)}
 }
 
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
+set core_left $core_x0
+set core_bottom $core_y0
+set core_right $core_x1
+set core_top $core_y1
 
 proc north_y {inst} {
     expr {$::core_bottom + $::row_height * floor(($::core_top - [macro_height $inst] - $::core_bottom) / $::row_height)}

@@ -30,9 +30,20 @@ CHAIN_CLOCKS = ["clk"] * 7 + ["aclk"]
 ASYNC_INPUTS = ["rst_n", "aresetn"]
 SCAN_MASTER = "sg13g2_sdfrbpq_"
 
+def box_ratio(value):
+    x0, y0, x1, y1 = [float(v) for v in value.split()]
+    return (x1 - x0) / (y1 - y0)
+
+
+def inside(core, die):
+    core = [float(v) for v in core.split()]
+    die = [float(v) for v in die.split()]
+    return len(die) == 4 and die[0] < core[0] < core[2] < die[2] and die[1] < core[1] < core[3] < die[3]
+
+
 SETTINGS = {
-    "CORE_UTILIZATION": lambda v: abs(float(v) - UTILIZATION) < 1e-6,
-    "CORE_ASPECT_RATIO": lambda v: abs(float(v) * WIDTH_OVER_HEIGHT - 1.0) < 1e-3,
+    "DIE_AREA": lambda v: abs(box_ratio(v) - WIDTH_OVER_HEIGHT) < 0.02,
+    "CORE_AREA": lambda v: inside(v, os.environ.get("DIE_AREA", "")),
     "MACRO_PLACE_HALO": lambda v: [float(x) for x in v.split()] == [HALO, HALO],
     "CLOCK_CHANNEL_WIDTH": lambda v: float(v) == CLOCK_CHANNEL,
     "MACRO_ORIENT_NORTH": lambda v: v == "R0",

@@ -50,10 +50,22 @@ def main():
     except ValueError as error:
         print("FAIL %s" % error)
         return 1
+
+    # the outline is fixed in the settings, so the utilization is read against that box
+    failed = False
+    fixed = [float(v) for v in os.environ.get("DIE_AREA", "").split()]
+    die = Def(args.placed).die
+    print("FIGURE die_area_um2 %.0f" % ((die[2] - die[0]) * (die[3] - die[1])))
+    if len(fixed) != 4 or any(abs(a - b) > 0.005 for a, b in zip(die, fixed)):
+        print("FAIL die %s differs from the fixed outline %s" % (" ".join("%.2f" % v for v in die),
+                                                                 os.environ.get("DIE_AREA", "(unset)")))
+        failed = True
     print("FIGURE utilization_floorplan_pct %.2f" % floorplan)
     print("FIGURE utilization_placed_pct %.2f" % placed)
     if abs(floorplan - UTILIZATION) > TOLERANCE:
         print("FAIL floorplan utilization %.2f%%, planned %.0f%% +- %.0f" % (floorplan, UTILIZATION, TOLERANCE))
+        return 1
+    if failed:
         return 1
     print("PASS floorplan utilization %.2f%% within %.0f%% +- %.0f, placed %.2f%%" % (floorplan, UTILIZATION, TOLERANCE,
                                                                                    placed))

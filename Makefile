@@ -104,7 +104,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 cts: $(FLOW_DIR)/4_cts.def
 
 # routing
-$(SUMS)/global_route.sum: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(SETUP)
+$(SUMS)/global_route.sum: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/port_antenna.tcl $(SETUP)
 $(FLOW_DIR)/5_1_global_route.odb: $(SUMS)/global_route.sum
 	$(call run_stage,$(PNR) flow/global_route.tcl,5_1_global_route)
 

@@ -2,6 +2,8 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage 4_cts
 
+source flow/port_antenna.tcl
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 

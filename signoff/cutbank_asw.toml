@@ -5,13 +5,15 @@ design = "design.json"
 related_clocks = [["aclk", "clk"]]
 
 # the eco stage times the routed layout before the eco with -D layout=build/flow/5_2_route
+# another build folder is given with -D flow=FOLDER -D layout=FOLDER/6_final
 [vars]
+flow = "build/flow"
 layout = "build/flow/6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$flow/1_synth.v"
 def = "$layout.def"
-gds = "build/flow/6_final.gds"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -50,3 +52,4 @@ sdc = ["constraints/cutbank_asw.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
+

@@ -1,8 +1,8 @@
 source flow/setup.tcl
-set ::clock_tree_built 1
-load_stage 6_final
 
 set corner [lindex $::env(CORNERS) 0]
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_constraints $::env(VIEW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
@@ -10,5 +10,5 @@ write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
 
 # the abstract comes with the slow view
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).abstract.lef
 }

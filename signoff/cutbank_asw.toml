@@ -53,3 +53,11 @@ sdc = ["constraints/cutbank_asw.func.sdc"]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
 
+# released views, copied from the hand-off folder by make handoff
+[[rebuilt]]
+committed = "views/cutbank_asw.lef"
+built = "build/handoff/cutbank_asw.lef"
+
+[[rebuilt]]
+committed = "views/cutbank_asw_*.lib"
+built = "build/handoff/cutbank_asw_*.lib"

@@ -70,6 +70,9 @@ export PDN_MACRO_STRAP_PITCH = 20.0
 
 # placement
 export PLACE_DENSITY = 0.62
+# blockages x0 y0 x1 y1 in um: the channel between u_lb_ref.u_lo and u_winner, and the south-east corner
+# above the 14 rows that keep the register file's AXI4-Lite front end at its pins
+export PLACE_BLOCKAGES = 1111.52 870.98 1218.08 1103.76 1131.68 64.26 1660.80 242.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

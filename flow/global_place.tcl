@@ -11,6 +11,11 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend place_args -routability_driven
 }
+# loosely bound groups would otherwise fill the channel and the corner away from their units
+foreach {x0 y0 x1 y1} $::env(PLACE_BLOCKAGES) {
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+
 global_placement {*}$place_args
 
 save_stage 3_1_global_place

@@ -204,8 +204,18 @@ module asw_disp_out
   end
 
   // checks
+  // live from the first reset on, because before it the state is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(row_done && ro_busy))
         else $error("row_done while a read-out is running");
       assert (ro_data_valid == |entry_load)
@@ -214,5 +224,6 @@ module asw_disp_out
         else $error("output fifo overflow");
     end
   end
+`endif
 
 endmodule

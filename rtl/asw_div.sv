@@ -34,11 +34,21 @@ module asw_div #(
   // The remainder is kept to DW bits because the caller keeps the quotient below 2**QW, so the upper
   // dividend bits start below the divisor. A zero divisor passes every comparison and gives all ones,
   // which is the defined result, so it needs no flag.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid && in_den != '0) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && in_valid && in_den != '0) begin
       assert (in_num[NW-1:QW] < in_den);
     end
   end
+`endif
 
   // restoring stages
   for (genvar s = 0; s < STAGES; s++) begin : g_stage

@@ -50,12 +50,24 @@ module asw_linebuf
     mask_lo = {{8{cmd_slot[0]}}, {8{~cmd_slot[0]}}};
   end
 
+  // checks
+  // live from the first reset on, because before it the state is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge ram_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ram_clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(cmd_write && read));
       assert (!cmd_valid || cmd_rot_base < 4'(SLOTS));
     end
   end
+`endif
 
   asw_sram_lb64 u_hi (
     .clk    (ram_clk),

@@ -381,8 +381,18 @@ module asw_pix_in
   assign status = {sof_missing, sof_early, loaded, busy};
 
   // checks
+  // live from the first reset on, because before it the state is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(pop && !head_valid))
         else $error("fifo popped while empty");
       assert (!(push && reserved == 6'(DEPTH)))
@@ -391,5 +401,6 @@ module asw_pix_in
         else $error("frame start with a write request pending");
     end
   end
+`endif
 
 endmodule

@@ -248,13 +248,24 @@ module asw_sched
   end
 
   // checks
+  // live from the first reset on, because before it the state is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(frame_start && active))
         else $error("frame start while rows of the previous frame are pending");
       assert (!(cmd_write && (cmd_read_ref || cmd_read_tgt)))
         else $error("read and write in one line-buffer command");
     end
   end
+`endif
 
 endmodule

@@ -228,14 +228,26 @@ module asw_winner
     .write_data({1'b0, data_b})
   );
 
+  // checks
+  // live from the first reset on, because before it the state is arbitrary
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // port a has one user a cycle, and the two ports never meet on one address
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(ro_read && pass_read))
         else $error("read-out and pass read on port A in one cycle");
       assert (!(read_a && write_b && addr_a == addr_b))
         else $error("ports A and B on address %0d in one cycle", addr_a);
     end
   end
+`endif
 
 endmodule

@@ -343,7 +343,7 @@ bench:
 # continuous integration
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
-  check-fullheight
+  check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -368,3 +368,5 @@ picture:
 
 include scripts/checks.mk
 include tools/checks.mk
+include tools/assertions.mk
+include scripts/pictures.mk

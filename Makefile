@@ -294,11 +294,12 @@ check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NA
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 # the own checks of what the sign-off command does not measure, on the routed design
-FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power
+FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power check-isolation \
+  check-isolation-bad
 FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_UTILIZATION_DEF=$(FLOW_DIR)/6_final.def CHECK_CLOCK_DEF=$(FLOW_DIR)/6_final.def \
   CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
-  CHECK_POWER_DEF=$(FLOW_DIR)/6_final.def CHECK_POWER_SPEF=$(FLOW_DIR)/6_final.spef
+  CHECK_POWER_DEF=$(FLOW_DIR)/6_final.def CHECK_POWER_SPEF=$(FLOW_DIR)/6_final.spef CHECK_ISOLATION_NETLIST=$(FLOW_DIR)/6_final.v
 
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) check-floorplan
 	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
@@ -343,11 +344,11 @@ bench:
 # continuous integration
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
-  check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad
+  check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory CHECK_ISOLATION_NETLIST=$(FLOW_DIR)/3_place.v $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -369,4 +370,5 @@ picture:
 include scripts/checks.mk
 include tools/checks.mk
 include tools/assertions.mk
+include tools/isolation.mk
 include scripts/pictures.mk

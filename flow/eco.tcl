@@ -15,15 +15,18 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner [lindex $files 0]
 }
 
+# hold under the repair margin counts as a violation. The stages before time on estimates at one capacitance
+# for both corners, and only these parasitics show the fast corner's lower capacitance, which takes about
+# 20 ps from the SRAM data inputs.
 proc violations {} {
-    with_output_to_variable text {report_worst_slack -max}
+    with_output_to_variable text {report_worst_slack -max -digits 4}
     regexp {worst slack max (\S+)} $text -> setup
-    with_output_to_variable text {report_worst_slack -min}
+    with_output_to_variable text {report_worst_slack -min -digits 4}
     regexp {worst slack min (\S+)} $text -> hold
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set count [llength [regexp -all -inline -line {\(VIOLATED\)} $limits]]
     puts "setup slack $setup ns, hold slack $hold ns, limit violations $count"
-    expr {$setup < 0 || $hold < 0 || $count > 0}
+    expr {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN) || $count > 0}
 }
 
 if {![violations]} {

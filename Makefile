@@ -140,7 +140,10 @@ $(SUMS)/finish.sum: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(SETUP) $(RCX_RULES
 $(FLOW_DIR)/6_final.def: $(SUMS)/finish.sum
 	$(call run_stage,$(PNR) flow/finish.tcl,6_1_finish)
 
-$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.def
+# the nominal extraction, and copies whose capacitance is scaled for the slow and fast corners
+FINAL_SPEFS = $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final_slow.spef $(FLOW_DIR)/6_final_fast.spef
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FINAL_SPEFS) $(FLOW_DIR)/6_final.sdc: $(FLOW_DIR)/6_final.def
 
 $(SUMS)/gds.sum: $(FLOW_DIR)/6_final.def scripts/merge_gds.py $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SC_GDS) $(SRAM_GDS)
 $(FLOW_DIR)/6_final.gds: $(SUMS)/gds.sum
@@ -155,6 +158,9 @@ gds: $(FLOW_DIR)/6_final.gds
 # clock-to-output leaks into another's.
 VIEW_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
+corner_spef_slow = $(FLOW_DIR)/6_final_slow.spef
+corner_spef_typ = $(FLOW_DIR)/6_final.spef
+corner_spef_fast = $(FLOW_DIR)/6_final_fast.spef
 VIEWS = $(FLOW_DIR)/views
 HANDOFF = $(BUILD_DIR)/handoff
 RELEASED = views
@@ -172,11 +178,12 @@ $(VIEWS)/$(DESIGN_NAME)_views.sdc: $(VIEWS)/$(DESIGN_NAME).func.sdc flow/view_sd
 	tclsh flow/view_sdc.tcl $< $@
 
 # timing views and abstract
-$(SUMS)/views.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/abstract.tcl \
+$(SUMS)/views.sum: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/abstract.tcl \
   $(SETUP) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(SUMS)/views.sum
 	@mkdir -p $(VIEWS)
-	$(call run_stage,CORNERS=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_views.sdc $(PNR) flow/abstract.tcl,7_views_$*)
+	$(call run_stage,CORNERS=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_views.sdc VIEW_SPEF=$(corner_spef_$*) \
+	  $(PNR) flow/abstract.tcl,7_views_$*)
 
 $(VIEWS)/$(DESIGN_NAME).abstract.lef: $(VIEWS)/$(DESIGN_NAME)_slow.lib
 
@@ -223,11 +230,14 @@ $(HANDOFF)/$(DESIGN_NAME).%.sdc: $(VIEWS)/$(DESIGN_NAME).%.sdc
 $(HANDOFF)/$(DESIGN_NAME).gds: $(FLOW_DIR)/6_final.gds
 $(HANDOFF)/$(DESIGN_NAME).v: $(FLOW_DIR)/6_final.v
 $(HANDOFF)/$(DESIGN_NAME).spef: $(FLOW_DIR)/6_final.spef
-$(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef:
+$(HANDOFF)/$(DESIGN_NAME)_slow.spef: $(FLOW_DIR)/6_final_slow.spef
+$(HANDOFF)/$(DESIGN_NAME)_fast.spef: $(FLOW_DIR)/6_final_fast.spef
+$(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef $(HANDOFF)/$(DESIGN_NAME)_slow.spef \
+  $(HANDOFF)/$(DESIGN_NAME)_fast.spef:
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .spef .lef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .spef _slow.spef _fast.spef .lef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 RELEASED_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib)
 
@@ -265,12 +275,12 @@ HANDOFF_SDC_CHECK = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scri
 
 define handoff_sdc_check
 	CHECK_SDC=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v \
-	  CHECK_SPEF=$(HANDOFF)/$(DESIGN_NAME).spef CHECK_HANDOFF_DIR=$(HANDOFF) timeout 900 $(HANDOFF_SDC_CHECK) > $(4) 2>&1; \
+	  CHECK_SPEF=$(HANDOFF)/$(DESIGN_NAME)_$(3).spef CHECK_HANDOFF_DIR=$(HANDOFF) timeout 900 $(HANDOFF_SDC_CHECK) > $(4) 2>&1; \
 	  status=$$?; grep -E '^(mode|read|explained|FIGURE|PASS|FAIL)' $(4); test $$status -eq 0 && grep -q '^PASS' $(4)
 endef
 
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME).$(mode).sdc) $(HANDOFF)/$(DESIGN_NAME).v \
-  $(HANDOFF)/$(DESIGN_NAME).spef
+  $(HANDOFF)/$(DESIGN_NAME)_slow.spef $(HANDOFF)/$(DESIGN_NAME)_fast.spef
 	@mkdir -p $(CHECKS_DIR)/handoff_sdc
 	failed=0; for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	  ($(call handoff_sdc_check,$(HANDOFF)/$(DESIGN_NAME).$${mode}.sdc,$${mode},$${corner},$(CHECKS_DIR)/handoff_sdc/$${mode}_$${corner}.log)) \
@@ -278,7 +288,7 @@ check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME).$(m
 	done; done; test $$failed -eq 0
 
 # the functional constraints with a renamed port and a helper sourced from outside must be refused for both
-check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef \
+check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_slow.spef \
   tests/cases/handoff_sdc_bad.sed
 	@mkdir -p $(CHECKS_DIR)/handoff_sdc_bad
 	sed -f tests/cases/handoff_sdc_bad.sed $< > $(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func.sdc
@@ -298,7 +308,7 @@ FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock
   check-isolation-bad
 FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_UTILIZATION_DEF=$(FLOW_DIR)/6_final.def CHECK_CLOCK_DEF=$(FLOW_DIR)/6_final.def \
-  CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
+  CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_POWER_DEF=$(FLOW_DIR)/6_final.def CHECK_POWER_SPEF=$(FLOW_DIR)/6_final.spef CHECK_ISOLATION_NETLIST=$(FLOW_DIR)/6_final.v
 
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) check-floorplan

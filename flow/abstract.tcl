@@ -3,7 +3,7 @@ source flow/setup.tcl
 set corner [lindex $::env(CORNERS) 0]
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_constraints $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
     $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib

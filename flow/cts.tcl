@@ -132,6 +132,33 @@ foreach pin [macro_clock_pins] {
     puts "[get_full_name $pin] tapped from [$chosen getName]"
 }
 set_dont_touch $taps
+
+# leaves that clocked only sram pins are left without a load, and go
+set unloaded 1
+while {$unloaded} {
+    set unloaded 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq "" || $output eq "NULL"} {
+            continue
+        }
+        if {[lsearch [lmap load [$output getITerms] {$load isInputSignal}] 1] >= 0 || [$output getBTerms] ne ""} {
+            continue
+        }
+        puts "unloaded clock buffer [$inst getName] removed"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set unloaded 1
+    }
+}
 detailed_placement
 
 # trunk rule

@@ -1,6 +1,8 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
+# built views and reports are kept, so that a later call does not write them again
+.SECONDARY:
 
 BUILD_DIR ?= build
 FLOW_DIR = $(BUILD_DIR)/flow

@@ -302,6 +302,10 @@ check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NA
 
 .PHONY: check-antenna-bad check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad
 
+# every check of the hand-off folder, with its bad cases
+.PHONY: check-handoff
+check-handoff: check-abstract check-abstract-bad check-antenna-bad check-handoff-sdc check-handoff-sdc-bad
+
 # full sign-off of the final layout, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=

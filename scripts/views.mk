@@ -1,0 +1,48 @@
+.PHONY: compare-views compare-views-bad
+
+# timing views against the final layout
+# the flat figures come from the router's session with one corner's libraries and parasitics, and each view
+# is then timed as the one cell of a small top in OpenSTA.
+COMPARE_DIR ?= $(CHECKS_DIR)/compare_views
+COMPARE_CORNERS = slow fast
+COMPARE_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc
+COMPARE_TOP = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_views.tcl
+
+$(COMPARE_DIR)/flat_%.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_%.spef $(COMPARE_SDC) scripts/compare_views.tcl \
+  flow/setup.tcl
+	@mkdir -p $(@D)
+	CORNERS=$* COMPARE_SESSION=flat COMPARE_CORNER=$* COMPARE_SDC=$(COMPARE_SDC) COMPARE_SPEF=$(FLOW_DIR)/6_final_$*.spef \
+	  COMPARE_DIR=$(COMPARE_DIR) COMPARE_FLAT=$@ timeout 1800 $(PNR) scripts/compare_views.tcl > $(COMPARE_DIR)/flat_$*.log 2>&1 \
+	  || { grep '^FAIL' $(COMPARE_DIR)/flat_$*.log; tail -3 $(COMPARE_DIR)/flat_$*.log; exit 1; }
+	tail -1 $(COMPARE_DIR)/flat_$*.log
+
+# corner, view, flat figures, folder
+define compare_top
+	COMPARE_SESSION=top COMPARE_CORNER=$(1) COMPARE_VIEW=$(2) COMPARE_FLAT=$(3) COMPARE_SDC=$(COMPARE_SDC) COMPARE_DIR=$(4) \
+	  timeout 600 $(COMPARE_TOP) > $(4)/top_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(view|group|clock|setup|hold|explained|FIGURE|PASS|FAIL)' $(4)/top_$(1).log; \
+	  test $$status -eq 0 && grep -q '^PASS' $(4)/top_$(1).log
+endef
+
+compare-views: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_DIR)/flat_$(corner).txt $(HANDOFF)/$(DESIGN_NAME)_$(corner).lib)
+	failed=0; for corner in $(COMPARE_CORNERS); do \
+	  ($(call compare_top,$${corner},$(HANDOFF)/$(DESIGN_NAME)_$${corner}.lib,$(COMPARE_DIR)/flat_$${corner}.txt,$(COMPARE_DIR))) \
+	  || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# the slow view against the fast layout must fail on its delays, and a view whose pix_in_ready has lost its
+# arcs must fail on the missing arc
+COMPARE_BAD = $(COMPARE_DIR)/bad
+
+compare-views-bad: $(COMPARE_DIR)/flat_fast.txt $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(HANDOFF)/$(DESIGN_NAME)_fast.lib \
+  tests/cases/compare_views_no_arc.sed
+	@mkdir -p $(COMPARE_BAD)/corner $(COMPARE_BAD)/arc
+	! ($(call compare_top,fast,$(HANDOFF)/$(DESIGN_NAME)_slow.lib,$<,$(COMPARE_BAD)/corner))
+	grep -q '^FAIL clock to disp_out_\*, late differs by' $(COMPARE_BAD)/corner/top_fast.log
+	grep -q '^FAIL setup of s_axi_\* inputs differs by' $(COMPARE_BAD)/corner/top_fast.log
+	sed -f tests/cases/compare_views_no_arc.sed $(HANDOFF)/$(DESIGN_NAME)_fast.lib > $(COMPARE_BAD)/arc/$(DESIGN_NAME)_fast.lib
+	! cmp -s $(HANDOFF)/$(DESIGN_NAME)_fast.lib $(COMPARE_BAD)/arc/$(DESIGN_NAME)_fast.lib
+	! ($(call compare_top,fast,$(COMPARE_BAD)/arc/$(DESIGN_NAME)_fast.lib,$<,$(COMPARE_BAD)/arc))
+	grep -q '^FAIL clock to pix_in_ready, late: pix_in_ready rise has no arc' $(COMPARE_BAD)/arc/top_fast.log
+	test $$(grep '^FAIL ' $(COMPARE_BAD)/arc/top_fast.log | grep -cv 'pix_in_ready\|top session') -eq 0
+	@echo "the comparison refuses the view of the wrong corner and the view without the pix_in_ready arcs"

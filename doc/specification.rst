@@ -244,9 +244,20 @@ gates of the line buffers' pipelines, the weight generators and the lanes
 stops their clock between rows. The scheduler holds its enable from each
 column issue until that column has left the lanes (26 cycles), and keeps it
 open during reset so that the synchronous resets behind it act. Two gate
-levels are the most that any flop sees. Each lane's arithmetic sees its operands only
-through registers that load when the lane has valid work, so a lane whose
-disparity lies beyond the range, or a bubble, toggles nothing downstream.
+levels are the most that any flop sees.
+
+Each lane's multipliers, sums and dividers see their operands only through
+registers that load when the lane has valid work (operand isolation), so a
+lane whose disparity lies beyond the range, or a bubble, toggles nothing
+downstream of those registers. The weight products and absolute differences
+that feed the operand registers are combinational on the lane's inputs,
+which come from the shared delay lines, so they do toggle while a lane is
+beyond the range. The isolation check (``make check-isolation``) measures
+this on gate-level runs of a netlist. It splits the cycles of the idle run and
+of the narrow run (ranges of 1 to 11 in most frames, so lane 1 lies beyond
+the range in later passes) into working and isolated cycles by each lane's
+valid pipeline, and counts the toggles of the operand registers and of every
+net behind them. It fails when any of them toggles in an isolated cycle.
 
 Full load is one row in every 8,000-cycle line time, half load one row in
 alternate line times, and idle has the clocks running and no frames. The
@@ -385,6 +396,82 @@ double-width, double-spacing rule, from the south channel to the centre.
 The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
 of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the
 slow corner), and delay cells pad the rest.
+
+Placement by unit
+~~~~~~~~~~~~~~~~~
+
+The picture shows the placed design of the signed-off layout, drawn by ``make
+picture-units``, with the cells of each unit in their own colour, the macros
+as outlines and the ports on the die edge.
+
+.. image:: images/cutbank_asw_units.png
+   :width: 100%
+
+Synthesis is flat, so only registers, clock gates, macros and the SRAMs' tie
+cells keep their hierarchical names. Any other cell takes the unit that is
+most common among the named cells first reached in its fan-out, searched up
+to eight levels deep, and otherwise in its fan-in. Of 31,694 cells, 5,560 are
+named, 24,322 follow their fan-out, 1,605 their fan-in and 203 are clock-tree
+cells and gates. Four remain unattributed (the tie cells of the constant read
+response and their port buffers). The regions come from the floorplan table:
+the centre band lies between the south macros' top edge (y = 202.68 um) and
+the lower edge of u_winner.u_ram (y = 880.74 um), and west and east are thirds
+of the die width. The extent holds the middle 90% of a unit's cells.
+
+================  =====  =============  ============  ==========  ===========  =====
+Unit              Cells  Centroid (um)  x extent      y extent    Region       Share
+================  =====  =============  ============  ==========  ===========  =====
+u_pix_in          2,400  349, 489       30 to 1,089   301 to 697  west         71%
+u_lb_ref          1,980  608, 744       251 to 1,041  539 to 868  north        94%
+u_lb_tgt          1,934  574, 352       240 to 989    248 to 576  south        91%
+u_weight_vref     1,801  546, 471       370 to 784    331 to 701  centre band  100%
+u_weight_vtgt     1,689  527, 356       346 to 744    293 to 425  centre band  100%
+u_weight_href     1,618  1,173, 520     1,060 to      369 to 622  centre band  100%
+                                        1,271
+u_weight_htgt     1,469  1,132, 455     1,015 to      342 to 527  centre band  100%
+                                        1,270
+g_lane[0].u_lane  8,002  1,061, 532     404 to 1,628  266 to 818  centre band  99%
+g_lane[1].u_lane  7,250  905, 644       195 to 1,557  482 to 803  centre band  100%
+u_winner          521    1,428, 804     1,223 to      731 to 837  north-east   97%
+                                        1,623
+u_disp_out        475    1,341, 732     927 to 1,656  512 to 815  north-east   66%
+u_regs            1,524  1,099, 272     965 to 1,238  17 to 365   south-east   43%
+u_sched           816    866, 600       720 to 992    459 to 720  none
+================  =====  =============  ============  ==========  ===========  =====
+
+The placement follows the planned flow from west to east. The input queue
+stands at the pixel pins, the capture registers of each line buffer run along
+their own macros, the rotators, the vertical weight generators and the
+vertical passes of both lanes lie west of the centre, and the horizontal
+weight generators and horizontal passes lie east of it, between the line
+buffers. The winner buffer lies under its macro, and the read-out's output
+queue stands at the disparity pins.
+
+Three groups lie away from the plan, and none of them for timing:
+
+* The settings copy of u_pix_in stands beside the weight generators that it
+  feeds, so about 30% of u_pix_in lies east of the west third.
+* The register file's settings bank lies next to that copy (241 nets join
+  them), and only its AXI4-Lite front end (read data, responses and ready
+  flags) stands at the AXI4-Lite pins, so 43% of u_regs falls in the
+  south-east region.
+* The read-out's row and frame registers lie in the centre beside the
+  scheduler and the input queue that they control.
+
+Before run r12 the placement differed in two places. Lane 0's horizontal
+pass, the target horizontal weights and the target line buffer's horizontal
+window filled the south-east corner below the band (40% of u_weight_htgt in
+the band), and lane 0's column tag line ran up the 107 um channel between
+u_lb_ref.u_lo and u_winner.u_ram to y = 1,032 um. The timer, run on that
+placed layout at the slow corner with ideal clocks, gave at least 1.95 ns of
+setup slack on every path through those groups (worst overall +0.97 ns, on
+the SRAM read capture), so timing did not put them there. The placer spreads
+cells evenly, and the corner and the channel, with about 3,300 cells of room,
+took the most loosely bound groups. Run r12 closed both areas with placement
+blockages (PLACE_BLOCKAGES in the placement settings), leaving the 14 rows
+along the south edge that keep the AXI4-Lite front end at its pins. Both lanes
+and the horizontal weights then lie in the band (99% and more), and the
+routed wire length fell from 1.5366e6 to 1.5321e6 um.
 
 Budgets
 -------

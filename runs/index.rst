@@ -104,3 +104,39 @@ SIGNOFF_ARGS=--record).
      - 0
      - 0
      - cells 591,342
+   * - r10
+     - 9ed4b7c, fixed outline and port diodes
+     - layout and timing groups
+     - +1.319
+     - 0
+     - +0.066
+     - 0
+     - 0 (router)
+     - cells 591,880
+   * - r11
+     - 034e45e and ff53738, flow under test
+     - slack and electrical
+     - +1.311
+     - 0
+     - +0.134
+     - 0
+     - 0 (router)
+     - 1,074,904
+   * - r12
+     - 0cb1fcb and the flow of r11, placement blockages
+     - slack and electrical
+     - +1.314
+     - 0
+     - +0.130
+     - 0
+     - 0 (router)
+     - cells 594,290
+   * - r13
+     - e182b02, hand-off views
+     - view comparison, hand-off SDC check
+     - +1.331
+     - 0
+     - +0.133
+     - not run
+     - not run
+     - not recorded

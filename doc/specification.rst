@@ -288,12 +288,12 @@ strap width. Each crossing passes about I_seg through its cuts.
 Input                  Value            Source
 =====================  ===============  ================================================
 supply                 1.20 V           typical corner
-power                  51.97 mW         sign-off of runs r07 and r09, typical corner,
-                                        testbench workload run
-current I per rail     43.31 mA         power over supply
-straps per net N       33               routed DEF of run r07
-strap length L         1,092.86 um      routed DEF of run r07
-strap width w          2.2 um           routed DEF of run r07
+power                  51.65 mW         sign-off of run r14, typical corner, testbench
+                                        workload run
+current I per rail     43.04 mA         power over supply
+straps per net N       33               final DEF of run r14
+strap length L         1,092.86 um      final DEF of run r14
+strap width w          2.2 um           final DEF of run r14
 crossing pitch p       100 um           Cutbank-ASW integration notes
 R_sq of TopMetal1      0.021 ohm/sq     the kit's technology LEF (RESISTANCE RPERSQ),
                                         the maximum of RSTM1 (minimum 15, target 18,
@@ -309,16 +309,16 @@ and draws more than full load (31.24 mW in run r08). The uniform share spreads
 the current evenly over the straps and along them, so I_seg = I / N x p / L.
 The worst segment comes from the sign-off's power of every instance in the
 same run, given to the nearest VDD strap (an SRAM spread over its outline) and
-summed over a 100 um window along each strap. It is 0.435 mW (0.363 mA) on the
-strap at x = 460.08 um, three times the uniform share.
+summed over a 100 um window along each strap. It is 0.427 mW (0.356 mA) on the
+strap at x = 360.08 um, three times the uniform share.
 
 =====================  ==================  ==================
 Per segment            Uniform share       Worst segment
 =====================  ==================  ==================
-I_seg                  0.120 mA            0.363 mA
+I_seg                  0.119 mA            0.356 mA
 R_seg                  0.955 ohm           0.955 ohm
 strap, I_seg R_seg/8   0.014 mV, 0.001%    0.043 mV, 0.004%
-cuts, I_seg x 2.2/5    0.053 mV, 0.004%    0.160 mV, 0.013%
+cuts, I_seg x 2.2/5    0.052 mV, 0.004%    0.157 mV, 0.013%
 =====================  ==================  ==================
 
 The 3% limit (Budgets, Static IR drop) counts within the block. Applied here
@@ -328,20 +328,19 @@ given to the top.
 ==================================  ===================  =======================
 Part of the path                    Drop, worst point    Source
 ==================================  ===================  =======================
-block, from ideal TopMetal1 straps  0.679 mV, 0.057%     sign-off of runs r07
-to the cells                                             and r09, VDD (VSS
-                                                         0.664 mV)
+block, from ideal TopMetal1 straps  0.506 mV, 0.042%     sign-off of run r14,
+to the cells                                             VSS (VDD 0.482 mV)
 TopMetal1 between two crossings     0.043 mV, 0.004%     worst segment above
-TopVia2 cuts at a crossing          0.160 mV, 0.013%     worst segment above
+TopVia2 cuts at a crossing          0.157 mV, 0.013%     worst segment above
 the top, from its supply to the     30.0 mV, 2.5%        share given to the top
 TopVia2 cuts
-total                               30.9 mV, 2.57%       limit 36 mV, 3%
+total                               30.7 mV, 2.56%       limit 36 mV, 3%
 ==================================  ===================  =======================
 
 The sheet resistance of TopMetal1 rises by 3,700 ppm/K (section 2.13 of the
-process specification), so at 125 C the strap's drop is 37% higher (0.059 mV
+process specification), so at 125 C the strap's drop is 37% higher (0.058 mV
 for the worst segment), which changes the total by less than 0.01%. A strap
-fed only at its two ends would add 1.71 mV (0.14%) with the uniform share, so
+fed only at its two ends would add 1.70 mV (0.14%) with the uniform share, so
 the 100 um pitch is not critical.
 
 Floorplan and clocking

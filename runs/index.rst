@@ -7,7 +7,7 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of run r07 as the sign-off
+the run's name. `signoff.csv` holds the figures of run r14 as the sign-off
 command wrote them with its --record option (make signoff
 SIGNOFF_ARGS=--record).
 
@@ -140,3 +140,30 @@ SIGNOFF_ARGS=--record).
      - not run
      - not run
      - not recorded
+   * - r14
+     - 83c234c, clean checkout
+     - make signoff, SIGNOFF PASS, recorded
+     - +1.324
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - cells 594,332
+   * - r15
+     - 4c915d7, layout of r14
+     - make handoff and its checks
+     - +1.331
+     - 0
+     - +0.133
+     - not run
+     - not run
+     - not recorded
+   * - r16
+     - 4c915d7, layout of r14
+     - signoff --release, SIGNOFF PASS
+     - +1.324
+     - 0
+     - +0.127
+     - 0
+     - 0 (extra rules left out)
+     - cells 594,332

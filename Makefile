@@ -305,7 +305,7 @@ check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NA
 # every check of the hand-off folder, with its bad cases
 .PHONY: check-handoff
 check-handoff: check-abstract check-abstract-bad check-antenna-bad check-handoff-sdc check-handoff-sdc-bad compare-views \
-  compare-views-bad
+  compare-views-bad check-release-pins check-release-pins-bad compare-release-views compare-release-views-bad
 
 # full sign-off of the final layout, with the project's own checks
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv

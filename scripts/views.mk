@@ -46,3 +46,55 @@ compare-views-bad: $(COMPARE_DIR)/flat_fast.txt $(HANDOFF)/$(DESIGN_NAME)_slow.l
 	grep -q '^FAIL clock to pix_in_ready, late: pix_in_ready rise has no arc' $(COMPARE_BAD)/arc/top_fast.log
 	test $$(grep '^FAIL ' $(COMPARE_BAD)/arc/top_fast.log | grep -cv 'pix_in_ready\|top session') -eq 0
 	@echo "the comparison refuses the view of the wrong corner and the view without the pix_in_ready arcs"
+
+# release 1.0 views against the hand-off folder
+# a respin keeps the outline, the pins and the port budgets of release 1.0, which the SoC has placed
+RELEASE_1_0 = views/release_1.0
+RELEASE_CHECKS = $(CHECKS_DIR)/release
+RELEASE_CORNERS = slow fast
+CHECK_RELEASE_PINS = python3 scripts/check_release_pins.py --released $(RELEASE_1_0)/$(DESIGN_NAME).lef
+
+.PHONY: check-release-pins check-release-pins-bad compare-release-views compare-release-views-bad
+
+check-release-pins: $(HANDOFF)/$(DESIGN_NAME).lef $(RELEASE_1_0)/$(DESIGN_NAME).lef
+	@mkdir -p $(RELEASE_CHECKS)
+	$(CHECK_RELEASE_PINS) --lef $< > $(RELEASE_CHECKS)/pins.txt || { grep '^FAIL' $(RELEASE_CHECKS)/pins.txt; exit 1; }
+	grep -v '^PASS pin ' $(RELEASE_CHECKS)/pins.txt
+
+# a copy with disp_out_ready moved along the east edge must be refused for that pin alone
+check-release-pins-bad: $(HANDOFF)/$(DESIGN_NAME).lef $(RELEASE_1_0)/$(DESIGN_NAME).lef tests/cases/release_pins_bad.sed
+	@mkdir -p $(RELEASE_CHECKS)/pins_bad
+	sed -f tests/cases/release_pins_bad.sed $< > $(RELEASE_CHECKS)/pins_bad/$(DESIGN_NAME).lef
+	! cmp -s $< $(RELEASE_CHECKS)/pins_bad/$(DESIGN_NAME).lef
+	! $(CHECK_RELEASE_PINS) --lef $(RELEASE_CHECKS)/pins_bad/$(DESIGN_NAME).lef > $(RELEASE_CHECKS)/pins_bad/pins.txt
+	grep '^FAIL ' $(RELEASE_CHECKS)/pins_bad/pins.txt
+	grep -q '^FAIL pin disp_out_ready: shapes not in the release: Metal3 RECT 1670.16 700.28 1670.88 700.48;' \
+	  $(RELEASE_CHECKS)/pins_bad/pins.txt
+	test $$(grep -c '^FAIL ' $(RELEASE_CHECKS)/pins_bad/pins.txt) -eq 1
+	@echo "the release pin check refuses the moved disp_out_ready"
+
+# corner, new view, report
+define compare_release
+	python3 scripts/compare_release_views.py --design $(DESIGN_NAME) --corner $(1) --lib $(2) \
+	  --released $(RELEASE_1_0)/$(DESIGN_NAME)_$(1).lib > $(3); status=$$?; grep -v '^PASS' $(3); test $$status -eq 0
+endef
+
+compare-release-views: $(foreach corner,$(RELEASE_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
+  $(RELEASE_1_0)/$(DESIGN_NAME)_$(corner).lib)
+	@mkdir -p $(RELEASE_CHECKS)
+	failed=0; for corner in $(RELEASE_CORNERS); do \
+	  ($(call compare_release,$${corner},$(HANDOFF)/$(DESIGN_NAME)_$${corner}.lib,$(RELEASE_CHECKS)/views_$${corner}.txt)) \
+	  || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# a fast view whose pix_in_ready has lost its arcs must fail on those arcs alone
+compare-release-views-bad: $(HANDOFF)/$(DESIGN_NAME)_fast.lib $(RELEASE_1_0)/$(DESIGN_NAME)_fast.lib \
+  tests/cases/compare_views_no_arc.sed
+	@mkdir -p $(RELEASE_CHECKS)/views_bad
+	sed -f tests/cases/compare_views_no_arc.sed $< > $(RELEASE_CHECKS)/views_bad/$(DESIGN_NAME)_fast.lib
+	! cmp -s $< $(RELEASE_CHECKS)/views_bad/$(DESIGN_NAME)_fast.lib
+	! ($(call compare_release,fast,$(RELEASE_CHECKS)/views_bad/$(DESIGN_NAME)_fast.lib,$(RELEASE_CHECKS)/views_bad/views_fast.txt))
+	grep -q '^FAIL fast pix_in_ready: arc clk rising_edge late (.*) is only in the released view' \
+	  $(RELEASE_CHECKS)/views_bad/views_fast.txt
+	test $$(grep '^FAIL ' $(RELEASE_CHECKS)/views_bad/views_fast.txt | grep -cv 'pix_in_ready') -eq 0
+	@echo "the release view comparison refuses the view without the pix_in_ready arcs"

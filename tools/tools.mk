@@ -4,6 +4,9 @@ export THREADS
 SYNTH = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# router hooks, sourced by the layout scripts
+export HOLD_REPAIR_HOOK = tools/hold_repair.tcl
+
 # equivalence of the placed netlist against the rtl
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder of
 # build/flow/equiv with its inputs one folder below.

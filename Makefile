@@ -131,7 +131,7 @@ $(ECO_INPUT)/report.json: $(SUMS)/eco_input.sum
 	  --out $(ECO_INPUT) > $(LOG_DIR)/5_3_eco_input.log 2>&1; test $$? -le 1
 	tail -3 $(LOG_DIR)/5_3_eco_input.log
 
-$(SUMS)/eco.sum: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUT)/report.json flow/eco.tcl $(SETUP)
+$(SUMS)/eco.sum: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUT)/report.json flow/eco.tcl $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE)
 $(FLOW_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
 	$(call run_stage,ECO_PARASITICS=$(ECO_INPUT)/parasitics $(PNR) flow/eco.tcl,5_3_eco)
 

@@ -105,6 +105,12 @@ export CLOCK_SKEW_LIMIT = 0.6
 export REPAIR_DONT_USE_CELLS = $(filter-out sg13g2_dlygate*,$(DONT_USE_CELLS))
 export HOLD_SLACK_MARGIN = 0.1
 
+# eco on sign-off's parasitics
+# the nets that the eco changes are routed again after its timing, and sign-off then read the SRAM address
+# inputs up to 14 ps below the eco's figure (run r17). The eco therefore repairs hold to 20 ps over
+# sign-off's bar.
+export ECO_HOLD_MARGIN = 0.12
+
 # global route
 export GRT_ADJUST_METAL2 = 0.5
 export GRT_ADJUST_METAL3 = 0.4

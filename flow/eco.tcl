@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source $::env(HOLD_REPAIR_HOOK)
 set ::clock_tree_built 1
 load_stage 5_2_route
 
@@ -15,9 +16,9 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner [lindex $files 0]
 }
 
-# hold under the repair margin counts as a violation. The stages before time on estimates at one capacitance
-# for both corners, and only these parasitics show the fast corner's lower capacitance, which takes about
-# 20 ps from the SRAM data inputs.
+# worst slacks and limit violations
+# the stages before time on estimates at one capacitance for both corners, and only these parasitics show the
+# fast corner's lower capacitance, which takes about 20 ps from the SRAM data inputs.
 proc violations {} {
     with_output_to_variable text {report_worst_slack -max -digits 4}
     regexp {worst slack max (\S+)} $text -> setup
@@ -26,13 +27,13 @@ proc violations {} {
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set count [llength [regexp -all -inline -line {\(VIOLATED\)} $limits]]
     puts "setup slack $setup ns, hold slack $hold ns, limit violations $count"
-    expr {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN) || $count > 0}
 }
 
-if {![violations]} {
-    puts "nothing to repair"
-    save_stage 5_3_eco
-    exit 0
+# the shift constraints set every clock, port delay, driver and case value again, so a session that reads
+# them over the functional ones times the shift mode
+proc shift_mode {} {
+    read_constraints $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
 }
 
 # pins of every net before the repair
@@ -60,11 +61,23 @@ set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+violations
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# hold in the functional mode
+# the router's default repair also pads ends that meet the margin narrowly. On these parasitics that took 606
+# cells for 21 ends under the margin (run r17), so the hook repairs only the ends under it.
+repair_hold_to_margin $::env(ECO_HOLD_MARGIN)
+violations
+
+# hold in the shift mode
+shift_mode
+violations
+repair_hold_to_margin $::env(ECO_HOLD_MARGIN)
+violations
 
 set locked {}
 foreach inst [$block getInsts] {

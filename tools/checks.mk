@@ -79,7 +79,7 @@ check-clock-bad: $(CHECK_CLOCK_DEF)
 	grep -q '^FAIL skew' $(CHECKS_DIR)/clock_bad/check_clock.log
 	@echo "the clock check refuses the late flop"
 
-# standard-cell power at three loads, activity from the bench on the netlist
+# standard-cell power at three loads and by cell group, activity from the bench on the netlist
 # registers start at 0, because from an unknown start the bench's frames stall in four states. A run that ends
 # with BENCH FAIL still gives its activity, and the power check then fails on its log.
 CHECK_POWER_NETLIST ?= $(FLOW_DIR)/3_place.v
@@ -95,26 +95,39 @@ $(POWER_DIR)/%.saif: $(CHECK_POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS)
 	  grep -E '^(test|BENCH)' $(@D)/$*.log; grep -q '^BENCH ' $(@D)/$*.log
 	mv $@.new $@
 
+# the sign-off workload, with rows back to back, is reported beside the three loads and held to no share
+POWER_REPORTED_LOADS = workload
+
 define power_check
-	CHECK_POWER_DEF=$(CHECK_POWER_DEF) CHECK_POWER_SPEF=$(CHECK_POWER_SPEF) CHECK_POWER_LIB_FILES="$(POWER_LIB_FILES)" \
-	  CHECK_POWER_SAIF_DIR=$(1) CHECK_POWER_SCOPE=$(BENCH_TOP)/dut \
+	CHECK_POWER_DEF=$(CHECK_POWER_DEF) CHECK_POWER_SPEF=$(CHECK_POWER_SPEF) CHECK_POWER_LIB_FILES="$(or $(3),$(POWER_LIB_FILES))" \
+	  CHECK_POWER_SAIF_DIR=$(1) CHECK_POWER_SCOPE=$(BENCH_TOP)/dut CHECK_POWER_REPORTED_LOADS="$(POWER_REPORTED_LOADS)" \
 	  timeout 900 $(CHECK_PNR) scripts/check_power.tcl > $(2) 2>&1; \
 	  status=$$?; grep -E '^(layout|parasitics|test=|FIGURE|PASS|FAIL)' $(2); \
 	  test $$status -eq 0 && grep -q '^PASS' $(2)
 endef
 
-check-power: $(CHECK_POWER_DEF) $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).saif)
+check-power: $(CHECK_POWER_DEF) $(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),$(POWER_DIR)/$(load).saif)
 	$(call power_check,$(POWER_DIR),$(POWER_DIR)/check_power.log)
 
-# full-load activity given for all three loads must break both shares
+# full-load activity given for every load must break both shares, and a cell library whose one-site fill cell
+# leaks 1 uW must break the sum of the cell groups, which leave the fill cells out
+POWER_BAD_LIB = $(CHECKS_DIR)/power_bad/fill_leakage.lib
+
 check-power-bad: $(CHECK_POWER_DEF) $(POWER_DIR)/fullload.saif
 	@mkdir -p $(CHECKS_DIR)/power_bad
-	$(foreach load,$(POWER_LOADS),cp $(POWER_DIR)/fullload.saif $(CHECKS_DIR)/power_bad/$(load).saif; \
+	$(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),cp $(POWER_DIR)/fullload.saif $(CHECKS_DIR)/power_bad/$(load).saif; \
 	  cp $(POWER_DIR)/fullload.log $(CHECKS_DIR)/power_bad/$(load).log;)
 	! ($(call power_check,$(CHECKS_DIR)/power_bad,$(CHECKS_DIR)/power_bad/check_power.log))
 	grep -q '^FAIL halfload draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
 	grep -q '^FAIL idle draws 100.0% of full load' $(CHECKS_DIR)/power_bad/check_power.log
-	@echo "the power check refuses full-load activity at idle and half load"
+	! grep -q '^FAIL test=.*groups add up' $(CHECKS_DIR)/power_bad/check_power.log
+	sed '/cell (sg13g2_fill_1)/,/cell_leakage_power/s/cell_leakage_power : 0;/cell_leakage_power : 1000000;/' \
+	  $(firstword $(POWER_LIB_FILES)) > $(POWER_BAD_LIB)
+	! cmp -s $(firstword $(POWER_LIB_FILES)) $(POWER_BAD_LIB)
+	! ($(call power_check,$(CHECKS_DIR)/power_bad,$(CHECKS_DIR)/power_bad/check_power_fill.log, \
+	  $(POWER_BAD_LIB) $(wordlist 2,$(words $(POWER_LIB_FILES)),$(POWER_LIB_FILES))))
+	grep -q '^FAIL test=fullload: groups add up to' $(CHECKS_DIR)/power_bad/check_power_fill.log
+	@echo "the power check refuses full-load activity at idle and half load, and cell groups that miss the leaking fill"
 
 # one full-size frame through the rtl, too long for the regular bench runs
 check-fullheight: $(VERILOG_FILES) $(BENCH_FILES)

@@ -20,6 +20,127 @@ proc fail {message} {
     incr ::failures
 }
 
+# cell groups
+# a clock tree buffer is a buffer or inverter that drives a clock net, or a cell that the clock tree stage
+# named (clkbuf, clock_balance, sram_clock_tap). The spare cells, flop included, and their ties form a group
+# of their own. The hold group takes the repair's hold buffers and every delay
+# cell, also those that the repair named load_slew or rebuffer. Fill cells draw nothing and are left out, which
+# the sum of the groups confirms.
+set group_names {clock_tree clock_gates flops hold_delay spare other}
+foreach group [concat $group_names sram] {
+    set members($group) {}
+}
+set grouped_cells {}
+set group_of {}
+
+proc drives_clock {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $pin clocks] ne ""} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+
+foreach cell [get_cells -filter "ref_name !~ sg13g2_fill*"] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+        set group sram
+    } elseif {[string match spare_* $name]} {
+        set group spare
+    } elseif {$master in {sg13g2_slgcp_1 sg13g2_lgcp_1}} {
+        set group clock_gates
+    } elseif {[dict exists $registers $name]} {
+        set group flops
+    } elseif {[string match hold* $name] || [string match sg13g2_dlygate* $master]} {
+        set group hold_delay
+    } elseif {[regexp {^(clkbuf|clock_|sram_clock)} $name]
+              || (([get_property $cell is_buffer] || [get_property $cell is_inverter]) && [drives_clock $cell])} {
+        set group clock_tree
+    } else {
+        set group other
+    }
+    lappend members($group) $cell
+    lappend grouped_cells $cell
+    dict set group_of $name $group
+}
+
+foreach group [concat $group_names sram] {
+    set area($group) 0.0
+    foreach cell $members($group) {
+        set area($group) [expr {$area($group) + [get_property [get_property $cell liberty_cell] area]}]
+    }
+    puts [format "group %-11s %6d cells %10.1f um2" $group [llength $members($group)] $area($group)]
+}
+
+# power by group
+# the instance report goes to a file, kept beside the activity, because OpenROAD prints it past
+# with_output_to_variable.
+proc group_power {load cells macros} {
+    set file $::env(CHECK_POWER_SAIF_DIR)/$load.instances.rpt
+    report_power -instances $::grouped_cells -digits 6 > $file
+    set channel [open $file]
+    set report [read $channel]
+    close $channel
+
+    foreach group [concat $::group_names sram] {
+        set watts($group) 0.0
+        set rows($group) 0
+    }
+    set strangers 0
+    foreach line [split $report \n] {
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage total name]
+            || ![string is double -strict $total]} {
+            continue
+        }
+        set name [string map {\\ {}} $name]
+        if {![dict exists $::group_of $name]} {
+            incr strangers
+            continue
+        }
+        set group [dict get $::group_of $name]
+        set watts($group) [expr {$watts($group) + $total}]
+        incr rows($group)
+    }
+
+    if {$strangers} {
+        fail "test=$load: $strangers instances of the power report are in no group"
+    }
+
+    set sum 0.0
+    puts [format "%-12s %7s %12s %10s %8s" group cells "area (um2)" "power (mW)" share]
+    foreach group [concat $::group_names sram] {
+        if {$rows($group) != [llength $::members($group)]} {
+            fail "test=$load: $rows($group) of [llength $::members($group)] $group instances read from the power report"
+        }
+        set milliwatts($group) [expr {1000.0 * $watts($group)}]
+        if {$group eq "sram"} {
+            puts [format "%-12s %7d %12.1f %10.3f" $group $rows($group) $::area($group) $milliwatts($group)]
+            continue
+        }
+        set sum [expr {$sum + $milliwatts($group)}]
+        set share [expr {$cells > 0 ? 100.0 * $milliwatts($group) / $cells : 0.0}]
+        puts [format "%-12s %7d %12.1f %10.3f %7.1f%%" $group $rows($group) $::area($group) $milliwatts($group) $share]
+    }
+    puts [format "%-12s %7s %12s %10.3f" "cells, sum" "" "" $sum]
+    foreach group [concat $::group_names sram] {
+        puts [format "FIGURE power_%s_%s_mw %.3f" $load $group $milliwatts($group)]
+    }
+
+    if {abs($sum - $cells) > 0.001 * $cells} {
+        fail [format "test=%s: groups add up to %.3f mW, standard cells %.3f mW" $load $sum $cells]
+    }
+    if {abs($milliwatts(sram) - $macros) > 0.001 * $macros} {
+        fail [format "test=%s: sram instances add up to %.3f mW, macros %.3f mW" $load $milliwatts(sram) $macros]
+    }
+}
+
 # standard cells are every group but the macros and pads
 proc cell_power {load} {
     set saif $::env(CHECK_POWER_SAIF_DIR)/$load.saif
@@ -60,10 +181,16 @@ proc cell_power {load} {
     puts [format "test=%s: %.1f%% of pins annotated, standard cells %.3f mW, macros %.3f mW" $load $share $cells \
         [expr {1000.0 * [dict get $groups Macro]}]]
     puts [format "FIGURE power_%s_mw %.3f" $load $cells]
+    group_power $load $cells [expr {1000.0 * [dict get $groups Macro]}]
     return $cells
 }
 
-foreach load {fullload halfload idle} {
+# loads in the environment are reported and held to no share
+set reported_loads {}
+if {[info exists ::env(CHECK_POWER_REPORTED_LOADS)]} {
+    set reported_loads $::env(CHECK_POWER_REPORTED_LOADS)
+}
+foreach load [concat {fullload halfload idle} $reported_loads] {
     set power($load) [cell_power $load]
 }
 

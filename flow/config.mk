@@ -76,6 +76,16 @@ export PLACE_BLOCKAGES = 1111.52 870.98 1218.08 1103.76 1131.68 64.26 1660.80 24
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# spare cells
+# each SPARE_GRIDS entry (x0 y0 x1 y1 in um, columns, rows) splits its box into equal shares with a group at
+# the centre of each: the 14 rows of the AXI4-Lite front end along the south-east edge, then the band between
+# the macro halos. The count is derived in the specification's floorplan section. Every input is tied low,
+# the flop's clock and reset too, so that the flop holds 0 and joins no clock tree.
+export SPARE_GRIDS = 1131.84 11.34 1660.80 64.26 3 1 10.08 242.68 1660.80 840.74 9 4
+export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_and2_1 sg13g2_or2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dfrbpq_1
+export SPARE_TIE_FANOUT = 8
+
 # placement repair
 export PORT_BUFFER = sg13g2_buf_1
 export SETUP_SLACK_MARGIN = 0.0

@@ -60,7 +60,18 @@ foreach clock {clk aclk} {
     lappend flop_arrivals {*}$arrivals
 }
 
-set registers [llength [all_registers -clock_pins]]
+# spare flops
+# their clock pins sit on tie cells, so they belong to no clock and are left out. A spare that a metal change
+# has clocked counts again.
+set spares 0
+foreach pin [get_pins -quiet spare_*/CLK] {
+    if {[get_property $pin clocks] eq ""} {
+        incr spares
+    }
+}
+puts "spare flops without a clock, left out: $spares"
+
+set registers [expr {[llength [all_registers -clock_pins]] - $spares}]
 if {$registers != $counted} {
     puts "FAIL [expr {$registers - $counted}] of $registers register clock pins are on neither clk nor aclk"
     incr failures

@@ -11,6 +11,8 @@ LIMIT = 90.0
 GATE = re.compile(r"sg13g2_slgcp_\d+$")
 FLOP = re.compile(r"sg13g2_s?df\w+$")
 THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate\w*)_\d+$")
+SPARE = re.compile(r"spare_\w+$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -58,6 +60,16 @@ def clock_gate_of(net, instances, driver):
     return None
 
 
+# spare flops have their clock pin on a tie cell and hold a constant, so they are left out of the share. One
+# that a metal change has clocked counts again.
+def is_spare(name, instances, driver):
+    clock = instances[name][1].get("CLK")
+    if not SPARE.match(name) or clock not in driver:
+        return False
+    source = driver[clock][0]
+    return source in instances and TIE.match(instances[source][0]) is not None
+
+
 def module_prefix(name):
     parts = name.split(".")[:-1]
     if not parts:
@@ -87,6 +99,8 @@ def main():
         return 1
 
     flops = [name for name, (master, _) in instances.items() if FLOP.match(master)]
+    spares = [name for name in flops if is_spare(name, instances, driver)]
+    flops = [name for name in flops if name not in spares]
     if not flops:
         print("FAIL no flip-flops in %s" % args.netlist)
         return 1
@@ -103,6 +117,7 @@ def main():
     gated = len(flops) - sum(ungated.values())
     share = 100.0 * gated / len(flops)
     print("%s: %d flip-flops, %d behind %d clock gates" % (args.netlist, len(flops), gated, len(gates)))
+    print("spare flip-flops left out of the share: %d" % len(spares))
     for prefix, count in sorted(ungated.items(), key=lambda item: (-item[1], item[0])):
         print("ungated %6d %s" % (count, prefix))
     print("FIGURE clock_gated_flops_pct %.2f" % share)

@@ -23,12 +23,14 @@ UNITS = [
     ("u_sched", "scheduler", "#ffd92f", None),
 ]
 CLOCK = ("clock", "clock tree and clock gates", "#000000", None)
+SPARE = ("spare", "spare cells (spare_*)", "#ff00ff", None)
 REST = ("rest", "rest (reset synchronizers)", "#9a9a9a", None)
 UNATTRIBUTED = ("unattributed", "unattributed", "#dadada", None)
-CLASSES = UNITS + [CLOCK, REST, UNATTRIBUTED]
+CLASSES = UNITS + [CLOCK, SPARE, REST, UNATTRIBUTED]
 CLASS_ORDER = {entry[0]: index for index, entry in enumerate(CLASSES)}
 
 CLOCK_NAMES = ["clkbuf_*", "clock_balance*", "sram_clock_tap*"]
+SPARE_NAMES = ["spare_*"]
 CLOCK_GATE_MASTERS = ["sg13g2_slgcp_*", "sg13g2_lgcp_*"]
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 SKIPPED_MASTERS = ["sg13g2_fill_*", "sg13g2_decap_*"]
@@ -190,6 +192,10 @@ def attribute(components, masters, nets):
             drawn[name] = "clock"
             how["clock"] += 1
             continue
+        if matches(name, SPARE_NAMES):
+            drawn[name] = "spare"
+            how["spare"] += 1
+            continue
         if unit_of[name]:
             drawn[name] = unit_of[name]
             how["named"] += 1
@@ -289,8 +295,8 @@ boxes = {name: cell_box(masters, *components[name]) for name in components}
 macros = {name: boxes[name] for name, (master, _, _, _) in components.items() if masters[master][3]}
 
 placement = placement_table(drawn, unit_of, boxes, planned_regions(die, macros))
-summary = "%d cells drawn: %d named, %d by fan-out, %d by fan-in, %d clock tree, %d unattributed" % (
-    len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"], how["unattributed"])
+summary = "%d cells drawn: %d named, %d by fan-out, %d by fan-in, %d clock tree, %d spare, %d unattributed" % (
+    len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"], how["spare"], how["unattributed"])
 print(summary)
 print("\n".join(placement))
 if "table" in globals():
@@ -392,8 +398,8 @@ caption = [
     "Clock pins are not followed. Clock tree: clkbuf*, clock_balance*, sram_clock_tap* and the clock gates.",
     "Fill and decap cells are not drawn. Of %s cells, %s are named, %s go by fan-out and %s by fan-in, %s are" % tuple(
         "{:,}".format(n) for n in (len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"])),
-    "clock tree and %s are unattributed. Drawn by scripts/unit_image.py (make picture-units)." % "{:,}".format(
-        how["unattributed"]),
+    "clock tree, %s are spare cells and %s are unattributed. Drawn by scripts/unit_image.py (make picture-units)." % tuple(
+        "{:,}".format(n) for n in (how["spare"], how["unattributed"])),
 ]
 caption_top = legend_top - rows * line_height - text_size * 0.6
 for index, line in enumerate(caption):
@@ -423,6 +429,7 @@ show(layers["unattributed"], UNATTRIBUTED[2], "#b0b0b0")
 show(layers["rest"], REST[2], REST[2])
 for key, _, fill, _ in UNITS + [CLOCK]:
     show(layers[key], fill, fill)
+show(layers["spare"], SPARE[2], SPARE[2], width=3)
 show(outline_layer, "#ffffff", "#404040", hollow=True)
 show(macro_layer, "#ffffff", "#000000", width=2, hollow=True)
 show(text_layer, "#000000", "#000000")

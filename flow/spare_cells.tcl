@@ -1,0 +1,134 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::env(TIELO_CELL_AND_PORT) tie_name tie_port
+set tie_master [$db findMaster $tie_name]
+
+# group layout
+# each group stands in one row, a tie cell ahead of the first cell that it feeds
+set group {}
+set ties 0
+set tie_loads $::env(SPARE_TIE_FANOUT)
+set counts {}
+foreach name $::env(SPARE_CELLS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+        fail "spare cell $name is not in the library"
+    }
+    set inputs {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            lappend inputs [$mterm getName]
+        }
+    }
+    set pins {}
+    foreach pin $inputs {
+        if {$tie_loads == $::env(SPARE_TIE_FANOUT)} {
+            lappend group [list $tie_master tie$ties {}]
+            incr ties
+            set tie_loads 0
+        }
+        lappend pins $pin tie[expr {$ties - 1}]
+        incr tie_loads
+    }
+    regsub {^sg13g2_(.*)_[0-9]+$} $name {\1} function
+    set index [expr {[dict exists $counts $function] ? [dict get $counts $function] : 0}]
+    dict set counts $function [expr {$index + 1}]
+    lappend group [list $master ${function}_$index $pins]
+}
+set group_width 0
+foreach cell $group {
+    incr group_width [[lindex $cell 0] getWidth]
+}
+
+proc overlaps {x0 y0 x1 y1 box {margin_x 0} {margin_y 0}} {
+    expr {$x0 < [$box xMax] + $margin_x && [$box xMin] - $margin_x < $x1
+        && $y0 < [$box yMax] + $margin_y && [$box yMin] - $margin_y < $y1}
+}
+
+# a group must lie within one row, clear of the blockages, the macros and their halos
+proc group_origin {x y width} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set x0 [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+        set x1 [expr {$x0 + $width}]
+        if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
+            continue
+        }
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        foreach blockage [$block getBlockages] {
+            if {[overlaps $x0 $y0 $x1 $y1 [$blockage getBBox]]} {
+                return {}
+            }
+        }
+        lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+        set dbu [$block getDbUnitsPerMicron]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] && [overlaps $x0 $y0 $x1 $y1 [$inst getBBox] \
+                    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]]} {
+                return {}
+            }
+        }
+        return [list $x0 $y0 [$row getOrient]]
+    }
+    return {}
+}
+
+# grid positions
+# rows are numbered from the south over all grids, which are listed from the south
+set positions {}
+set first_row 0
+foreach {area_x0 area_y0 area_x1 area_y1 columns rows} $::env(SPARE_GRIDS) {
+    set pitch_x [expr {($area_x1 - $area_x0) / $columns}]
+    set pitch_y [expr {($area_y1 - $area_y0) / $rows}]
+    for {set grid_row 0} {$grid_row < $rows} {incr grid_row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend positions [expr {$first_row + $grid_row}] $column \
+                [expr {round(($area_x0 + ($column + 0.5) * $pitch_x) * $dbu)}] \
+                [expr {round(($area_y0 + ($grid_row + 0.5) * $pitch_y) * $dbu)}]
+        }
+    }
+    incr first_row $rows
+}
+
+# groups
+set spares {}
+set tie_nets {}
+foreach {row column x y} $positions {
+    set origin [group_origin $x $y $group_width]
+    if {$origin eq ""} {
+        fail "spare group $row $column at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um finds no free row"
+    }
+    lassign $origin cursor y orient
+    set prefix spare_${row}_${column}
+    foreach cell $group {
+        lassign $cell master suffix pins
+        set inst [odb::dbInst_create $block $master ${prefix}_$suffix]
+        $inst setOrient $orient
+        $inst setLocation $cursor $y
+        $inst setPlacementStatus FIRM
+        incr cursor [$master getWidth]
+        lappend spares $inst
+        if {$master eq $tie_master} {
+            set net [odb::dbNet_create $block ${prefix}_${suffix}_lo]
+            [$inst findITerm $tie_port] connect $net
+            lappend tie_nets $net
+        }
+        foreach {pin tie} $pins {
+            [$inst findITerm $pin] connect [$block findNet ${prefix}_${tie}_lo]
+        }
+    }
+}
+global_connect
+
+# the repairs that follow must neither size, buffer nor remove the spares
+set_dont_touch [lmap inst $spares {get_cells [$inst getName]}]
+set_dont_touch [lmap net $tie_nets {get_nets [$net getName]}]
+puts [format "spare cells: %d in %d groups of %.2f um, %d tie cells" [llength $spares] [expr {[llength $positions] / 4}] \
+    [expr {double($group_width) / $dbu}] [llength $tie_nets]]

@@ -49,6 +49,23 @@ SLACK = {
 }
 DERATE = {"late": 1.05, "early": 0.95}
 
+# judged slews
+# the specification's port driver, sg13g2_buf_2 into 15 fF and the pin, gives about 0.09 ns at the slow corner.
+# Table points up to the first index at or above 0.3294 ns cover it with a wide margin and are judged; points with a
+# slower transition on either pin are only reported, since no specified driver reaches them.
+SLEW_LIMIT_NS = 0.3294
+
+
+# sign-off times setup and late clock-to-output at the slow corner and hold and early clock-to-output at the fast
+# one, where release 1.0's slacks were measured. The other corner's change is reported only.
+def judged_at(quantity, corner):
+    check = quantity.split()[0]
+    if check in ("setup", "late"):
+        return corner == "slow"
+    if check in ("hold", "early"):
+        return corner == "fast"
+    return True
+
 
 def limit(group, quantity):
     """Largest harmless change in ps and its sign (+1 where an increase eats the slack), or None."""
@@ -349,6 +366,7 @@ class Comparison:
 
         # pins and arcs
         changes = {}
+        beyond = {}
         missing = 0
         for name in sorted(set(new.pins) | set(released.pins)):
             if name not in new.pins or name not in released.pins:
@@ -389,7 +407,10 @@ class Comparison:
                         change = (lookup(ours[table_name], point) * new.time_ps - value * released.time_ps)
                         where = "%s %s %s %s" % (name, arc, table_name, ", ".join(
                             "%s %g" % item for item in zip(variables, point)) or "scalar")
-                        changes.setdefault((group, kind), []).append((change, where))
+                        slow = any("transition" in variable and coordinate * released.time_ps > 1000.0 * SLEW_LIMIT_NS
+                                   for variable, coordinate in zip(variables, point))
+                        target = beyond if slow else changes
+                        target.setdefault((group, kind), []).append((change, where))
             for attribute in sorted(set(pin["capacitance"]) | set(old["capacitance"])):
                 if attribute not in pin["capacitance"] or attribute not in old["capacitance"]:
                     self.report("FAIL", "%s: %s is only in the %s view" % (
@@ -421,7 +442,7 @@ class Comparison:
                     label, len(found), "values" if kind == "capacitance" else "points", largest[0], unit_name)
                 if abs(largest[0]) >= 0.005:
                     text += " at %s" % largest[1]
-                bound = limit(group, kind)
+                bound = limit(group, kind) if judged_at(kind, self.corner) else None
                 if bound is None:
                     self.report("INFO", text + ", reported only")
                     continue
@@ -431,6 +452,11 @@ class Comparison:
                     text += ", toward the budget %+.2f ps at %s" % (worst[0], worst[1])
                 text += ", limit %+.1f ps" % (sign * tolerance)
                 self.report("FAIL" if sign * worst[0] > tolerance else "PASS", text)
+                slow = beyond.get((group, kind), [])
+                if slow:
+                    largest = max(slow, key=lambda item: abs(item[0]))
+                    self.report("INFO", "%s: %d points beyond %.4f ns of transition, largest change %+.2f ps at %s, "
+                                "reported only" % (label, len(slow), SLEW_LIMIT_NS, largest[0], largest[1]))
 
 
 def main():

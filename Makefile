@@ -127,7 +127,7 @@ ECO_INPUT = $(BUILD_DIR)/signoff/eco_input
 
 $(SUMS)/eco_input.sum: $(FLOW_DIR)/5_2_route.def $(SYNTH_NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) signoff/cutbank_asw.toml
 $(ECO_INPUT)/report.json: $(SUMS)/eco_input.sum
-	signoff run signoff/cutbank_asw.toml -j $(THREADS) --only slack,electrical -D layout=$(FLOW_DIR)/5_2_route \
+	signoff run signoff/cutbank_asw.toml -j $(THREADS) --only slack,electrical -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/5_2_route \
 	  --out $(ECO_INPUT) > $(LOG_DIR)/5_3_eco_input.log 2>&1; test $$? -le 1
 	tail -3 $(LOG_DIR)/5_3_eco_input.log
 
@@ -327,7 +327,7 @@ equiv: $(FLOW_DIR)/equiv/pass
 
 # early sign-off on the placed layout
 early: $(FLOW_DIR)/3_place.def
-	signoff run signoff/cutbank_asw.toml --early $<
+	signoff run signoff/cutbank_asw.toml --early $< --out $(BUILD_DIR)/signoff/early
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py

@@ -62,6 +62,14 @@ proc quietly {step script} {
                 set known 1
             }
         }
+        # spare flops hold their clock pins on tie cells, so a warning that lists them alone is understood
+        if {!$known && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.} $warning -> count]} {
+            set pins [lrange [split $warning \n] 1 end]
+            if {[llength $pins] == $count && ![llength [lsearch -all -not -regexp $pins {^\s+spare_\w+/CLK$}]]} {
+                puts "explained: [lindex [split $warning \n] 0] (spare flops, clock pins tied low)"
+                set known 1
+            }
+        }
         if {!$known} {
             problem "$step: [join [split $warning \n] { }]"
         }

@@ -120,6 +120,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # inputs up to 14 ps below the eco's figure (run r17). The eco therefore repairs hold to 20 ps over
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
+# the clk and aclk pins may arrive this far apart at the fast corner (integration notes, section Clocks)
+export CLOCK_PIN_TOLERANCE = 0.18
 
 # global route
 export GRT_ADJUST_METAL2 = 0.5

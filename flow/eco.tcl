@@ -70,7 +70,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 # hold in the functional mode
 # the router's default repair also pads ends that meet the margin narrowly. On these parasitics that took 606
 # cells for 21 ends under the margin (run r17), so the hook repairs only the ends under it.
+# Paths between the clocks keep the slack that the SoC's tolerance between the clk and aclk pins takes, so
+# their hold uncertainty grows by that tolerance less sign-off's bar for this repair alone.
+set crossing_uncertainty [expr {0.05 + $::env(CLOCK_PIN_TOLERANCE) - 0.1}]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks aclk] -to [get_clocks clk]
 repair_hold_to_margin $::env(ECO_HOLD_MARGIN)
+unset_clock_uncertainty -hold -from [get_clocks clk] -to [get_clocks aclk]
+unset_clock_uncertainty -hold -from [get_clocks aclk] -to [get_clocks clk]
 violations
 
 # hold in the shift mode

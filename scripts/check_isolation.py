@@ -368,7 +368,8 @@ def front_lanes(design, registers, groups):
             elif design.kind(cell) == "logic":
                 pins = design.library[design.netlist.cells[cell]["type"]]["pins"]
                 for output_pin, direction in pins.items():
-                    if direction == "output":
+                    # an open output, as on a spare cell, reaches nothing
+                    if direction == "output" and design.netlist.cells[cell]["pins"].get(output_pin):
                         owners.add(lane_fed(design.output(cell, output_pin)))
             else:
                 owners.add(None)

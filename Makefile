@@ -76,7 +76,7 @@ $(SUMS)/scan_stitch.sum: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $
 $(FLOW_DIR)/3_2_scan_stitch.odb: $(SUMS)/scan_stitch.sum
 	$(call run_stage,$(PNR) flow/scan_stitch.tcl,3_2_scan_stitch)
 
-$(SUMS)/detail_place.sum: $(FLOW_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl $(SETUP)
+$(SUMS)/detail_place.sum: $(FLOW_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(SETUP)
 $(FLOW_DIR)/3_3_detail_place.odb: $(SUMS)/detail_place.sum
 	$(call run_stage,$(PNR) flow/detail_place.tcl,3_3_detail_place)
 
@@ -106,7 +106,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 cts: $(FLOW_DIR)/4_cts.def
 
 # routing
-$(SUMS)/global_route.sum: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/port_antenna.tcl $(SETUP)
+$(SUMS)/global_route.sum: $(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/port_antenna.tcl flow/spare_cells.tcl $(SETUP)
 $(FLOW_DIR)/5_1_global_route.odb: $(SUMS)/global_route.sum
 	$(call run_stage,$(PNR) flow/global_route.tcl,5_1_global_route)
 

@@ -77,7 +77,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # spare cells
-# each SPARE_GRIDS entry (x0 y0 x1 y1 in um, columns, rows) splits its box into equal shares with a group at
+# the groups are placed after the clock tree, at the free row nearest each grid point within SPARE_SEARCH um.
+# Each SPARE_GRIDS entry (x0 y0 x1 y1 in um, columns, rows) splits its box into equal shares with a grid point at
 # the centre of each: the 14 rows of the AXI4-Lite front end along the south-east edge, then the band between
 # the macro halos. The count is derived in the specification's floorplan section. Every input is tied low,
 # the flop's clock and reset too, so that the flop holds 0 and joins no clock tree.
@@ -85,6 +86,7 @@ export SPARE_GRIDS = 1131.84 11.34 1660.80 64.26 3 1 10.08 242.68 1660.80 840.74
 export SPARE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
   sg13g2_and2_1 sg13g2_or2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dfrbpq_1
 export SPARE_TIE_FANOUT = 8
+export SPARE_SEARCH = 100
 
 # placement repair
 export PORT_BUFFER = sg13g2_buf_1
@@ -117,7 +119,7 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # eco on sign-off's parasitics
 # the nets that the eco changes are routed again after its timing, and sign-off then read the SRAM address
-# inputs up to 14 ps below the eco's figure (run r17). The eco therefore repairs hold to 20 ps over
+# inputs up to 16 ps below the eco's figure (runs r17 and r19). The eco therefore repairs hold to 20 ps over
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
 # the clk and aclk pins may arrive this far apart at the fast corner (integration notes, section Clocks)

@@ -1,9 +1,6 @@
 source flow/setup.tcl
 load_stage 3_2_scan_stitch
 
-# spare cells
-source flow/spare_cells.tcl
-
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -4,6 +4,9 @@ load_stage 4_cts
 
 source flow/port_antenna.tcl
 
+# spare cells
+source flow/spare_cells.tcl
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 

@@ -46,36 +46,84 @@ proc overlaps {x0 y0 x1 y1 box {margin_x 0} {margin_y 0}} {
         && $y0 < [$box yMax] + $margin_y && [$box yMin] - $margin_y < $y1}
 }
 
-# a group must lie within one row, clear of the blockages, the macros and their halos
+# cells that keep their places
+# the groups come after the clock tree, which stays as it was built for its sinks: no group covers a clock
+# tree cell, a clock gate or a register, and those are locked while the other cells make room.
+proc is_kept {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {^(clkbuf|clock_|sram_clock)} [$inst getName]] || [regexp {^sg13g2_(s?df|s?lgcp)} $master]}
+}
+
+set kept {}
+set kept_insts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![is_kept $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend kept [$box yMin] [list [$box xMin] [$box xMax]]
+    lappend kept_insts $inst
+}
+
+# a group must lie within one row, clear of the blockages, the macros and their halos and the kept cells
+proc free_origin {row x0 width} {
+    set block [ord::get_db_block]
+    set box [$row getBBox]
+    set x1 [expr {$x0 + $width}]
+    if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
+        return 0
+    }
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach blockage [$block getBlockages] {
+        if {[overlaps $x0 $y0 $x1 $y1 [$blockage getBBox]]} {
+            return 0
+        }
+    }
+    lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst $::macros {
+        if {[overlaps $x0 $y0 $x1 $y1 [$inst getBBox] [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]]} {
+            return 0
+        }
+    }
+    if {[dict exists $::kept $y0]} {
+        foreach span [dict get $::kept $y0] {
+            if {$x0 < [lindex $span 1] && [lindex $span 0] < $x1} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# the nearest free origin to the grid point, within SPARE_SEARCH um along the row and in the rows beside it
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
 proc group_origin {x y width} {
     set block [ord::get_db_block]
-    foreach row [$block getRows] {
+    set dbu [$block getDbUnitsPerMicron]
+    set search [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+    set rows [lsort -integer -index 0 [lmap row [$block getRows] {
         set box [$row getBBox]
-        if {$y < [$box yMin] || $y >= [$box yMax]} {
-            continue
-        }
+        list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row
+    }]]
+    foreach entry [lrange $rows 0 7] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
         set site [[$row getSite] getWidth]
-        set x0 [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
-        set x1 [expr {$x0 + $width}]
-        if {$x0 < [$box xMin] || $x1 > [$box xMax]} {
-            continue
-        }
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        foreach blockage [$block getBlockages] {
-            if {[overlaps $x0 $y0 $x1 $y1 [$blockage getBBox]]} {
-                return {}
+        set centre [expr {[$box xMin] + (($x - $width / 2 - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step * $site <= $search} {incr step} {
+            foreach x0 [lsort -unique [list [expr {$centre - $step * $site}] [expr {$centre + $step * $site}]]] {
+                if {[free_origin $row $x0 $width]} {
+                    return [list $x0 [$box yMin] [$row getOrient]]
+                }
             }
         }
-        lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-        set dbu [$block getDbUnitsPerMicron]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock] && [overlaps $x0 $y0 $x1 $y1 [$inst getBBox] \
-                    [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]]} {
-                return {}
-            }
-        }
-        return [list $x0 $y0 [$row getOrient]]
     }
     return {}
 }
@@ -106,6 +154,7 @@ foreach {row column x y} $positions {
         fail "spare group $row $column at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um finds no free row"
     }
     lassign $origin cursor y orient
+    dict lappend kept $y [list $cursor [expr {$cursor + $group_width}]]
     set prefix spare_${row}_${column}
     foreach cell $group {
         lassign $cell master suffix pins
@@ -126,6 +175,16 @@ foreach {row column x y} $positions {
     }
 }
 global_connect
+
+# the other cells make room
+foreach inst $kept_insts {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $kept_insts {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # the repairs that follow must neither size, buffer nor remove the spares
 set_dont_touch [lmap inst $spares {get_cells [$inst getName]}]

@@ -1,5 +1,5 @@
-# layout picture coloured by unit, and where each unit lies against the floorplan
-UNITS_DEF ?= $(FLOW_DIR)/3_place.def
+# final layout coloured by unit, and where each unit lies against the floorplan
+UNITS_DEF ?= $(FLOW_DIR)/6_final.def
 UNITS_PICTURE ?= doc/images/cutbank_asw_units.png
 UNITS_TABLE = $(REPORTS_DIR)/$(basename $(notdir $(UNITS_DEF)))_units.txt
 

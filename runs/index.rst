@@ -167,3 +167,39 @@ SIGNOFF_ARGS=--record).
      - 0
      - 0 (extra rules left out)
      - cells 594,332
+   * - r17
+     - layout of r14, ECO under test
+     - slack and electrical
+     - +1.323
+     - 0
+     - +0.107
+     - 0
+     - 0 (router)
+     - not recorded
+   * - r18
+     - layout of r14
+     - own power check by cell group, workload run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - cells 594,197
+   * - r19, first pass
+     - 738a08f, clean checkout, spares before the clock tree
+     - make signoff, SIGNOFF PASS, own power check over its bar
+     - +1.354
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - cells 597,950
+   * - r19
+     - 73b31b2, clean checkout
+     - make signoff, SIGNOFF PASS, recorded
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - cells 597,415

@@ -18,10 +18,45 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of run r14, built from commit 83c234c. Its DEF gives the geometry.
+layout of run r19, built from commit 73b31b2. Its DEF gives the geometry.
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a new layout of the same RTL and constraints. The outline, the
+pins (name, edge, layer, position and shape), the supply straps and the port
+budgets are those of release 1.0, and ``make check-release-pins`` holds the
+abstract to the released one. A top built on the 1.0 abstract takes the 1.1
+abstract, views, netlist, SPEFs and GDS in its place.
+
+* The block carries 39 groups of spare cells for metal-only changes (see Spare
+  cells).
+* The ECO stage pads hold only up to its margin. The block has 232 hold and
+  delay cells in place of 701, and sign-off reads +0.104 ns (functional)
+  and +0.120 ns (shift) of hold at the fast corner, against +0.127 ns and
+  +0.133 ns in release 1.0.
+* The clock tree is release 1.0's. The insertion delay at the slow corner is
+  1.748 ns for `clk` and 1.731 ns for `aclk` (1.754 and 1.732 ns in 1.0).
+* The tolerance between the `clk` and `aclk` pins stays 0.18 ns (see Clocks).
+* The hold slack against the port budgets is smaller at the inputs, since
+  the hold repair pads less (on the path of `pix_in_data[0]` a smaller delay
+  cell stands than in release 1.0). The budgets themselves hold, with
+  +0.130 ns or more (see Port budgets; release 1.0 had +0.172 ns or more).
+* The timing views change with the layout. ``make compare-release-views``
+  gives the largest change of each port group against the 1.0 views at table
+  points up to 0.3294 ns of transition. At the fast corner the hold
+  requirement of the pixel inputs rises by up to 119 ps and that of the
+  AXI4-Lite inputs by up to 55 ps, and the disparity and AXI4-Lite outputs
+  change up to 56 ps earlier. At the slow corner the setup requirement of the
+  pixel inputs falls by up to 307 ps and that of `disp_out_ready` rises by up
+  to 69 ps, and the outputs change up to 154 ps sooner. Each change stays
+  within the slack of its interface at release 1.0. The top must be timed
+  again with the 1.1 views.
+* The power figures are slightly lower (see Power at three loads), and are
+  now given by cell group beside the workload run that sign-off times.
 
 Outline and pins
 ----------------
@@ -83,10 +118,13 @@ The block times the two clocks as one synchronous system with one `clk`
 period for a path between them, so both must come from the same tree, and
 the rising edge of `aclk` at its pin must coincide with a rising edge of
 `clk` at its pin. On the routed layout the worst hold slack of a path between
-the clocks is +0.182 ns in both directions (`aclk` to `clk` and `clk` to
-`aclk`) at the fast corner, after the 0.05 ns hold uncertainty of the
-constraints. The two pins must therefore stay within 0.18 ns of each other at
-the fast corner. The worst setup slack between the clocks is +3.639 ns
+the clocks at the fast corner is +0.255 ns from `clk` to `aclk` and
++0.199 ns from `aclk` to `clk`, after the 0.05 ns hold uncertainty of the
+constraints. The two pins must stay within 0.18 ns of each other at the fast
+corner, as for release 1.0. The ECO stage holds the paths between the clocks
+to that tolerance (CLOCK_PIN_TOLERANCE in the flow's settings), so the
+measured slack keeps 19 ps beyond it. The worst setup slack between the
+clocks is +3.850 ns
 (`aclk` to `clk`) at the slow corner. Both clocks were timed with 0.25 ns of
 setup and 0.05 ns of hold uncertainty, which must cover the jitter at the
 pins.
@@ -96,18 +134,21 @@ Insertion delay
 
 The insertion delay is the arrival of the rising edge at the register clock
 pins, counted from the clock pin. It was measured on the final layout of run
-r14, in one timing session per corner with that corner's libraries and SPEF,
+r19, in one timing session per corner with that corner's libraries and SPEF,
 with propagated clocks and the 5% late derate of the constraints. The SRAM
-clock pins are left out, and all figures are in ns. At the slow corner they
-agree exactly with the project's clock check of run r14 (1.754 ns for `clk`,
-1.732 ns for `aclk`, 0.174 ns skew).
+clock pins are left out, and all figures are in ns. At the slow corner the
+latest arrivals agree with the project's clock check on the same layout
+(1.748 ns for `clk`, 1.731 ns for `aclk`). The check gives the skew as
+0.173 ns against the session's 0.174 ns, because it runs in the router's
+timer, whose arrivals differ from the session's by a fraction of a
+picosecond.
 
 =======  =========  ===========  =========  ===========  ==========
 Corner   clk mean   clk latest   aclk mean  aclk latest  skew, both
 =======  =========  ===========  =========  ===========  ==========
-slow     1.662      1.754        1.703      1.732        0.174
-typical  1.048      1.097        1.067      1.087        0.103
-fast     0.691      0.725        0.722      0.736        0.083
+slow     1.660      1.748        1.702      1.731        0.174
+typical  1.047      1.092        1.066      1.086        0.098
+fast     0.690      0.719        0.721      0.736        0.084
 =======  =========  ===========  =========  ===========  ==========
 
 The port budgets count from the clock edge at a register of the block nearest
@@ -131,12 +172,12 @@ plan was about 0.5 ns at the slow corner.
 =======================  ======  =======  ======
 SRAM clock pin           slow    typical  fast
 =======================  ======  =======  ======
-u_lb_ref.u_hi, A_CLK     0.475   0.297    0.192
-u_lb_ref.u_lo, A_CLK     0.547   0.353    0.232
-u_lb_tgt.u_hi, A_CLK     0.478   0.300    0.194
-u_lb_tgt.u_lo, A_CLK     0.542   0.350    0.232
-u_winner, A_CLK          0.543   0.347    0.227
-u_winner, B_CLK          0.545   0.349    0.229
+u_lb_ref.u_hi, A_CLK     0.481   0.303    0.197
+u_lb_ref.u_lo, A_CLK     0.543   0.349    0.230
+u_lb_tgt.u_hi, A_CLK     0.481   0.303    0.197
+u_lb_tgt.u_lo, A_CLK     0.536   0.344    0.225
+u_winner, A_CLK          0.539   0.344    0.225
+u_winner, B_CLK          0.541   0.346    0.227
 =======================  ======  =======  ======
 
 Port budgets
@@ -153,20 +194,20 @@ are modelled as driven by `sg13g2_buf_2` (bus inputs) or `sg13g2_buf_4`
 (clocks, resets and scan), and every output as loaded by 0.015 pF.
 
 The Max and Min columns are the budgets. The Setup and Hold columns are the
-worst slacks measured on the final layout of run r14 with the SPEF of each
+worst slacks measured on the final layout of run r19 with the SPEF of each
 corner, setup at the slow corner and hold at the fast corner. All are in ns.
 
 ================  ================================  ===  =====  ====  ===  ======  ======
 Interface         Ports                             Dir  Clock  Max   Min  Setup   Hold
 ================  ================================  ===  =====  ====  ===  ======  ======
-pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +2.432  +0.177
+pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +2.399  +0.134
                   pix_in_data
-pixel input       pix_in_ready                      out  clk    3.3   0    +3.924  +0.224
-disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.050  +0.223
+pixel input       pix_in_ready                      out  clk    3.3   0    +3.936  +0.219
+disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.014  +0.215
                   disp_out_eol, disp_out_data
-disparity output  disp_out_ready                    in   clk    3.75  0    +1.576  +0.212
-AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.687  +0.172
-AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.194  +0.173
+disparity output  disp_out_ready                    in   clk    3.75  0    +1.536  +0.214
+AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.642  +0.130
+AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.261  +0.148
 ================  ================================  ===  =====  ====  ===  ======  ======
 
 `rst_n` and `aresetn` have no port budget. The constraints bound the path
@@ -243,7 +284,7 @@ row's first valid (interface specification, section Disparity stream). Under
 that condition a row stays within the 8,000-cycle line time. Slower acceptance
 stalls the engine without loss of data, but frames then fall behind the 60
 frames a second input. The testbench's workload run accepts one word in four
-cycles and gives 7,224 cycles a row (sign-off, run r14).
+cycles and gives 7,224 cycles a row (sign-off, run r19).
 
 Power grid
 ----------
@@ -277,7 +318,7 @@ feed                both ends of every strap, from the SoC's grid
 ==================  ==========================================================
 
 With these straps the TopMetal1 segment between two crossings and the TopVia2
-cuts add at most 0.20 mV to the block's own 0.506 mV drop, so the block and
+cuts add at most 0.20 mV to the block's own 0.505 mV drop, so the block and
 its feed take 0.059% of the supply (specification, section Power, Supply
 feed). The top is given 2.5% for everything above the TopVia2 cuts. Of that
 share the TopMetal2 straps over the block take about 0.10% (1.2 mV for a
@@ -287,7 +328,7 @@ the whole path then stays within the specification's 3%.
 Power at three loads
 --------------------
 
-The figures are those of the project's power check in run r14, on the final
+The figures are those of the project's power check in run r19, on the final
 layout at the typical corner (1.20 V, 25 C). Its activity comes from
 gate-level runs of the routed netlist with the testbench's fullload, halfload
 and idle tests, and its parasitics from the final SPEF. Full load is one row
@@ -298,27 +339,57 @@ and idle has the clocks running and no frames.
 Load   Standard cells (mW)  SRAMs (mW)  Total (mW)  Standard cells  Total, of
                                                     of full load    full load
 =====  ===================  ==========  ==========  ==============  ==========
-full   20.967               10.006      30.973      100%            100%
-half   12.196               3.189       15.385      58.2%           49.7%
-idle   2.078                0.001       2.079       9.9%            6.7%
+full   20.946               10.006      30.952      100%            100%
+half   12.184               3.189       15.373      58.2%           49.7%
+idle   2.076                0.001       2.077       9.9%            6.7%
 =====  ===================  ==========  ==========  ==============  ==========
 
-The sign-off command's power figure for run r14 is 51.65 mW (34.11 mW in the
-standard cells, 17.54 mW in the SRAMs), from its own workload run. That run
-sends a 16-row frame with the input saturated, so rows follow back to back
-(16 rows in 119,912 cycles), while the fullload run paces the input at one
-row per line time (12 rows in 119,482 cycles). Per row, the workload run
-spends 2,130 nJ in the standard cells and 1,095 nJ in the SRAMs, against
-1,740 nJ and 830 nJ at full load. The denser rows account for a factor of
-1.33 of the 1.63 between the standard-cell figures. The rest was not traced.
-For the SoC's budget the sign-off figure is the upper bound, since the input
-stream cannot be faster than one row a line time for long.
+The standard-cell power divides into groups as follows, in mW. The clock tree
+is every buffer that drives a clock net, the hold and delay cells are the
+repair's hold buffers and every delay cell, and the spare cells draw leakage
+only.
+
+====================  ======  ======  ======  ========
+Group                 Full    Half    Idle    Workload
+====================  ======  ======  ======  ========
+clock tree buffers    6.781   4.321   1.252   8.734
+clock gates           0.541   0.350   0.111   0.747
+flip-flops            10.540  5.948   0.710   14.057
+hold and delay cells  0.023   0.013   0.000   0.031
+spare cells           0.000   0.000   0.000   0.000
+other logic           3.060   1.552   0.003   4.240
+standard cells        20.946  12.184  2.076   27.809
+SRAMs                 10.006  3.189   0.001   17.503
+====================  ======  ======  ======  ========
+
+The workload column is the testbench's workload run, the one that the
+sign-off command times, through the same power check. It sends a 16-row frame
+with the input saturated, so rows follow back to back (16 rows in 119,898
+cycles against 12 in 119,482 at full load), and its standard-cell power is
+1.33 times the full load's, exactly the ratio of rows per cycle, with the
+same energy per row. The sign-off command's own figure for the same run is
+51.62 mW. It is higher because its power engine weights the
+flip-flops' internal power differently: a pin's internal-power table without
+a condition counts there in full beside the tables of the states, where the
+project's check uses it only for the states that no condition covers. That
+difference gives the flip-flops 1.46 times the power and accounts for the
+whole gap in the standard cells (run r18). Which reading is right was not
+settled. For the SoC's budget the sign-off figure is the upper bound.
+
+Both engines take the SRAMs' clock energy from state tables and weight each
+state with the product of the enable pins' duties, as if the pins were
+independent. In the design a port's enable is the OR of its read and write,
+which are never high together, and with the states taken as exclusive the
+SRAM clock pins draw 16.3 mW at full load and 21.7 mW in the workload run,
+against the 10.0 and 17.5 mW above (worked by hand from the kit's Liberty,
+run r18). The SRAM figures in the tables are therefore low, by up to 39% at
+full load.
 
 Metal fill and density
 ----------------------
 
 The block contains no metal fill, and its layer density was not checked
-(the sign-off of run r14 ran with density not checked). The TopMetal1
+(the sign-off of run r19 ran with density not checked). The TopMetal1
 straps alone cover 8.8% of the block's area against a minimum global density
 of 25% (SG13G2 Layout Rules, section 5.22, rule TM1.c), so the block's area
 needs TopMetal1 fill.
@@ -326,9 +397,9 @@ needs TopMetal1 fill.
 The SoC fills the block's area on every layer together with its own and
 checks density over the merged layout. The fill adds coupling capacitance to
 the block's wires that the signed-off parasitics do not contain. It slows the
-signal and clock wires somewhat. In the sign-off of run r14 the setup slack
-of +1.324 ns at the slow corner leaves room for that, but the hold slack of
-+0.127 ns at the fast corner, on an SRAM address input, is small and can move
+signal and clock wires somewhat. In the sign-off of run r19 the setup slack
+of +1.328 ns at the slow corner leaves room for that, but the hold slack of
++0.104 ns at the fast corner, on an SRAM address input, is small and can move
 either way when fill loads the clock and data wires differently. The top must
 therefore extract the block again with its fill in place and time both modes
 at all three corners with those parasitics. The size of the change was not
@@ -338,7 +409,7 @@ Test
 ----
 
 Scan has eight chains, each on the flops of one clock, 5,025 flops in all.
-The lengths are those of the scan chain report of run r14, and the same
+The lengths are those of the scan chain report of run r19, and the same
 lengths were traced on its final netlist.
 
 =====  =====  ==========  ===========  ======
@@ -368,5 +439,97 @@ block's `aclk` pin to the tester clock. `scan_mode` bypasses the reset
 synchronizers, so that `rst_n` and `aresetn` drive their domains directly.
 `scan_en` opens every clock gate and holds the SRAMs disabled. The longest
 chain takes 684 shift cycles, 27.4 us at 25 MHz. Shift is timed as a mode of
-its own (hold +0.133 ns at the fast corner in the sign-off of run r14).
+its own (hold +0.120 ns at the fast corner in the sign-off of run r19).
 Capture is not a timing mode of its own and was not timed separately.
+
+Spare cells
+-----------
+
+The block contains 39 groups of spare cells for metal-only changes, 585 cells
+and 6,298 um2 in all (specification, section Spare cells). Every group lies in a single row and is 42.72 um wide.
+The cells are placed as fixed, and they and their tie nets carry dont_touch,
+so that no repair of the flow sizes, buffers or removes them. Every input is
+tied low, and every output is left open.
+
+===============  =========  =====  ================================================
+Cell             Per group  Total  Function
+===============  =========  =====  ================================================
+sg13g2_inv_1     2          78     inverter
+sg13g2_nand2_1   2          78     NAND2
+sg13g2_nor2_1    2          78     NOR2
+sg13g2_and2_1    1          39     AND2
+sg13g2_or2_1     1          39     OR2
+sg13g2_mux2_1    1          39     2:1 multiplexer
+sg13g2_buf_1     2          78     buffer
+sg13g2_dfrbpq_1  1          39     flip-flop with asynchronous reset, Q only
+sg13g2_tielo     3          117    tie-low for the group's 22 inputs, at most
+                                   8 loads each
+===============  =========  =====  ================================================
+
+=================  ==============================================================
+Item               Value
+=================  ==============================================================
+gate names         spare_<row>_<column>_<function>_<index>, for example
+                   spare_2_3_nand2_0
+tie cells          spare_<row>_<column>_tie<n>, driving the net
+                   spare_<row>_<column>_tie<n>_lo
+rows               numbered from the south, row 0 in the 14 rows of the register
+                   file's AXI4-Lite front end along the south-east edge, rows 1
+                   to 4 in the band between the macro halos
+columns            numbered from the west
+band grid          9 columns by 4 rows over (10.08, 242.68) to (1,660.80,
+                   840.74), pitch 183.41 x 149.52 um
+south-east grid    3 columns by 1 row over (1,131.84, 11.34) to (1,660.80,
+                   64.26), pitch 176.32 um
+group position     the free position nearest the grid point within 100 um, after
+                   the clock tree, clear of clock cells and registers (see the
+                   origins below)
+spare flip-flop    D, CLK and RESET_B tied low, so Q is held at 0 and the flop is
+                   on no clock tree and no scan chain
+=================  ==============================================================
+
+The groups' lower left corners on the final layout of run r19 are:
+
+===========  ==================  ===========  ==================  ===========  ==================
+Group        Origin (um)         Group        Origin (um)         Group        Origin (um)
+===========  ==================  ===========  ==================  ===========  ==================
+spare_0_0    1,228.80, 34.02     spare_2_1    238.08, 464.94      spare_3_5    1,049.76, 616.14
+spare_0_1    1,374.72, 34.02     spare_2_2    446.88, 464.94      spare_3_6    1,145.76, 616.14
+spare_0_2    1,550.88, 34.02     spare_2_3    626.88, 464.94      spare_3_7    1,364.16, 616.14
+spare_1_0    110.40, 309.96      spare_2_4    913.92, 464.94      spare_3_8    1,471.68, 616.14
+spare_1_1    222.72, 313.74      spare_2_5    997.92, 464.94      spare_4_0    80.16, 763.56
+spare_1_2    446.88, 313.74      spare_2_6    1,180.80, 464.94    spare_4_1    271.20, 759.78
+spare_1_3    671.52, 313.74      spare_2_7    1,436.64, 464.94    spare_4_2    482.40, 763.56
+spare_1_4    777.60, 313.74      spare_2_8    1,499.52, 464.94    spare_4_3    530.40, 763.56
+spare_1_5    997.44, 313.74      spare_3_0    174.24, 608.58      spare_4_4    779.04, 763.56
+spare_1_6    1,102.08, 313.74    spare_3_1    263.52, 616.14      spare_4_5    1,047.84, 763.56
+spare_1_7    1,397.28, 313.74    spare_3_2    488.64, 616.14      spare_4_6    1,197.12, 763.56
+spare_1_8    1,547.52, 313.74    spare_3_3    552.48, 616.14      spare_4_7    1,284.00, 763.56
+spare_2_0    80.16, 464.94       spare_3_4    893.28, 623.70      spare_4_8    1,509.60, 763.56
+===========  ==================  ===========  ==================  ===========  ==================
+
+A metal-only change can use any gate of a group, and its tie cells as a
+constant 0 or, through a spare inverter, a constant 1. The layout database
+refuses to disconnect a pin of a dont_touch cell, so the change must first
+clear dont_touch on the spares that it uses and on their tie nets
+(unset_dont_touch). A spare flip-flop that is put into use needs its clock pin
+on a leaf of the clock tree. A leaf drives up to eight sinks, the library's
+fanout limit, so the flop needs a leaf with room or a spare buffer as a leaf of
+its own. Its reset pin goes to the reset of that clock domain, or high through
+a spare inverter.
+
+The project's checks treat the spares as follows:
+
+* The gating check leaves out spare flip-flops whose clock pin is driven by a
+  tie cell and prints how many it left out (39). Its figure is 95.14%, and
+  94.41% with the spares counted. A spare flop that a change has clocked
+  counts again.
+* The spares are placed after the clock tree, which is release 1.0's with its
+  5,031 sinks (5,025 flops and six SRAM clock pins), 4,784 registers on `clk`
+  and 241 on `aclk`. The clock check leaves out spare flops without a clock
+  and prints their count (39).
+* Sign-off's structure check passed in run r19 with the open outputs of the
+  spares.
+* The hand-off constraint check times each mode at the slow and fast corners,
+  and every session warns of 39 unclocked register pins. The check accepts
+  that warning only where every pin listed is the clock pin of a spare flop.

@@ -337,6 +337,10 @@ TopVia2 cuts
 total                               30.7 mV, 2.56%       limit 36 mV, 3%
 ==================================  ===================  =======================
 
+The inputs come from release 1.0. Release 1.1 draws 51.62 mW at sign-off and
+its own drop is 0.505 mV (run r19), so the figures above change by 0.2% of
+their values or less.
+
 The sheet resistance of TopMetal1 rises by 3,700 ppm/K (section 2.13 of the
 process specification), so at 125 C the strap's drop is 37% higher (0.058 mV
 for the worst segment), which changes the total by less than 0.01%. A strap
@@ -389,17 +393,68 @@ south-east             register file, AXI4-Lite and scan pins
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps, whose shapes are the block's supply pins. TopMetal2
-stays empty for the SoC. The clock trunk runs on Metal4 and Metal5 with a
-double-width, double-spacing rule, from the south channel to the centre.
+stays empty for the SoC. The clock trunk runs on Metal4 and Metal5 from the
+south channel to the centre. It was planned with a double-width,
+double-spacing rule, which the layouts of releases 1.0 and 1.1 do not carry
+(the tree stage gives the rule its layers as one range, which is not taken).
 
 The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
 of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the
 slow corner), and delay cells pad the rest.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates for metal-only changes stand in 39 groups over the standard-cell
+area. Each group lies in one row and is 42.72 um wide. It holds two
+inverters, two NAND2, two NOR2, an AND2, an OR2, a MUX2, two buffers and a
+flip-flop with reset (sg13g2_dfrbpq_1), all of the smallest drive, and three
+tie-low cells for their 22 inputs. No tie cell drives more than eight pins,
+the library's fanout limit. The flop's D, clock and reset pins are tied low
+as well, so its output holds 0 and it joins no clock tree and no scan chain.
+
+The set is sized at about 1% of the standard-cell area of release 1.0, which
+counts logic, clock tree, repair and antenna cells but no fill cells and no
+SRAMs.
+
+=============================  ====================================================
+Step                           Value
+=============================  ====================================================
+standard-cell area, 1.0        594,332 um2 (run r14)
+target, 1%                     5,943 um2
+group                          12 gates of 139.71 um2 and 3 tie cells of 21.77 um2,
+                               161.48 um2
+groups at the target           5,943 / 161.48 = 36.8
+band between the macro halos   9 x 4 groups, pitch 183.41 x 149.52 um over
+                               (10.08, 242.68) to (1,660.80, 840.74)
+south-east rows                3 groups, pitch 176.32 um over (1,131.84, 11.34) to
+                               (1,660.80, 64.26)
+total                          39 groups, 585 cells, 6,298 um2, 1.06% of the 1.0
+                               standard-cell area and 0.35% of the core
+=============================  ====================================================
+
+The band takes the 36 groups nearest the target on a regular grid. On that
+grid alone the register file's AXI4-Lite front end, which stays in the 14 rows
+below the south-east placement blockage, lay up to 361 um from the nearest
+group, so three more groups stand in those rows.
+
+The groups are placed after the clock tree. Placed before legalization, they
+had shifted the cells that the tree was built on, and the tree's part that
+runs while the datapath clocks are stopped drew 0.085 mW more at idle (run
+r19). Each group therefore goes to the free position nearest its grid point,
+within 100 um along the row and the eight nearest rows, where it covers no
+clock tree cell, clock gate or register. Those stay locked while the other
+cells make room, which moved none of them more than 9.5 um. The groups then
+lie up to 101 um from their grid points. On the final layout of run r19 every
+register of the pixel input, the weight generators, the lanes, the winner
+buffer, the read-out and the register file lies within 221 um of a group, and
+95% of each unit's registers within 189 um (Manhattan distance to the group's
+centre).
+
 Placement by unit
 ~~~~~~~~~~~~~~~~~
 
-The picture shows the placed design of the signed-off layout, drawn by ``make
+The picture shows the final layout of release 1.1 (run r19), drawn by ``make
 picture-units``, with the cells of each unit in their own colour, the macros
 as outlines and the ports on the die edge.
 
@@ -409,33 +464,34 @@ as outlines and the ports on the die edge.
 Synthesis is flat, so only registers, clock gates, macros and the SRAMs' tie
 cells keep their hierarchical names. Any other cell takes the unit that is
 most common among the named cells first reached in its fan-out, searched up
-to eight levels deep, and otherwise in its fan-in. Of 31,694 cells, 5,560 are
-named, 24,322 follow their fan-out, 1,605 their fan-in and 203 are clock-tree
-cells and gates. Four remain unattributed (the tie cells of the constant read
-response and their port buffers). The regions come from the floorplan table:
-the centre band lies between the south macros' top edge (y = 202.68 um) and
-the lower edge of u_winner.u_ram (y = 880.74 um), and west and east are thirds
-of the die width. The extent holds the middle 90% of a unit's cells.
+to eight levels deep, and otherwise in its fan-in. Of 33,979 cells, 5,560 are
+named, 24,716 follow their fan-out, 1,640 their fan-in, 1,388 are clock-tree
+cells and gates and 585 are spare cells (magenta). 90 remain unattributed,
+the input ports' antenna diodes among them, which drive nothing. The regions
+come from the floorplan table: the centre band lies between the south macros'
+top edge (y = 202.68 um) and the lower edge of u_winner.u_ram (y = 880.74 um),
+and west and east are thirds of the die width. The extent holds the middle
+90% of a unit's cells.
 
 ================  =====  =============  ============  ==========  ===========  =====
 Unit              Cells  Centroid (um)  x extent      y extent    Region       Share
 ================  =====  =============  ============  ==========  ===========  =====
-u_pix_in          2,400  349, 489       30 to 1,089   301 to 697  west         71%
-u_lb_ref          1,980  608, 744       251 to 1,041  539 to 868  north        94%
-u_lb_tgt          1,934  574, 352       240 to 989    248 to 576  south        91%
-u_weight_vref     1,801  546, 471       370 to 784    331 to 701  centre band  100%
-u_weight_vtgt     1,689  527, 356       346 to 744    293 to 425  centre band  100%
-u_weight_href     1,618  1,173, 520     1,060 to      369 to 622  centre band  100%
+u_pix_in          2,486  355, 489       28 to 1,113   301 to 697  west         71%
+u_lb_ref          2,020  610, 745       234 to 1,041  539 to 868  north        94%
+u_lb_tgt          1,956  572, 352       210 to 992    248 to 576  south        91%
+u_weight_vref     1,836  547, 470       371 to 785    331 to 709  centre band  100%
+u_weight_vtgt     1,709  527, 356       345 to 744    293 to 425  centre band  100%
+u_weight_href     1,665  1,175, 518     1,062 to      372 to 622  centre band  100%
                                         1,271
-u_weight_htgt     1,469  1,132, 455     1,015 to      342 to 527  centre band  100%
+u_weight_htgt     1,498  1,135, 455     1,015 to      342 to 527  centre band  100%
                                         1,270
-g_lane[0].u_lane  8,002  1,061, 532     404 to 1,628  266 to 818  centre band  99%
-g_lane[1].u_lane  7,250  905, 644       195 to 1,557  482 to 803  centre band  100%
-u_winner          521    1,428, 804     1,223 to      731 to 837  north-east   97%
-                                        1,623
-u_disp_out        475    1,341, 732     927 to 1,656  512 to 815  north-east   66%
-u_regs            1,524  1,099, 272     965 to 1,238  17 to 365   south-east   43%
-u_sched           816    866, 600       720 to 992    459 to 720  none
+g_lane[0].u_lane  8,033  1,061, 532     404 to 1,628  266 to 818  centre band  99%
+g_lane[1].u_lane  7,272  906, 644       195 to 1,557  482 to 803  centre band  100%
+u_winner          556    1,430, 806     1,225 to      731 to 837  north-east   97%
+                                        1,624
+u_disp_out        473    1,341, 731     927 to 1,656  512 to 815  north-east   66%
+u_regs            1,570  1,101, 268     965 to 1,238  21 to 365   south-east   44%
+u_sched           833    865, 601       720 to 990    463 to 720  none
 ================  =====  =============  ============  ==========  ===========  =====
 
 The placement follows the planned flow from west to east. The input queue
@@ -452,7 +508,7 @@ Three groups lie away from the plan, and none of them for timing:
   feeds, so about 30% of u_pix_in lies east of the west third.
 * The register file's settings bank lies next to that copy (241 nets join
   them), and only its AXI4-Lite front end (read data, responses and ready
-  flags) stands at the AXI4-Lite pins, so 43% of u_regs falls in the
+  flags) stands at the AXI4-Lite pins, so 44% of u_regs falls in the
   south-east region.
 * The read-out's row and frame registers lie in the centre beside the
   scheduler and the input queue that they control.

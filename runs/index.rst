@@ -203,3 +203,21 @@ SIGNOFF_ARGS=--record).
      - 0
      - 0
      - cells 597,415
+   * - r20
+     - 396bc34, layout of r19
+     - make handoff and its checks
+     - +1.334
+     - 0
+     - +0.108
+     - not run
+     - not run
+     - not recorded
+   * - r21
+     - 396bc34, layout of r19
+     - signoff --release, SIGNOFF PASS
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0 (extra rules left out)
+     - cells 597,415

@@ -105,7 +105,8 @@ Address  Name         Fields                                                 Res
 =======  ===========  =====================================================  ==========
 0x00     CONTROL      [0] enable, [1] commit                                 0x0
 0x04     STATUS       [0] busy, [1] loaded (read only), [2] sof_early,        0x0
-                      [3] sof_missing (sticky, write 1 to clear)
+                      [3] sof_missing, [4] frame_done (sticky, write 1 to
+                      clear; [4] added in release 1.2)
 0x08     WIDTH        [8:0] frame width, 64 .. 376                           376
 0x0C     HEIGHT       [7:0] frame height, 8 .. 240                           240
 0x10     RANGE        [5:0] disparity range N_d, 1 .. 32                     32
@@ -154,7 +155,22 @@ busy         a frame has started and its last output pixel has not been transfer
 loaded       the core holds settings from a commit since the last reset of either domain
 sof_early    a flagged pixel arrived inside a frame
 sof_missing  the pixel after a frame's last pixel had no flag
+frame_done   a frame has ended since the bit was last cleared (added in release 1.2)
 ============ ==========================================================================
+
+`frame_done` is set on the `clk` edge on which `busy` falls, which is one cycle
+after the edge that transfers the frame's last output word (`disp_out_eol` of
+the last row). The two bits change together, so a read that sees `busy` low
+after a frame also sees `frame_done` high until software clears it. The bit
+lets software that polls more slowly than frames end count finished frames,
+since with frames back to back `busy` may never read low.
+
+A write of STATUS with the strobe of byte lane 0 high and data bit 4 at 1
+clears `frame_done`. The clear is registered on `aclk` and takes effect on the
+first `clk` edge after the `aclk` edge that accepts the write. It acts on that
+edge only, so a frame end on that edge or any later one leaves the bit at 1.
+Release 1.1 reads bit 4 as 0, so software tells the releases apart by
+`frame_done` reading 1 after a frame has ended.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,6 +186,10 @@ takes a commit                                  the copied settings; `enable` ta
 write of a setting while `commit` is 1          SLVERR, no change
 write of 1 to a status bit on the edge where    the bit reads 1 afterwards (the event wins)
 the same event sets it again
+write of 1 to `frame_done` and a frame end on   the bit reads 1 afterwards; the clear acts
+the edge the clear acts on or the next one      once, on its first `clk` edge (release 1.2)
+read of STATUS accepted on the edge where       the read returns the value before the edge
+`frame_done` is set or cleared
 status read during or after a core reset        0 in every bit until the next event
 a frame start and a pixel of the previous       cannot meet: the frame starts only when `busy`
 frame's output                                  is low
@@ -193,13 +213,15 @@ rst_n alone                clears the input queue, frame state, line-buffer sche
                            lanes, winner control, output queue and the status bits;
                            `pix_in_ready` and `disp_out_valid` are low during it. The
                            AXI4-Lite registers keep their values and keep answering.
-                           Status reads 0. `loaded` is cleared, so no frame starts
+                           Status reads 0, `frame_done` included, until the next
+                           frame ends. `loaded` is cleared, so no frame starts
                            until software sets `commit` again.
 aresetn alone              returns every register to its reset value and holds all
                            AXI4-Lite ready and valid outputs low. A frame in process
                            finishes with the settings it copied. The status bits live
                            in the core and are not cleared, except `loaded`, so no new
                            frame starts until software sets `commit` again.
+                           `frame_done` keeps its value through `aresetn` alone.
 =========================  ===========================================================
 
 Initialisation

@@ -43,3 +43,6 @@ check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# the metal-only patch of release 1.2 is mapped onto the spare cells' functions by synthesis
+ECO_MAP = gatesyn tools/eco_map.tcl

@@ -33,9 +33,11 @@ define xprop
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(2); test $$status -eq 0 && grep -q '^PASS' $(2)
 endef
 
-check-xprop: $(VERILOG_FILES) tests/xprop/xprop_tb.sv
+CHECK_XPROP_FILES ?= $(VERILOG_FILES)
+
+check-xprop: $(CHECK_XPROP_FILES) tests/xprop/xprop_tb.sv
 	@mkdir -p $(CHECKS_DIR)/xprop
-	$(call xprop,$(VERILOG_FILES),$(CHECKS_DIR)/xprop/xprop.log)
+	$(call xprop,$(CHECK_XPROP_FILES),$(CHECKS_DIR)/xprop/xprop.log)
 
 # the register file without the reset of bvalid must show it unknown
 XPROP_BAD_FILE = rtl/asw_regs.sv

@@ -30,6 +30,27 @@ EXPECTED = {
     "scan_*": INPUT_QUANTITIES[:2] + OUTPUT_QUANTITIES,
     "clocks and resets": ["setup", "clock tree late", "clock tree early", "pulse width", "period", "capacitance"],
 }
+# the AXI4-Lite port by channel, for the comparison within table noise, where a change may move the arcs of one
+# channel and not those of the other. The read data register takes the addressed word on every aclk edge while
+# arready is high, so the read address decode lies between s_axi_araddr and s_axi_rdata. The handshake
+# registers of both channels lie outside that path.
+CHANNEL_GROUPS = [
+    ("s_axi_araddr* inputs", ["s_axi_araddr*"], "input"),
+    ("s_axi read handshake inputs", ["s_axi_arvalid", "s_axi_rready"], "input"),
+    ("s_axi write inputs", ["s_axi_aw*", "s_axi_w*", "s_axi_bready"], "input"),
+    ("s_axi_rdata* outputs", ["s_axi_rdata*"], "output"),
+    ("s_axi read handshake outputs", ["s_axi_arready", "s_axi_rvalid", "s_axi_rresp*"], "output"),
+    ("s_axi write outputs", ["s_axi_awready", "s_axi_wready", "s_axi_b*"], "output"),
+]
+NOISE_GROUPS = []
+for entry in GROUPS:
+    if entry[0] == "s_axi_* inputs":
+        NOISE_GROUPS.extend(CHANNEL_GROUPS)
+    elif entry[0] != "s_axi_* outputs":
+        NOISE_GROUPS.append(entry)
+for group, _, direction in CHANNEL_GROUPS:
+    EXPECTED[group] = INPUT_QUANTITIES if direction == "input" else OUTPUT_QUANTITIES
+
 ORDER = ["setup", "hold", "late rise", "late fall", "early rise", "early fall", "clock tree late", "clock tree early",
          "pulse width", "period", "capacitance"]
 
@@ -48,6 +69,14 @@ SLACK = {
     "s_axi_* outputs": {"late": 7.194, "early": 0.173},
 }
 DERATE = {"late": 1.05, "early": 0.95}
+
+# table noise
+# sign-off holds a rebuilt Liberty view to 1% or 0.5 ps. The views of one layout come out the same on every
+# run, so what moves between two layouts is the change itself. 1% of a clock-to-output delay, which holds the
+# clock's insertion delay of about 1.7 ns at the slow corner, would let 20 to 40 ps pass, so times are held to
+# 0.5 ps alone, at every table point and corner. Pin capacitances are held to 1%.
+NOISE_PS = 0.5
+NOISE_SHARE = 0.01
 
 # judged slews
 # the specification's port driver, sg13g2_buf_2 into 15 fF and the pin, gives about 0.09 ns at the slow corner.
@@ -340,16 +369,19 @@ def quantity(arc, table_name):
 # comparison
 
 class Comparison:
-    def __init__(self, corner):
+    def __init__(self, corner, noise=False, may_move=()):
         self.corner = corner
         self.counts = Counter()
+        self.noise = noise
+        self.may_move = set(may_move)
+        self.groups = NOISE_GROUPS if noise else GROUPS
 
     def report(self, verdict, message):
         self.counts[verdict] += 1
         print("%s %s %s" % (verdict, self.corner, message))
 
     def group_of(self, name, direction):
-        for group, patterns, wanted in GROUPS:
+        for group, patterns, wanted in self.groups:
             if any(fnmatch(name, pattern) for pattern in patterns) and wanted in (None, direction):
                 return group
         return None
@@ -409,17 +441,19 @@ class Comparison:
                             "%s %g" % item for item in zip(variables, point)) or "scalar")
                         slow = any("transition" in variable and coordinate * released.time_ps > 1000.0 * SLEW_LIMIT_NS
                                    for variable, coordinate in zip(variables, point))
-                        target = beyond if slow else changes
-                        target.setdefault((group, kind), []).append((change, where))
+                        target = beyond if slow and not self.noise else changes
+                        target.setdefault((group, kind), []).append(
+                            (change, where, "%s %s" % (name, arc), value * released.time_ps))
             for attribute in sorted(set(pin["capacitance"]) | set(old["capacitance"])):
                 if attribute not in pin["capacitance"] or attribute not in old["capacitance"]:
                     self.report("FAIL", "%s: %s is only in the %s view" % (
                         name, attribute, "new" if attribute in pin["capacitance"] else "released"))
                     missing += 1
                     continue
-                change = pin["capacitance"][attribute] * new.capacitance_ff - \
-                    old["capacitance"][attribute] * released.capacitance_ff
-                changes.setdefault((group, "capacitance"), []).append((change, "%s %s" % (name, attribute)))
+                value = old["capacitance"][attribute] * released.capacitance_ff
+                change = pin["capacitance"][attribute] * new.capacitance_ff - value
+                where = "%s %s" % (name, attribute)
+                changes.setdefault((group, "capacitance"), []).append((change, where, where, value))
         arcs = sum(len(pin["arcs"]) for pin in released.pins.values())
         if missing == 0 and released.pins:
             self.report("PASS", "%d pins and %d arcs, each in both views with the same tables and directions" % (
@@ -428,7 +462,7 @@ class Comparison:
             self.report("FAIL", "the released view has no pins")
 
         # largest change by group
-        for group, _, _ in GROUPS:
+        for group, _, _ in self.groups:
             kinds = [kind for kind in ORDER if (group, kind) in changes or kind in EXPECTED[group]]
             for kind in kinds:
                 found = changes.get((group, kind), [])
@@ -442,6 +476,9 @@ class Comparison:
                     label, len(found), "values" if kind == "capacitance" else "points", largest[0], unit_name)
                 if abs(largest[0]) >= 0.005:
                     text += " at %s" % largest[1]
+                if self.noise:
+                    self.judge_noise(group, label, kind, found, text)
+                    continue
                 bound = limit(group, kind) if judged_at(kind, self.corner) else None
                 if bound is None:
                     self.report("INFO", text + ", reported only")
@@ -458,6 +495,30 @@ class Comparison:
                     self.report("INFO", "%s: %d points beyond %.4f ns of transition, largest change %+.2f ps at %s, "
                                 "reported only" % (label, len(slow), SLEW_LIMIT_NS, largest[0], largest[1]))
 
+    def judge_noise(self, group, label, kind, found, text):
+        if group in self.may_move and kind != "capacitance":
+            self.report("INFO", text + ", may move, reported only")
+            return
+        if kind == "capacitance":
+            bound = "%.0f%% of the released value" % (100.0 * NOISE_SHARE)
+            outside = [item for item in found if abs(item[0]) > NOISE_SHARE * abs(item[3]) + 1e-9]
+            unit_name, counted, arc_word = "fF", "values", "pin"
+        else:
+            bound = "%.1f ps" % NOISE_PS
+            outside = [item for item in found if abs(item[0]) > NOISE_PS + 1e-6]
+            unit_name, counted, arc_word = "ps", "points", "arc"
+        if not outside:
+            self.report("PASS", "%s, within %s" % (text, bound))
+            return
+        arcs = sorted({item[2] for item in outside})
+        if len(arcs) > 1:
+            arc_word += "s"
+        listed = ", ".join(arcs[:6]) + (" and %d more" % (len(arcs) - 6) if len(arcs) > 6 else "")
+        largest = max(outside, key=lambda item: abs(item[0]))
+        self.report("FAIL", "%s: %d of %d %s beyond %s on %d %s (%s), largest change %+.2f %s at %s" % (
+            label, len(outside), len(found), counted, bound, len(arcs), arc_word, listed, largest[0], unit_name,
+            largest[1]))
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -465,9 +526,18 @@ def main():
     parser.add_argument("--lib", required=True, help="new timing view")
     parser.add_argument("--released", required=True, help="released timing view")
     parser.add_argument("--design", default="cutbank_asw")
+    parser.add_argument("--released-noise", action="store_true",
+                        help="hold every figure to table noise of the released view, by AXI4-Lite channel")
+    parser.add_argument("--may-move", default="", metavar="GROUP,...",
+                        help="port groups whose arcs are only reported with --released-noise")
     args = parser.parse_args()
 
-    comparison = Comparison(args.corner)
+    may_move = [group.strip() for group in args.may_move.split(",") if group.strip()]
+    known = [group for group, _, _ in NOISE_GROUPS]
+    for group in may_move:
+        if not args.released_noise or group not in known:
+            parser.error("--may-move takes groups of --released-noise: %s" % ", ".join(known))
+    comparison = Comparison(args.corner, args.released_noise, may_move)
     views = []
     for path in (args.lib, args.released):
         try:
@@ -477,6 +547,8 @@ def main():
     if len(views) == 2:
         print("view %s against the released %s at the %s corner, change is new less released" % (
             args.lib, args.released, args.corner))
+        if args.released_noise:
+            print("held to table noise, except the arcs of %s" % (", ".join(may_move) or "no group"))
         comparison.run(*views)
 
     counts = comparison.counts

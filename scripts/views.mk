@@ -98,3 +98,54 @@ compare-release-views-bad: $(HANDOFF)/$(DESIGN_NAME)_fast.lib $(RELEASE_1_0)/$(D
 	  $(RELEASE_CHECKS)/views_bad/views_fast.txt
 	test $$(grep '^FAIL ' $(RELEASE_CHECKS)/views_bad/views_fast.txt | grep -cv 'pix_in_ready') -eq 0
 	@echo "the release view comparison refuses the view without the pix_in_ready arcs"
+
+# release 1.1 views against the hand-off folder
+# release 1.2 changes release 1.1 in metal only, so every arc stays within table noise of release 1.1, except
+# those of the read address and read data of the AXI4-Lite port, between which the new status bit is decoded.
+# The port budgets of release 1.0 still bound these (compare-release-views).
+RELEASE_1_1 = views/release_1.1
+NOISE_CHECKS = $(CHECKS_DIR)/release_noise
+NOISE_CORNERS = slow typ fast
+NOISE_MAY_MOVE = s_axi_araddr* inputs,s_axi_rdata* outputs
+
+.PHONY: compare-release-noise compare-release-noise-bad
+
+# corner, new view, report
+define compare_noise
+	python3 scripts/compare_release_views.py --design $(DESIGN_NAME) --corner $(1) --lib $(2) \
+	  --released $(RELEASE_1_1)/$(DESIGN_NAME)_$(1).lib --released-noise --may-move '$(NOISE_MAY_MOVE)' > $(3); \
+	  status=$$?; grep -v '^PASS' $(3); test $$status -eq 0
+endef
+
+compare-release-noise: $(foreach corner,$(NOISE_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
+  $(RELEASE_1_1)/$(DESIGN_NAME)_$(corner).lib)
+	@mkdir -p $(NOISE_CHECKS)
+	failed=0; for corner in $(NOISE_CORNERS); do \
+	  ($(call compare_noise,$${corner},$(HANDOFF)/$(DESIGN_NAME)_$${corner}.lib,$(NOISE_CHECKS)/views_$${corner}.txt)) \
+	  || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# every table of one arc of a pin made later by a time in ns: pin, timing type, time
+shift_arc = awk -v pin='$(1)' -v type='$(2)' -v shift='$(3)' \
+  'index($$0, "pin(\"") { inside = index($$0, "pin(\"" pin "\")") > 0 } \
+  /timing\(\)/ { arc = 0 } \
+  /timing_type :/ { arc = inside && index($$0, "timing_type : " type ";") > 0 } \
+  arc && /^ *(values\()?"[-0-9.,]+"/ { split($$0, part, "\""); count = split(part[2], value, ","); row = ""; \
+    for (i = 1; i <= count; i++) row = row (i > 1 ? "," : "") sprintf("%.5f", value[i] + shift); \
+    $$0 = part[1] "\"" row "\"" part[3]; shifted++ } \
+  { print } END { exit shifted == 0 }'
+
+# a slow view whose s_axi_wvalid setup is 5 ps later must fail on that arc alone, while the same shift of the
+# s_axi_araddr[4] setup is a read arc and is only reported
+NOISE_BAD = $(NOISE_CHECKS)/bad
+
+compare-release-noise-bad: $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(RELEASE_1_1)/$(DESIGN_NAME)_slow.lib
+	@mkdir -p $(NOISE_BAD)
+	$(call shift_arc,s_axi_wvalid,setup_rising,0.005) $< | $(call shift_arc,s_axi_araddr[4],setup_rising,0.005) \
+	  > $(NOISE_BAD)/$(DESIGN_NAME)_slow.lib
+	! cmp -s $< $(NOISE_BAD)/$(DESIGN_NAME)_slow.lib
+	! ($(call compare_noise,slow,$(NOISE_BAD)/$(DESIGN_NAME)_slow.lib,$(NOISE_BAD)/views_slow.txt))
+	grep -q '^FAIL slow s_axi write inputs, setup: [0-9]* of [0-9]* points beyond 0.5 ps on 1 arc (s_axi_wvalid aclk setup_rising)' \
+	  $(NOISE_BAD)/views_slow.txt
+	test $$(grep -c '^FAIL ' $(NOISE_BAD)/views_slow.txt) -eq 1
+	@echo "the comparison with release 1.1 refuses the later s_axi_wvalid setup and reports the s_axi_araddr[4] one"

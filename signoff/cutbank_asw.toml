@@ -53,11 +53,11 @@ sdc = ["constraints/cutbank_asw.func.sdc"]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
 
-# released views, copied from the hand-off folder by make handoff
+# release 1.1 views, copied from the hand-off folder by make release-views
 [[rebuilt]]
-committed = "views/cutbank_asw.lef"
+committed = "views/release_1.1/cutbank_asw.lef"
 built = "build/handoff/cutbank_asw.lef"
 
 [[rebuilt]]
-committed = "views/cutbank_asw_*.lib"
+committed = "views/release_1.1/cutbank_asw_*.lib"
 built = "build/handoff/cutbank_asw_*.lib"

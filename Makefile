@@ -165,7 +165,7 @@ corner_spef_typ = $(FLOW_DIR)/6_final.spef
 corner_spef_fast = $(FLOW_DIR)/6_final_fast.spef
 VIEWS = $(FLOW_DIR)/views
 HANDOFF = $(BUILD_DIR)/handoff
-RELEASED = views
+RELEASED = views/release_1.1
 mode_sdc_func = $(SDC_FILE)
 mode_sdc_shift = $(SHIFT_SDC_FILE)
 
@@ -390,3 +390,5 @@ include tools/assertions.mk
 include tools/isolation.mk
 include scripts/pictures.mk
 include scripts/views.mk
+include eco/eco.mk
+include eco/layout.mk

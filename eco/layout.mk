@@ -3,6 +3,10 @@
 # to spares in the released database. The final stage and the GDS merge are release 1.1's, run on the ECO's
 # folder.
 ECO_PATCH_DIR = $(ECO_FLOW)/patch
+
+# the start is release 1.1's final layout, named apart from FLOW_DIR, which the hand-off sub-makes point at
+# the ECO's folder
+ECO_BASE = $(BUILD_DIR)/flow
 ECO_SPARE_FUNCTIONS = $(sort $(filter-out sg13g2_dfrbpq_1,$(SPARE_CELLS)))
 
 # farthest a patch cell may stand from the point between the cells it reads and feeds, in um
@@ -17,7 +21,7 @@ endef
 
 ECO_SETTINGS = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
-$(ECO_FLOW)/sums/eco_patch.sum: $(FLOW_DIR)/6_final.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py $(firstword $(SLOW_LIB_FILES)) FORCE
+$(ECO_FLOW)/sums/eco_patch.sum: $(ECO_BASE)/6_final.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py $(firstword $(SLOW_LIB_FILES)) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo 'spare=$(ECO_SPARE_FUNCTIONS)'; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -25,7 +29,7 @@ $(ECO_FLOW)/sums/eco_patch.sum: $(FLOW_DIR)/6_final.v $(ECO_FLOW)/1_synth.v scri
 
 $(ECO_PATCH_DIR)/patch.json: $(ECO_FLOW)/sums/eco_patch.sum
 	@mkdir -p $(@D)
-	python3 scripts/eco_patch.py --old $(FLOW_DIR)/6_final.v --new $(ECO_FLOW)/1_synth.v --liberty $(firstword $(SLOW_LIB_FILES)) \
+	python3 scripts/eco_patch.py --old $(ECO_BASE)/6_final.v --new $(ECO_FLOW)/1_synth.v --liberty $(firstword $(SLOW_LIB_FILES)) \
 	  --patch $(ECO_PATCH_DIR)/patch.v --tcl $(ECO_PATCH_DIR)/patch.tcl --json $@.new --spare-cells $(ECO_SPARE_FUNCTIONS) --barred $(ECO_PATCH_DIR)/barred.txt \
 	  > $(ECO_PATCH_DIR)/eco_patch.log || { cat $(ECO_PATCH_DIR)/eco_patch.log; exit 1; }
 	mv $@.new $@
@@ -38,7 +42,7 @@ $(ECO_PATCH_DIR)/mapped.v: $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/barred.txt 
 	  $(ECO_MAP) > $(ECO_PATCH_DIR)/map.log 2>&1 || { tail -20 $(ECO_PATCH_DIR)/map.log; rm -f $@; exit 1; }
 
 # the stage itself, and the final stage on its result
-$(ECO_FLOW)/sums/eco_metal.sum: $(FLOW_DIR)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/mapped.v flow/eco_metal.tcl \
+$(ECO_FLOW)/sums/eco_metal.sum: $(ECO_BASE)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/mapped.v flow/eco_metal.tcl \
   $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE) eco/layout.mk FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(ECO_SETTINGS)'; } > $@.new
@@ -47,7 +51,7 @@ $(ECO_FLOW)/sums/eco_metal.sum: $(FLOW_DIR)/6_final.odb $(ECO_PATCH_DIR)/patch.j
 
 $(ECO_FLOW)/5_3_eco.odb: $(ECO_FLOW)/sums/eco_metal.sum
 	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
-	$(call eco_stage,RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_START_DB=$(FLOW_DIR)/6_final.odb \
+	$(call eco_stage,RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_START_DB=$(ECO_BASE)/6_final.odb \
 	  ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/mapped.v $(PNR) flow/eco_metal.tcl,eco_5_3_metal)
 
 $(ECO_FLOW)/sums/eco_finish.sum: $(ECO_FLOW)/5_3_eco.odb flow/finish.tcl $(SETUP) $(RCX_RULES) FORCE
@@ -80,12 +84,18 @@ eco-layout: $(ECO_FLOW)/6_final.gds
 ECO_REACH_BAD = $(ECO_DIR)/reach_bad
 
 .PHONY: eco-reach-bad
-eco-reach-bad: $(FLOW_DIR)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/mapped.v flow/eco_metal.tcl
+eco-reach-bad: $(ECO_BASE)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/mapped.v flow/eco_metal.tcl
 	rm -rf $(ECO_REACH_BAD) && mkdir -p $(ECO_REACH_BAD)/reports
-	! RESULTS_DIR=$(ECO_REACH_BAD) REPORTS_DIR=$(ECO_REACH_BAD)/reports ECO_START_DB=$(FLOW_DIR)/6_final.odb \
+	! RESULTS_DIR=$(ECO_REACH_BAD) REPORTS_DIR=$(ECO_REACH_BAD)/reports ECO_START_DB=$(ECO_BASE)/6_final.odb \
 	  ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/mapped.v ECO_SPARE_REACH=5 \
 	  $(PNR) flow/eco_metal.tcl > $(ECO_REACH_BAD)/eco_metal.log 2>&1
 	grep '^error: ' $(ECO_REACH_BAD)/eco_metal.log
 	grep -q '^error: no free spare of sg13g2_dfrbpq_1 within 5 um of' $(ECO_REACH_BAD)/eco_metal.log
 	test ! -e $(ECO_REACH_BAD)/5_3_eco.odb
 	@echo "the ECO stage stops when a function has no free spare within reach"
+
+# the ECO layout by unit, with the spares in use ringed
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/6_final.def
+	$(MAKE) --no-print-directory picture-units UNITS_DEF=$(ECO_FLOW)/6_final.def UNITS_USED=$(ECO_FLOW)/reports/eco_spares_used.txt \
+	  UNITS_PICTURE=doc/images/cutbank_asw_eco_units.png UNITS_TABLE=$(ECO_FLOW)/reports/6_final_units.txt

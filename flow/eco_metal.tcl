@@ -347,19 +347,20 @@ while {[llength $queue]} {
     set master [dict get $gate master]
     set target [dict get $place $name]
     set best ""
-    set best_distance [expr {[dict exists $new_registers $name] ? 2 * $reach : $reach}]
+    set best_distance [expr {[dict exists $new_registers $name] ? 5 * $reach : $reach}]
     foreach spare [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] {
         set distance [expr {[distance_um $target [center $spare]] * $dbu}]
         if {$distance > $reach} {
             continue
         }
-        # a flip-flop also counts the way to its clock leaf
+        # a flip-flop also counts the way to its clock leaf four times over, since that wire delays the leaf's
+        # other sinks and the tree above it, where a data wire delays only its own path
         if {[dict exists $new_registers $name]} {
             lassign [nearest_leaf [center $spare] [dict get $new_registers $name clock]] leaf leaf_distance
             if {$leaf eq ""} {
                 continue
             }
-            set distance [expr {$distance + $leaf_distance}]
+            set distance [expr {$distance + 4 * $leaf_distance}]
         }
         if {$distance <= $best_distance} {
             set best $spare
@@ -389,6 +390,7 @@ while {[llength $queue]} {
 # connections
 # spares are dont_touch, so each is freed for its own edit and held again
 set touched {}
+set stripped {}
 proc net_for {name} {
     set name [patch_net $name]
     if {![dict exists $::net_of $name]} {
@@ -408,6 +410,7 @@ proc rewire {iterm net} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set ::touched [$old getName] $old
+        dict set ::stripped [$old getName] $old
         set held [$old isDoNotTouch]
         $old setDoNotTouch 0
         $iterm disconnect
@@ -513,9 +516,11 @@ dict for {name leaf} $flop_leaves {
         $loads sinks before, not gated), reset pin on $reset"
 }
 
+# a net that only gains a pin keeps its wire, and the router adds the branch to the new pin, so that a clock
+# leaf keeps the routes, and the arrival times, of its other sinks. A net that loses a pin is routed anew.
 proc route_touched {} {
     global_route -start_incremental
-    foreach net [dict values $::touched] {
+    foreach net [dict values $::stripped] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

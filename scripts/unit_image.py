@@ -1,4 +1,5 @@
 # klayout -zz -r scripts/unit_image.py -rd def=DEF -rd lefs="A.lef B.lef" -rd out=PNG [-rd width=PIXELS] [-rd table=TXT]
+#   [-rd used=TXT, spare cells that a metal-only change wired, one name a line]
 import fnmatch
 import os
 import re
@@ -24,9 +25,10 @@ UNITS = [
 ]
 CLOCK = ("clock", "clock tree and clock gates", "#000000", None)
 SPARE = ("spare", "spare cells (spare_*)", "#ff00ff", None)
+USED = ("used", "spare cells in use, each ringed", "#00b050", None)
 REST = ("rest", "rest (reset synchronizers)", "#9a9a9a", None)
 UNATTRIBUTED = ("unattributed", "unattributed", "#dadada", None)
-CLASSES = UNITS + [CLOCK, SPARE, REST, UNATTRIBUTED]
+CLASSES = UNITS + [CLOCK, SPARE, USED, REST, UNATTRIBUTED]
 CLASS_ORDER = {entry[0]: index for index, entry in enumerate(CLASSES)}
 
 CLOCK_NAMES = ["clkbuf_*", "clock_balance*", "sram_clock_tap*"]
@@ -192,6 +194,10 @@ def attribute(components, masters, nets):
             drawn[name] = "clock"
             how["clock"] += 1
             continue
+        if name in USED_NAMES:
+            drawn[name] = "used"
+            how["used"] += 1
+            continue
         if matches(name, SPARE_NAMES):
             drawn[name] = "spare"
             how["spare"] += 1
@@ -277,6 +283,13 @@ def place_text(region, x, y, dbu, rotation=0, centred=False):
     return region.transformed(transform)
 
 
+USED_NAMES = set()
+if "used" in globals():
+    with open(globals()["used"]) as handle:
+        USED_NAMES = {line.strip() for line in handle if line.strip()}
+    if not USED_NAMES:
+        raise RuntimeError("no cell named in %s" % globals()["used"])
+
 lef_files = lefs.split()
 def_file = globals()["def"]
 width_px = int(globals().get("width", "1200"))
@@ -295,8 +308,8 @@ boxes = {name: cell_box(masters, *components[name]) for name in components}
 macros = {name: boxes[name] for name, (master, _, _, _) in components.items() if masters[master][3]}
 
 placement = placement_table(drawn, unit_of, boxes, planned_regions(die, macros))
-summary = "%d cells drawn: %d named, %d by fan-out, %d by fan-in, %d clock tree, %d spare, %d unattributed" % (
-    len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"], how["spare"], how["unattributed"])
+summary = "%d cells drawn: %d named, %d by fan-out, %d by fan-in, %d clock tree, %d spare, %d spare in use, %d unattributed" % (
+    len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"], how["spare"], how["used"], how["unattributed"])
 print(summary)
 print("\n".join(placement))
 if "table" in globals():
@@ -328,6 +341,18 @@ top.shapes(outline_layer).insert(um_box(*die))
 for name, unit in drawn.items():
     if name not in macros:
         top.shapes(layers[unit]).insert(um_box(*boxes[name]))
+missing_used = sorted(USED_NAMES - set(drawn))
+if missing_used:
+    raise RuntimeError("used spare cells not in the layout: %s" % " ".join(missing_used))
+
+# a ring around each spare cell in use, since the cells themselves are a few micrometres wide
+ring = text_size * 0.9
+for name in sorted(USED_NAMES):
+    x0, y0, x1, y1 = boxes[name]
+    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+    outer = pya.Region(um_box(x - ring, y - ring, x + ring, y + ring))
+    inner = pya.Region(um_box(x - ring * 0.6, y - ring * 0.6, x + ring * 0.6, y + ring * 0.6))
+    top.shapes(layers["used"]).insert(outer - inner)
 
 # macros with their names
 for name, box in macros.items():
@@ -398,8 +423,9 @@ caption = [
     "Clock pins are not followed. Clock tree: clkbuf*, clock_balance*, sram_clock_tap* and the clock gates.",
     "Fill and decap cells are not drawn. Of %s cells, %s are named, %s go by fan-out and %s by fan-in, %s are" % tuple(
         "{:,}".format(n) for n in (len(drawn), how["named"], how["fan-out"], how["fan-in"], how["clock"])),
-    "clock tree, %s are spare cells and %s are unattributed. Drawn by scripts/unit_image.py (make picture-units)." % tuple(
-        "{:,}".format(n) for n in (how["spare"], how["unattributed"])),
+    "clock tree, %s are spare cells, %s are spare cells in use and %s are unattributed. Drawn by scripts/unit_image.py" % tuple(
+        "{:,}".format(n) for n in (how["spare"], how["used"], how["unattributed"])),
+    "(make picture-units).",
 ]
 caption_top = legend_top - rows * line_height - text_size * 0.6
 for index, line in enumerate(caption):
@@ -430,6 +456,7 @@ show(layers["rest"], REST[2], REST[2])
 for key, _, fill, _ in UNITS + [CLOCK]:
     show(layers[key], fill, fill)
 show(layers["spare"], SPARE[2], SPARE[2], width=3)
+show(layers["used"], USED[2], USED[2], width=3)
 show(outline_layer, "#ffffff", "#404040", hollow=True)
 show(macro_layer, "#ffffff", "#000000", width=2, hollow=True)
 show(text_layer, "#000000", "#000000")

@@ -13,3 +13,17 @@ cutbank_asw,setup_slack_ns,1.32784
 cutbank_asw,synth_cells,28687
 cutbank_asw,timed_endpoints,21033
 cutbank_asw,wire_length_um,1.53051e+06
+cutbank_asw-eco,bench_cycles_per_row,7224
+cutbank_asw-eco,cell_area_um2,597415
+cutbank_asw-eco,core_area_um2,1.80328e+06
+cutbank_asw-eco,die_area_um2,1.8632e+06
+cutbank_asw-eco,excepted_endpoints,1100
+cutbank_asw-eco,exceptions,8
+cutbank_asw-eco,hold_slack_ns,0.104088
+cutbank_asw-eco,max_delays_ns,20
+cutbank_asw-eco,period_ns,8.333
+cutbank_asw-eco,power_mw,51.6408
+cutbank_asw-eco,setup_slack_ns,1.32781
+cutbank_asw-eco,synth_cells,28610
+cutbank_asw-eco,timed_endpoints,21039
+cutbank_asw-eco,wire_length_um,1.53371e+06

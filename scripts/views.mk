@@ -135,11 +135,12 @@ shift_arc = awk -v pin='$(1)' -v type='$(2)' -v shift='$(3)' \
     $$0 = part[1] "\"" row "\"" part[3]; shifted++ } \
   { print } END { exit shifted == 0 }'
 
-# a slow view whose s_axi_wvalid setup is 5 ps later must fail on that arc alone, while the same shift of the
-# s_axi_araddr[4] setup is a read arc and is only reported
+# release 1.1's own slow view with its s_axi_wvalid setup 5 ps later must fail on that arc alone, while the same
+# shift of the s_axi_araddr[4] setup is a read arc and is only reported. The copy is made from the released
+# view, so that the case does not depend on how far the build's own view lies from it.
 NOISE_BAD = $(NOISE_CHECKS)/bad
 
-compare-release-noise-bad: $(HANDOFF)/$(DESIGN_NAME)_slow.lib $(RELEASE_1_1)/$(DESIGN_NAME)_slow.lib
+compare-release-noise-bad: $(RELEASE_1_1)/$(DESIGN_NAME)_slow.lib
 	@mkdir -p $(NOISE_BAD)
 	$(call shift_arc,s_axi_wvalid,setup_rising,0.005) $< | $(call shift_arc,s_axi_araddr[4],setup_rising,0.005) \
 	  > $(NOISE_BAD)/$(DESIGN_NAME)_slow.lib

@@ -361,7 +361,8 @@ bench:
 # continuous integration
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
-  check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad
+  check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
+  eco-bench
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -9,7 +9,10 @@ RTL was written. The last column names the bench run, assertion or flow run
 that covers each finding, and says where that run is still to come.
 
 Bench runs are the `+test=` runs of the top-level testbench, described in
-the testbench's own document.
+the testbench's own document. Findings F1 to F6 concern STATUS bit 4,
+`frame_done`, added in release 1.2 by a metal-only change. Its bench tests
+are in the bench patch of ``eco/``, and its runs are those of release 1.2
+(``make eco-bench``, and the ECO configuration's sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +165,54 @@ the testbench's own document.
        row does not depend on the lane count, so the power ratios hold for
        either.
      - cell count at the first synthesis (specification, Lane count)
+   * - F1
+     - serious
+     - A frame end on the edge where a write clears `frame_done` must leave
+       the bit at 1, and a read on the edge that sets it must return the
+       value before.
+     - The set has priority over the clear in the register's next state.
+     - bench `regs`: frame ends swept from 2 edges before to 2 after the
+       clear's edge, reads swept from 1 edge before to 2 after the set;
+       a copy in which the clear wins fails at offset 0
+   * - F2
+     - serious
+     - The clear is registered on `aclk` and is high for two `clk` cycles.
+       Acting on both, it loses a frame end on the first of them.
+     - A second flop, `clear_done_taken`, lets the clear act on its first
+       `clk` cycle only.
+     - bench `regs` sweep at offsets 0 and 1; a copy whose clear acts on
+       both cycles fails there (status 0x2 at offset 0)
+   * - F3
+     - serious
+     - A clock gate in front of the new register whose enable misses the
+       set or the clear would leave a stale bit.
+     - The three new flip-flops take ungated leaves of their clock trees,
+       with the hold term in their data logic. The ECO stage stops on a new
+       register that the patched synthesis puts behind a gate.
+     - run r22 (leaves named and traced to the port through buffers alone);
+       equivalence and RTL checks of the ECO layout
+   * - F4
+     - moderate
+     - A new flip-flop on a scan chain would change the chain lengths that
+       the SoC's test program uses.
+     - The spares are plain flip-flops without a scan input. The chains and
+       their lengths are release 1.1's.
+     - own scan check on the ECO netlist, with release 1.1's chain report;
+       gating check counts the three flops as ungated
+   * - F5
+     - moderate
+     - The spares stand up to 400 um from the logic they join, and long new
+       wires or a late leaf can break hold at the fast corner.
+     - The ECO stage times every patched data pin with the clock pin
+       tolerance between the clocks, and puts spare buffers in front of a
+       pin under its 0.12 ns margin.
+     - run r22 (two buffers on `clear_done_taken`); sign-off hold at the
+       fast corner in both modes of the ECO configuration
+   * - F6
+     - moderate
+     - The clears of `sof_early` and `sof_missing` also act on both `clk`
+       cycles, so an error flag raised on the first is lost, which the
+       "event wins" rule does not allow.
+     - Not changed: bits 0 to 3 stay as released, so the case is listed as
+       open in the README.
+     - none; found while the bench patch for F2 was written

@@ -18,10 +18,48 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of run r19, built from commit 73b31b2. Its DEF gives the geometry.
+layout of release 1.1 (run r19, built from commit 73b31b2), whose cells and
+places release 1.2 keeps. Its DEF gives the geometry. Where release 1.2
+changes a figure, its value from run r24 is given beside it.
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds STATUS bit 4, `frame_done`, a sticky bit that is set on the
+`clk` edge on which `busy` falls and cleared by writing 1 to it (interface
+document, sections Status, Requests on one resource and Resets). Software
+that polls more slowly than frames end reads it to count finished frames,
+since with frames back to back `busy` may never read low. The bit reads 0
+after a core reset until the next frame ends and keeps its value through
+`aresetn` alone. STATUS keeps its address, its reset value 0x0 and bits 0 to
+3. Software tells release 1.2 from 1.1 by bit 4 reading 1 after a frame has
+ended, since release 1.1 reads it as 0.
+
+The change is made in metal only. Every cell of release 1.1 keeps its master
+and its place, fill included, and no cell was added or removed. 15 spare
+cells were wired in: three flip-flops, ten gates and two buffers that
+lengthen a short path. The outline, the pins, the supply straps and the port
+budgets are release 1.1's, and ``make check-release-pins`` holds the abstract
+to release 1.0's. A top built on the 1.1 views takes the 1.2 GDS, netlist,
+SPEFs and views in its place, and must be timed again with them.
+
+* The three new flip-flops hang on ungated leaves of the trees: two on
+  ``clknet_leaf_27_clk`` and one on ``clknet_leaf_5_aclk``. They are on no
+  scan chain, so the chains and their lengths are those of release 1.1.
+* The read data register of bit 4 reads STATUS bit 4 beside its released
+  logic, and the new clear register reads `s_axi_awaddr`, `s_axi_wstrb[0]`
+  and `s_axi_wdata[4]`. The Liberty views therefore change beyond table
+  noise on the AXI4-Lite read address inputs (setup up to +260 ps at the
+  slow corner) and write inputs (hold requirement of `s_axi_wdata[4]` up to
+  +199 ps), and by up to 10.8 ps on the disparity, handshake, scan and clock
+  arcs behind the two clock leaves that took the new flip-flops; the
+  minimum pulse width of `aclk` rises by up to 18.8 ps. Every change stays
+  within the port budgets (see Port budgets), and the worst slack of each
+  interface moved by 4 ps or less.
+* The spares left for the next change are listed under Spare cells.
 
 Changes in release 1.1
 ----------------------
@@ -196,6 +234,9 @@ are modelled as driven by `sg13g2_buf_2` (bus inputs) or `sg13g2_buf_4`
 The Max and Min columns are the budgets. The Setup and Hold columns are the
 worst slacks measured on the final layout of run r19 with the SPEF of each
 corner, setup at the slow corner and hold at the fast corner. All are in ns.
+Measured the same way on the layout of release 1.2 (run r24), every figure
+lies within 4 ps of the table; the disparity ready input's hold reads
++0.218 ns.
 
 ================  ================================  ===  =====  ====  ===  ======  ======
 Interface         Ports                             Dir  Clock  Max   Min  Setup   Hold
@@ -328,37 +369,40 @@ the whole path then stays within the specification's 3%.
 Power at three loads
 --------------------
 
-The figures are those of the project's power check in run r19, on the final
-layout at the typical corner (1.20 V, 25 C). Its activity comes from
-gate-level runs of the routed netlist with the testbench's fullload, halfload
-and idle tests, and its parasitics from the final SPEF. Full load is one row
-in every 8,000-cycle line time, half load one row in alternate line times,
-and idle has the clocks running and no frames.
+The figures are those of the project's power check on the final layout of
+release 1.2 (run r24) at the typical corner (1.20 V, 25 C). Its activity
+comes from gate-level runs of the routed netlist with the patched
+testbench's fullload, halfload and idle tests, and its parasitics from the
+final SPEF. Full load is one row in every 8,000-cycle line time, half load
+one row in alternate line times, and idle has the clocks running and no
+frames. Release 1.1's figures (run r19) were lower by 0.012 mW at full and
+half load and 0.012 mW at idle.
 
 =====  ===================  ==========  ==========  ==============  ==========
 Load   Standard cells (mW)  SRAMs (mW)  Total (mW)  Standard cells  Total, of
                                                     of full load    full load
 =====  ===================  ==========  ==========  ==============  ==========
-full   20.946               10.006      30.952      100%            100%
-half   12.184               3.189       15.373      58.2%           49.7%
-idle   2.076                0.001       2.077       9.9%            6.7%
+full   20.958               10.006      30.964      100%            100%
+half   12.196               3.189       15.385      58.2%           49.7%
+idle   2.088                0.001       2.089       10.0%           6.7%
 =====  ===================  ==========  ==========  ==============  ==========
 
 The standard-cell power divides into groups as follows, in mW. The clock tree
 is every buffer that drives a clock net, the hold and delay cells are the
-repair's hold buffers and every delay cell, and the spare cells draw leakage
-only.
+repair's hold buffers and every delay cell, and the spare cells are the 15
+spares that release 1.2 uses (three of them clocked flip-flops) and the
+unused ones, which draw leakage only.
 
 ====================  ======  ======  ======  ========
 Group                 Full    Half    Idle    Workload
 ====================  ======  ======  ======  ========
-clock tree buffers    6.781   4.321   1.252   8.734
+clock tree buffers    6.787   4.327   1.256   8.740
 clock gates           0.541   0.350   0.111   0.747
 flip-flops            10.540  5.948   0.710   14.057
 hold and delay cells  0.023   0.013   0.000   0.031
-spare cells           0.000   0.000   0.000   0.000
-other logic           3.060   1.552   0.003   4.240
-standard cells        20.946  12.184  2.076   27.809
+spare cells           0.007   0.007   0.007   0.007
+other logic           3.061   1.552   0.003   4.241
+standard cells        20.958  12.196  2.088   27.822
 SRAMs                 10.006  3.189   0.001   17.503
 ====================  ======  ======  ======  ========
 
@@ -368,7 +412,7 @@ with the input saturated, so rows follow back to back (16 rows in 119,898
 cycles against 12 in 119,482 at full load), and its standard-cell power is
 1.33 times the full load's, exactly the ratio of rows per cycle, with the
 same energy per row. The sign-off command's own figure for the same run is
-51.62 mW. It is higher because its power engine weights the
+51.64 mW (51.62 mW for release 1.1). It is higher because its power engine weights the
 flip-flops' internal power differently: a pin's internal-power table without
 a condition counts there in full beside the tables of the states, where the
 project's check uses it only for the states that no condition covers. That
@@ -518,12 +562,46 @@ fanout limit, so the flop needs a leaf with room or a spare buffer as a leaf of
 its own. Its reset pin goes to the reset of that clock domain, or high through
 a spare inverter.
 
+Release 1.2 uses 15 spares and leaves 570 for the next change. The
+remaining inputs of a used group stay tied low.
+
+==================  ========================================  ====
+Spare in use        Role in release 1.2                       Left
+==================  ========================================  ====
+spare_1_5_dfrbpq_0  `status_clear[2]`, clock                  36
+                    ``clknet_leaf_5_aclk``
+spare_2_4_dfrbpq_0  `clear_done_taken`, clock
+                    ``clknet_leaf_27_clk``
+spare_2_5_dfrbpq_0  `frame_done_seen`, clock
+                    ``clknet_leaf_27_clk``
+spare_1_5_and2_0,   AND2 gates                                36
+spare_1_6_and2_0,
+spare_2_5_and2_0
+spare_3_5_nor2_0,   NOR2 gates                                75
+spare_3_6_nor2_1,
+spare_1_6_nor2_0
+spare_0_0_nand2_0,  NAND2 gates                               76
+spare_2_5_nand2_1
+spare_1_6_or2_0     OR2 gate                                  38
+spare_2_5_inv_0     inverter                                  77
+spare_2_4_buf_0,    buffers for hold in front of              76
+spare_2_4_buf_1     `clear_done_taken`
+(none)              MUX2                                      39
+==================  ========================================  ====
+
+``clknet_leaf_27_clk`` now drives eight sinks, the library's fanout limit,
+and takes no further flip-flop. Each used flip-flop's reset pin is on the
+reset tie tree of the design's flip-flops, and the `aclk` flip-flop sits at
+the end of 128 um of clock wire. ``flow/eco_metal.tcl`` writes the
+assignment of every change to ``eco_assignment.rpt`` in the ECO's reports.
+
 The project's checks treat the spares as follows:
 
 * The gating check leaves out spare flip-flops whose clock pin is driven by a
   tie cell and prints how many it left out (39). Its figure is 95.14%, and
   94.41% with the spares counted. A spare flop that a change has clocked
-  counts again.
+  counts again: in release 1.2 it leaves out 36 and counts the three clocked
+  ones as ungated (95.09%).
 * The spares are placed after the clock tree, which is release 1.0's with its
   5,031 sinks (5,025 flops and six SRAM clock pins), 4,784 registers on `clk`
   and 241 on `aclk`. The clock check leaves out spare flops without a clock

@@ -7,9 +7,10 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of run r14 as the sign-off
-command wrote them with its --record option (make signoff
-SIGNOFF_ARGS=--record).
+the run's name. `signoff.csv` holds the figures of release 1.1 (rows
+cutbank_asw, run r19, written again unchanged by run r23) and of release 1.2
+(rows cutbank_asw-eco, run r24) as the sign-off command wrote them with its
+--record option.
 
 .. list-table::
    :header-rows: 1
@@ -220,4 +221,49 @@ SIGNOFF_ARGS=--record).
      - +0.104
      - 0
      - 0 (extra rules left out)
+     - cells 597,415
+   * - r22
+     - ab69479 to 135d3d1, build of r19
+     - metal-only ECO stage of release 1.2, timing of the patched paths
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - not run
+     - cells 597,415
+   * - r23
+     - 93e1dec, clean checkout
+     - make signoff (release 1.1), SIGNOFF PASS, recorded
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - cells 597,415
+   * - r24
+     - 93e1dec, clone of r23
+     - make eco-signoff (release 1.2), SIGNOFF PASS, recorded
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - cells 597,415
+   * - r25
+     - 1412600, layout of r24
+     - make eco-check-handoff, one listed miss
+     - +1.334
+     - 0
+     - +0.108
+     - not run
+     - not run
+     - not recorded
+   * - r26
+     - e71c8f9, layout of r24
+     - signoff --release on release 1.2, @R26ROW@
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - @R26DRC@
      - cells 597,415

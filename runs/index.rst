@@ -260,10 +260,10 @@ cutbank_asw, run r19, written again unchanged by run r23) and of release 1.2
      - not recorded
    * - r26
      - e71c8f9, layout of r24
-     - signoff --release on release 1.2, @R26ROW@
+     - signoff --release on release 1.2, SIGNOFF PASS
      - +1.328
      - 0
      - +0.104
      - 0
-     - @R26DRC@
+     - 0 (extra rules left out)
      - cells 597,415

@@ -1,14 +1,18 @@
 # release 1.2: the change in eco/ applied to copies of the RTL and the bench
 # rtl/ and tb/ build release 1.1. The patches are applied to copies in the build folder, which the design file
 # eco/design.json names, so BUILD_DIR must be build for the release 1.2 targets.
+# release 1.3 runs these rules again in a sub-make with its own folder, patches, configuration and start
+# (eco_1_3/eco.mk)
+ECO_NAME = eco
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/tb_model.patch eco/tb.patch
+ECO_CONFIG = signoff/cutbank_asw_eco.toml
 ECO_VERILOG_FILES = $(addprefix $(ECO_SRC)/,$(VERILOG_FILES))
 ECO_BENCH_FILES = $(ECO_SRC)/tb/asw_tb_model.sv $(ECO_SRC)/tb/cutbank_asw_tb.sv
 
-$(SUMS)/eco_src.sum: $(VERILOG_FILES) tb/asw_tb_model.sv tb/cutbank_asw_tb.sv $(ECO_PATCHES)
-$(ECO_SRC)/applied: $(SUMS)/eco_src.sum
+$(SUMS)/$(ECO_NAME)_src.sum: $(VERILOG_FILES) tb/asw_tb_model.sv tb/cutbank_asw_tb.sv $(ECO_PATCHES)
+$(ECO_SRC)/applied: $(SUMS)/$(ECO_NAME)_src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp $(VERILOG_FILES) $(ECO_SRC)/rtl/
 	cp tb/asw_tb_model.sv tb/cutbank_asw_tb.sv $(ECO_SRC)/tb/
@@ -23,14 +27,16 @@ $(ECO_VERILOG_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/applied
 eco-src: $(ECO_SRC)/applied
 
 # the patched bench on the patched RTL, with coverage and mutants
+ECO_BENCH_OUT = $(BUILD_DIR)/signoff/eco_bench
+
 eco-bench: $(ECO_SRC)/applied
-	signoff run signoff/cutbank_asw_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/eco_bench
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(ECO_BENCH_OUT)
 
 # synthesis of the patched RTL, which sign-off's equivalence check takes as the netlist of release 1.2
 ECO_FLOW = $(ECO_DIR)/flow
 
-$(SUMS)/eco_synth.sum: $(ECO_SRC)/applied tools/synth.tcl $(SDC_FILE) $(SDC_HELPER) flow/config.mk $(SLOW_LIB_FILES)
-$(ECO_FLOW)/1_synth.v: $(SUMS)/eco_synth.sum
+$(SUMS)/$(ECO_NAME)_synth.sum: $(ECO_SRC)/applied tools/synth.tcl $(SDC_FILE) $(SDC_HELPER) flow/config.mk $(SLOW_LIB_FILES)
+$(ECO_FLOW)/1_synth.v: $(SUMS)/$(ECO_NAME)_synth.sum
 	@mkdir -p $(ECO_FLOW)/reports
 	rm -rf $(ECO_FLOW)/synth_stages
 	$(call eco_stage,VERILOG_FILES="$(ECO_VERILOG_FILES)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_FLOW)/synth_stages \
@@ -45,7 +51,7 @@ eco-synth: $(ECO_FLOW)/1_synth.v
 # from stages that this folder does not have. So each sub-make takes them as they are (-o).
 ECO_HANDOFF = $(ECO_DIR)/handoff
 ECO_CHECKS = $(ECO_DIR)/checks
-ECO_RELEASED = views
+ECO_RELEASED = views/release_1.2
 ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/eco_full
 ECO_SPARES_USED = $(ECO_FLOW)/reports/eco_spares_used.txt
 ECO_FINAL_FILES = $(addprefix $(ECO_FLOW)/6_final,.def .odb .v .sdc .spef _slow.spef _fast.spef .gds)
@@ -61,7 +67,7 @@ ECO_HANDOFF_VARIABLES = FLOW_DIR=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$
 eco-handoff: $(ECO_FINAL_FILES)
 	$(MAKE) $(ECO_KEEP) $(ECO_HANDOFF_VARIABLES) handoff
 
-# the committed views/ holds release 1.2, release 1.1 stays in views/release_1.1
+# release 1.2's views stay in views/release_1.2, and the committed views/ holds the latest release
 eco-release-views: eco-handoff
 	mkdir -p $(ECO_RELEASED)
 	cp $(addprefix $(ECO_HANDOFF)/,$(RELEASED_VIEWS)) $(ECO_RELEASED)/
@@ -87,14 +93,16 @@ ECO_CHECK_FILES = CHECKS_DIR=$(ECO_CHECKS) CHECK_SCAN_NETLIST=$(ECO_FLOW)/6_fina
   CHECK_POWER_SPEF=$(ECO_FLOW)/6_final.spef CHECK_ISOLATION_NETLIST=$(ECO_FLOW)/6_final.v BENCH_FILES="$(ECO_BENCH_FILES)"
 
 eco-signoff: eco-handoff $(ECO_SRC)/applied $(ECO_FLOW)/1_synth.v $(ECO_SPARES_USED)
-	signoff run signoff/cutbank_asw_eco.toml -j $(THREADS) -D flow=$(ECO_FLOW) -D layout=$(ECO_FLOW)/6_final \
+	signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(ECO_FLOW) -D layout=$(ECO_FLOW)/6_final \
 	  -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 	$(MAKE) $(ECO_KEEP) $(ECO_CHECK_FILES) $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory eco-spare-power eco-spare-power-bad
 
 # power of the spare cells in use
 # the power check groups the cells by name, and the eco keeps the names of the spares that it uses, so these
-# stay in the spare group. Their part of it is read from the check's instance report of each load.
+# stay in the spare group. Their part of it is read from the check's instance report of each load. A later
+# eco counts the spares of the earlier ones too.
+ECO_POWER_SPARES = $(ECO_SPARES_USED)
 ECO_POWER_DIR = $(ECO_CHECKS)/power/6_final
 ECO_POWER_LOADS = $(POWER_LOADS) $(POWER_REPORTED_LOADS)
 
@@ -112,7 +120,7 @@ define spare_power
 	  $(1) $(ECO_POWER_DIR)/$(2).instances.rpt $(ECO_POWER_DIR)/check_power.log >> $(3)
 endef
 
-eco-spare-power: $(ECO_SPARES_USED)
+eco-spare-power: $(ECO_POWER_SPARES)
 	@mkdir -p $(ECO_POWER_DIR)
 	rm -f $(ECO_POWER_DIR)/spares_used.txt
 	failed=0; for load in $(ECO_POWER_LOADS); do \
@@ -122,7 +130,7 @@ eco-spare-power: $(ECO_SPARES_USED)
 # a list with a cell that the layout does not have and one that is not a spare must fail on both
 ECO_SPARES_BAD = $(ECO_CHECKS)/spare_power_bad
 
-eco-spare-power-bad: $(ECO_SPARES_USED)
+eco-spare-power-bad: $(ECO_POWER_SPARES)
 	@mkdir -p $(ECO_SPARES_BAD)
 	rm -f $(ECO_SPARES_BAD)/spares_used.txt
 	{ cat $<; echo spare_9_9_nand2_0; echo u_ghost; } > $(ECO_SPARES_BAD)/eco_spares_used.txt

@@ -5,8 +5,9 @@
 ECO_PATCH_DIR = $(ECO_FLOW)/patch
 
 # the start is release 1.1's final layout, named apart from FLOW_DIR, which the hand-off sub-makes point at
-# the ECO's folder
+# the ECO's folder. Release 1.3 starts from release 1.2's, whose spares in use it leaves as they are.
 ECO_BASE = $(BUILD_DIR)/flow
+export ECO_SPARES_IN_USE = $(wildcard $(ECO_BASE)/reports/eco_spares_in_use.txt)
 ECO_SPARE_FUNCTIONS = $(sort $(filter-out sg13g2_dfrbpq_1,$(SPARE_CELLS)))
 
 # farthest a patch cell may stand from the point between the cells it reads and feeds, in um
@@ -19,18 +20,23 @@ define eco_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" > $(ECO_FLOW)/logs/$(2).time
 endef
 
-ECO_SETTINGS = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+export ECO_NET_PREFIX ?= eco_
+ECO_SETTINGS = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPARES_IN_USE=$(ECO_SPARES_IN_USE) \
+  ECO_NET_PREFIX=$(ECO_NET_PREFIX)
+
+# release 1.3 keeps the released read data logic of a changed register and adds the new term to it
+ECO_PATCH_OPTIONS =
 
 $(ECO_FLOW)/sums/eco_patch.sum: $(ECO_BASE)/6_final.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py $(firstword $(SLOW_LIB_FILES)) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo 'spare=$(ECO_SPARE_FUNCTIONS)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo 'spare=$(ECO_SPARE_FUNCTIONS) $(ECO_PATCH_OPTIONS)'; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
 $(ECO_PATCH_DIR)/patch.json: $(ECO_FLOW)/sums/eco_patch.sum
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --old $(ECO_BASE)/6_final.v --new $(ECO_FLOW)/1_synth.v --liberty $(firstword $(SLOW_LIB_FILES)) \
-	  --patch $(ECO_PATCH_DIR)/patch.v --tcl $(ECO_PATCH_DIR)/patch.tcl --json $@.new --spare-cells $(ECO_SPARE_FUNCTIONS) --barred $(ECO_PATCH_DIR)/barred.txt \
+	  --patch $(ECO_PATCH_DIR)/patch.v --tcl $(ECO_PATCH_DIR)/patch.tcl --json $@.new --spare-cells $(ECO_SPARE_FUNCTIONS) --barred $(ECO_PATCH_DIR)/barred.txt $(ECO_PATCH_OPTIONS) \
 	  > $(ECO_PATCH_DIR)/eco_patch.log || { cat $(ECO_PATCH_DIR)/eco_patch.log; exit 1; }
 	mv $@.new $@
 	sed -n '/^patched registers/,$$p' $(ECO_PATCH_DIR)/eco_patch.log | grep -v '^  spare_'
@@ -43,7 +49,7 @@ $(ECO_PATCH_DIR)/mapped.v: $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/barred.txt 
 
 # the stage itself, and the final stage on its result
 $(ECO_FLOW)/sums/eco_metal.sum: $(ECO_BASE)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_DIR)/mapped.v flow/eco_metal.tcl \
-  $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE) eco/layout.mk FORCE
+  $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE) $(ECO_SPARES_IN_USE) eco/layout.mk FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(ECO_SETTINGS)'; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -53,6 +59,8 @@ $(ECO_FLOW)/5_3_eco.odb: $(ECO_FLOW)/sums/eco_metal.sum
 	@mkdir -p $(ECO_FLOW)/reports $(ECO_FLOW)/logs
 	$(call eco_stage,RESULTS_DIR=$(ECO_FLOW) REPORTS_DIR=$(ECO_FLOW)/reports ECO_START_DB=$(ECO_BASE)/6_final.odb \
 	  ECO_PATCH_TCL=$(ECO_PATCH_DIR)/patch.tcl ECO_PATCH_NETLIST=$(ECO_PATCH_DIR)/mapped.v $(PNR) flow/eco_metal.tcl,eco_5_3_metal)
+
+$(ECO_FLOW)/reports/eco_spares_used.txt $(ECO_FLOW)/reports/eco_spares_in_use.txt: $(ECO_FLOW)/5_3_eco.odb
 
 $(ECO_FLOW)/sums/eco_finish.sum: $(ECO_FLOW)/5_3_eco.odb flow/finish.tcl $(SETUP) $(RCX_RULES) FORCE
 	@{ sha256sum $(filter-out FORCE,$^); } > $@.new
@@ -95,7 +103,8 @@ eco-reach-bad: $(ECO_BASE)/6_final.odb $(ECO_PATCH_DIR)/patch.json $(ECO_PATCH_D
 	@echo "the ECO stage stops when a function has no free spare within reach"
 
 # the ECO layout by unit, with the spares in use ringed
+ECO_PICTURE = doc/images/cutbank_asw_eco_units.png
 .PHONY: eco-picture
 eco-picture: $(ECO_FLOW)/6_final.def
 	$(MAKE) --no-print-directory picture-units UNITS_DEF=$(ECO_FLOW)/6_final.def UNITS_USED=$(ECO_FLOW)/reports/eco_spares_used.txt \
-	  UNITS_PICTURE=doc/images/cutbank_asw_eco_units.png UNITS_TABLE=$(ECO_FLOW)/reports/6_final_units.txt
+	  UNITS_PICTURE=$(ECO_PICTURE) UNITS_TABLE=$(ECO_FLOW)/reports/6_final_units.txt

@@ -96,7 +96,8 @@ foreach register [dict get $patch registers] {
     set name [dict get $register name]
     set d [dict get $register d]
     if {[dict get $register kind] eq "changed"} {
-        set inst [$block findInst $name]
+        set instance [expr {[dict exists $register instance] ? [dict get $register instance] : $name}]
+        set inst [$block findInst $instance]
         if {$inst eq "NULL"} {
             fail "changed register $name is not in the released layout"
         }
@@ -185,12 +186,46 @@ proc relax {} {
 }
 
 # free spares by master
+# a spare that an earlier ECO wired up drives a load, and must be on that ECO's list of spares in use
+set in_use_before {}
+if {[info exists ::env(ECO_SPARES_IN_USE)] && $::env(ECO_SPARES_IN_USE) ne ""} {
+    set in [open $::env(ECO_SPARES_IN_USE)]
+    set in_use_before [lsearch -all -inline -not -exact [split [read $in] \n] {}]
+    close $in
+}
 set free {}
+set found_in_use {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *tie* [$inst getName]]} {
+    if {![string match spare_* [$inst getName]] || [string match *tie* [$inst getName]]} {
+        continue
+    }
+    set drives 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} {
+                    set drives 1
+                }
+            }
+        }
+    }
+    if {$drives} {
+        lappend found_in_use [$inst getName]
+    } else {
         dict lappend free [[$inst getMaster] getName] $inst
     }
 }
+foreach name $found_in_use {
+    if {$name ni $in_use_before} {
+        fail "spare $name drives a load but is not on the list of spares in use"
+    }
+}
+foreach name $in_use_before {
+    if {$name ni $found_in_use} {
+        fail "spare $name is on the list of spares in use but drives nothing"
+    }
+}
+puts "spares in use before this change: [llength $found_in_use]"
 
 # other forms of a function, from NAND, NOR and inverters
 proc other_form {name gate} {
@@ -388,15 +423,17 @@ while {[llength $queue]} {
 }
 
 # connections
-# spares are dont_touch, so each is freed for its own edit and held again
+# spares are dont_touch, so each is freed for its own edit and held again. A later ECO names its nets with a
+# prefix of its own, since the earlier one's nets are still in the layout.
+set net_prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "eco_"}]
 set touched {}
 set stripped {}
 proc net_for {name} {
     set name [patch_net $name]
     if {![dict exists $::net_of $name]} {
-        set net [odb::dbNet_create $::block [expr {[dict exists $::net_names $name] ? [dict get $::net_names $name] : "eco_$name"}]]
+        set net [odb::dbNet_create $::block [expr {[dict exists $::net_names $name] ? [dict get $::net_names $name] : "$::net_prefix$name"}]]
         if {$net eq "NULL"} {
-            fail "cannot create net eco_$name"
+            fail "cannot create net $::net_prefix$name"
         }
         dict set ::net_of $name $net
     }
@@ -729,6 +766,11 @@ if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $start_
 
 set used [open $::env(REPORTS_DIR)/eco_spares_used.txt w]
 foreach spare [lsort [lmap spare [dict values $assigned] {$spare getName}]] {
+    puts $used $spare
+}
+close $used
+set used [open $::env(REPORTS_DIR)/eco_spares_in_use.txt w]
+foreach spare [lsort [concat $in_use_before [lmap spare [dict values $assigned] {$spare getName}]]] {
     puts $used $spare
 }
 close $used

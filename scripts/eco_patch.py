@@ -211,6 +211,7 @@ class Design:
                     self.loads[net].append((name, pin))
         self.held = held
         self.value = {}
+        self.rename = {}
 
     def resolve(self, net):
         seen = 0
@@ -231,7 +232,7 @@ class Design:
         cell, _ = self.insts[inst]
         library = self.cells.get(cell)
         if library is None or library["sequential"]:
-            return f"{inst}/{pin}"
+            return f"{self.rename.get(inst, inst)}/{pin}"
         return None
 
     def evaluate(self, net, words):
@@ -299,6 +300,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--spare-cells", nargs="*", default=[], help="cells that the patch may use")
     parser.add_argument("--barred", help="list of the other library cells, written")
+    parser.add_argument("--fanout-limit", type=int, default=0,
+                        help="prefer equal nets with room under this fanout limit (0: take the first)")
+    parser.add_argument("--split-registers", action="store_true",
+                        help="keep a changed register's released data and add one new term where that serves")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -329,6 +334,18 @@ def main():
     old_registers = registers(old)
     new_registers = registers(new)
     print(f"registers: {len(old_registers)} released, {len(new_registers)} new synthesis")
+
+    # an earlier ECO's flip-flop keeps its spare's name, and its output net carries the register's name
+    new_by_q = {pins["Q"]: name for name, (cell, pins) in new_registers.items() if "Q" in pins}
+    old_instance = {}
+    for name in sorted(set(old_registers) - set(new_registers)):
+        q = old_registers[name][1].get("Q")
+        if name.startswith("spare_") and q in new_by_q and new_by_q[q] not in old_registers:
+            register = new_by_q[q]
+            old_registers[register] = old_registers.pop(name)
+            old.rename[name] = register
+            old_instance[register] = name
+            print(f"  {name} of the released layout is {register}")
 
     # clock of each register: the gate in front of it, if any, and the port at the root
     def clock_of(design, pins):
@@ -381,7 +398,7 @@ def main():
             same_gate = (gate is not None and old_gate is not None and gate[0] == old_gate[0]
                          and new.evaluate(gate[1]["GATE"], words) == old.evaluate(old_gate[1]["GATE"], words))
             patched.append({"name": name, "kind": "changed", "clock": root, "gated": gate is not None and not same_gate,
-                            "clock_gate": gate[0] if same_gate else None})
+                            "clock_gate": gate[0] if same_gate else None, "instance": old_instance.get(name, name)})
         else:
             patched.append({"name": name, "kind": "new", "clock": root, "gated": gate is not None})
     removed = sorted(set(old_registers) - set(new_registers))
@@ -401,28 +418,35 @@ def main():
         library = old.cells.get(cell)
         if library is None or library["clock_gate"]:
             continue
-        if re.match(r"(clkbuf|clkload|clock_|sram_clock|spare_)", inst):
+        if re.match(r"(clkbuf|clkload|clock_|sram_clock)", inst):
+            continue
+        # a free spare drives nothing; one that an earlier ECO wired up is logic like any other
+        if inst.startswith("spare_") and not old.loads.get(net):
             continue
         value = old.evaluate(net, words)
         rank = 0 if library["sequential"] else 1
+        # a net at the fanout limit takes no patch input while an equal net has room
+        crowded = args.fanout_limit > 0 and len(old.loads.get(net, [])) >= args.fanout_limit - 2
         for polarity, signature in ((False, value), (True, ~value & MASK)):
             best = old_points.get(signature)
-            if best is None or (polarity, rank) < (best[3], best[2]):
-                old_points[signature] = (net, f"{inst}/{pin}", rank, polarity)
+            if best is None or (crowded, polarity, rank) < (best[4], best[3], best[2]):
+                old_points[signature] = (net, f"{inst}/{pin}", rank, polarity, crowded)
     for net, direction in old.ports.items():
         if direction == "input" and net not in held:
             value = old.evaluate(net, words)
             # a port's own net reaches the pin; its buffered copy, where there is one, serves better
             if value not in old_points or old_points[value][3]:
-                old_points[value] = (net, f"port {net}", 2, False)
+                old_points[value] = (net, f"port {net}", 2, False, False)
     # a changed register's old data net is its own best point, so that its driver keeps a load
     for name, (cell, pins) in new_registers.items():
         if name in old_registers:
             net = old_registers[name][1]["D"]
             value = old.evaluate(net, words)
+            if net not in old.driver:
+                continue
             inst, pin = old.driver[net]
-            old_points[value] = (net, f"{inst}/{pin}", -5, False)
-            old_points[~value & MASK] = (net, f"{inst}/{pin}", -5, True)
+            old_points[value] = (net, f"{inst}/{pin}", -5, False, False)
+            old_points[~value & MASK] = (net, f"{inst}/{pin}", -5, True, False)
     # a constant is no equivalence point: sparse functions read 0 on every word
     old_points.pop(0, None)
     old_points.pop(MASK, None)
@@ -486,12 +510,73 @@ def main():
             return True
         return False
 
+    # gates that a net's cone needs in front of the equivalence points, counted without taking them
+    def cone_cost(net, seen):
+        if net in seen or old_points.get(new.evaluate(net, words)) is not None:
+            return 0
+        seen.add(net)
+        if new.source_key(net) is not None or net not in new.driver:
+            return 10 ** 6
+        inst, _ = new.driver[net]
+        cell, pins = new.insts[inst]
+        library = new.cells[cell]
+        return 1 + sum(cone_cost(pins[pin], seen) for pin in pins if library["pins"][pin]["direction"] == "input")
+
+    # a changed register whose new data only adds ones to its released data (or only removes them) keeps its
+    # released logic, and gets one OR (or AND) with the cheapest net of the new cone that makes up the
+    # difference, so that a term that the new synthesis merged into a wide mux is not rebuilt with the mux
+    def split_register(name, pins):
+        old_net = old_registers[name][1]["D"]
+        if old_net not in old.driver:
+            return False
+        old_value = old.evaluate(old_net, words)
+        new_value = new.evaluate(pins["D"], words)
+        if old_value & ~new_value & MASK == 0:
+            function, fits = "or", lambda value: old_value | value == new_value
+        elif new_value & ~old_value & MASK == 0:
+            function, fits = "and", lambda value: old_value & value == new_value
+        else:
+            return False
+        best, best_cost, seen, frontier = None, None, set(), [pins["D"]]
+        for _ in range(8):
+            following = []
+            for net in frontier:
+                if net in seen or net not in new.driver or new.source_key(net) is not None:
+                    continue
+                seen.add(net)
+                inst, _ = new.driver[net]
+                cell, cell_pins = new.insts[inst]
+                library = new.cells[cell]
+                for pin, input_net in cell_pins.items():
+                    if library["pins"][pin]["direction"] != "input":
+                        continue
+                    value = new.evaluate(input_net, words)
+                    if value in (0, MASK) or value == new_value or not fits(value):
+                        following.append(input_net)
+                        continue
+                    cost = cone_cost(input_net, set())
+                    if best_cost is None or cost < best_cost:
+                        best, best_cost = input_net, cost
+                    following.append(input_net)
+            frontier = following
+        if best is None or best_cost >= 10 ** 6:
+            return False
+        inst, pin = old.driver[old_net]
+        rest_net = f"released_{name}"
+        boundary[rest_net] = {"old_net": old_net, "old_driver": f"{inst}/{pin}", "invert": False}
+        cell = "sg13g2_or2_1" if function == "or" else "sg13g2_and2_1"
+        gates[f"term_{name}"] = (cell, {"A": best, "B": rest_net, "X": pins["D"]})
+        print(f"  {name}: released data {function.upper()} a new term of {best_cost} gates")
+        take(best)
+        return True
+
     outputs = {}
     for register in patched:
         cell, pins = new_registers[register["name"]]
         if register["gated"]:
             fail(f"{register['name']} is behind a clock gate in the new synthesis; its enable would need a mux")
-        take(pins["D"])
+        if not (args.split_registers and register["kind"] == "changed" and split_register(register["name"], pins)):
+            take(pins["D"])
         outputs[register["name"]] = pins["D"]
 
     # patch module, written as expressions so that synthesis maps it onto the spare cells alone

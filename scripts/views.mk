@@ -104,6 +104,7 @@ compare-release-views-bad: $(HANDOFF)/$(DESIGN_NAME)_fast.lib $(RELEASE_1_0)/$(D
 # those of the read address and read data of the AXI4-Lite port, between which the new status bit is decoded.
 # The port budgets of release 1.0 still bound these (compare-release-views).
 RELEASE_1_1 = views/release_1.1
+NOISE_BASE = $(RELEASE_1_1)
 NOISE_CHECKS = $(CHECKS_DIR)/release_noise
 NOISE_CORNERS = slow typ fast
 NOISE_MAY_MOVE = s_axi_araddr* inputs,s_axi_rdata* outputs
@@ -113,12 +114,12 @@ NOISE_MAY_MOVE = s_axi_araddr* inputs,s_axi_rdata* outputs
 # corner, new view, report
 define compare_noise
 	python3 scripts/compare_release_views.py --design $(DESIGN_NAME) --corner $(1) --lib $(2) \
-	  --released $(RELEASE_1_1)/$(DESIGN_NAME)_$(1).lib --released-noise --may-move '$(NOISE_MAY_MOVE)' > $(3); \
+	  --released $(NOISE_BASE)/$(DESIGN_NAME)_$(1).lib --released-noise --may-move '$(NOISE_MAY_MOVE)' > $(3); \
 	  status=$$?; grep -v '^PASS' $(3); test $$status -eq 0
 endef
 
 compare-release-noise: $(foreach corner,$(NOISE_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib \
-  $(RELEASE_1_1)/$(DESIGN_NAME)_$(corner).lib)
+  $(NOISE_BASE)/$(DESIGN_NAME)_$(corner).lib)
 	@mkdir -p $(NOISE_CHECKS)
 	failed=0; for corner in $(NOISE_CORNERS); do \
 	  ($(call compare_noise,$${corner},$(HANDOFF)/$(DESIGN_NAME)_$${corner}.lib,$(NOISE_CHECKS)/views_$${corner}.txt)) \
@@ -135,12 +136,13 @@ shift_arc = awk -v pin='$(1)' -v type='$(2)' -v shift='$(3)' \
     $$0 = part[1] "\"" row "\"" part[3]; shifted++ } \
   { print } END { exit shifted == 0 }'
 
-# release 1.1's own slow view with its s_axi_wvalid setup 5 ps later must fail on that arc alone, while the same
+# the released slow view with its s_axi_wvalid setup 5 ps later must fail on that arc alone, while the same
 # shift of the s_axi_araddr[4] setup is a read arc and is only reported. The copy is made from the released
-# view, so that the case does not depend on how far the build's own view lies from it.
+# view, so that the case does not depend on how far the build's own view lies from it. Release 1.3 compares
+# with release 1.2 (NOISE_BASE), whose read arcs may move too.
 NOISE_BAD = $(NOISE_CHECKS)/bad
 
-compare-release-noise-bad: $(RELEASE_1_1)/$(DESIGN_NAME)_slow.lib
+compare-release-noise-bad: $(NOISE_BASE)/$(DESIGN_NAME)_slow.lib
 	@mkdir -p $(NOISE_BAD)
 	$(call shift_arc,s_axi_wvalid,setup_rising,0.005) $< | $(call shift_arc,s_axi_araddr[4],setup_rising,0.005) \
 	  > $(NOISE_BAD)/$(DESIGN_NAME)_slow.lib
@@ -149,4 +151,4 @@ compare-release-noise-bad: $(RELEASE_1_1)/$(DESIGN_NAME)_slow.lib
 	grep -q '^FAIL slow s_axi write inputs, setup: [0-9]* of [0-9]* points beyond 0.5 ps on 1 arc (s_axi_wvalid aclk setup_rising)' \
 	  $(NOISE_BAD)/views_slow.txt
 	test $$(grep -c '^FAIL ' $(NOISE_BAD)/views_slow.txt) -eq 1
-	@echo "the comparison with release 1.1 refuses the later s_axi_wvalid setup and reports the s_axi_araddr[4] one"
+	@echo "the comparison with the released views refuses the later s_axi_wvalid setup and reports the s_axi_araddr[4] one"

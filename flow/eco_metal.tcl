@@ -103,6 +103,11 @@ foreach register [dict get $patch registers] {
         }
         dict set changed_registers $name $inst
         dict set fixed_at $d [center $inst]
+        # a register whose own output feeds its patch keeps its released output net
+        if {[dict get $register q] ne ""} {
+            dict set net_of [dict get $register q] [[$inst findITerm Q] getNet]
+            dict set fixed_at [dict get $register q] [center $inst]
+        }
     } else {
         if {[dict get $register gated]} {
             fail "new register $name sits behind a clock gate, which no spare provides"
@@ -518,6 +523,28 @@ dict for {name register} $new_registers {
 }
 dict for {name spare} $assigned {
     $spare setDoNotTouch 1
+}
+
+# every input of a wired-up spare has a driver
+dict for {name spare} $assigned {
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driven 0
+        if {$net ne "NULL"} {
+            set driven [llength [$net getBTerms]]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driven 1
+                }
+            }
+        }
+        if {!$driven} {
+            fail "[$spare getName]/[[$iterm getMTerm] getName] of patch cell $name has no driver"
+        }
+    }
 }
 
 # assignment record

@@ -106,7 +106,8 @@ Address  Name         Fields                                                 Res
 0x00     CONTROL      [0] enable, [1] commit                                 0x0
 0x04     STATUS       [0] busy, [1] loaded (read only), [2] sof_early,        0x0
                       [3] sof_missing, [4] frame_done (sticky, write 1 to
-                      clear; [4] added in release 1.2)
+                      clear; [4] added in release 1.2; clear of [2] and [3]
+                      acts once from release 1.3)
 0x08     WIDTH        [8:0] frame width, 64 .. 376                           376
 0x0C     HEIGHT       [7:0] frame height, 8 .. 240                           240
 0x10     RANGE        [5:0] disparity range N_d, 1 .. 32                     32
@@ -117,6 +118,8 @@ Address  Name         Fields                                                 Res
 0x24     V_TABLE_HI   entry e at [4(e-8)+3:4(e-8)], e = 8 .. 15              0x01234567
 0x28     H_TABLE_LO   as V_TABLE_LO, horizontal pass                         0x89ABCDEF
 0x2C     H_TABLE_HI   as V_TABLE_HI, horizontal pass                         0x01234567
+0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x13
+                      added in release 1.3)
 =======  ===========  =====================================================  ==========
 
 The reset tables give entry e the weight 15 - e.
@@ -158,6 +161,10 @@ sof_missing  the pixel after a frame's last pixel had no flag
 frame_done   a frame has ended since the bit was last cleared (added in release 1.2)
 ============ ==========================================================================
 
+`sof_early` and `sof_missing` are set where the pixel that causes them leaves
+the input queue. With the queue empty, a pixel transferred on `clk` edge E
+reaches the head for edge E + 1 and sets its error on edge E + 2.
+
 `frame_done` is set on the `clk` edge on which `busy` falls, which is one cycle
 after the edge that transfers the frame's last output word (`disp_out_eol` of
 the last row). The two bits change together, so a read that sees `busy` low
@@ -165,12 +172,44 @@ after a frame also sees `frame_done` high until software clears it. The bit
 lets software that polls more slowly than frames end count finished frames,
 since with frames back to back `busy` may never read low.
 
-A write of STATUS with the strobe of byte lane 0 high and data bit 4 at 1
-clears `frame_done`. The clear is registered on `aclk` and takes effect on the
-first `clk` edge after the `aclk` edge that accepts the write. It acts on that
-edge only, so a frame end on that edge or any later one leaves the bit at 1.
-Release 1.1 reads bit 4 as 0, so software tells the releases apart by
+A write of STATUS with the strobe of byte lane 0 high clears each of
+`sof_early`, `frame_done` and `sof_missing` whose data bit (2, 3 or 4) is 1;
+bits 0 and 1 are read only. The clear is registered on `aclk` and takes effect
+on the first `clk` edge after the `aclk` edge that accepts the write. It acts
+on that edge only, so an event on that edge or any later one leaves the bit at
+1. An event on the edge before it is cleared. A read accepted on the edge that
+sets or clears a bit returns the value before that edge. The core reset
+clears the three bits; `aresetn` alone keeps them.
+
+Release 1.1 reads bit 4 as 0, so software tells release 1.2 from 1.1 by
 `frame_done` reading 1 after a frame has ended.
+
+Erratum of releases 1.0 to 1.2: their clear of `sof_early` and `sof_missing`
+acts on both `clk` edges for which the registered clear is high, the first
+edge after the accepting `aclk` edge and the one after it. An error flagged on
+the first of them is therefore cleared on the second and lost. Release 1.3
+clears these two bits as it clears `frame_done`, on the first edge only.
+
+Revision
+~~~~~~~~
+
+REVISION (0x30) reads the release number: the major number in bits [7:4] and
+the minor number in bits [3:0], so 0x13 in release 1.3. Bits [31:8] read 0.
+The register is read only: a write is accepted, changes nothing and is
+answered OKAY, as writes to the other read-only bits and unlisted addresses
+are. Its value does not depend on either reset, so a read accepted during
+`rst_n` or on the first `aclk` edge on which `aresetn` lets the port accept a
+read returns 0x13. Releases 1.0 to 1.2 read 0 at 0x30, as at any unlisted
+address, so software tells them from release 1.3 and later by REVISION
+reading 0.
+
+The value is built so that a later metal-only change can set another one with
+spare cells and tie cells alone. The read address decode of 0x30 is one net,
+and each REVISION bit that reads 1 is a two-input term of that net and the
+bit's read data, on its own spare gate in front of the read data register; a
+bit that reads 0 has no term. A later change clears a bit by tying the term's
+decode input to the low tie net, and sets a bit by wiring a free spare OR gate
+(or a NOR and an inverter) between the decode net and the bit's read data.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -188,8 +227,22 @@ write of 1 to a status bit on the edge where    the bit reads 1 afterwards (the 
 the same event sets it again
 write of 1 to `frame_done` and a frame end on   the bit reads 1 afterwards; the clear acts
 the edge the clear acts on or the next one      once, on its first `clk` edge (release 1.2)
+write of 1 to `sof_early` or `sof_missing` and  the bit reads 1 afterwards; the clear acts
+its error on the edge the clear acts on or the  once, on its first `clk` edge (release 1.3;
+next one                                        releases 1.0 to 1.2 lose an error on the
+                                                first edge, see the erratum under Status)
+one write of 1 to bits 2, 3 and 4               each bit is cleared on the same `clk` edge,
+                                                and an event of any of them on that edge or
+                                                the next one leaves that bit at 1
 read of STATUS accepted on the edge where       the read returns the value before the edge
-`frame_done` is set or cleared
+a status bit is set or cleared
+write of STATUS accepted while `rst_n` holds    the status bits read 0 during the reset, and
+the core in reset                               the clear changes nothing after it
+`aresetn` while a clear is in flight            the clear still acts once, on its first `clk`
+                                                edge, since it is registered before the reset
+                                                can take effect
+read of REVISION during either reset or on      0x13 (release 1.3), whenever the port
+the first edge after it                         accepts the read
 status read during or after a core reset        0 in every bit until the next event
 a frame start and a pixel of the previous       cannot meet: the frame starts only when `busy`
 frame's output                                  is low
@@ -222,6 +275,8 @@ aresetn alone              returns every register to its reset value and holds a
                            in the core and are not cleared, except `loaded`, so no new
                            frame starts until software sets `commit` again.
                            `frame_done` keeps its value through `aresetn` alone.
+                           REVISION is a constant and reads 0x13 whenever a
+                           read is accepted.
 =========================  ===========================================================
 
 Initialisation

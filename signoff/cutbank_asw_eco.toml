@@ -72,9 +72,9 @@ layers = ["TopMetal1", "TopMetal2"]
 
 # release 1.2 views, copied from the hand-off folder by make eco-release-views
 [[rebuilt]]
-committed = "views/cutbank_asw.lef"
+committed = "views/release_1.2/cutbank_asw.lef"
 built = "$handoff/cutbank_asw.lef"
 
 [[rebuilt]]
-committed = "views/cutbank_asw_*.lib"
+committed = "views/release_1.2/cutbank_asw_*.lib"
 built = "$handoff/cutbank_asw_*.lib"

@@ -362,7 +362,7 @@ bench:
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
-  eco-bench
+  eco-bench eco13-bench eco13-bench-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -393,3 +393,5 @@ include scripts/pictures.mk
 include scripts/views.mk
 include eco/eco.mk
 include eco/layout.mk
+include eco_1_3/eco.mk
+include tools/eco13_bench_bad.mk

@@ -95,6 +95,10 @@ ECO_CHECK_FILES = CHECKS_DIR=$(ECO_CHECKS) CHECK_SCAN_NETLIST=$(ECO_FLOW)/6_fina
 eco-signoff: eco-handoff $(ECO_SRC)/applied $(ECO_FLOW)/1_synth.v $(ECO_SPARES_USED)
 	signoff run $(ECO_CONFIG) -j $(THREADS) -D flow=$(ECO_FLOW) -D layout=$(ECO_FLOW)/6_final \
 	  -D handoff=$(ECO_HANDOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-own-checks
+
+.PHONY: eco-own-checks
+eco-own-checks: eco-handoff $(ECO_SRC)/applied $(ECO_SPARES_USED)
 	$(MAKE) $(ECO_KEEP) $(ECO_CHECK_FILES) $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory eco-spare-power eco-spare-power-bad
 

@@ -12,7 +12,10 @@ Bench runs are the `+test=` runs of the top-level testbench, described in
 the testbench's own document. Findings F1 to F6 concern STATUS bit 4,
 `frame_done`, added in release 1.2 by a metal-only change. Its bench tests
 are in the bench patch of ``eco/``, and its runs are those of release 1.2
-(``make eco-bench``, and the ECO configuration's sign-off).
+(``make eco-bench``, and the ECO configuration's sign-off). Release 1.3, the
+second metal-only change, corrects F6 and adds REVISION (F7 to F12). Its
+tests are in the bench patch of ``eco_1_3/`` (``make eco13-bench`` and
+``make eco13-bench-bad``).
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +216,75 @@ are in the bench patch of ``eco/``, and its runs are those of release 1.2
      - The clears of `sof_early` and `sof_missing` also act on both `clk`
        cycles, so an error flag raised on the first is lost, which the
        "event wins" rule does not allow.
-     - Not changed: bits 0 to 3 stay as released, so the case is listed as
-       open in the README.
-     - none; found while the bench patch for F2 was written
+     - Release 1.2 left it unchanged. Release 1.3 corrects it in metal
+       only: two flip-flops, `clear_early_taken` and
+       `clear_missing_taken`, let each clear act on its first `clk` cycle,
+       as `clear_done_taken` does for bit 4. The interface document states
+       the erratum of releases 1.0 to 1.2.
+     - bench `align`: errors swept from 2 edges before to 2 after the
+       clear's edge for bits 2 and 3, alone and together; the release 1.2
+       RTL fails at offset 0 (``make eco13-bench-bad``, case
+       clear_both_cycles)
+   * - F7
+     - moderate
+     - One write of 1 to bits 2, 3 and 4 must clear all three on one edge,
+       and an event of any of them on that edge or the next must leave
+       that bit at 1 without holding the others.
+     - Each bit has its own registered clear and its own first-cycle
+       flip-flop, so the three act alike and apart.
+     - bench `align` (bits 2 and 3 together) and `regs` (bits 2, 3 and 4 in
+       one write)
+   * - F8
+     - moderate
+     - The closest pair of writes that the AXI4-Lite port accepts comes
+       three `aclk` cycles apart. A first-cycle flag that outlived the
+       first clear would swallow the second one.
+     - Each first-cycle flip-flop follows its clear one `clk` cycle later,
+       and the registered clear is low for four `clk` cycles between two
+       accepted writes, so every clear acts once.
+     - bench `regs`: two clears six `clk` edges apart with an error and a
+       frame end between them; a copy whose flag holds fails
+       (case clear_taken_held)
+   * - F9
+     - moderate
+     - `aresetn` while a clear is in flight, and a clear accepted while
+       `rst_n` holds the core, must neither lose an event nor clear a bit
+       that the reset left alone.
+     - The clear is registered before the synchronized `aresetn` can take
+       effect, so it keeps its full length. The first-cycle flip-flops are
+       reset with the core, whose status bits read 0 through the reset.
+     - bench `axi_reset` (clear across `aresetn`, case axi_reset_clears),
+       `core_reset` (clear during `rst_n`, and the sticky bits cleared on
+       the exact edge that the interface document gives, case
+       reset_edge_late)
+   * - F10
+     - minor
+     - REVISION must read its value whenever the port accepts a read,
+       during `rst_n` and on the first edge after `aresetn` ends, and a
+       write to it must change nothing and be answered OKAY.
+     - The value is a constant behind the read address decode and has no
+       register, so neither reset reaches it.
+     - bench `regs`, `core_reset` and `axi_reset`; copies with another
+       value or with SLVERR fail (cases revision_value, revision_slverr)
+   * - F11
+     - moderate
+     - A later metal-only change must be able to set another release
+       number without a new register or a base-layer change.
+     - The decode of 0x30 is one net, and each bit that reads 1 is an
+       inverter and a NAND gate on spare cells, whose decode input a later
+       change moves to a high tie net to clear the bit; a bit is set with
+       the same two gates on free spares.
+     - run r27 (the gates and the decode net in the ECO netlist); no later
+       change has been made to try it
+   * - F12
+     - moderate
+     - The two new flip-flops must take ungated leaves, meet hold at the
+       fast corner, and stay off the scan chains, and their new clock wire
+       must not upset the leaves' other sinks.
+     - They take ``clknet_leaf_34_clk`` and ``clknet_leaf_23_clk``, and
+       three spare buffers lengthen their short paths. They have no scan
+       input. The clock slew that the second leaf's 138 um of new wire
+       adds at the `rst_n` synchronizer is traced in the view comparison.
+     - run r27 (assignment, hold rounds); sign-off hold of the release 1.3
+       configuration in both modes; own scan and gating checks; view trace
+       (``make eco13-trace-views``)

@@ -25,6 +25,66 @@ Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 corrects the clear of STATUS bits 2 (`sof_early`) and 3
+(`sof_missing`), whose erratum is described under Errata, and adds the
+read-only register REVISION at 0x30, which reads 0x13 (interface document,
+sections Status, Revision, Requests on one resource and Resets). Bits 2 and 3
+are now cleared as bit 4 has been since release 1.2, on the first `clk` edge
+after the `aclk` edge that accepts the write and on that edge only, and an
+error on that edge or the next one leaves the bit at 1.
+
+Software tells the releases apart by REVISION. Releases 1.0 to 1.2 read 0 at
+0x30, as at any unlisted address, and release 1.3 and later read their
+release number, major in bits 7 to 4 and minor in bits 3 to 0. Within
+releases 1.0 to 1.2, `frame_done` reading 1 after a frame has ended tells
+1.2 from the earlier ones.
+
+The change is made in metal only, on release 1.2's layout. Every cell keeps
+its master and its place, fill included, no cell was added or removed, and
+the 15 spares that release 1.2 wired up are left as they are. 26 more spares
+were wired in: two flip-flops, 21 gates and three buffers that lengthen
+short paths. The outline, the pins, the supply straps and the port budgets
+are release 1.1's, and ``make check-release-pins`` holds the abstract to
+release 1.0's. A top built on the 1.2 views takes the 1.3 GDS, netlist,
+SPEFs and views in its place, and must be timed again with them.
+
+* The two new flip-flops hang on ungated leaves of the `clk` tree,
+  ``clknet_leaf_34_clk`` and ``clknet_leaf_23_clk``, and are on no scan
+  chain. The chains and their lengths are release 1.1's.
+* REVISION's bits 0, 1 and 4 read the decode of 0x30 beside their released
+  read data, so the AXI4-Lite read address inputs need up to 1.35 ns more
+  setup time than in release 1.0 at the slow corner (0.93 ns more than in
+  release 1.2), within their budget (see Port budgets).
+* The other arcs of the views move by up to 93 ps (the setup of
+  `s_axi_wdata[22]` and `[23]` at the slow corner), through the load that
+  new wires couple onto released nets, the new sinks on two `clk` leaves and
+  the new loads on reused nets. Each move is traced to its net in run r29,
+  and all stay within release 1.0's port budgets.
+* The spares left for the next change are listed under Spare cells.
+
+Errata
+------
+
+Releases 1.0 to 1.2 clear STATUS bits 2 (`sof_early`) and 3 (`sof_missing`)
+on both `clk` edges for which the registered clear is high, the first edge
+after the `aclk` edge that accepts the write and the edge after it. An error
+that is flagged on the first of these edges is set and then cleared again on
+the second, so a read returns 0 and the error is lost. An error on any
+other edge, including the second, is kept. The window is one `clk` cycle
+(8.3 ns) after each write of 1 to either bit.
+
+An error is flagged only where a pixel leaves the input queue, so software
+on releases 1.0 to 1.2 avoids the loss by writing the clear only while the
+pixel source sends nothing and the queue is empty, for example while the SoC
+holds the stream between frames. Where the stream cannot be held, software
+cannot time its write against it, and an error within that cycle may be
+lost. Reading the bits again after a later frame shows a repeated error, not
+a single one. Release 1.3 corrects the erratum (see Changes in release 1.3),
+and software finds the correction by REVISION reading 0x13 or more.
+
 Changes in release 1.2
 ----------------------
 

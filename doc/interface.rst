@@ -128,7 +128,9 @@ Writes
 ~~~~~~
 
 A write is accepted when the address and data are both valid and no write
-response is pending. Byte lanes whose strobe is low keep the register's
+response is pending. The ready flags rise one `aclk` cycle after both valid
+flags, so with `s_axi_bready` held high two accepted writes are at least
+three `aclk` cycles apart. Byte lanes whose strobe is low keep the register's
 current bytes. WIDTH, HEIGHT and RANGE are then clamped as 32-bit values to
 their limits: a value below the minimum is stored as the minimum, one above
 the maximum as the maximum, and the register reads back the stored value.
@@ -173,8 +175,8 @@ lets software that polls more slowly than frames end count finished frames,
 since with frames back to back `busy` may never read low.
 
 A write of STATUS with the strobe of byte lane 0 high clears each of
-`sof_early`, `frame_done` and `sof_missing` whose data bit (2, 3 or 4) is 1;
-bits 0 and 1 are read only. The clear is registered on `aclk` and takes effect
+`sof_early` (bit 2), `sof_missing` (bit 3) and `frame_done` (bit 4) whose
+data bit is 1. Bits 0 and 1 are read only. The clear is registered on `aclk` and takes effect
 on the first `clk` edge after the `aclk` edge that accepts the write. It acts
 on that edge only, so an event on that edge or any later one leaves the bit at
 1. An event on the edge before it is cleared. A read accepted on the edge that
@@ -204,12 +206,13 @@ address, so software tells them from release 1.3 and later by REVISION
 reading 0.
 
 The value is built so that a later metal-only change can set another one with
-spare cells and tie cells alone. The read address decode of 0x30 is one net,
-and each REVISION bit that reads 1 is a two-input term of that net and the
-bit's read data, on its own spare gate in front of the read data register; a
-bit that reads 0 has no term. A later change clears a bit by tying the term's
-decode input to the low tie net, and sets a bit by wiring a free spare OR gate
-(or a NOR and an inverter) between the decode net and the bit's read data.
+spare cells and tie cells alone. The decode of read address 0x30 is one net,
+low while REVISION is addressed. Each bit that reads 1 passes its read data
+through a spare inverter and a spare NAND gate whose other input is that net,
+so the bit reads 1 while REVISION is addressed. A bit that reads 0 has no such
+gates. A later change clears a bit by moving that NAND input from the decode
+net to a high tie net, and sets a bit by putting the same two spare gates in
+front of that bit's read data register.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~

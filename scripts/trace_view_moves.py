@@ -144,7 +144,7 @@ def main():
                         old_item = stages_before.get((item["section"], item["pin"]))
                         if old_item and item["cap"] is not None and old_item["cap"] is not None \
                                 and abs(item["cap"] - old_item["cap"]) >= 0.00005:
-                            cause = f"{item['net']}, coupling to the patch's wires " \
+                            cause = f"{item['net']}, coupling to new or moved wires " \
                                     f"({1000 * (item['cap'] - old_item['cap']):+.1f} fF)"
                 if cause is None and traced_before:
                     cause = "slew from the stages before"
@@ -166,18 +166,18 @@ def main():
                 if cause is None and clock and old_clock and clock["pin"] == old_clock["pin"]:
                     change_ps = 1000 * max(abs(new - old) for new, old in zip(clock["slew"], old_clock["slew"]))
                     if change_ps >= 0.1:
-                        kind_of = kinds.get(clock["net"], "coupling to the patch's wires")
+                        kind_of = kinds.get(clock["net"], "coupling to new or moved wires")
                         cause = f"clock slew at {clock['pin']} ({change_ps:.1f} ps) on {clock['net']}, {kind_of}"
                 pins = [stage for stage in after["stages"] if stage["cap"] is None and stage["slew"] is not None]
                 for pin in pins:
                     old_pin = stages_before.get((pin["section"], pin["pin"]))
                     if cause is None and old_pin and abs(pin["slew"] - old_pin["slew"]) >= 0.0001:
                         cause = f"slew at {pin['pin']} ({1000 * (pin['slew'] - old_pin['slew']):+.1f} ps), " \
-                                f"coupling to the patch's wires"
+                                f"coupling to new or moved wires"
                 if cause is None and last and last["net"] in kinds:
                     cause = f"slew at the endpoint from {last['net']}, {kinds[last['net']]}"
                 elif cause is None and old_last and abs(last["cap"] - old_last["cap"]) >= 0.00005:
-                    cause = f"slew at the endpoint from {last['net']}, coupling to the patch's wires " \
+                    cause = f"slew at the endpoint from {last['net']}, coupling to new or moved wires " \
                             f"({1000 * (last['cap'] - old_last['cap']):+.1f} fF)"
             causes.append((sign * library, "the endpoint's library check", cause))
         for (section, pin), stage in stages_before.items():
@@ -186,7 +186,10 @@ def main():
                 sign = sign if kind == "max" else -sign
                 causes.append((-sign * 1000 * stage["delay"], pin, f"{stage['net']}, off the path since the patch"))
         explained = sum(effect for effect, _, cause in causes if cause)
-        causes.sort(key=lambda item: -abs(item[0]))
+        # a stage that joined or left the path often pairs with one of the other kind (a swapped clock branch
+        # or reference register), so the stages that moved on both paths are named first
+        causes.sort(key=lambda item: (bool(item[2]) and "the path" in item[2] and "since the patch" in item[2],
+                                      -abs(item[0])))
         named = [f"{effect:+.1f} ps at {pin} ({cause})" for effect, pin, cause in causes if cause][:3]
         if not named or abs(explained - change) > max(0.5 * abs(change), 2 * args.noise_ps):
             print(f"FAIL {label}: untraced, stages account for {explained:+.1f} ps; "

@@ -80,6 +80,11 @@ ECO_HANDOFF_CHECKS = check-abstract check-abstract-bad check-antenna-bad check-h
 eco-check-handoff: eco-handoff
 	$(MAKE) $(ECO_KEEP) $(ECO_HANDOFF_VARIABLES) $(ECO_HANDOFF_CHECKS)
 
+# the comparison with the released views within table noise, as a report that does not stop make
+.PHONY: eco-noise-report
+eco-noise-report: eco-handoff
+	-$(MAKE) $(ECO_KEEP) $(ECO_HANDOFF_VARIABLES) compare-release-noise
+
 # own checks on the eco's files
 # the eco keeps the scan chains, so the chain report of release 1.1 applies. The flops that it adds are spare
 # flops, which are on no chain, so the scan check does not reach them. The gating and clock checks leave out

@@ -38,7 +38,7 @@ check-rebuilt-releases: $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) eco-handoff
 
 # moves beyond table noise against release 1.2, reported for the trace; the trace is the check
 eco13-noise-report: $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/reports/eco_spares_in_use.txt
-	-$(ECO13) compare-release-noise
+	$(ECO13) eco-noise-report
 
 # each port's worst paths in releases 1.2 and 1.3 at each corner, and every move traced to the patch's nets
 ECO13_TRACE = $(ECO13_DIR)/checks/view_trace

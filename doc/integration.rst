@@ -19,8 +19,9 @@ every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
 layout of release 1.1 (run r19, built from commit 73b31b2), whose cells and
-places release 1.2 keeps. Its DEF gives the geometry. Where release 1.2
-changes a figure, its value from run r24 is given beside it.
+places releases 1.2 and 1.3 keep. Its DEF gives the geometry. Where release
+1.2 or 1.3 changes a figure, its value from run r24 or r28 is given beside
+it.
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
@@ -55,8 +56,8 @@ SPEFs and views in its place, and must be timed again with them.
   ``clknet_leaf_34_clk`` and ``clknet_leaf_23_clk``, and are on no scan
   chain. The chains and their lengths are release 1.1's.
 * REVISION's bits 0, 1 and 4 read the decode of 0x30 beside their released
-  read data, so the AXI4-Lite read address inputs need up to 1.35 ns more
-  setup time than in release 1.0 at the slow corner (0.93 ns more than in
+  read data, so the AXI4-Lite read address inputs need up to 1.22 ns more
+  setup time than in release 1.0 at the slow corner (0.99 ns more than in
   release 1.2), within their budget (see Port budgets).
 * The other arcs of the views move by up to 93 ps (the setup of
   `s_axi_wdata[22]` and `[23]` at the slow corner), through the load that
@@ -296,7 +297,11 @@ worst slacks measured on the final layout of run r19 with the SPEF of each
 corner, setup at the slow corner and hold at the fast corner. All are in ns.
 Measured the same way on the layout of release 1.2 (run r24), every figure
 lies within 4 ps of the table; the disparity ready input's hold reads
-+0.218 ns.
++0.218 ns. On the layout of release 1.3 (run r28) every figure lies within
+6 ps of the table: the AXI4-Lite inputs read +2.636 ns of setup, and their
+worst path is still on the write channel. The read address inputs lost
+0.93 ns of setup slack against release 1.2 through REVISION's decode, and
+still have more than the write channel.
 
 ================  ================================  ===  =====  ====  ===  ======  ======
 Interface         Ports                             Dir  Clock  Max   Min  Setup   Hold
@@ -430,55 +435,57 @@ Power at three loads
 --------------------
 
 The figures are those of the project's power check on the final layout of
-release 1.2 (run r24) at the typical corner (1.20 V, 25 C). Its activity
+release 1.3 (run r28) at the typical corner (1.20 V, 25 C). Its activity
 comes from gate-level runs of the routed netlist with the patched
 testbench's fullload, halfload and idle tests, and its parasitics from the
 final SPEF. Full load is one row in every 8,000-cycle line time, half load
 one row in alternate line times, and idle has the clocks running and no
-frames. Release 1.1's figures (run r19) were lower by 0.012 mW at full and
-half load and 0.012 mW at idle.
+frames. Release 1.2's figures (run r24) were lower by 0.010, 0.009 and
+0.009 mW at full load, half load and idle, and release 1.1's (run r19) by
+0.022, 0.021 and 0.021 mW.
 
 =====  ===================  ==========  ==========  ==============  ==========
 Load   Standard cells (mW)  SRAMs (mW)  Total (mW)  Standard cells  Total, of
                                                     of full load    full load
 =====  ===================  ==========  ==========  ==============  ==========
-full   20.958               10.006      30.964      100%            100%
-half   12.196               3.189       15.385      58.2%           49.7%
-idle   2.088                0.001       2.089       10.0%           6.7%
+full   20.968               10.006      30.974      100%            100%
+half   12.205               3.189       15.394      58.2%           49.7%
+idle   2.097                0.001       2.098       10.0%           6.8%
 =====  ===================  ==========  ==========  ==============  ==========
 
 The standard-cell power divides into groups as follows, in mW. The clock tree
 is every buffer that drives a clock net, the hold and delay cells are the
-repair's hold buffers and every delay cell, and the spare cells are the 15
-spares that release 1.2 uses (three of them clocked flip-flops) and the
-unused ones, which draw leakage only.
+repair's hold buffers and every delay cell, and the spare cells are the 41
+spares that releases 1.2 and 1.3 use (five of them clocked flip-flops) and
+the unused ones, which draw leakage only.
 
 ====================  ======  ======  ======  ========
 Group                 Full    Half    Idle    Workload
 ====================  ======  ======  ======  ========
-clock tree buffers    6.787   4.327   1.256   8.740
+clock tree buffers    6.792   4.331   1.260   8.745
 clock gates           0.541   0.350   0.111   0.747
 flip-flops            10.540  5.948   0.710   14.057
 hold and delay cells  0.023   0.013   0.000   0.031
-spare cells           0.007   0.007   0.007   0.007
+spare cells           0.012   0.012   0.012   0.012
 other logic           3.061   1.552   0.003   4.241
-standard cells        20.958  12.196  2.088   27.822
+standard cells        20.968  12.205  2.097   27.833
 SRAMs                 10.006  3.189   0.001   17.503
 ====================  ======  ======  ======  ========
 
-The workload column is the testbench's workload run, the one that the
-sign-off command times, through the same power check. It sends a 16-row frame
-with the input saturated, so rows follow back to back (16 rows in 119,898
-cycles against 12 in 119,482 at full load), and its standard-cell power is
-1.33 times the full load's, exactly the ratio of rows per cycle, with the
-same energy per row. The sign-off command's own figure for the same run is
-51.64 mW (51.62 mW for release 1.1). It is higher because its power engine weights the
-flip-flops' internal power differently: a pin's internal-power table without
-a condition counts there in full beside the tables of the states, where the
-project's check uses it only for the states that no condition covers. That
-difference gives the flip-flops 1.46 times the power and accounts for the
-whole gap in the standard cells (run r18). Which reading is right was not
-settled. For the SoC's budget the sign-off figure is the upper bound.
+The workload column is the testbench's workload run, the one that the sign-off
+command times, through the same power check. It sends a 16-row frame with the
+input saturated, so rows follow back to back (16 rows in 119,898 cycles
+against 12 in 119,482 at full load), and its standard-cell power is 1.33 times
+the full load's, exactly the ratio of rows per cycle, with the same energy per
+row. The sign-off command's own figure for the same run is 51.66 mW (51.64 mW
+for release 1.2 and 51.62 mW for release 1.1). It is higher because its power
+engine weights the flip-flops' internal power differently: a pin's
+internal-power table without a condition counts there in full beside the
+tables of the states, where the project's check uses it only for the states
+that no condition covers. That difference gives the flip-flops 1.46 times the
+power and accounts for the whole gap in the standard cells (run r18). Which
+reading is right was not settled. For the SoC's budget the sign-off figure is
+the upper bound.
 
 Both engines take the SRAMs' clock energy from state tables and weight each
 state with the product of the enable pins' duties, as if the pins were
@@ -622,38 +629,79 @@ fanout limit, so the flop needs a leaf with room or a spare buffer as a leaf of
 its own. Its reset pin goes to the reset of that clock domain, or high through
 a spare inverter.
 
-Release 1.2 uses 15 spares and leaves 570 for the next change. The
-remaining inputs of a used group stay tied low.
+Release 1.2 uses 15 spares, and release 1.3 26 more, which leaves 544 for
+the next change. The remaining inputs of a used group stay tied low.
 
 ==================  ========================================  ====
-Spare in use        Role in release 1.2                       Left
+Spare in use        Role                                      Left
 ==================  ========================================  ====
-spare_1_5_dfrbpq_0  `status_clear[2]`, clock                  36
+spare_1_5_dfrbpq_0  `status_clear[2]` (1.2), clock            34
                     ``clknet_leaf_5_aclk``
-spare_2_4_dfrbpq_0  `clear_done_taken`, clock
+spare_2_4_dfrbpq_0  `clear_done_taken` (1.2), clock
                     ``clknet_leaf_27_clk``
-spare_2_5_dfrbpq_0  `frame_done_seen`, clock
+spare_2_5_dfrbpq_0  `frame_done_seen` (1.2), clock
                     ``clknet_leaf_27_clk``
-spare_1_5_and2_0,   AND2 gates                                36
+spare_3_4_dfrbpq_0  `clear_early_taken` (1.3), clock
+                    ``clknet_leaf_34_clk``
+spare_1_4_dfrbpq_0  `clear_missing_taken` (1.3), clock
+                    ``clknet_leaf_23_clk``
+spare_1_5_and2_0,   AND2 gates (1.2)                          32
 spare_1_6_and2_0,
 spare_2_5_and2_0
-spare_3_5_nor2_0,   NOR2 gates                                75
+spare_1_4_and2_0,   AND2 gates (1.3)
+spare_2_4_and2_0,
+spare_0_0_and2_0,
+spare_3_4_and2_0
+spare_3_5_nor2_0,   NOR2 gates (1.2)                          70
 spare_3_6_nor2_1,
 spare_1_6_nor2_0
-spare_0_0_nand2_0,  NAND2 gates                               76
+spare_2_4_nor2_0,   NOR2 gates (1.3)
+spare_2_4_nor2_1,
+spare_1_4_nor2_0,
+spare_1_4_nor2_1,
+spare_2_5_nor2_0
+spare_0_0_nand2_0,  NAND2 gates (1.2)                         70
 spare_2_5_nand2_1
-spare_1_6_or2_0     OR2 gate                                  38
-spare_2_5_inv_0     inverter                                  77
-spare_2_4_buf_0,    buffers for hold in front of              76
-spare_2_4_buf_1     `clear_done_taken`
+spare_0_0_nand2_1   REVISION's decode of 0x30, low when
+                    addressed (1.3)
+spare_1_6_nand2_1,  REVISION bits 0, 1 and 4 (1.3), each
+spare_1_5_nand2_1,  with the inverter on its released read
+spare_1_6_nand2_0   data
+spare_2_4_nand2_1,  NAND2 gates (1.3)
+spare_1_4_nand2_1
+spare_1_6_or2_0     OR2 gate (1.2)                            37
+spare_2_4_or2_0     OR2 gate (1.3)
+spare_2_5_inv_0     inverter (1.2)                            72
+spare_1_6_inv_0,    inverters of REVISION's bits (1.3)
+spare_1_5_inv_1,
+spare_1_6_inv_1
+spare_2_4_inv_1,    inverters (1.3)
+spare_1_4_inv_1
+spare_2_4_buf_0,    buffers for hold in front of              73
+spare_2_4_buf_1     `clear_done_taken` (1.2)
+spare_3_4_buf_1     buffer for hold in front of
+                    `clear_early_taken` (1.3)
+spare_1_4_buf_0,    buffers for hold in front of
+spare_1_4_buf_1     `clear_missing_taken` (1.3)
 (none)              MUX2                                      39
 ==================  ========================================  ====
 
-``clknet_leaf_27_clk`` now drives eight sinks, the library's fanout limit,
-and takes no further flip-flop. Each used flip-flop's reset pin is on the
-reset tie tree of the design's flip-flops, and the `aclk` flip-flop sits at
-the end of 128 um of clock wire. ``flow/eco_metal.tcl`` writes the
-assignment of every change to ``eco_assignment.rpt`` in the ECO's reports.
+``clknet_leaf_27_clk`` drives eight sinks, the library's fanout limit, and
+takes no further flip-flop; ``clknet_leaf_34_clk`` and
+``clknet_leaf_23_clk`` drive six and five. Each used flip-flop's reset pin is
+on the reset tie tree of the design's flip-flops. The `aclk` flip-flop sits
+at the end of 128 um of clock wire and ``clear_missing_taken`` at the end of
+138 um. ``flow/eco_metal.tcl`` writes the assignment of every change to
+``eco_assignment.rpt`` in the ECO's reports, and the list of every spare in
+use to ``eco_spares_in_use.txt``, which the next change reads.
+
+REVISION's value is changed with these cells alone: its bit k that reads 1
+is cleared by moving pin A of that bit's NAND gate above from
+``eco13__02_`` to a high tie net (a net of the flip-flops' reset tie tree,
+or a spare inverter on a group's tie-low net), and a bit that reads 0 is set by a free
+inverter and NAND2 between the bit's read data and its read data register,
+with the NAND's other input on ``eco13__02_`` (interface document, section
+Revision).
 
 The project's checks treat the spares as follows:
 
@@ -661,7 +709,8 @@ The project's checks treat the spares as follows:
   tie cell and prints how many it left out (39). Its figure is 95.14%, and
   94.41% with the spares counted. A spare flop that a change has clocked
   counts again: in release 1.2 it leaves out 36 and counts the three clocked
-  ones as ungated (95.09%).
+  ones as ungated (95.09%), and in release 1.3 it leaves out 34 and counts
+  five (95.05%).
 * The spares are placed after the clock tree, which is release 1.0's with its
   5,031 sinks (5,025 flops and six SRAM clock pins), 4,784 registers on `clk`
   and 241 on `aclk`. The clock check leaves out spare flops without a clock

@@ -211,8 +211,9 @@ low while REVISION is addressed. Each bit that reads 1 passes its read data
 through a spare inverter and a spare NAND gate whose other input is that net,
 so the bit reads 1 while REVISION is addressed. A bit that reads 0 has no such
 gates. A later change clears a bit by moving that NAND input from the decode
-net to a high tie net, and sets a bit by putting the same two spare gates in
-front of that bit's read data register.
+net to a high tie net (a net of the flip-flops' reset tie tree, or a spare
+inverter on a spare group's low tie net), and sets a bit by putting the same
+two spare gates in front of that bit's read data register.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~

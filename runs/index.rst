@@ -8,9 +8,9 @@ standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
 the run's name. `signoff.csv` holds the figures of release 1.1 (rows
-cutbank_asw, run r19, written again unchanged by run r23) and of release 1.2
-(rows cutbank_asw-eco, run r24) as the sign-off command wrote them with its
---record option.
+cutbank_asw, run r19, written again unchanged by run r23), of release 1.2
+(rows cutbank_asw-eco, run r24) and of release 1.3 (rows cutbank_asw-eco13,
+run r28) as the sign-off command wrote them with its --record option.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,44 @@ cutbank_asw, run r19, written again unchanged by run r23) and of release 1.2
    * - r26
      - e71c8f9, layout of r24
      - signoff --release on release 1.2, SIGNOFF PASS
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0 (extra rules left out)
+     - cells 597,415
+   * - r27
+     - 69f92e6 to 5622c4c, build of the working tree
+     - metal-only ECO stage of release 1.3, sign-off checks but the bench's
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - cells 597,415
+   * - r28
+     - 73c4628, clean checkout
+     - releases 1.1, 1.2 and 1.3 built, make eco13-signoff (release 1.3),
+       SIGNOFF PASS, recorded
+     - +1.328
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - cells 597,415
+   * - r29
+     - 73c4628 to 58efa66, layout of r28
+     - make check-rebuilt-releases eco13-check-handoff eco13-trace-views,
+       all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - r30
+     - 73c4628 (58efa66 from mid-run), layout of r28
+     - signoff --release on release 1.3, SIGNOFF PASS
      - +1.328
      - 0
      - +0.104

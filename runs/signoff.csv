@@ -27,3 +27,17 @@ cutbank_asw-eco,setup_slack_ns,1.32781
 cutbank_asw-eco,synth_cells,28610
 cutbank_asw-eco,timed_endpoints,21039
 cutbank_asw-eco,wire_length_um,1.53371e+06
+cutbank_asw-eco13,bench_cycles_per_row,7224
+cutbank_asw-eco13,cell_area_um2,597415
+cutbank_asw-eco13,core_area_um2,1.80328e+06
+cutbank_asw-eco13,die_area_um2,1.8632e+06
+cutbank_asw-eco13,excepted_endpoints,1108
+cutbank_asw-eco13,exceptions,8
+cutbank_asw-eco13,hold_slack_ns,0.104088
+cutbank_asw-eco13,max_delays_ns,20
+cutbank_asw-eco13,period_ns,8.333
+cutbank_asw-eco13,power_mw,51.6585
+cutbank_asw-eco13,setup_slack_ns,1.32784
+cutbank_asw-eco13,synth_cells,28598
+cutbank_asw-eco13,timed_endpoints,21045
+cutbank_asw-eco13,wire_length_um,1.53801e+06

@@ -232,8 +232,10 @@ tests are in the bench patch of ``eco_1_3/`` (``make eco13-bench`` and
        that bit at 1 without holding the others.
      - Each bit has its own registered clear and its own first-cycle
        flip-flop, so the three act alike and apart.
-     - bench `align` (bits 2 and 3 together) and `regs` (bits 2, 3 and 4 in
-       one write)
+     - bench `align`: clears of bits 2 and 3 together and of bits 2, 3 and
+       4 in one write, each swept against the events of every bit it
+       clears, meet offsets 0 and 1, the clear's two `clk` cycles, for each
+       bit; `regs` repeats one write of bits 2 to 4 in the back-to-back case
    * - F8
      - moderate
      - The closest pair of writes that the AXI4-Lite port accepts comes

@@ -8,6 +8,7 @@
     "rtl/asw_sram_lb64.sv",
     "rtl/asw_sram_lb16.sv",
     "rtl/asw_sram_win.sv",
+    "rtl/asw_revision.sv",
     "rtl/asw_regs.sv",
     "rtl/asw_pix_in.sv",
     "rtl/asw_sched.sv",

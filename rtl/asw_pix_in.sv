@@ -21,8 +21,8 @@ module asw_pix_in
   input  logic [63:0] reg_htable,
   input  logic        axi_rst_n,
   output logic        commit_taken,
-  input  logic [1:0]  status_clear,
-  output logic [3:0]  status,
+  input  logic [2:0]  status_clear,
+  output logic [4:0]  status,
   output logic [8:0]  cfg_width,
   output logic [7:0]  cfg_height,
   output logic [5:0]  cfg_range,
@@ -342,6 +342,26 @@ module asw_pix_in
   logic sof_early;
   logic sof_missing;
 
+  // clear of the sticky flags
+  // status_clear comes from the aclk domain as a registered pulse, which is high for two clk cycles. Each
+  // flag's clear acts on the first of them only, so that an event on the second cycle is kept. The
+  // flop per flag holds the clear of the cycle before.
+  logic clear_early_taken;
+  logic clear_missing_taken;
+  logic clear_done_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_early_taken <= 1'b0;
+      clear_missing_taken <= 1'b0;
+      clear_done_taken <= 1'b0;
+    end else begin
+      clear_early_taken <= status_clear[0];
+      clear_missing_taken <= status_clear[1];
+      clear_done_taken <= status_clear[2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -367,18 +387,33 @@ module asw_pix_in
       end
       if (state == INSIDE && head_valid && head_sof) begin
         sof_early <= 1'b1;
-      end else if (status_clear[0]) begin
+      end else if (status_clear[0] && !clear_early_taken) begin
         sof_early <= 1'b0;
       end
       if (drop && !head_sof && ended_by_count) begin
         sof_missing <= 1'b1;
-      end else if (status_clear[1]) begin
+      end else if (status_clear[1] && !clear_missing_taken) begin
         sof_missing <= 1'b0;
       end
     end
   end
 
-  assign status = {sof_missing, sof_early, loaded, busy};
+  // frame end flag: sticky, set on the edge that clears busy
+  logic frame_done_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_done_seen <= 1'b0;
+    end else begin
+      if (frame_done) begin
+        frame_done_seen <= 1'b1;
+      end else if (status_clear[2] && !clear_done_taken) begin
+        frame_done_seen <= 1'b0;
+      end
+    end
+  end
+
+  assign status = {frame_done_seen, sof_missing, sof_early, loaded, busy};
 
   // checks
   // live from the first reset on, because before it the state is arbitrary

@@ -24,9 +24,9 @@ module asw_regs (
   output logic [1:0]  s_axi_rresp,
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
-  input  logic [3:0]  status,
+  input  logic [4:0]  status,
   input  logic        commit_taken,
-  output logic [1:0]  status_clear,
+  output logic [2:0]  status_clear,
   output logic        reg_enable,
   output logic        reg_commit,
   output logic [8:0]  reg_width,
@@ -52,12 +52,20 @@ module asw_regs (
   localparam logic [5:0] ADDR_V_TABLE_HI = 6'h09;
   localparam logic [5:0] ADDR_H_TABLE_LO = 6'h0a;
   localparam logic [5:0] ADDR_H_TABLE_HI = 6'h0b;
+  localparam logic [5:0] ADDR_REVISION = 6'h0c;
+
+  // release number, from the tie cells of the wrapper
+  logic [7:0] revision;
+
+  asw_revision u_revision (
+    .value(revision)
+  );
 
   // register read values, fields only
   function automatic logic [31:0] read_value(logic [5:0] word);
     case (word)
       ADDR_CONTROL: read_value = {30'd0, reg_commit, reg_enable};
-      ADDR_STATUS: read_value = {28'd0, status};
+      ADDR_STATUS: read_value = {27'd0, status};
       ADDR_WIDTH: read_value = {23'd0, reg_width};
       ADDR_HEIGHT: read_value = {24'd0, reg_height};
       ADDR_RANGE: read_value = {26'd0, reg_range};
@@ -68,6 +76,7 @@ module asw_regs (
       ADDR_V_TABLE_HI: read_value = reg_vtable[63:32];
       ADDR_H_TABLE_LO: read_value = reg_htable[31:0];
       ADDR_H_TABLE_HI: read_value = reg_htable[63:32];
+      ADDR_REVISION: read_value = {24'd0, revision};
       default: read_value = 32'd0;
     endcase
   endfunction
@@ -134,7 +143,7 @@ module asw_regs (
     if (!rst_n) begin
       reg_enable <= 1'b0;
       reg_commit <= 1'b0;
-      status_clear <= 2'b00;
+      status_clear <= 3'b000;
     end else begin
       if (write_control) begin
         reg_enable <= merged[0];
@@ -144,7 +153,8 @@ module asw_regs (
       end else if (write_control) begin
         reg_commit <= merged[1];
       end
-      status_clear <= write_status ? {s_axi_wstrb[0] && s_axi_wdata[3], s_axi_wstrb[0] && s_axi_wdata[2]} : 2'b00;
+      // a one in bits 2 to 4 of STATUS clears that flag
+      status_clear <= write_status ? {3{s_axi_wstrb[0]}} & s_axi_wdata[4:2] : 3'b000;
     end
   end
 

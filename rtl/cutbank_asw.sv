@@ -76,8 +76,8 @@ module cutbank_asw
   logic [19:0] reg_hoffset;
   logic [63:0] reg_vtable;
   logic [63:0] reg_htable;
-  logic [1:0]  status_clear;
-  logic [3:0]  status;
+  logic [2:0]  status_clear;
+  logic [4:0]  status;
   logic        commit_taken;
 
   asw_regs u_regs (

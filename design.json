@@ -29,7 +29,7 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "cutbank_asw_tb",
-    "files": ["tb/asw_tb_model.sv", "tb/cutbank_asw_tb.sv"],
+    "files": ["tb/asw_release_pkg.sv", "tb/asw_tb_model.sv", "tb/cutbank_asw_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

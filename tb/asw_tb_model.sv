@@ -164,4 +164,71 @@ package asw_tb_model;
 
   endclass
 
+  localparam logic [7:0] STATUS_ADDRESS = 8'h04;
+  localparam int SOF_EARLY_BIT = 2;
+  localparam int SOF_MISSING_BIT = 3;
+  localparam int FRAME_DONE_BIT = 4;
+
+  // one sticky STATUS bit as the ports show it, advanced once per clk edge
+  class sticky_bit_model;
+    int     index;
+    logic   value;
+    longint set_cycles[$];
+    longint clear_cycle;
+    logic   reset_meta;
+    logic   reset_synced;
+
+    function new(int bit_index);
+      index = bit_index;
+      value = 1'b0;
+      clear_cycle = -1;
+      reset_meta = 1'b0;
+      reset_synced = 1'b0;
+    endfunction
+
+    // the bit's event on clk edge `at`
+    function void set_at(longint at);
+      set_cycles.push_back(at);
+    endfunction
+
+    // the last output word of a frame transferred on clk edge `at` sets frame_done on the next edge
+    function void last_word(longint at);
+      set_at(at + 1);
+    endfunction
+
+    // a write accepted on the aclk edge that falls on clk edge `at`
+    function void write(logic [7:0] address, logic [31:0] data, logic [3:0] strobes, longint at);
+      if (address[7:2] == STATUS_ADDRESS[7:2] && strobes[0] && data[index])
+        clear_cycle = at + 1;
+    endfunction
+
+    // clk edge `at`; a read accepted on it returns the value from before this call
+    function void clock(longint at, logic rst_n);
+      bit in_reset;
+      bit event_now;
+
+      // The core reset passes two flops. The bit clears on the third clk edge after rst_n falls, and events
+      // count again from the third edge after it rises.
+      in_reset = reset_synced !== 1'b1;
+      reset_synced = reset_meta;
+      reset_meta = rst_n;
+      event_now = 0;
+      while (set_cycles.size() != 0 && set_cycles[0] <= at) begin
+        if (set_cycles[0] == at)
+          event_now = 1;
+        void'(set_cycles.pop_front());
+      end
+      if (in_reset) begin
+        value = 1'b0;
+        set_cycles.delete();
+        clear_cycle = -1;
+        return;
+      end
+      if (event_now)
+        value = 1'b1;
+      else if (at == clear_cycle)
+        value = 1'b0;
+    endfunction
+  endclass
+
 endpackage

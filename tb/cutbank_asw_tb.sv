@@ -1,5 +1,6 @@
 module cutbank_asw_tb;
   import asw_tb_model::*;
+  import asw_release_pkg::RELEASE_NUMBER;
 
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;
@@ -13,6 +14,7 @@ module cutbank_asw_tb;
   localparam logic [7:0] V_TABLE_HI = 8'h24;
   localparam logic [7:0] H_TABLE_LO = 8'h28;
   localparam logic [7:0] H_TABLE_HI = 8'h2C;
+  localparam logic [7:0] REVISION = 8'h30;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -23,6 +25,8 @@ module cutbank_asw_tb;
   localparam logic [31:0] LOADED = 32'h2;
   localparam logic [31:0] SOF_EARLY = 32'h4;
   localparam logic [31:0] SOF_MISSING = 32'h8;
+  localparam logic [31:0] FRAME_DONE = 32'h10;
+  localparam logic [31:0] STICKY = SOF_EARLY | SOF_MISSING | FRAME_DONE;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_QUARTER = 1;
@@ -40,12 +44,20 @@ module cutbank_asw_tb;
   localparam int HALF_LOAD_HEIGHT = 8;
   localparam int IDLE_CYCLES = 120000;
   localparam int POLL_CYCLES = 16;
+  localparam longint NEVER = 64'h4000_0000_0000_0000;
+  localparam int STATUS_POLL_CYCLES = 50;
+  localparam int FRAME_END_GUARD_WORDS = 8;
+  localparam int FRAME_END_GUARD_CYCLES = 32;
+  localparam int CUT_PIXELS = 2 * 64 + 21;
+  localparam int DRAIN_CYCLES = 200;
+  localparam longint PAIR_READ_EDGES = 4;
 
   typedef struct {
     logic [15:0] data;
     logic        sof;
     int          frame;
     longint      not_before;
+    int          sets;
   } pixel_t;
 
   typedef struct {
@@ -58,6 +70,7 @@ module cutbank_asw_tb;
     logic [15:0] data;
     logic        sof;
     logic        eol;
+    logic        last;
     int          frame;
     int          x;
     int          y;
@@ -355,6 +368,31 @@ module cutbank_asw_tb;
   logic        last_rready;
   logic [33:0] last_read;
 
+  // sticky status models and edge records
+  sticky_bit_model frame_done;
+  sticky_bit_model sof_early_model;
+  sticky_bit_model sof_missing_model;
+  logic        accepted_frame_done;
+  logic        read_frame_done;
+  logic [3:2]  accepted_errors;
+  logic [3:2]  read_errors;
+  longint      write_cycle;
+  longint      previous_write_cycle;
+  longint      event_cycle;
+  longint      core_fall_cycle;
+  longint      axi_fall_cycle;
+  bit          axi_reset_on_write;
+  bit          hold_frame_ends;
+  longint      read_cycle;
+  longint      accepted_cycle;
+  longint      last_word_cycle;
+  longint      release_cycle;
+  longint      write_not_before;
+  longint      read_not_before;
+  longint      axi_step_cycle;
+  longint      core_rise_cycle;
+  longint      axi_rise_cycle;
+
   function automatic void read_period();
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.333;
@@ -477,7 +515,9 @@ module cutbank_asw_tb;
       default:
         level = 0;
     endcase
-    if (hold_last_word && expected_queue.size() <= 1)
+    if (hold_last_word && expected_queue.size() <= 1 && cycle < release_cycle)
+      level = 0;
+    if (hold_frame_ends && expected_queue.size() != 0 && expected_queue[0].last && cycle < release_cycle)
       level = 0;
     disp_out_ready = level;
   endfunction
@@ -517,6 +557,13 @@ module cutbank_asw_tb;
     end else begin
       queued_ahead = 0;
     end
+    if (pixel.sets == SOF_EARLY_BIT || pixel.sets == SOF_MISSING_BIT) begin
+      event_cycle = cycle + 2;
+      if (pixel.sets == SOF_EARLY_BIT)
+        sof_early_model.set_at(event_cycle);
+      else
+        sof_missing_model.set_at(event_cycle);
+    end
     if (!pixel.sof)
       return;
     if (core_reset_at_sof && pixel.frame == reset_frame) begin
@@ -549,6 +596,10 @@ module cutbank_asw_tb;
                      word_text(disp_out_data, disp_out_sof, disp_out_eol)));
     if (expected.eol && expected.frame == measured_frame)
       row_ends.push_back(cycle);
+    if (expected.last) begin
+      frame_done.last_word(cycle);
+      last_word_cycle = cycle;
+    end
   endfunction
 
   // register side
@@ -601,7 +652,7 @@ module cutbank_asw_tb;
       write_state = IDLE;
       writes_done++;
     end
-    if (write_state == IDLE && write_requests.size() != 0) begin
+    if (write_state == IDLE && write_requests.size() != 0 && cycle >= write_not_before) begin
       request = write_requests.pop_front();
       s_axi_awaddr = request.address;
       s_axi_awvalid = 1'b1;
@@ -653,10 +704,13 @@ module cutbank_asw_tb;
     if (r_now) begin
       s_axi_rready = 1'b0;
       read_data = r_value;
+      read_frame_done = accepted_frame_done;
+      read_errors = accepted_errors;
+      read_cycle = accepted_cycle;
       read_state = IDLE;
       reads_done++;
     end
-    if (read_state == IDLE && read_requests.size() != 0) begin
+    if (read_state == IDLE && read_requests.size() != 0 && cycle >= read_not_before) begin
       request = read_requests.pop_front();
       s_axi_araddr = request.address;
       s_axi_arvalid = 1'b1;
@@ -694,6 +748,10 @@ module cutbank_asw_tb;
   always @(negedge clk) begin
     cycle++;
     track_core_reset();
+    if (!rst_n && !core_reset_hold)
+      core_rise_cycle = cycle;
+    if (rst_n && core_reset_hold)
+      core_fall_cycle = cycle;
     rst_n = !core_reset_hold;
     if (checking)
       check_stream_protocol();
@@ -711,6 +769,9 @@ module cutbank_asw_tb;
     if (!aclk) begin
       axi_ticks++;
       track_axi_reset();
+      axi_step_cycle = cycle;
+      if (!aresetn && !axi_reset_hold)
+        axi_rise_cycle = cycle;
       aresetn = !axi_reset_hold;
       if (checking && aresetn && axi_high_ticks > 2)
         check_axi_protocol();
@@ -731,10 +792,18 @@ module cutbank_asw_tb;
       if (aw_now) begin
         write_pending = 1;
         write_edge = axi_ticks;
+        previous_write_cycle = write_cycle;
+        write_cycle = cycle;
+        frame_done.write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb, cycle);
+        sof_early_model.write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb, cycle);
+        sof_missing_model.write(s_axi_awaddr, s_axi_wdata, s_axi_wstrb, cycle);
       end
       if (ar_now) begin
         read_pending = 1;
         read_edge = axi_ticks;
+        accepted_cycle = cycle;
+        accepted_frame_done = frame_done.value;
+        accepted_errors = {sof_missing_model.value, sof_early_model.value};
       end
       last_bvalid = aresetn && s_axi_bvalid === 1'b1;
       last_bready = s_axi_bready;
@@ -742,7 +811,16 @@ module cutbank_asw_tb;
       last_rvalid = aresetn && s_axi_rvalid === 1'b1;
       last_rready = s_axi_rready;
       last_read = {s_axi_rdata, s_axi_rresp};
+    end else if (axi_reset_on_write && write_cycle == cycle - 1) begin
+      // aresetn falls between the aclk edge that accepts the write and the first clk edge of its clear
+      axi_reset_on_write = 0;
+      axi_reset_hold = 1;
+      aresetn = 1'b0;
+      axi_fall_cycle = cycle;
     end
+    frame_done.clock(cycle, rst_n);
+    sof_early_model.clock(cycle, rst_n);
+    sof_missing_model.clock(cycle, rst_n);
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog: the run did not end within %0d clk cycles", watchdog_cycles));
@@ -796,12 +874,59 @@ module cutbank_asw_tb;
     axi_read(address, data);
   endtask
 
+  // bit 4 of STATUS is compared with the model, which leaves it open in the first edges of a core reset
   task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted, input string what);
     logic [31:0] data;
     axi_read(address, data);
+    if (address[7:2] == STATUS[7:2])
+      wanted[4] = read_frame_done === 1'bx ? data[4] === 1'b1 : read_frame_done;
     if (data !== wanted)
       fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, address, data, wanted));
   endtask
+
+  // the test states frame_done, and the model must agree with it
+  task automatic expect_status(input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    axi_read(STATUS, data);
+    if (read_frame_done !== 1'bx && read_frame_done !== wanted[4])
+      fail($sformatf("%s: the frame_done model gives %b where the test expects %b", what, read_frame_done, wanted[4]));
+    if (data !== wanted)
+      fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, STATUS, data, wanted));
+  endtask
+
+  // clk edge of the first AXI4-Lite step at least `ahead` cycles away
+  function automatic longint axi_step_after(int ahead);
+    longint step;
+    step = axi_step_cycle;
+    while (step < cycle + ahead)
+      step += 2;
+    return step;
+  endfunction
+
+  // clk edges from a request's first AXI4-Lite step to its acceptance, with the bus idle
+  task automatic measure_latency(output longint write_latency, output longint read_latency);
+    logic [31:0] data;
+    longint step;
+    step = axi_step_after(8);
+    write_not_before = step;
+    write_register(STATUS, 0);
+    write_not_before = 0;
+    write_latency = write_cycle - step;
+    step = axi_step_after(8);
+    read_not_before = step;
+    read_register(STATUS, data);
+    read_not_before = 0;
+    read_latency = read_cycle - step;
+  endtask
+
+  function automatic bit frame_end_near();
+    if (cycle - last_word_cycle < FRAME_END_GUARD_CYCLES)
+      return 1;
+    for (int i = 0; i < FRAME_END_GUARD_WORDS && i < expected_queue.size(); i++)
+      if (expected_queue[i].last)
+        return 1;
+    return 0;
+  endfunction
 
   // settings
   function automatic logic [31:0] setting_value(settings_t s, logic [7:0] address);
@@ -880,6 +1005,7 @@ module cutbank_asw_tb;
       pixel.sof = i == 0;
       pixel.frame = frame;
       pixel.not_before = row_cycles == 0 ? 0 : start + longint'(i / w) * row_cycles;
+      pixel.sets = 0;
       pixel_queue.push_back(pixel);
     end
     if (!expect_output)
@@ -896,6 +1022,7 @@ module cutbank_asw_tb;
       expected.data = words[i];
       expected.sof = i == 0;
       expected.eol = i % w == w - 1;
+      expected.last = i == w * h - 1;
       expected.frame = frame;
       expected.x = i % w;
       expected.y = i / w;
@@ -913,6 +1040,7 @@ module cutbank_asw_tb;
       pixel.sof = 0;
       pixel.frame = next_frame;
       pixel.not_before = 0;
+      pixel.sets = 0;
       pixel_queue.push_back(pixel);
     end
     return next_frame++;
@@ -1138,6 +1266,158 @@ module cutbank_asw_tb;
     void'(queue_frame(s, reference, target, 1));
     wait_done(60000, "frame after the second re-commit");
     expect_register(STATUS, LOADED, "status at the end");
+    core_reset_frame_done(s);
+    run_core_reset_sticky();
+  endtask
+
+  // a core reset in mid-frame with frame_done set, then a read and a clear on the first aclk edge after it
+  task automatic core_reset_frame_done(settings_t s);
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    longint base;
+    longint previous_rise;
+    longint write_latency;
+    longint read_latency;
+    longint first_edge;
+    measure_latency(write_latency, read_latency);
+    expect_status(LOADED | FRAME_DONE, "frame_done before the third core reset");
+    source.make_images(s, 0, reference, target);
+    base = words_seen;
+    void'(queue_frame(s, reference, target, 1));
+    wait_words(base + 2 * 64, 60000, "frame cut by the third reset");
+    core_reset_hold = 1;
+    pause(8);
+    expect_status(0, "frame_done during the third core reset");
+    pause(30);
+    expect_status(0, "frame_done late in the third core reset");
+    previous_rise = core_rise_cycle;
+    write_not_before = NEVER;
+    read_not_before = NEVER;
+    fork
+      read_register(STATUS, status);
+      write_register(STATUS, FRAME_DONE);
+      begin
+        core_reset_hold = 0;
+        while (core_rise_cycle == previous_rise)
+          pause(1);
+        first_edge = axi_step_after(0);
+        while (first_edge < core_rise_cycle + 2)
+          first_edge += 2;
+        write_not_before = first_edge - write_latency;
+        read_not_before = first_edge - read_latency;
+        forget_expected();
+      end
+    join
+    write_not_before = 0;
+    read_not_before = 0;
+    $display("after the third core reset: read on clk edge %0d, write on clk edge %0d, rst_n rose before edge %0d",
+             read_cycle, write_cycle, core_rise_cycle);
+    if (read_cycle != first_edge || write_cycle != first_edge)
+      fail("the read and the write were not accepted together on the first aclk edge after the core reset");
+    if (status !== 0)
+      fail($sformatf("status read on the first aclk edge after the core reset gave 0x%08h, expected 0", status));
+    expect_status(0, "status after the clear on the first edge after the core reset");
+    wait_input_done(40000, "rest of the frame cut by the third reset");
+    write_register(CONTROL, ENABLE | COMMIT);
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1));
+    wait_done(60000, "frame after the third reset");
+    expect_status(LOADED | FRAME_DONE, "frame_done set by the first frame after the third reset");
+  endtask
+
+  // sticky bits across a core reset
+  // The read is accepted `offset` clk edges after the first edge with rst_n low, and the bits clear two edges
+  // after that one. With clear_at_end the clear's first clk edge is the last one that the reset holds.
+  task automatic core_reset_sticky(settings_t s, int offset, bit clear_at_end, inout int hits[int]);
+    logic [31:0] status;
+    logic [31:0] revision;
+    logic [31:0] wanted;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint fall;
+    longint rise;
+    int seen;
+    string what;
+    write_register(CONTROL, ENABLE | COMMIT);
+    raise_sticky(s, "sticky bits before the core reset");
+    measure_latency(write_latency, read_latency);
+
+    // read around the reset's edge
+    step = axi_step_after(16);
+    fall = step + read_latency - longint'(offset);
+    read_not_before = step;
+    fork
+      read_register(STATUS, status);
+      begin
+        while (cycle < fall - 1)
+          pause(1);
+        core_reset_hold = 1;
+      end
+    join
+    read_not_before = 0;
+    seen = int'(read_cycle - core_fall_cycle);
+    hits[seen] = 1;
+    what = $sformatf("status read %0d clk edges after rst_n fell", seen);
+    wanted = seen <= 2 ? LOADED | STICKY : 0;
+    $display("%s: 0x%08h", what, status);
+    if (modelled_sticky() !== (wanted & STICKY))
+      fail($sformatf("%s: the status models give 0x%02h, the reset's edge 0x%02h", what, modelled_sticky(),
+                     wanted & STICKY));
+    if (status !== wanted)
+      fail($sformatf("%s: 0x%08h, expected 0x%08h", what, status, wanted));
+
+    // clear and revision inside the reset
+    pause(8);
+    expect_sticky(0, "status in the core reset");
+    expect_register(REVISION, RELEASE_NUMBER, "revision in the core reset");
+    if (!clear_at_end) begin
+      write_register(STATUS, STICKY);
+      expect_sticky(0, "status in the core reset after a clear");
+    end
+    pause(24);
+    step = axi_step_after(16);
+    rise = step + (clear_at_end ? write_latency : read_latency);
+    write_not_before = clear_at_end ? step : NEVER;
+    read_not_before = rise - read_latency;
+    fork
+      if (clear_at_end)
+        write_register(STATUS, STICKY);
+      read_register(REVISION, revision);
+      begin
+        while (cycle < rise - 1)
+          pause(1);
+        core_reset_hold = 0;
+      end
+    join
+    write_not_before = 0;
+    read_not_before = 0;
+    if (read_cycle != core_rise_cycle || clear_at_end && write_cycle != core_rise_cycle)
+      fail($sformatf("the accesses at the end of the core reset came on clk edges %0d and %0d, not on %0d",
+                     read_cycle, write_cycle, core_rise_cycle));
+    if (revision !== RELEASE_NUMBER)
+      fail($sformatf("revision read on the aclk edge on which rst_n rose: 0x%08h, expected 0x%08h", revision,
+                     RELEASE_NUMBER));
+    expect_sticky(0, clear_at_end ? "status after a clear on the last edge of the core reset"
+                                  : "status after a clear in the core reset");
+  endtask
+
+  task automatic run_core_reset_sticky();
+    settings_t s;
+    int offsets[4] = '{1, 2, 3, 4};
+    int hits[int];
+    s = sized_settings(64, 8, 2);
+    write_settings(s);
+    foreach (offsets[i])
+      core_reset_sticky(s, offsets[i], offsets[i] % 2 == 0, hits);
+
+    // the bits set again after the clears in the resets
+    write_register(CONTROL, ENABLE | COMMIT);
+    raise_sticky(s, "sticky bits after the clears in the core resets");
+    $display("core reset: status reads at%s clk edges after rst_n fell", offsets_text(hits));
+    if (!hits.exists(2) || !hits.exists(3))
+      fail("no status read met the edge before the core reset clears the sticky bits, or that edge");
   endtask
 
   task automatic expect_reset_registers(string what);
@@ -1146,8 +1426,10 @@ module cutbank_asw_tb;
     s = reset_settings();
     expect_register(CONTROL, 0, what);
     read_register(STATUS, status);
-    if (status & ~BUSY)
+    if (status & ~BUSY & ~FRAME_DONE)
       fail($sformatf("%s: status reads 0x%08h, expected 0 apart from busy", what, status));
+    if (read_frame_done !== 1'bx && status[4] !== read_frame_done)
+      fail($sformatf("%s: frame_done reads %b, expected %b", what, status[4], read_frame_done));
     expect_settings(s, what);
   endtask
 
@@ -1199,6 +1481,111 @@ module cutbank_asw_tb;
     expect_reset_registers("registers after the second AXI4-Lite reset");
     wait_done(60000, "frame started as the AXI4-Lite reset fell");
     expect_register(STATUS, 0, "status at the end");
+    axi_reset_frame_done();
+    axi_reset_clear_in_flight();
+  endtask
+
+  // an AXI4-Lite reset in mid-frame keeps frame_done, and a read and a clear come on the first edge after it
+  task automatic axi_reset_frame_done();
+    settings_t s;
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    longint base;
+    longint previous_rise;
+    expect_status(FRAME_DONE, "frame_done before the third AXI4-Lite reset");
+    s = source.random_settings(64, 12, 10);
+    commit_settings(s);
+    source.make_images(s, 0, reference, target);
+    base = words_seen;
+    void'(queue_frame(s, reference, target, 1));
+    wait_words(base + 2 * 64, 60000, "frame across the third AXI4-Lite reset");
+    axi_reset_hold = 1;
+    wait_axi_ticks(12);
+    previous_rise = axi_rise_cycle;
+    write_not_before = NEVER;
+    read_not_before = NEVER;
+    fork
+      read_register(STATUS, status);
+      write_register(STATUS, FRAME_DONE);
+      begin
+        axi_reset_hold = 0;
+        while (axi_rise_cycle == previous_rise)
+          pause(1);
+        write_not_before = axi_rise_cycle + 2;
+        read_not_before = axi_rise_cycle + 2;
+      end
+    join
+    write_not_before = 0;
+    read_not_before = 0;
+    $display("after the third AXI4-Lite reset: read on aclk edge %0d, write on aclk edge %0d after aresetn rose",
+             (read_cycle - axi_rise_cycle) / 2, (write_cycle - axi_rise_cycle) / 2);
+    if (read_cycle != write_cycle)
+      fail("the read and the write after the third AXI4-Lite reset were not accepted on one edge");
+    if (status !== (BUSY | FRAME_DONE))
+      fail($sformatf("status read on the first edge after the AXI4-Lite reset gave 0x%08h, expected 0x%08h",
+                     status, BUSY | FRAME_DONE));
+    expect_status(BUSY, "frame_done cleared on the first edge after the AXI4-Lite reset");
+    wait_done(60000, "frame across the third AXI4-Lite reset");
+    expect_status(FRAME_DONE, "frame_done set by the frame across the third AXI4-Lite reset");
+  endtask
+
+  // a clear in flight across aresetn
+  // aresetn falls before the clear's first clk edge, and sof_missing and a frame end come on its second edge.
+  task automatic axi_reset_clear_in_flight();
+    settings_t s;
+    logic [31:0] revision;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint clear_cycle;
+    longint previous_rise;
+    s = sized_settings(64, 8, 2);
+    commit_settings(s);
+    queue_cut_frame(s);
+    hold_last_word = 1;
+    queue_early_frame(s, 0);
+    wait_last_word_held("frame before the clear across aresetn");
+    expect_sticky(LOADED | BUSY | SOF_EARLY | FRAME_DONE, "status before the clear across aresetn");
+    measure_latency(write_latency, read_latency);
+
+    step = axi_step_after(8);
+    clear_cycle = step + write_latency + 1;
+    queue_timed_stray(clear_cycle - 1);
+    release_cycle = clear_cycle;
+    write_not_before = step;
+    axi_reset_on_write = 1;
+    write_register(STATUS, STICKY);
+    write_not_before = 0;
+    clear_cycle = write_cycle + 1;
+    $display("clear across aresetn: aresetn fell before clk edge %0d, the clear acts on %0d, events on %0d and %0d",
+             axi_fall_cycle, clear_cycle, event_cycle, last_word_cycle + 1);
+    if (axi_fall_cycle != clear_cycle || event_cycle != clear_cycle + 1 || last_word_cycle != clear_cycle)
+      fail("the reset or the events missed their edges around the clear across aresetn");
+
+    // revision on the first edge after the reset
+    wait_axi_ticks(12);
+    previous_rise = axi_rise_cycle;
+    read_not_before = NEVER;
+    fork
+      read_register(REVISION, revision);
+      begin
+        axi_reset_hold = 0;
+        while (axi_rise_cycle == previous_rise)
+          pause(1);
+        read_not_before = axi_rise_cycle + 2;
+      end
+    join
+    read_not_before = 0;
+    $display("revision read on aclk edge %0d after aresetn rose: 0x%08h", (read_cycle - axi_rise_cycle) / 2,
+             revision);
+    if (revision !== RELEASE_NUMBER)
+      fail($sformatf("revision read on the first aclk edge after aresetn: 0x%08h, expected 0x%08h", revision,
+                     RELEASE_NUMBER));
+    hold_last_word = 0;
+    release_cycle = NEVER;
+    wait_done(40000, "frame across the clear and aresetn");
+    expect_sticky(SOF_MISSING | FRAME_DONE, "status after the clear across aresetn");
   endtask
 
   task automatic run_backpressure();
@@ -1218,7 +1605,160 @@ module cutbank_asw_tb;
     source.make_images(s, 3, reference, target);
     void'(queue_frame(s, reference, target, 1));
     wait_done(500000, "frames under back-pressure");
+    back_to_back_frame_done();
+    back_to_back_polls();
   endtask
+
+  // back-to-back frames polled more slowly than busy falls between them
+  task automatic back_to_back_frame_done();
+    settings_t s;
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    int first;
+    int last;
+    int head;
+    int polls;
+    int busy_low;
+    int done_seen;
+    int done_before;
+    s = source.random_settings(64, 8, 8);
+    commit_settings(s);
+    write_register(STATUS, FRAME_DONE);
+    expect_status(LOADED, "frame_done cleared before the back-to-back frames");
+    for (int i = 0; i < 3; i++) begin
+      source.make_images(s, 0, reference, target);
+      last = queue_frame(s, reference, target, 1);
+      if (i == 0)
+        first = last;
+    end
+    wait_first_word(first, 100000, "back-to-back frames");
+    polls = 0;
+    busy_low = 0;
+    done_seen = 0;
+    done_before = 0;
+    while (expected_queue.size() > FRAME_END_GUARD_WORDS) begin
+      if (!frame_end_near()) begin
+        head = expected_queue[0].frame;
+        read_register(STATUS, status);
+        polls++;
+        if (!status[0])
+          busy_low++;
+        if (status[4] === 1'b1)
+          done_seen++;
+        if (status[4] === 1'b1 && head == first)
+          done_before++;
+        if (read_frame_done !== 1'bx && status[4] !== read_frame_done)
+          fail($sformatf("poll of the back-to-back frames: frame_done reads %b, expected %b", status[4], read_frame_done));
+      end
+      pause(STATUS_POLL_CYCLES);
+    end
+    $display("back-to-back frames: %0d polls, busy low in %0d, frame_done high in %0d", polls, busy_low, done_seen);
+    if (busy_low != 0)
+      fail($sformatf("busy read low in %0d polls between back-to-back frames", busy_low));
+    if (done_seen == 0)
+      fail("frame_done never read high while back-to-back frames ran");
+    if (done_before != 0)
+      fail("frame_done read high before the first back-to-back frame ended");
+    wait_done(500000, "back-to-back frames");
+    expect_status(LOADED | FRAME_DONE, "frame_done after the back-to-back frames");
+  endtask
+
+  // back-to-back frames polled with no gap
+  // Each frame's last word waits so that a timed read lands from one edge before to two edges after busy's
+  // fall. busy reads low only on the edge after its fall, where the next frame starts.
+  task automatic back_to_back_polls();
+    settings_t s;
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    int offsets[4] = '{-1, 0, 1, 2};
+    int hits[int];
+    int frames;
+    int first;
+    int last;
+    int polls;
+    int low_polls;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint ended;
+    s = source.random_settings(64, 8, 4);
+    commit_settings(s);
+    write_register(STATUS, FRAME_DONE);
+    expect_status(LOADED, "frame_done cleared before the polled frames");
+    ready_low_max = 200;
+    hold_frame_ends = 1;
+    release_cycle = NEVER;
+    frames = $size(offsets) + 1;
+    for (int i = 0; i < frames; i++) begin
+      source.make_images(s, 0, reference, target);
+      last = queue_frame(s, reference, target, 1);
+      if (i == 0)
+        first = last;
+    end
+    wait_first_word(first, 100000, "polled back-to-back frames");
+    polls = 0;
+    low_polls = 0;
+    for (int i = 0; i < frames; i++) begin
+      while (!(expected_queue.size() != 0 && expected_queue[0].last && disp_out_valid === 1'b1))
+        poll_back_to_back(polls, low_polls);
+
+      // the frame's last word released for a timed read, or at once for the last frame
+      ready_mode = READY_ALWAYS;
+      ended = last_word_cycle;
+      if (i < frames - 1) begin
+        measure_latency(write_latency, read_latency);
+        step = axi_step_after(8);
+        release_cycle = step + read_latency - longint'(offsets[i]) - 1;
+        read_not_before = step;
+        read_register(STATUS, status);
+        read_not_before = 0;
+        while (last_word_cycle == ended)
+          pause(1);
+        hits[int'(read_cycle - last_word_cycle - 1)] = 1;
+        check_back_to_back_poll(status, polls, low_polls);
+      end else begin
+        release_cycle = cycle;
+        while (last_word_cycle == ended)
+          pause(1);
+      end
+      release_cycle = NEVER;
+      ready_mode = READY_RANDOM;
+    end
+    hold_frame_ends = 0;
+    ready_low_max = 2000;
+    wait_done(100000, "polled back-to-back frames");
+    $display("polled back-to-back frames: %0d polls, busy low in %0d; timed reads at%s clk edges from busy's fall",
+             polls, low_polls, offsets_text(hits));
+    foreach (offsets[i])
+      if (!hits.exists(offsets[i]))
+        fail($sformatf("no timed read came %0d clk edges from the edge on which busy falls", offsets[i]));
+    if (!hits.exists(1) || low_polls == 0)
+      fail("no poll met the cycle in which busy is low between back-to-back frames");
+    expect_status(LOADED | FRAME_DONE, "status after the polled back-to-back frames");
+  endtask
+
+  task automatic poll_back_to_back(inout int polls, inout int low_polls);
+    logic [31:0] status;
+    read_register(STATUS, status);
+    check_back_to_back_poll(status, polls, low_polls);
+  endtask
+
+  // busy falls one edge after a frame's last word, and rises on the next edge with the next frame's start
+  function automatic void check_back_to_back_poll(logic [31:0] status, inout int polls, inout int low_polls);
+    logic [31:0] wanted;
+    polls++;
+    wanted = LOADED | BUSY;
+    if (read_cycle == last_word_cycle + 2)
+      wanted = LOADED;
+    wanted[FRAME_DONE_BIT] = read_frame_done;
+    if (!status[0])
+      low_polls++;
+    if (status !== wanted)
+      fail($sformatf("back-to-back poll %0d clk edges after the last frame end: status 0x%08h, expected 0x%08h",
+                     read_cycle - last_word_cycle - 1, status, wanted));
+  endfunction
 
   task automatic run_align();
     settings_t s;
@@ -1272,6 +1812,7 @@ module cutbank_asw_tb;
     void'(queue_frame(s, reference, target, 1));
     wait_done(60000, "frame after enable was set");
     expect_register(STATUS, LOADED, "status at the end");
+    run_error_clears();
   endtask
 
   task automatic run_narrow();
@@ -1359,6 +1900,514 @@ module cutbank_asw_tb;
     end
   endtask
 
+  // frame_done tests
+  task automatic wait_last_word_held(input string what);
+    longint limit;
+    limit = cycle + 40000;
+    while (expected_queue.size() > 1 || disp_out_valid !== 1'b1) begin
+      pause(POLL_CYCLES);
+      if (cycle > limit) begin
+        fail($sformatf("%s: the last word never became valid", what));
+        finish_run();
+      end
+    end
+    pause(20);
+  endtask
+
+  // a STATUS read placed `offset` clk edges after the edge on which the frame's end sets frame_done
+  task automatic frame_done_read_at_end(input settings_t s, input int offset, inout int hits[int]);
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    logic [31:0] wanted;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint set_cycle;
+    int seen;
+    source.make_images(s, 0, reference, target);
+    hold_last_word = 1;
+    void'(queue_frame(s, reference, target, 1));
+    wait_last_word_held("frame_done at the last word");
+    expect_status(LOADED | BUSY, "frame_done with the last word held back");
+    measure_latency(write_latency, read_latency);
+
+    step = axi_step_after(8);
+    release_cycle = step + read_latency - offset - 1;
+    read_not_before = step;
+    read_register(STATUS, status);
+    read_not_before = 0;
+    wait_done(1000, "held last word");
+    set_cycle = last_word_cycle + 1;
+    seen = int'(read_cycle - set_cycle);
+    hits[seen] = 1;
+    wanted = seen > 0 ? LOADED | FRAME_DONE : LOADED | BUSY;
+    $display("frame_done read %0d clk edges after its set edge: status 0x%08h", seen, status);
+    if (read_frame_done !== wanted[4])
+      fail($sformatf("the frame_done model gives %b for a read %0d edges after the set", read_frame_done, seen));
+    if (status !== wanted)
+      fail($sformatf("read %0d clk edges after the frame end gave status 0x%08h, expected 0x%08h", seen, status, wanted));
+    hold_last_word = 0;
+    release_cycle = NEVER;
+    expect_status(LOADED | FRAME_DONE, "frame_done after the frame end");
+  endtask
+
+  // a clear of frame_done whose first clk edge is `offset` edges before the frame's end
+  task automatic frame_done_clear_at_end(input settings_t s, input int offset, inout int hits[int]);
+    pixels_t reference;
+    pixels_t target;
+    logic [31:0] status;
+    logic wanted;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint clear_cycle;
+    int seen;
+    source.make_images(s, 0, reference, target);
+    hold_last_word = 1;
+    void'(queue_frame(s, reference, target, 1));
+    wait_last_word_held("frame_done cleared at the frame end");
+    measure_latency(write_latency, read_latency);
+
+    step = axi_step_after(8);
+    release_cycle = step + write_latency + offset;
+    write_not_before = step;
+    write_register(STATUS, FRAME_DONE);
+    write_not_before = 0;
+    wait_done(1000, "held last word");
+    clear_cycle = write_cycle + 1;
+    seen = int'(last_word_cycle + 1 - clear_cycle);
+    hits[seen] = 1;
+    wanted = seen >= 0;
+    read_register(STATUS, status);
+    $display("frame end %0d clk edges after the clear's edge: status 0x%08h", seen, status);
+    if (read_frame_done !== wanted)
+      fail($sformatf("the frame_done model gives %b for a frame end %0d edges after the clear", read_frame_done, seen));
+    if (status !== (LOADED | (wanted ? FRAME_DONE : 0)))
+      fail($sformatf("frame end %0d clk edges after the clear's edge: status 0x%08h, expected frame_done %b",
+                     seen, status, wanted));
+    hold_last_word = 0;
+    release_cycle = NEVER;
+  endtask
+
+  function automatic string offsets_text(int hits[int]);
+    string text;
+    text = "";
+    for (int offset = -8; offset <= 8; offset++)
+      if (hits.exists(offset))
+        text = {text, $sformatf(" %0d", offset)};
+    return text;
+  endfunction
+
+  task automatic run_frame_done_regs();
+    settings_t s;
+    pixels_t reference;
+    pixels_t target;
+    int read_offsets[4] = '{-1, 0, 1, 2};
+    int clear_offsets[5] = '{-2, -1, 0, 1, 2};
+    int hits[int];
+    s = sized_settings(64, 8, 4);
+    commit_settings(s);
+    write_register(STATUS, FRAME_DONE);
+    expect_status(LOADED, "frame_done cleared before the first frame");
+
+    // set on the edge on which busy falls
+    foreach (read_offsets[i]) begin
+      frame_done_read_at_end(s, read_offsets[i], hits);
+      write_register(STATUS, FRAME_DONE);
+    end
+    $display("frame_done set: reads at%s clk edges from the set edge", offsets_text(hits));
+    if (!hits.exists(0) || !hits.exists(1))
+      fail("no read met the edge on which frame_done is set, or the edge after it");
+
+    // clear by a STATUS write
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1));
+    wait_done(40000, "frame before the clears");
+    write_register(STATUS, FRAME_DONE, 4'b1110);
+    expect_status(LOADED | FRAME_DONE, "frame_done after a write of bit 4 with strobe 0 low");
+    write_register(STATUS, ~FRAME_DONE);
+    expect_status(LOADED | FRAME_DONE, "frame_done after a write with bit 4 at 0");
+    write_register(STATUS, FRAME_DONE, 4'b0001);
+    expect_status(LOADED, "frame_done cleared by a write with strobe 0 alone");
+
+    // clear and frame end close together
+    hits.delete();
+    foreach (clear_offsets[i])
+      frame_done_clear_at_end(s, clear_offsets[i], hits);
+    $display("frame_done clear: frame ends at%s clk edges from the clear's edge", offsets_text(hits));
+    if (!hits.exists(0) || !hits.exists(1))
+      fail("no frame end met the clear's edge, or the edge after it");
+  endtask
+
+  // sticky bit tests
+  localparam int NO_EVENT = -1000;
+  localparam int NO_SECOND = 1000;
+
+  function automatic logic [31:0] modelled_sticky();
+    return {27'b0, read_frame_done, read_errors, 2'b0};
+  endfunction
+
+  function automatic string bit_name(int index);
+    return index == SOF_EARLY_BIT ? "sof_early" : index == SOF_MISSING_BIT ? "sof_missing" : "frame_done";
+  endfunction
+
+  // the test states every status bit, and the models must agree with it on bits 2 to 4
+  task automatic expect_sticky(input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    axi_read(STATUS, data);
+    if (modelled_sticky() !== (wanted & STICKY))
+      fail($sformatf("%s: the status models give 0x%02h where the test expects 0x%02h", what, modelled_sticky(),
+                     wanted & STICKY));
+    if (data !== wanted)
+      fail($sformatf("%s: 0x%02h reads 0x%08h, expected 0x%08h", what, STATUS, data, wanted));
+  endtask
+
+  // a sticky bit set before a clear that acts on clk edge 0, with its event on edge `event_offset` and a
+  // second clear on `second_offset`, as read after edge `after`
+  function automatic bit sticky_after(int event_offset, int second_offset, int after);
+    bit value;
+    value = 1;
+    for (int offset = -3; offset <= after; offset++)
+      if (offset == event_offset)
+        value = 1;
+      else if (offset == 0 || offset == second_offset)
+        value = 0;
+    return value;
+  endfunction
+
+  task automatic drain_input(input string what);
+    wait_input_done(40000, what);
+    pause(DRAIN_CYCLES);
+  endtask
+
+  // a pixel without the flag after the last frame's input
+  // It counts as part of that frame, so that the next frame may still put 32 pixels into the input queue.
+  function automatic void queue_timed_stray(longint at);
+    pixel_t pixel;
+    pixel.data = 16'(source.pick(0, 65535));
+    pixel.sof = 0;
+    pixel.frame = next_frame - 1;
+    pixel.not_before = at;
+    pixel.sets = SOF_MISSING_BIT;
+    pixel_queue.push_back(pixel);
+  endfunction
+
+  // a frame cut after CUT_PIXELS pixels, still inside once its input has drained
+  task automatic queue_cut_frame(settings_t s);
+    pixels_t reference;
+    pixels_t target;
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1, CUT_PIXELS));
+    drain_input("frame cut short");
+  endtask
+
+  // a whole frame whose flagged pixel, sent inside the cut frame, is an event of sof_early
+  task automatic queue_early_frame(settings_t s, longint at);
+    pixels_t reference;
+    pixels_t target;
+    int first;
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1));
+    first = pixel_queue.size() - int'(s.width) * int'(s.height);
+    pixel_queue[first].not_before = at;
+    pixel_queue[first].sets = SOF_EARLY_BIT;
+  endtask
+
+  // a whole frame followed by a pixel without the flag
+  task automatic queue_missing_frame(settings_t s);
+    pixels_t reference;
+    pixels_t target;
+    source.make_images(s, 0, reference, target);
+    void'(queue_frame(s, reference, target, 1));
+    drain_input("frame before a missing flag");
+    queue_timed_stray(0);
+  endtask
+
+  // sof_early, sof_missing and frame_done all set, with no frame in process
+  task automatic raise_sticky(settings_t s, input string what);
+    queue_cut_frame(s);
+    queue_early_frame(s, 0);
+    drain_input(what);
+    queue_timed_stray(0);
+    wait_done(40000, what);
+    expect_sticky(LOADED | STICKY, what);
+  endtask
+
+  // one point of a clear sweep
+  // The clear is accepted on aclk edge N and acts on clk edge N + 1. The event of bit `index`, and with
+  // `with_end` a frame end, come `offset` edges from N + 1, and the other sticky bits are set before.
+  task automatic clear_point(settings_t s, int index, logic [31:0] clear, int offset, bit with_end,
+                             inout int hits[int], inout int end_hits[int]);
+    logic [31:0] first;
+    logic [31:0] first_model;
+    logic [31:0] wanted;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint clear_cycle;
+    int seen;
+    int end_seen;
+    string what;
+
+    // the other bits set before the clear
+    if (index == SOF_EARLY_BIT) begin
+      queue_missing_frame(s);
+      queue_cut_frame(s);
+    end else begin
+      queue_cut_frame(s);
+      hold_last_word = 1;
+      queue_early_frame(s, 0);
+      wait_last_word_held("frame before a sof_missing event");
+    end
+    measure_latency(write_latency, read_latency);
+
+    // events placed from the clear's edge
+    step = axi_step_after(8);
+    clear_cycle = step + write_latency + 1;
+    if (index == SOF_EARLY_BIT)
+      queue_early_frame(s, clear_cycle + longint'(offset) - 2);
+    else
+      queue_timed_stray(clear_cycle + longint'(offset) - 2);
+    if (with_end)
+      release_cycle = clear_cycle + longint'(offset) - 1;
+    write_not_before = step;
+    read_not_before = clear_cycle + 1 - read_latency;
+    fork
+      write_register(STATUS, clear);
+      read_register(STATUS, first);
+    join
+    first_model = modelled_sticky();
+    write_not_before = 0;
+    read_not_before = 0;
+    clear_cycle = write_cycle + 1;
+    seen = int'(event_cycle - clear_cycle);
+    end_seen = with_end ? int'(last_word_cycle + 1 - clear_cycle) : NO_EVENT;
+    hits[seen] = 1;
+    if (with_end)
+      end_hits[end_seen] = 1;
+    what = $sformatf("clear of 0x%02h, %s event %0d clk edges from its edge", clear, bit_name(index), seen);
+    if (with_end)
+      what = $sformatf("%s, frame end at %0d", what, end_seen);
+    if (read_cycle != clear_cycle + 1)
+      fail($sformatf("%s: the read came on clk edge %0d, not on the aclk edge after the write's", what, read_cycle));
+
+    // value after the clear's edge
+    wanted = LOADED | (with_end && end_seen <= 0 ? 0 : BUSY);
+    for (int b = SOF_EARLY_BIT; b <= FRAME_DONE_BIT; b++)
+      if (!clear[b] || sticky_after(b == index ? seen : b == FRAME_DONE_BIT ? end_seen : NO_EVENT, NO_SECOND, 0))
+        wanted[b] = 1'b1;
+    if (first_model !== (wanted & STICKY))
+      fail($sformatf("%s: the status models give 0x%02h on the aclk edge after the write, the rule 0x%02h", what,
+                     first_model, wanted & STICKY));
+    if (first !== wanted)
+      fail($sformatf("%s: status 0x%08h on the aclk edge after the write, expected 0x%08h", what, first, wanted));
+
+    // value after the events
+    wanted = LOADED | (with_end ? 0 : BUSY);
+    for (int b = SOF_EARLY_BIT; b <= FRAME_DONE_BIT; b++)
+      if (!clear[b] || sticky_after(b == index ? seen : b == FRAME_DONE_BIT ? end_seen : NO_EVENT, NO_SECOND, 8))
+        wanted[b] = 1'b1;
+    expect_sticky(wanted, what);
+    $display("%s: status 0x%08h on the aclk edge after the write", what, first);
+    hold_last_word = 0;
+    release_cycle = NEVER;
+    wait_done(40000, what);
+  endtask
+
+  task automatic clear_sweep(settings_t s, int index, logic [31:0] clear, bit with_end);
+    int offsets[5] = '{-2, -1, 0, 1, 2};
+    int hits[int];
+    int end_hits[int];
+    string what;
+    what = $sformatf("clear of 0x%02h with %s events", clear, bit_name(index));
+    foreach (offsets[i])
+      clear_point(s, index, clear, offsets[i], with_end, hits, end_hits);
+    $display("%s: events at%s clk edges from the clear's edge", what, offsets_text(hits));
+    if (!hits.exists(0) || !hits.exists(1))
+      fail($sformatf("%s: no event met the clear's edge, or the edge after it", what));
+    if (with_end) begin
+      $display("%s: frame ends at%s clk edges from the clear's edge", what, offsets_text(end_hits));
+      if (!end_hits.exists(0) || !end_hits.exists(1))
+        fail($sformatf("%s: no frame end met the clear's edge, or the edge after it", what));
+    end
+  endtask
+
+  // error flags' clears against their events
+  task automatic run_error_clears();
+    settings_t s;
+    s = sized_settings(64, 8, 2);
+    commit_settings(s);
+    clear_sweep(s, SOF_EARLY_BIT, SOF_EARLY, 0);
+    clear_sweep(s, SOF_MISSING_BIT, SOF_MISSING, 0);
+    clear_sweep(s, SOF_EARLY_BIT, SOF_EARLY | SOF_MISSING, 0);
+    clear_sweep(s, SOF_MISSING_BIT, SOF_EARLY | SOF_MISSING, 0);
+    clear_sweep(s, SOF_EARLY_BIT, STICKY, 0);
+    clear_sweep(s, SOF_MISSING_BIT, STICKY, 1);
+  endtask
+
+  // two writes queued together, each answered OKAY
+  task automatic write_twice(input logic [7:0] address, input logic [31:0] data);
+    access_t request;
+    int ticket;
+    logic [1:0] first;
+    request.address = address;
+    request.data = data;
+    request.strobes = 4'hF;
+    write_requests.push_back(request);
+    write_requests.push_back(request);
+    writes_asked += 2;
+    ticket = writes_asked;
+    while (writes_done < ticket - 1)
+      pause(1);
+    first = write_response;
+    while (writes_done < ticket)
+      pause(1);
+    if (first !== OKAY || write_response !== OKAY)
+      fail($sformatf("paired writes to 0x%02h answered %0d and %0d", address, first, write_response));
+  endtask
+
+  // two reads queued together; each result is kept with the models' value and its clk edge
+  task automatic read_twice(input logic [7:0] address, output logic [31:0] data[2], output logic [31:0] model[2],
+                            output longint at[2]);
+    access_t request;
+    int ticket;
+    request.address = address;
+    request.data = 0;
+    request.strobes = 0;
+    read_requests.push_back(request);
+    read_requests.push_back(request);
+    reads_asked += 2;
+    ticket = reads_asked;
+    for (int i = 0; i < 2; i++) begin
+      while (reads_done < ticket - 1 + i)
+        pause(1);
+      data[i] = read_data;
+      model[i] = modelled_sticky();
+      at[i] = read_cycle;
+    end
+  endtask
+
+  // two clears accepted back to back, with an event `offset` edges from the first clear's edge
+  // A sof_missing event comes with a frame end on the same edge. STATUS is read between the clears and on the
+  // aclk edge after the second.
+  task automatic paired_clear_point(settings_t s, int index, int offset, inout int hits[int]);
+    logic [31:0] data[2];
+    logic [31:0] model[2];
+    longint at[2];
+    logic [31:0] wanted;
+    longint step;
+    longint write_latency;
+    longint read_latency;
+    longint clear_cycle;
+    int second;
+    int seen;
+    int end_seen;
+    string what;
+    if (index == SOF_EARLY_BIT) begin
+      queue_missing_frame(s);
+      queue_cut_frame(s);
+    end else begin
+      queue_cut_frame(s);
+      hold_last_word = 1;
+      queue_early_frame(s, 0);
+      wait_last_word_held("frame before the paired clears");
+    end
+    measure_latency(write_latency, read_latency);
+
+    step = axi_step_after(8);
+    clear_cycle = step + write_latency + 1;
+    if (index == SOF_EARLY_BIT) begin
+      queue_early_frame(s, clear_cycle + longint'(offset) - 2);
+    end else begin
+      queue_timed_stray(clear_cycle + longint'(offset) - 2);
+      release_cycle = clear_cycle + longint'(offset) - 1;
+    end
+    write_not_before = step;
+    read_not_before = clear_cycle + 3 - read_latency;
+    fork
+      write_twice(STATUS, STICKY);
+      read_twice(STATUS, data, model, at);
+    join
+    write_not_before = 0;
+    read_not_before = 0;
+    clear_cycle = previous_write_cycle + 1;
+    second = int'(write_cycle - previous_write_cycle);
+    seen = int'(event_cycle - clear_cycle);
+    end_seen = index == SOF_MISSING_BIT ? int'(last_word_cycle + 1 - clear_cycle) : NO_EVENT;
+    hits[seen] = 1;
+    what = $sformatf("clears %0d clk edges apart, %s event %0d clk edges from the first", second, bit_name(index),
+                     seen);
+    if (index == SOF_MISSING_BIT)
+      what = $sformatf("%s, frame end at %0d", what, end_seen);
+    $display("%s: status 0x%08h and 0x%08h read %0d and %0d clk edges after the first clear's edge", what,
+             data[0], data[1], at[0] - clear_cycle, at[1] - clear_cycle);
+    if (second != 3 * 2)
+      fail($sformatf("%s: the writes were not accepted back to back", what));
+    if (at[0] - clear_cycle != 3 || at[1] - clear_cycle != 3 + PAIR_READ_EDGES)
+      fail($sformatf("%s: the reads came %0d and %0d clk edges after the first clear's edge, not 3 and %0d", what,
+                     at[0] - clear_cycle, at[1] - clear_cycle, 3 + PAIR_READ_EDGES));
+    for (int i = 0; i <= 2; i++) begin
+      int after;
+      after = i < 2 ? int'(at[i] - clear_cycle) - 1 : 16;
+      wanted = LOADED | (end_seen != NO_EVENT && end_seen <= after ? 0 : BUSY);
+      for (int b = SOF_EARLY_BIT; b <= FRAME_DONE_BIT; b++)
+        wanted[b] = sticky_after(b == index ? seen : b == FRAME_DONE_BIT ? end_seen : NO_EVENT, second, after);
+      if (i == 2) begin
+        expect_sticky(wanted, what);
+        break;
+      end
+      if (model[i] !== (wanted & STICKY))
+        fail($sformatf("%s: the status models give 0x%02h after edge %0d, the rule 0x%02h", what, model[i], after,
+                       wanted & STICKY));
+      if (data[i] !== wanted)
+        fail($sformatf("%s: status 0x%08h after edge %0d, expected 0x%08h", what, data[i], after, wanted));
+    end
+    hold_last_word = 0;
+    release_cycle = NEVER;
+    wait_done(40000, what);
+  endtask
+
+  task automatic run_paired_clears();
+    settings_t s;
+    int early_offsets[5] = '{0, 1, 5, 6, 7};
+    int hits[int];
+    s = sized_settings(64, 8, 2);
+    axi_ready_delay = 0;
+    commit_settings(s);
+    for (int offset = -1; offset <= 8; offset++)
+      paired_clear_point(s, SOF_MISSING_BIT, offset, hits);
+    $display("paired clears: sof_missing events at%s clk edges from the first clear's edge", offsets_text(hits));
+    for (int offset = -1; offset <= 8; offset++)
+      if (!hits.exists(offset))
+        fail($sformatf("paired clears: no sof_missing event met clk edge %0d from the first clear's edge", offset));
+    hits.delete();
+    foreach (early_offsets[i])
+      paired_clear_point(s, SOF_EARLY_BIT, early_offsets[i], hits);
+    $display("paired clears: sof_early events at%s clk edges from the first clear's edge", offsets_text(hits));
+    foreach (early_offsets[i])
+      if (!hits.exists(early_offsets[i]))
+        fail($sformatf("paired clears: no sof_early event met clk edge %0d from the first clear's edge",
+                       early_offsets[i]));
+  endtask
+
+  // REVISION reads and writes
+  task automatic check_revision(settings_t s);
+    expect_register(REVISION, RELEASE_NUMBER, "revision");
+    expect_register(REVISION | 8'h3, RELEASE_NUMBER, "revision, address bits [1:0]");
+    write_register(REVISION, 32'hFFFF_FFFF);
+    expect_register(REVISION, RELEASE_NUMBER, "revision after a write of ones");
+    write_register(REVISION, 32'h0000_00EC, 4'b0001);
+    expect_register(REVISION, RELEASE_NUMBER, "revision after a write of byte 0");
+    write_register(CONTROL, COMMIT);
+    write_register(REVISION, 32'h0000_0000);
+    expect_register(REVISION, RELEASE_NUMBER, "revision after a write with commit pending");
+    expect_register(CONTROL, COMMIT, "control after writes to revision");
+    write_register(CONTROL, 0);
+    expect_settings(s, "settings after writes to revision");
+    expect_register(STATUS, 0, "status after writes to revision");
+  endtask
+
   task automatic run_regs();
     settings_t s;
     settings_t first;
@@ -1367,7 +2416,7 @@ module cutbank_asw_tb;
     pixels_t target;
     words_t old_words;
     words_t new_words;
-    logic [7:0] unmapped[6] = '{8'h30, 8'h34, 8'h3C, 8'h40, 8'h80, 8'hFC};
+    logic [7:0] unmapped[6] = '{8'h38, 8'h34, 8'h3C, 8'h40, 8'h80, 8'hFC};
     logic [31:0] data;
     logic [1:0] response;
     longint base;
@@ -1380,6 +2429,7 @@ module cutbank_asw_tb;
     expect_register(CONTROL, 0, "reset value");
     expect_register(STATUS, 0, "reset value");
     expect_settings(reset_settings(), "reset value");
+    expect_register(REVISION, RELEASE_NUMBER, "reset value");
 
     // fields and clamps
     check_write(WIDTH, 32'hFFFF_FFFF, 376);
@@ -1456,6 +2506,7 @@ module cutbank_asw_tb;
     end
     expect_settings(s, "settings after writes to unmapped addresses");
     expect_register(CONTROL, 0, "control after writes to unmapped addresses");
+    check_revision(s);
     write_register(HEIGHT | 8'h1, 33);
     s.height = 33;
     expect_register(HEIGHT | 8'h2, 33, "address bits [1:0]");
@@ -1541,6 +2592,8 @@ module cutbank_asw_tb;
     wait_done(40000, "frame with commit");
     void'(queue_frame(second, reference, target, 1));
     wait_done(40000, "frame on the last copy");
+    run_frame_done_regs();
+    run_paired_clears();
   endtask
 
   task automatic run_random();
@@ -1644,6 +2697,29 @@ module cutbank_asw_tb;
     last_rvalid = 0;
     last_rready = 0;
     last_read = 0;
+    frame_done = new(FRAME_DONE_BIT);
+    sof_early_model = new(SOF_EARLY_BIT);
+    sof_missing_model = new(SOF_MISSING_BIT);
+    accepted_frame_done = 1'b0;
+    read_frame_done = 1'b0;
+    accepted_errors = 2'b0;
+    read_errors = 2'b0;
+    write_cycle = -1;
+    previous_write_cycle = -1;
+    event_cycle = -1;
+    core_fall_cycle = -1;
+    axi_fall_cycle = -1;
+    axi_reset_on_write = 0;
+    hold_frame_ends = 0;
+    read_cycle = -1;
+    accepted_cycle = -1;
+    last_word_cycle = -NEVER;
+    release_cycle = NEVER;
+    write_not_before = 0;
+    read_not_before = 0;
+    axi_step_cycle = 0;
+    core_rise_cycle = -1;
+    axi_rise_cycle = -1;
     rst_n = 1'b0;
     aresetn = 1'b0;
     pix_in_valid = 1'b0;

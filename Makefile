@@ -76,7 +76,7 @@ $(SUMS)/scan_stitch.sum: $(FLOW_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $
 $(FLOW_DIR)/3_2_scan_stitch.odb: $(SUMS)/scan_stitch.sum
 	$(call run_stage,$(PNR) flow/scan_stitch.tcl,3_2_scan_stitch)
 
-$(SUMS)/detail_place.sum: $(FLOW_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl $(SETUP)
+$(SUMS)/detail_place.sum: $(FLOW_DIR)/3_2_scan_stitch.odb flow/detail_place.tcl flow/tie_cells.tcl $(SETUP)
 $(FLOW_DIR)/3_3_detail_place.odb: $(SUMS)/detail_place.sum
 	$(call run_stage,$(PNR) flow/detail_place.tcl,3_3_detail_place)
 
@@ -165,7 +165,7 @@ corner_spef_typ = $(FLOW_DIR)/6_final.spef
 corner_spef_fast = $(FLOW_DIR)/6_final_fast.spef
 VIEWS = $(FLOW_DIR)/views
 HANDOFF = $(BUILD_DIR)/handoff
-RELEASED = views/release_1.1
+RELEASED = views
 mode_sdc_func = $(SDC_FILE)
 mode_sdc_shift = $(SHIFT_SDC_FILE)
 
@@ -362,7 +362,7 @@ bench:
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
-  eco-bench eco13-bench eco13-bench-bad
+  bench-bad bench-bad-revision fold-equiv fold-equiv-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -393,5 +393,5 @@ include scripts/pictures.mk
 include scripts/views.mk
 include eco/eco.mk
 include eco/layout.mk
-include eco_1_3/eco.mk
-include tools/eco13_bench_bad.mk
+include tools/bench_bad.mk
+include tools/fold_equiv.mk

@@ -1,21 +1,21 @@
-# release 1.2: the change in eco/ applied to copies of the RTL and the bench
-# rtl/ and tb/ build release 1.1. The patches are applied to copies in the build folder, which the design file
-# eco/design.json names, so BUILD_DIR must be build for the release 1.2 targets.
-# release 1.3 runs these rules again in a sub-make with its own folder, patches, configuration and start
-# (eco_1_3/eco.mk)
+# metal-only change on the final layout
+# a change lives in a folder of its own with patches of rtl/ and tb/, a design file that names the patched
+# copies in the build folder, and a sign-off configuration with [frozen] from the final layout. Its make include
+# sets ECO_PATCHES, ECO_CONFIG and ECO_RELEASED, and runs these rules in a sub-make where it needs its own
+# folder. Releases 1.2 and 1.3 were built this way and are rebuilt from their own commits.
 ECO_NAME = eco
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_SRC = $(ECO_DIR)/src
-ECO_PATCHES = eco/rtl.patch eco/tb_model.patch eco/tb.patch
-ECO_CONFIG = signoff/cutbank_asw_eco.toml
+ECO_PATCHES ?=
+ECO_CONFIG ?=
 ECO_VERILOG_FILES = $(addprefix $(ECO_SRC)/,$(VERILOG_FILES))
-ECO_BENCH_FILES = $(ECO_SRC)/tb/asw_tb_model.sv $(ECO_SRC)/tb/cutbank_asw_tb.sv
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 
-$(SUMS)/$(ECO_NAME)_src.sum: $(VERILOG_FILES) tb/asw_tb_model.sv tb/cutbank_asw_tb.sv $(ECO_PATCHES)
+$(SUMS)/$(ECO_NAME)_src.sum: $(VERILOG_FILES) $(BENCH_FILES) $(ECO_PATCHES)
 $(ECO_SRC)/applied: $(SUMS)/$(ECO_NAME)_src.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp $(VERILOG_FILES) $(ECO_SRC)/rtl/
-	cp tb/asw_tb_model.sv tb/cutbank_asw_tb.sv $(ECO_SRC)/tb/
+	cp $(BENCH_FILES) $(ECO_SRC)/tb/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward --batch -s < $(CURDIR)/$$patch || exit 1; \
 	done
@@ -32,7 +32,7 @@ ECO_BENCH_OUT = $(BUILD_DIR)/signoff/eco_bench
 eco-bench: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(ECO_BENCH_OUT)
 
-# synthesis of the patched RTL, which sign-off's equivalence check takes as the netlist of release 1.2
+# synthesis of the patched RTL, which sign-off's equivalence check takes as the changed netlist
 ECO_FLOW = $(ECO_DIR)/flow
 
 $(SUMS)/$(ECO_NAME)_synth.sum: $(ECO_SRC)/applied tools/synth.tcl $(SDC_FILE) $(SDC_HELPER) flow/config.mk $(SLOW_LIB_FILES)
@@ -45,13 +45,13 @@ $(ECO_FLOW)/1_synth.v: $(SUMS)/$(ECO_NAME)_synth.sum
 .PHONY: eco-synth
 eco-synth: $(ECO_FLOW)/1_synth.v
 
-# release 1.2 hand-off and sign-off
-# the eco stage writes the final files of release 1.2 into ECO_FLOW from the release 1.1 layout. The release
-# 1.1 rules run on them in sub-makes, and where FLOW_DIR names the eco folder, the 1.1 stages would remake them
+# hand-off and sign-off of the change
+# the eco stage writes the final files of the change into ECO_FLOW from the final layout. The layout's own
+# rules run on them in sub-makes, and where FLOW_DIR names the eco folder, the 1.1 stages would remake them
 # from stages that this folder does not have. So each sub-make takes them as they are (-o).
 ECO_HANDOFF = $(ECO_DIR)/handoff
 ECO_CHECKS = $(ECO_DIR)/checks
-ECO_RELEASED = views/release_1.2
+ECO_RELEASED ?= views
 ECO_SIGNOFF_OUT = $(BUILD_DIR)/signoff/eco_full
 ECO_SPARES_USED = $(ECO_FLOW)/reports/eco_spares_used.txt
 ECO_FINAL_FILES = $(addprefix $(ECO_FLOW)/6_final,.def .odb .v .sdc .spef _slow.spef _fast.spef .gds)
@@ -67,12 +67,12 @@ ECO_HANDOFF_VARIABLES = FLOW_DIR=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) CHECKS_DIR=$
 eco-handoff: $(ECO_FINAL_FILES)
 	$(MAKE) $(ECO_KEEP) $(ECO_HANDOFF_VARIABLES) handoff
 
-# release 1.2's views stay in views/release_1.2, and the committed views/ holds the latest release
+# a released change puts its views into views/ and moves the earlier ones to a folder of their own
 eco-release-views: eco-handoff
 	mkdir -p $(ECO_RELEASED)
 	cp $(addprefix $(ECO_HANDOFF)/,$(RELEASED_VIEWS)) $(ECO_RELEASED)/
 
-# the hand-off checks of release 1.1, with the timing views also held to those of release 1.1
+# the hand-off checks of the final layout, with the timing views also held to those of the last release
 ECO_HANDOFF_CHECKS = check-abstract check-abstract-bad check-antenna-bad check-handoff-sdc check-handoff-sdc-bad \
   compare-views compare-views-bad check-release-pins check-release-pins-bad compare-release-views \
   compare-release-views-bad compare-release-noise-bad compare-release-noise
@@ -86,10 +86,10 @@ eco-noise-report: eco-handoff
 	-$(MAKE) $(ECO_KEEP) $(ECO_HANDOFF_VARIABLES) compare-release-noise
 
 # own checks on the eco's files
-# the eco keeps the scan chains, so the chain report of release 1.1 applies. The flops that it adds are spare
+# the eco keeps the scan chains, so the chain report of the layout applies. The flops that it adds are spare
 # flops, which are on no chain, so the scan check does not reach them. The gating and clock checks leave out
 # spare flops whose clock pin is tied, and count again those that the eco put on a clock leaf. The floorplan
-# of the utilization check is release 1.1's, which the eco keeps.
+# of the utilization check is the layout's, which the eco keeps.
 ECO_CHECK_FILES = CHECKS_DIR=$(ECO_CHECKS) CHECK_SCAN_NETLIST=$(ECO_FLOW)/6_final.v \
   CHECK_SCAN_REPORT=$(REPORTS_DIR)/3_2_scan_chains.rpt CHECK_XPROP_FILES="$(ECO_VERILOG_FILES)" \
   CHECK_GATING_NETLIST=$(ECO_FLOW)/6_final.v CHECK_UTILIZATION_DEF=$(ECO_FLOW)/6_final.def \

@@ -1,11 +1,11 @@
-# release 1.2: the metal-only ECO on release 1.1's final layout
+# the metal-only ECO stage on the final layout
 # the patch is taken from the synthesis of the patched RTL, mapped onto the spare cells' functions and wired
-# to spares in the released database. The final stage and the GDS merge are release 1.1's, run on the ECO's
+# to spares in the released database. The final stage and the GDS merge are the layout's own, run on the ECO's
 # folder.
 ECO_PATCH_DIR = $(ECO_FLOW)/patch
 
-# the start is release 1.1's final layout, named apart from FLOW_DIR, which the hand-off sub-makes point at
-# the ECO's folder. Release 1.3 starts from release 1.2's, whose spares in use it leaves as they are.
+# the start is the final layout, named apart from FLOW_DIR, which the hand-off sub-makes point at the ECO's
+# folder. A second change starts from the first one's, whose spares in use it leaves as they are.
 ECO_BASE = $(BUILD_DIR)/flow
 export ECO_SPARES_IN_USE = $(wildcard $(ECO_BASE)/reports/eco_spares_in_use.txt)
 ECO_SPARE_FUNCTIONS = $(sort $(filter-out sg13g2_dfrbpq_1,$(SPARE_CELLS)))
@@ -24,7 +24,7 @@ export ECO_NET_PREFIX ?= eco_
 ECO_SETTINGS = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SPARES_IN_USE=$(ECO_SPARES_IN_USE) \
   ECO_NET_PREFIX=$(ECO_NET_PREFIX)
 
-# release 1.3 keeps the released read data logic of a changed register and adds the new term to it
+# --split-registers keeps the released read data logic of a changed register and adds the new term to it
 ECO_PATCH_OPTIONS =
 
 $(ECO_FLOW)/sums/eco_patch.sum: $(ECO_BASE)/6_final.v $(ECO_FLOW)/1_synth.v scripts/eco_patch.py $(firstword $(SLOW_LIB_FILES)) FORCE

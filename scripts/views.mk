@@ -104,7 +104,7 @@ compare-release-views-bad: $(HANDOFF)/$(DESIGN_NAME)_fast.lib $(RELEASE_1_0)/$(D
 # those of the read address and read data of the AXI4-Lite port, between which the new status bit is decoded.
 # The port budgets of release 1.0 still bound these (compare-release-views).
 RELEASE_1_1 = views/release_1.1
-NOISE_BASE = $(RELEASE_1_1)
+NOISE_BASE ?= views/release_1.3
 NOISE_CHECKS = $(CHECKS_DIR)/release_noise
 NOISE_CORNERS = slow typ fast
 NOISE_MAY_MOVE = s_axi_araddr* inputs,s_axi_rdata* outputs

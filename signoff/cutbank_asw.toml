@@ -53,11 +53,11 @@ sdc = ["constraints/cutbank_asw.func.sdc"]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
 
-# release 1.1 views, copied from the hand-off folder by make release-views
+# views of the latest release, copied from the hand-off folder by make release-views
 [[rebuilt]]
-committed = "views/release_1.1/cutbank_asw.lef"
+committed = "views/cutbank_asw.lef"
 built = "build/handoff/cutbank_asw.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/cutbank_asw_*.lib"
+committed = "views/cutbank_asw_*.lib"
 built = "build/handoff/cutbank_asw_*.lib"

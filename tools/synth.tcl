@@ -23,6 +23,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high $env(TIEHI_CELL_AND_PORT) -low $env(TIELO_CELL_AND_PORT) -per_port
 
+# release number ties
+# each bit of REVISION keeps its own tie cell and net, so that a metal-only change can move a bit's reader
+# to a tie of the other value
+set_dont_touch [get_cells {u_regs.u_revision.*}]
+set_dont_touch [get_nets {u_regs.revision[*]}]
+
 # the sdc sources the mean-arrival helper from outside the project
 read_sdc -read_dir [file dirname $env(SDC_HELPER)] $env(SDC_FILE)
 

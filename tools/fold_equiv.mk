@@ -1,0 +1,112 @@
+.PHONY: fold-equiv fold-equiv-bad
+
+# folded rtl against release 1.3
+# Release 1.3 is release 1.1's rtl with eco/rtl.patch and eco_1_3/rtl.patch applied, all three taken from the
+# release commit. The folded side is synthesized from a copy of rtl/ in which one sed line sets REVISION's
+# default to release 1.3's 0x13, and the record holds the copy's whole diff against rtl/. The bad case
+# synthesizes rtl/ as it is, with 0x14, and must be refused as not equal.
+FOLD_RELEASE = 84c80f2
+FOLD_THREADS = 4
+FOLD_WALL_S = 540
+FOLD_TIMEOUT_S = 600
+
+# the checker refuses paths through links, so every path that it or its inputs take is the real one
+FOLD_DIR = $(BUILD_DIR)/fold_equiv
+FOLD_REAL = $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/fold_equiv
+FOLD_GOLDEN = $(FOLD_REAL)/release_1_3
+FOLD_COPY = $(FOLD_REAL)/folded
+FOLD_GOLDEN_FILES = $(patsubst rtl/%,$(FOLD_GOLDEN)/rtl/%,$(filter-out rtl/asw_revision.sv,$(VERILOG_FILES)))
+FOLD_COPY_FILES = $(patsubst rtl/%,$(FOLD_COPY)/rtl/%,$(VERILOG_FILES))
+
+# the dot stands for the quote of 8'h14 and is kept by the back-reference
+FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h14/\1h13/
+
+# commands, run as written here and copied into the record
+FOLD_ARCHIVE = git archive $(FOLD_RELEASE) rtl eco/rtl.patch eco_1_3/rtl.patch | tar -x -C $(FOLD_GOLDEN)
+FOLD_PATCH = patch -d $(FOLD_GOLDEN) -p1 --forward --batch -s --no-backup-if-mismatch
+FOLD_REF = gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --threads $(FOLD_THREADS) \
+  --findings $(FOLD_GOLDEN)/findings.txt -o $(FOLD_GOLDEN)/ref.v $(FOLD_GOLDEN_FILES)
+FOLD_VALUE = sed -e "$(FOLD_VALUE_SED)" rtl/asw_revision.sv > $(FOLD_COPY)/rtl/asw_revision.sv
+fold_synth = THREADS=$(FOLD_THREADS) VERILOG_FILES="$(1)" SYNTH_NETLIST=$(2)/in/net.v SYNTH_STAGES=$(2)/in/stages \
+  SYNTH_REPORT=$(2)/synth.rpt gatesyn tools/synth.tcl
+fold_check = cd $(1) && timeout $(FOLD_TIMEOUT_S) eqcheck --config job.yml > check.log 2>&1
+
+# release 1.3 as the reference
+$(FOLD_GOLDEN)/ref.v: tools/fold_equiv.mk $(SLOW_LIB_FILES)
+	rm -rf $(FOLD_GOLDEN) && mkdir -p $(FOLD_GOLDEN)
+	$(FOLD_ARCHIVE)
+	$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco/rtl.patch
+	$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco_1_3/rtl.patch
+	printf '%s\n' $(filter-out rtl/asw_revision.sv,$(VERILOG_FILES)) | sort | diff - <(cd $(FOLD_GOLDEN) && ls rtl/* | sort)
+	$(FOLD_REF) > $(FOLD_GOLDEN)/ref.log 2>&1 || { tail -5 $(FOLD_GOLDEN)/ref.log; exit 1; }
+	{ echo "release 1.3: $$(git rev-parse $(FOLD_RELEASE))"; \
+	  echo; echo "reference commands"; \
+	  printf '  %s\n' 'mkdir -p $(FOLD_GOLDEN)' '$(FOLD_ARCHIVE)' '$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco/rtl.patch' \
+	    '$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco_1_3/rtl.patch' '$(FOLD_REF)'; \
+	  echo; echo "reference inputs (sha256)"; \
+	  cd $(FOLD_GOLDEN) && sha256sum eco/rtl.patch eco_1_3/rtl.patch rtl/* ref.v ref.v.boxes | sed 's/^/  /'; \
+	  echo; echo "reference findings: $$(cut -d' ' -f1 findings.txt | sort | uniq -c | xargs echo)"; \
+	} > $(FOLD_GOLDEN)/record.txt
+
+# one proof of a synthesized netlist against the reference: case folder, sources
+define fold_proof
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(call fold_synth,$(2),$(1)) > $(1)/synth.log 2>&1 || { tail -5 $(1)/synth.log; exit 1; }
+	cp $(FOLD_GOLDEN)/ref.v $(FOLD_GOLDEN)/ref.v.boxes $(1)/in/
+	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(SLOW_LIB_FILES)))|" \
+	  -e 's|@WALL@|$(FOLD_WALL_S)|' -e 's|@THREADS@|$(FOLD_THREADS)|' tools/fold_equiv_job.yml > $(1)/job.yml
+	start=$$(date +%s); ($(call fold_check,$(1))); echo $$? > $(1)/status; \
+	  echo $$(( $$(date +%s) - start )) > $(1)/seconds
+	{ echo "commands"; \
+	  printf '  %s\n' '$(call fold_synth,$(2),$(1))' 'sed (placeholders) tools/fold_equiv_job.yml > $(1)/job.yml' \
+	    '$(call fold_check,$(1))'; \
+	  echo; echo "inputs (sha256)"; \
+	  sha256sum $(2) tools/synth.tcl $(SDC_FILE) tools/fold_equiv_job.yml $(1)/job.yml $(1)/in/net.v $(1)/in/ref.v | sed 's/^/  /'; \
+	  echo; echo "verdict: exit $$(cat $(1)/status) after $$(cat $(1)/seconds) s"; \
+	  grep -v 'diagnosis: suspect' $(1)/check.log | sed 's/^/  /'; \
+	} > $(1)/record.txt
+endef
+
+# record of the reference, the copy and both proofs, each as far as it has run
+define fold_record
+	{ echo "$(FOLD_DIR) stands for $(FOLD_REAL), where the commands ran"; \
+	  echo "REVISION is set aside: the folded side is read from a copy of rtl/ whose whole diff, under folded, is one line"; \
+	  { echo "synthesis: $$(gatesyn --version | head -1)"; \
+	    echo "equivalence checker: $$(eqcheck --version | head -1)"; \
+	    echo "rtl/: commit $$(git rev-parse HEAD), $$(git status --porcelain rtl | wc -l) files changed since"; \
+	    cat $(FOLD_GOLDEN)/record.txt; \
+	    for part in copy:folded proof:fold-equiv bad:fold-equiv-bad; do \
+	      echo; echo "== $${part#*:}"; \
+	      cat $(FOLD_REAL)/$${part%%:*}/record.txt 2>/dev/null || echo "not run"; \
+	    done; \
+	  } | sed 's|$(FOLD_REAL)|$(FOLD_DIR)|g'; \
+	} > $(FOLD_DIR)/record.txt
+endef
+
+fold-equiv: $(FOLD_GOLDEN)/ref.v
+	rm -rf $(FOLD_COPY) $(FOLD_REAL)/copy && mkdir -p $(FOLD_COPY)/rtl $(FOLD_REAL)/copy
+	cp -p rtl/* $(FOLD_COPY)/rtl/
+	$(FOLD_VALUE)
+	diff -ru rtl $(FOLD_COPY)/rtl > $(FOLD_REAL)/copy/diff.txt; test $$? -eq 1
+	test $$(grep -c '^[-+][^-+]' $(FOLD_REAL)/copy/diff.txt) -eq 2
+	grep -q "^+  parameter logic \[7:0\] VALUE = 8'h13$$" $(FOLD_REAL)/copy/diff.txt
+	{ echo "commands"; printf '  %s\n' 'cp -p rtl/* $(FOLD_COPY)/rtl/' '$(FOLD_VALUE)' 'diff -ru rtl $(FOLD_COPY)/rtl'; \
+	  echo; echo "whole diff of the copy against rtl/"; sed 's/^/  /' $(FOLD_REAL)/copy/diff.txt; \
+	} > $(FOLD_REAL)/copy/record.txt
+	$(call fold_proof,$(FOLD_REAL)/proof,$(FOLD_COPY_FILES))
+	$(fold_record)
+	tail -5 $(FOLD_REAL)/proof/check.log
+	test $$(cat $(FOLD_REAL)/proof/status) -eq 0
+	grep -q '^\[.*\] Verdict: EQUIVALENT (exit 0)' $(FOLD_REAL)/proof/check.log
+	@echo "folded rtl equals release 1.3 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
+
+# without the value set aside the checker must answer not equal, not merely no answer, on a read data bit
+# where 0x13 and 0x14 differ
+fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
+	$(call fold_proof,$(FOLD_REAL)/bad,$(VERILOG_FILES))
+	$(fold_record)
+	tail -5 $(FOLD_REAL)/bad/check.log
+	test $$(cat $(FOLD_REAL)/bad/status) -eq 1
+	grep -q '^\[.*\] Verdict: NOT-EQUIVALENT (exit 1)' $(FOLD_REAL)/bad/check.log
+	grep -q 'Found difference for PO: s_axi_rdata\[[012]\]' $(FOLD_REAL)/bad/check.log
+	@echo "the checker refuses rtl/ with REVISION 0x14 as not equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"

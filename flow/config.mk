@@ -89,7 +89,9 @@ export SPARE_TIE_FANOUT = 8
 export SPARE_SEARCH = 100
 
 # placement repair
+# constant pins are shared out among local tie cells of at most TIE_FANOUT loads, the library's fanout limit
 export PORT_BUFFER = sg13g2_buf_1
+export TIE_FANOUT = 8
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
@@ -99,6 +101,7 @@ export TNS_END_PERCENT = 100
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.2
 export CTS_TRUNK_LAYERS = Metal4-Metal5
+export CTS_TRUNK_LAYER_NAMES = Metal4 Metal5
 export CTS_TRUNK_WIDTH = 2
 export CTS_TRUNK_SPACING = 2
 

@@ -174,9 +174,14 @@ proc is_trunk {net} {
     return 1
 }
 
-create_ndr -name clock_trunk \
-    -width [list $::env(CTS_TRUNK_LAYERS) *$::env(CTS_TRUNK_WIDTH)] \
-    -spacing [list $::env(CTS_TRUNK_LAYERS) *$::env(CTS_TRUNK_SPACING)]
+# the rule names each trunk layer by itself, because the database takes no layer range
+set trunk_widths {}
+set trunk_spacings {}
+foreach layer $::env(CTS_TRUNK_LAYER_NAMES) {
+    lappend trunk_widths $layer *$::env(CTS_TRUNK_WIDTH)
+    lappend trunk_spacings $layer *$::env(CTS_TRUNK_SPACING)
+}
+create_ndr -name clock_trunk -width $trunk_widths -spacing $trunk_spacings
 set trunk 0
 set queue [lmap port {clk aclk} {[$block findBTerm $port] getNet}]
 while {[llength $queue]} {

@@ -32,11 +32,12 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch $port_buffers
 
+source flow/tie_cells.tcl
+detailed_placement
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 5 [join $::env(TIELO_CELL_AND_PORT) /]
-repair_tie_fanout -separation 5 [join $::env(TIEHI_CELL_AND_PORT) /]
 detailed_placement
 
 # timing repair

@@ -169,4 +169,17 @@ set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST_UPPER)] -region ri
 set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH_EAST)] -region bottom:$south_from-$die_width
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
 
+# release number ties
+# each REVISION bit keeps its tie cell and net through every repair, so that a metal-only change can move it
+foreach inst [$block getInsts] {
+    if {[string match u_regs.u_revision.* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+    }
+}
+
 save_stage 2_1_floorplan

@@ -1,0 +1,400 @@
+Cutbank-ASW release history
+===========================
+
+The block `cutbank_asw` is the adaptive support-weight cost aggregation
+engine of a stereo depth-camera SoC. It is a flat hard macro on IHP SG13G2
+at 120 MHz with five SRAMs and two disparity lanes, and its settings come
+over AXI4-Lite. Release 1.0 is the first signed-off layout. Release 1.1 is a
+new layout of the same RTL and constraints, with 585 spare cells in 39
+groups for later metal-only changes. Releases 1.2 and 1.3 are such changes,
+each made on the final layout of the release before it. The outline, the
+pins, the supply straps and the port budgets of every release are those of
+release 1.0, and software tells the releases apart as the integration notes
+describe (section Changes in release 1.3).
+
+=======  =======  ==========  ==========  ======================================  ==========
+Release  Commit   Built from  Date        Change                                  Runs
+=======  =======  ==========  ==========  ======================================  ==========
+1.3      84c80f2  73c4628     2026-12-22  clear of STATUS bits 2 and 3 on the     r27 to r30
+                                          first cycle only, register REVISION,
+                                          metal only
+1.2      1412600  93e1dec     2026-12-22  STATUS bit 4 (`frame_done`), metal      r22 to r26
+                                          only
+1.1      396bc34  73b31b2     2026-12-21  new layout of the 1.0 RTL with spare    r17 to r21
+                                          cells and hold repair to its margin
+1.0      4c915d7  83c234c     2026-12-21  first signed-off layout, RTL of         r14 to r16
+                                          commit 6783ab7
+=======  =======  ==========  ==========  ======================================  ==========
+
+Dates are those of the release commits in the git log. The run table (Runs)
+gives the figures and commit of every run.
+
+Rebuilding a release
+--------------------
+
+Releases 1.0 to 1.3 are rebuilt from their own commits, not from main. Later
+commits change the RTL and the testbench, so main does not reproduce them. A
+rebuild starts from a clean clone checked out at the release commit::
+
+    git clone <repository> cutbank_asw
+    cd cutbank_asw
+    git checkout <release commit>
+
+The make commands of each release below are those that the overview
+(Cutbank-ASW, section Building and testing) gives at the commit named, and
+every target exists in the makefiles of the release commit. The ECO targets
+need ``BUILD_DIR`` at its default, ``build``. ``SIGNOFF_ARGS=--record``
+writes the run's figures to ``runs/signoff.csv``. The recording runs used
+it, and a rebuild that is only compared with a release leaves it out.
+Which tool runs each step is given in the tools document (Tools).
+
+The abstract and timing views of each release are kept in their own folder,
+``views/release_1.0`` to ``views/release_1.3``. The views of release 1.3
+are those that the top-level ``views`` folder holds at commit 84c80f2. In
+each release commit the top-level ``views`` folder holds the views of that
+release, and the sign-off configuration of the release holds the rebuilt
+views to them. The LEF abstract is the same file in releases 1.1, 1.2 and
+1.3.
+
+``make handoff`` collects the hand-off folder of releases 1.0 and 1.1
+(``build/handoff``), and ``make eco-handoff`` and ``make eco13-handoff``
+collect the same files for releases 1.2 and 1.3 under ``build/eco`` and
+``build/eco_1_3``.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+cutbank_asw.gds            final layout with the kit's cells and SRAMs, no fill
+cutbank_asw.lef            abstract, pins with their antenna areas
+cutbank_asw.v              final netlist
+cutbank_asw.spef           parasitics, nominal (typical corner)
+cutbank_asw_slow.spef      parasitics, capacitance x 1.12 (slow corner)
+cutbank_asw_fast.spef      parasitics, capacitance x 0.88 (fast corner)
+cutbank_asw_slow.lib       timing view, 1.08 V, 125 C
+cutbank_asw_typ.lib        timing view, 1.20 V, 25 C
+cutbank_asw_fast.lib       timing view, 1.32 V, -40 C
+cutbank_asw.func.sdc       functional constraints
+cutbank_asw.shift.sdc      scan shift constraints
+=========================  ====================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 84c80f2, and its layout and views were built from
+commit 73c4628. The commits between them changed documents, recorded
+figures, the wording of the view trace and the target of the noise report.
+Release 1.3 is release 1.2 with two changes made in metal only on release
+1.2's layout. The clears of STATUS bits 2 (`sof_early`) and 3
+(`sof_missing`) act on their first `clk` cycle only, and the read-only
+register REVISION at 0x30 reads 0x13 (interface specification, sections
+Status and Revision). The first change corrects the erratum of design review
+finding F6, by which releases 1.0 to 1.2 lose an error flagged on the first
+of the two `clk` cycles of the registered clear (integration notes, section
+Errata). The design review lists the cases of release 1.3 as F6 to F12.
+
+The RTL of release 1.3 is the RTL of release 1.1 with the patches of release
+1.2 and then those of release 1.3 applied, and its testbench is the 1.1
+testbench with the bench patches of both releases. At commit 84c80f2 the RTL
+and testbench folders still build release 1.1.
+
+The ECO stage (run r27) derives the patch against release 1.2's netlist,
+keeps the 15 spares that release 1.2 wired up and wires 26 more. These are
+two flip-flops on ungated `clk` leaves, 21 gates and three buffers for hold.
+Sign-off's frozen check holds the base layers, placement, pins, pin order,
+outline, ports and top metals to release 1.2's final layout. It reads 0
+cells added, removed, resized or moved and 64 nets rerouted.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r27     ECO stage on release 1.2's layout, with the stage's changes for a
+        second change, the patch, the spares used and the hold repair
+r28     clean checkout of commit 73c4628, ``make eco13-layout`` built
+        releases 1.1, 1.2 and 1.3, and ``make eco13-signoff
+        SIGNOFF_ARGS=--record`` gave SIGNOFF PASS with 31 checks on the
+        configuration of release 1.3, every project check passing
+r29     same checkout, ``make check-rebuilt-releases``,
+        ``eco13-check-handoff``, ``eco13-trace-views``, ``eco13-reach-bad``,
+        ``eco13-bench-bad`` and the bad cases, all passing
+r30     release run of the sign-off command, SIGNOFF PASS, 32 checks,
+        nothing open (the kit's extra DRC rules left out for a design of
+        over 10,000 cells, as they passed in run r28)
+======  ====================================================================
+
+A full sign-off of releases 1.1 and 1.2 was not run again for release 1.3.
+Their databases and views rebuilt byte for byte equal to those of runs r23
+and r24, and the sign-off command's rebuilt check passed on both (run r29).
+
+The views of release 1.3 move beyond table noise against release 1.2 on
+every interface, through the coupling of new wires onto released nets, the
+new sinks on two `clk` leaves and the reused read decode. ``make
+eco13-trace-views`` traces every move of a signal port to a net of the
+change, and every move lies within release 1.0's port budgets (run r29). The
+clock arcs of the views (1.7 ps at most) were traced outside make. The read
+address setup needs up to 0.99 ns more than in release 1.2 at the slow
+corner, 1.22 ns more than in release 1.0 and within the budget of 2.69 ns.
+
+Spares used by release 1.3, of 39 groups, with release 1.2's 15 not counted:
+
+=========  ====  =====  ======================================================
+Function   Used  Left   Use
+=========  ====  =====  ======================================================
+flip-flop  2     34     `clear_early_taken` and `clear_missing_taken` (clk)
+AND2       4     32     their data, REVISION's decode, `sof_early` next state
+NAND2      6     70     REVISION's decode and bits 0, 1 and 4, next states
+NOR2       5     70     next states of `sof_early` and `sof_missing`
+inverter   5     72     REVISION's bits, next states
+OR2        1     37     `sof_missing` data
+buffer     3     73     hold in front of the two new flip-flops
+MUX2       0     39
+=========  ====  =====  ======================================================
+
+Release 1.3 is rebuilt from commit 84c80f2 with the commands below.
+``make eco13-layout`` builds release 1.1, then 1.2, then 1.3 in one build
+folder, and the last command is the release run (run r30)::
+
+    make eco13-layout
+    make eco13-signoff SIGNOFF_ARGS=--record
+    make check-rebuilt-releases
+    make eco13-check-handoff
+    make eco13-trace-views
+    signoff run signoff/cutbank_asw_eco13.toml --release
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 1412600, and its layout and views were built from
+commit 93e1dec. The commits between them changed recorded figures and the
+bad case of the release 1.1 view comparison, besides documents. The release
+run r26 was made at commit e71c8f9, between the two, and is recorded in
+commit 312b868, which also completed the overview of release 1.2. The
+overview at commit 1412600 still describes release 1.1, so the commands of
+release 1.2 are taken from the overview at commit 312b868.
+
+Release 1.2 is release 1.1 with STATUS bit 4 (`frame_done`) added in metal
+only. The sticky bit is set on the `clk` edge on which `busy` falls and
+cleared by writing 1 to it, for software that polls more slowly than frames
+end (interface specification, section Status). The RTL of release 1.2 is the
+RTL of release 1.1 with the release 1.2 RTL patch applied, and its testbench
+is the 1.1 testbench with the model and bench patches of release 1.2. The
+design review lists the cases of the new bit as F1 to F6.
+
+The ECO stage (run r22) takes the cones of the four registers that the
+change touches from the synthesis of the patched RTL, maps them onto the
+spare cells' functions and wires them to spares of release 1.1's layout.
+Only the spares' pins and the wires changed. Sign-off's frozen check holds
+the base layers, placement, pins, pin order, outline, ports and top metals
+to release 1.1's final layout. It reads 0 cells added, removed, resized or
+moved and 42 nets rerouted.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r22     ECO stage on release 1.1's layout, with the patch, the spares used
+        and the timing of the patched paths
+r23     clean checkout of commit 93e1dec, ``make signoff
+        SIGNOFF_ARGS=--record`` rebuilt release 1.1 with run r19's figures,
+        SIGNOFF PASS, 30 checks, every project check passed
+r24     same checkout, ``make eco-layout`` and ``make eco-signoff
+        SIGNOFF_ARGS=--record``, SIGNOFF PASS, 31 checks with the frozen
+        check, every project check passed, figures of ``cutbank_asw-eco``
+        recorded
+r25     ``make eco-check-handoff``, every check passed and every bad case
+        was refused except the views against release 1.1 within table
+        noise, a listed miss
+r26     release run of the sign-off command, SIGNOFF PASS, 32 checks,
+        nothing open (the kit's extra DRC rules left out for a design of
+        over 10,000 cells, as they passed in run r24)
+======  ====================================================================
+
+The views of release 1.2 differ from release 1.1's beyond table noise
+(0.5 ps) on more than the AXI4-Lite read arcs, by up to 198.8 ps on the hold
+requirement of ``s_axi_wdata[4]``, whose new endpoint is the clear of
+`frame_done` (run r25). Every change stays within release 1.0's port
+budgets. The miss is listed in the pending items of the sign-off
+configuration, and ``make eco-check-handoff`` includes the comparison that
+failed in run r25.
+
+Spares used, of 39 groups:
+
+=========  ====  =====  ======================================================
+Function   Used  Left   Use
+=========  ====  =====  ======================================================
+flip-flop  3     36     `status_clear[2]` (aclk), `clear_done_taken` and
+                        `frame_done_seen` (clk)
+AND2       3     36     clear data, STATUS read term, kept state
+NOR2       3     75     next states of `frame_done_seen` and `status_clear[2]`
+NAND2      2     76     strobe and data bit 4, clear on its first cycle
+OR2        1     38     read data bit 4, released logic or the new term
+inverter   1     77     clear not yet taken
+buffer     2     76     hold in front of `clear_done_taken`
+MUX2       0     39
+=========  ====  =====  ======================================================
+
+Release 1.2 is rebuilt from commit 1412600 with the commands below. ``make
+signoff`` builds release 1.1, on whose build folder the ECO targets work,
+and the last command is the release run (run r26)::
+
+    make signoff SIGNOFF_ARGS=--record
+    make eco-layout eco-signoff SIGNOFF_ARGS=--record
+    make eco-check-handoff
+    signoff run signoff/cutbank_asw_eco.toml --release
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 396bc34, and its layout was built from a clean
+checkout of commit 73b31b2 (run r19). The commits between them changed the
+tools document and recorded figures. Release 1.1 respins the layout of
+release 1.0 from the same RTL, testbench, constraints, outline and pins. The
+ECO stage repairs hold only at the endpoints under its margin of 0.12 ns
+(run r17). The 39 groups of spare cells stand over the standard-cell band
+and are placed after the clock tree. The paths between `clk` and `aclk` keep
+the 0.18 ns tolerance between the clock pins, and the power check gives its
+figures by cell group (run r18).
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r19     clean checkout of commit 73b31b2, ``make signoff
+        SIGNOFF_ARGS=--record``, SIGNOFF PASS, 30 checks, every project
+        check passed, figures recorded
+r20     ``make handoff`` and ``make check-handoff``, every check passed and
+        every bad case was refused, the abstract's outline and pins equal
+        release 1.0's and the views stay within its slacks
+r21     release run of the sign-off command, SIGNOFF PASS, 31 checks,
+        nothing open
+======  ====================================================================
+
+The hold cells fell by two thirds, and with them the hold slack that the
+1.0 layout carried beyond the margin. Sign-off's hold is within 4 ps of the
+bar of +0.10 ns on one SRAM address input. Setup, insertion delay, skew,
+gating, the idle and half-load shares and utilization are no worse than in
+release 1.0 by more than 1% of their limits. The abstract's pins are
+unchanged, and the timing views changed within the slack of each interface
+at release 1.0 (integration notes, section Changes in release 1.1).
+
+Release 1.1 is rebuilt from commit 396bc34 as follows, with the release
+run (run r21) last::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff
+    make check-handoff
+    signoff run signoff/cutbank_asw.toml --release
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4c915d7. Its layout, netlist and views are those that
+``make signoff`` built from a clean clone of commit 83c234c (run r14), whose
+build inputs are the same. The commits between them changed documents and
+the recorded figures only. The RTL of releases 1.0 and 1.1 is frozen at
+commit 6783ab7. Only the RTL assertions changed after it (commit ff53738),
+and synthesis does not read them.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r14     ``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS, 30 checks,
+        every project check passed, figures recorded
+r15     ``make handoff`` and ``make check-handoff``, the hand-off folder and
+        all its checks, bad cases refused
+r16     release run of the sign-off command, SIGNOFF PASS, 31 checks,
+        nothing open
+======  ====================================================================
+
+Release 1.0 is rebuilt from commit 4c915d7 with the commands below. The
+overview at that commit names ``make signoff`` and ``make handoff``. ``make
+check-handoff`` is a target of the same commit and ran in run r15. The
+last command is the release run (run r16)::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff
+    make check-handoff
+    signoff run signoff/cutbank_asw.toml --release
+
+Figures
+-------
+
+Power is given at the typical corner (1.20 V, 25 C) by the project's power
+check, by cell group at full load. The sign-off workload row is the
+sign-off command's figure, which times the testbench's workload run.
+
+Release 1.0 (run r14) against release 1.1 (run r19):
+
+========================================  ===========  ===========
+Figure                                    1.0 (r14)    1.1 (r19)
+========================================  ===========  ===========
+setup, slow, func (ns)                    +1.324       +1.328
+hold, fast, func (ns)                     +0.127       +0.104
+hold, fast, shift (ns)                    +0.133       +0.120
+cells, placed                             33,836       33,974
+cell area, sign-off (um2)                 594,332      597,415
+hold and delay cells                      701          232
+hold and delay cell area (um2)            5,643        2,268
+spare cells                               0            585 (6,298 um2)
+wire length (um)                          1,531,250    1,530,512
+power, full load, standard cells (mW)     20.967       20.946
+clock tree buffers (mW)                   6.783        6.781
+clock gates (mW)                          0.541        0.541
+flip-flops (mW)                           10.539       10.540
+hold and delay cells (mW)                 0.048        0.023
+other logic (mW)                          3.056        3.060
+power, full load, SRAMs (mW)              10.006       10.006
+power, half load, standard cells (mW)     12.196       12.184
+power, idle, standard cells (mW)          2.078        2.076
+idle, of full load                        9.9%         9.9%
+half load, of full load                   58.2%        58.2%
+power, sign-off workload (mW)             51.648       51.619
+static IR drop                            0.042%       0.042%
+insertion delay clk / aclk (ns)           1.754 /      1.748 /
+                                          1.732        1.731
+skew, project clock check (ns)            0.174        0.173
+skew, sign-off (ns)                       0.164        0.160
+flops behind clock gates                  95.14%       95.14%
+utilization, routed                       59.54%       59.71%
+========================================  ===========  ===========
+
+Release 1.1 (run r19, rebuilt equal in run r23) against releases 1.2 (run
+r24) and 1.3 (run r28). The frozen check of each metal-only release counts
+the nets rerouted against the release before it.
+
+========================================  ===========  ===========  ===========
+Figure                                    1.1 (r19)    1.2 (r24)    1.3 (r28)
+========================================  ===========  ===========  ===========
+setup, slow, func (ns)                    +1.328       +1.328       +1.328
+hold, fast, func (ns)                     +0.104       +0.104       +0.104
+hold, fast, shift (ns)                    +0.120       +0.120       +0.120
+spares used                               0            15 of 585    41 of 585
+nets rerouted (frozen check)              n/a          42           64
+cells added, removed, resized, moved      n/a          0            0
+wire length (um)                          1,530,512    1,533,711    1,538,014
+power, full load, standard cells (mW)     20.946       20.958       20.968
+clock tree buffers (mW)                   6.781        6.787        6.792
+clock gates (mW)                          0.541        0.541        0.541
+flip-flops (mW)                           10.540       10.540       10.540
+hold and delay cells (mW)                 0.023        0.023        0.023
+spare cells (mW)                          0.000        0.007        0.012
+other logic (mW)                          3.060        3.061        3.061
+power, full load, SRAMs (mW)              10.006       10.006       10.006
+power, half load, standard cells (mW)     12.184       12.196       12.205
+power, idle, standard cells (mW)          2.076        2.088        2.097
+idle, of full load                        9.9%         10.0%        10.0%
+half load, of full load                   58.2%        58.2%        58.2%
+power, sign-off workload (mW)             51.619       51.641       51.659
+static IR drop                            0.042%       0.042%       0.042%
+insertion delay clk / aclk (ns)           1.748 /      1.748 /      1.748 /
+                                          1.731        1.731        1.731
+skew, project clock check (ns)            0.173        0.173        0.173
+skew, sign-off (ns)                       0.160        0.160        0.160
+flops behind clock gates                  95.14%       95.09%       95.05%
+utilization, routed                       59.71%       59.71%       59.71%
+========================================  ===========  ===========  ===========
+
+Every figure of releases 1.2 and 1.3 stays within 1% of its limit of the
+release before it. The gating share counts the spare flip-flops in use
+(three in release 1.2, five in release 1.3), which are ungated, and the
+spare-cell power is that of the spares in use. The new flip-flops are on no
+scan chain. The chains keep release 1.1's lengths (683 or 684 flops on
+`clk`, 241 on `aclk`), the scan check shifts all eight intact, and scan
+does not observe the spare flip-flops in use.

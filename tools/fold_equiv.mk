@@ -1,10 +1,7 @@
 .PHONY: fold-equiv fold-equiv-bad
 
 # folded rtl against release 1.3
-# Release 1.3 is release 1.1's rtl with eco/rtl.patch and eco_1_3/rtl.patch applied, all three taken from the
-# release commit. The folded side is synthesized from a copy of rtl/ in which one sed line sets REVISION's
-# default to release 1.3's 0x13, and the record holds the copy's whole diff against rtl/. The bad case
-# synthesizes rtl/ as it is, with 0x14, and must be refused as not equal.
+# Release 1.3's rtl and both of its patches are read from the release commit, not from the work tree.
 FOLD_RELEASE = 84c80f2
 FOLD_THREADS = 4
 FOLD_WALL_S = 540
@@ -18,7 +15,9 @@ FOLD_COPY = $(FOLD_REAL)/folded
 FOLD_GOLDEN_FILES = $(patsubst rtl/%,$(FOLD_GOLDEN)/rtl/%,$(filter-out rtl/asw_revision.sv,$(VERILOG_FILES)))
 FOLD_COPY_FILES = $(patsubst rtl/%,$(FOLD_COPY)/rtl/%,$(VERILOG_FILES))
 
-# the dot stands for the quote of 8'h14 and is kept by the back-reference
+# REVISION set aside
+# the folded side reads 0x13 from a copy of rtl/ changed by this line alone, and the record holds the copy's
+# whole diff. The dot stands for the quote of 8'h14 and is kept by the back-reference.
 FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h14/\1h13/
 
 # commands, run as written here and copied into the record

@@ -118,7 +118,7 @@ Address  Name         Fields                                                 Res
 0x24     V_TABLE_HI   entry e at [4(e-8)+3:4(e-8)], e = 8 .. 15              0x01234567
 0x28     H_TABLE_LO   as V_TABLE_LO, horizontal pass                         0x89ABCDEF
 0x2C     H_TABLE_HI   as V_TABLE_HI, horizontal pass                         0x01234567
-0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x13
+0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x14
                       added in release 1.3)
 =======  ===========  =====================================================  ==========
 
@@ -196,24 +196,22 @@ Revision
 ~~~~~~~~
 
 REVISION (0x30) reads the release number: the major number in bits [7:4] and
-the minor number in bits [3:0], so 0x13 in release 1.3. Bits [31:8] read 0.
-The register is read only: a write is accepted, changes nothing and is
-answered OKAY, as writes to the other read-only bits and unlisted addresses
-are. Its value does not depend on either reset, so a read accepted during
-`rst_n` or on the first `aclk` edge on which `aresetn` lets the port accept a
-read returns 0x13. Releases 1.0 to 1.2 read 0 at 0x30, as at any unlisted
-address, so software tells them from release 1.3 and later by REVISION
-reading 0.
+the minor number in bits [3:0], so 0x13 in release 1.3 and 0x14 from the RTL
+of release 1.4 on. Bits [31:8] read 0. The register is read only: a write is
+accepted, changes nothing and is answered OKAY, as writes to the other
+read-only bits and unlisted addresses are. Its value does not depend on either
+reset, so a read accepted during `rst_n` or on the first `aclk` edge on which
+`aresetn` lets the port accept a read returns the release number. Releases 1.0
+to 1.2 read 0 at 0x30, as at any unlisted address, so software tells them from
+release 1.3 and later by REVISION reading 0.
 
-The value is built so that a later metal-only change can set another one with
-spare cells and tie cells alone. The decode of read address 0x30 is one net,
-low while REVISION is addressed. Each bit that reads 1 passes its read data
-through a spare inverter and a spare NAND gate whose other input is that net,
-so the bit reads 1 while REVISION is addressed. A bit that reads 0 has no such
-gates. A later change clears a bit by moving that NAND input from the decode
-net to a high tie net (a net of the flip-flops' reset tie tree, or a spare
-inverter on a spare group's low tie net), and sets a bit by putting the same
-two spare gates in front of that bit's read data register.
+From release 1.4 on, each bit of the number comes from a tie cell of its own
+(``u_regs.u_revision``), which synthesis and the layout keep with its net and
+leave out of every repair. A later number is set in metal alone: the read
+logic of each bit that changes is moved from its own tie net to a tie net of
+the other value, another REVISION bit's or a spare group's low tie net, and the
+tie cell left without a load stays in place. Release 1.3's value was built on
+spare gates of release 1.2's layout, described in the release history.
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +243,7 @@ the core in reset                               the clear changes nothing after 
 `aresetn` while a clear is in flight            the clear still acts once, on its first `clk`
                                                 edge, since it is registered before the reset
                                                 can take effect
-read of REVISION during either reset or on      0x13 (release 1.3), whenever the port
+read of REVISION during either reset or on      the release number, whenever the port
 the first edge after it                         accepts the read
 status read during or after a core reset        0 in every bit until the next event
 a frame start and a pixel of the previous       cannot meet: the frame starts only when `busy`
@@ -279,7 +277,7 @@ aresetn alone              returns every register to its reset value and holds a
                            in the core and are not cleared, except `loaded`, so no new
                            frame starts until software sets `commit` again.
                            `frame_done` keeps its value through `aresetn` alone.
-                           REVISION is a constant and reads 0x13 whenever a
+                           REVISION is a constant and reads the release number whenever a
                            read is accepted.
 =========================  ===========================================================
 

@@ -305,3 +305,21 @@ run r28) as the sign-off command wrote them with its --record option.
      - 0
      - 0 (extra rules left out)
      - cells 597,415
+   * - r31
+     - f42e892, development build
+     - respin of the folded RTL to GDS; signoff --only slack,electrical,clocks, PARTIAL (3 of 3 passed)
+     - +1.277
+     - 0
+     - +0.120
+     - 0
+     - not run
+     - 1,079,118 um2 placed, 60% (flow report)
+   * - r32
+     - a61285c to 4a2832e
+     - folded bench: lock, design, bench, coverage, mutants passed; bench-bad, bench-bad-revision, fold-equiv, fold-equiv-bad passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -152,3 +152,36 @@ compare-release-noise-bad: $(NOISE_BASE)/$(DESIGN_NAME)_slow.lib
 	  $(NOISE_BAD)/views_slow.txt
 	test $$(grep -c '^FAIL ' $(NOISE_BAD)/views_slow.txt) -eq 1
 	@echo "the comparison with the released views refuses the later s_axi_wvalid setup and reports the s_axi_araddr[4] one"
+
+# clock arrivals, interface slacks and hold between the clocks for the integration notes
+# each corner in a session of its own, on the hand-off netlist, parasitics and functional constraints
+INTEGRATION_DIR = $(CHECKS_DIR)/integration_timing
+INTEGRATION_TIMING = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/integration_timing.tcl
+corner_handoff_spef_slow = $(HANDOFF)/$(DESIGN_NAME)_slow.spef
+corner_handoff_spef_typ = $(HANDOFF)/$(DESIGN_NAME).spef
+corner_handoff_spef_fast = $(HANDOFF)/$(DESIGN_NAME)_fast.spef
+
+# corner, constraints, log
+define integration_timing
+	CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v CHECK_SPEF=$(corner_handoff_spef_$(1)) \
+	  timeout 900 $(INTEGRATION_TIMING) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(corner|clock|sram|FIGURE|PASS|FAIL)' $(3); test $$status -eq 0 && grep -q '^PASS' $(3)
+endef
+
+.PHONY: integration-timing integration-timing-bad
+integration-timing: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef \
+  $(HANDOFF)/$(DESIGN_NAME)_slow.spef $(HANDOFF)/$(DESIGN_NAME)_fast.spef scripts/integration_timing.tcl
+	@mkdir -p $(INTEGRATION_DIR)
+	failed=0; for corner in slow typ fast; do \
+	  ($(call integration_timing,$${corner},$<,$(INTEGRATION_DIR)/$${corner}.log)) || failed=$$((failed + 1)); \
+	done; test $$failed -eq 0
+
+# an SoC that drives aclk 0.2 ns after clk eats into the hold of the paths from clk to aclk, which must then
+# fall under the tolerance
+integration-timing-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_fast.spef \
+  scripts/integration_timing.tcl
+	@mkdir -p $(INTEGRATION_DIR)/bad
+	{ cat $<; echo 'set_clock_latency -source 0.2 [get_clocks aclk]'; } > $(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc
+	! ($(call integration_timing,fast,$(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc,$(INTEGRATION_DIR)/bad/fast.log))
+	grep -q '^FAIL hold from clk to aclk .* under the clock pin tolerance of 0.18 ns' $(INTEGRATION_DIR)/bad/fast.log
+	@echo "the timing figures refuse the late aclk"

@@ -240,7 +240,7 @@ $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NA
 	cp $< $@
 
 HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .spef _slow.spef _fast.spef .lef $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) .scan_chains)
 RELEASED_VIEWS = $(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib)
 
 handoff: $(HANDOFF_FILES)
@@ -391,6 +391,7 @@ include tools/assertions.mk
 include tools/isolation.mk
 include scripts/pictures.mk
 include scripts/views.mk
+include scripts/scan.mk
 include eco/eco.mk
 include eco/layout.mk
 include tools/bench_bad.mk

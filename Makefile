@@ -392,6 +392,7 @@ include tools/isolation.mk
 include scripts/pictures.mk
 include scripts/views.mk
 include scripts/scan.mk
+include scripts/measure.mk
 include eco/eco.mk
 include eco/layout.mk
 include tools/bench_bad.mk

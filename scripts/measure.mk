@@ -1,0 +1,71 @@
+.PHONY: tie-report tie-report-bad trunk-report trunk-report-bad
+
+MEASURE_DIR = $(BUILD_DIR)/measure
+
+# run a report script on the layout tool, show its lines and pass only on its closing PASS
+define measure
+	@mkdir -p $(dir $(2))
+	$(1) timeout 900 $(PNR) $(3) > $(2) 2>&1; status=$$?; cat $(2); \
+	  test $$status -eq 0 && tail -1 $(2) | grep -q '^PASS'
+endef
+
+# local tie cells
+# the stage's databases are the one that detailed placement reads and the one it writes
+TIE_KEEP = u_regs.u_revision.g_bit*.g_tie.u_tie
+TIE_FAR = 20
+TIE_REPORT_FILES = TIE_BEFORE=$(FLOW_DIR)/3_2_scan_stitch.odb TIE_AFTER=$(FLOW_DIR)/3_3_detail_place.odb \
+  TIE_FINAL=$(FLOW_DIR)/6_final.odb TIE_KEEP='$(TIE_KEEP)' TIE_FAR=$(TIE_FAR)
+
+tie-report: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_DIR)/6_final.odb scripts/tie_report.tcl
+	$(call measure,$(TIE_REPORT_FILES),$(MEASURE_DIR)/tie_report.txt,scripts/tie_report.tcl)
+
+# a final layout with a buffer put back behind tie_hi_0, and a typical Liberty without the low tie
+TIE_BAD = $(MEASURE_DIR)/tie_bad
+TIE_BAD_LIB = $(TIE_BAD)/$(notdir $(firstword $(TYP_LIB_FILES)))
+
+tie-report-bad: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_DIR)/6_final.odb \
+  scripts/tie_report.tcl tests/cases/tie_buffer_back.tcl
+	rm -rf $(TIE_BAD) && mkdir -p $(TIE_BAD)
+	GOOD_LAYOUT=$(FLOW_DIR)/6_final.odb BAD_LAYOUT=$(TIE_BAD)/6_final.odb $(PNR) tests/cases/tie_buffer_back.tcl \
+	  > $(TIE_BAD)/tie_buffer_back.log 2>&1 || { cat $(TIE_BAD)/tie_buffer_back.log; exit 1; }
+	sed '/^  cell (sg13g2_tielo)/,/^  }/d' $(firstword $(TYP_LIB_FILES)) > $(TIE_BAD_LIB)
+	! grep -q 'cell (sg13g2_tielo)' $(TIE_BAD_LIB)
+	! $(TIE_REPORT_FILES) TIE_FINAL=$(TIE_BAD)/6_final.odb TYP_LIB_FILES="$(TIE_BAD_LIB) $(wordlist 2,99,$(TYP_LIB_FILES))" \
+	  timeout 900 $(PNR) scripts/tie_report.tcl > $(TIE_BAD)/tie_report.txt 2>&1
+	grep '^FAIL' $(TIE_BAD)/tie_report.txt
+	grep -q '^FAIL tie_buffer_back (sg13g2_buf_1) drives constant net tie_buffer_back_net behind tie_hi_0$$' $(TIE_BAD)/tie_report.txt
+	grep -q '^FAIL no cell_leakage_power for sg13g2_tielo in the typ Liberty$$' $(TIE_BAD)/tie_report.txt
+	! grep -q '^FIGURE tie_leakage_recovered_typ' $(TIE_BAD)/tie_report.txt
+	! $(TIE_REPORT_FILES) TIE_BEFORE=$(TIE_BAD)/missing.odb timeout 900 $(PNR) scripts/tie_report.tcl > $(TIE_BAD)/missing.txt 2>&1
+	grep -q '^FAIL no database $(TIE_BAD)/missing.odb' $(TIE_BAD)/missing.txt
+	@echo "the tie report refuses the buffer behind a tie, the Liberty without a tie master and the missing database"
+
+# clock trunk rule
+# the router draws the last stretch to a pin at the default width, which may run this far on a rule layer
+TRUNK_TAPER_LIMIT = 1.0
+
+trunk-report: $(FLOW_DIR)/6_final.odb scripts/trunk_report.tcl
+	$(call measure,TRUNK_LAYOUT=$< TRUNK_TAPER_LIMIT=$(TRUNK_TAPER_LIMIT),$(MEASURE_DIR)/trunk_report.txt,scripts/trunk_report.tcl)
+
+# a final layout whose first trunk net is drawn again at the default width, whose second loses its rule and
+# whose third loses its wire
+TRUNK_BAD = $(MEASURE_DIR)/trunk_bad
+
+trunk-report-bad: $(FLOW_DIR)/6_final.odb scripts/trunk_report.tcl tests/cases/trunk_rule_bad.tcl
+	rm -rf $(TRUNK_BAD) && mkdir -p $(TRUNK_BAD)
+	GOOD_LAYOUT=$< BAD_LAYOUT=$(TRUNK_BAD)/6_final.odb $(PNR) tests/cases/trunk_rule_bad.tcl > $(TRUNK_BAD)/trunk_rule_bad.log 2>&1 \
+	  || { cat $(TRUNK_BAD)/trunk_rule_bad.log; exit 1; }
+	grep '^narrowed' $(TRUNK_BAD)/trunk_rule_bad.log
+	! TRUNK_LAYOUT=$(TRUNK_BAD)/6_final.odb TRUNK_TAPER_LIMIT=$(TRUNK_TAPER_LIMIT) timeout 900 $(PNR) scripts/trunk_report.tcl \
+	  > $(TRUNK_BAD)/trunk_report.txt 2>&1
+	grep '^FAIL' $(TRUNK_BAD)/trunk_report.txt
+	names=($$(sed -n 's/^narrowed \([^ ]*\) .* rule taken from \([^,]*\), wire taken from \(.*\)$$/\1 \2 \3/p' \
+	  $(TRUNK_BAD)/trunk_rule_bad.log)); test $${#names[@]} -eq 3 && \
+	  grep -q "^FAIL narrow segment: net $${names[0]}, Metal[45] .* width 0.200 um, under the rule's 0.400 um$$" $(TRUNK_BAD)/trunk_report.txt && \
+	  grep -q "^FAIL trunk net $${names[1]} carries no non-default rule$$" $(TRUNK_BAD)/trunk_report.txt && \
+	  grep -q "^FAIL trunk net $${names[2]} has no routed segment$$" $(TRUNK_BAD)/trunk_report.txt && \
+	  test $$(grep '^FAIL narrow segment' $(TRUNK_BAD)/trunk_report.txt | grep -cv "net $${names[0]},") -eq 0
+	! TRUNK_LAYOUT=$(TRUNK_BAD)/missing.odb TRUNK_TAPER_LIMIT=$(TRUNK_TAPER_LIMIT) timeout 900 $(PNR) scripts/trunk_report.tcl \
+	  > $(TRUNK_BAD)/missing.txt 2>&1
+	grep -q '^FAIL no layout $(TRUNK_BAD)/missing.odb' $(TRUNK_BAD)/missing.txt
+	@echo "the trunk report refuses the narrowed net, the net without its rule, the net without a wire and the missing layout"

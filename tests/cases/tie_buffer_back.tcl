@@ -1,0 +1,22 @@
+read_db $::env(GOOD_LAYOUT)
+set block [ord::get_db_block]
+set tie [$block findInst tie_hi_0]
+set net [[$tie findITerm L_HI] getNet]
+
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] tie_buffer_back]
+set buffered [odb::dbNet_create $block tie_buffer_back_net]
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+}
+[$buffer findITerm A] connect $net
+[$buffer findITerm X] connect $buffered
+[$buffer findITerm VDD] connect [$block findNet VDD]
+[$buffer findITerm VSS] connect [$block findNet VSS]
+$buffer setLocation {*}[$tie getLocation]
+$buffer setPlacementStatus PLACED
+
+puts "tie_buffer_back behind tie_hi_0, [llength [$buffered getITerms]] pins on tie_buffer_back_net"
+write_db $::env(BAD_LAYOUT)

@@ -10,12 +10,11 @@ that covers each finding, and says where that run is still to come.
 
 Bench runs are the `+test=` runs of the top-level testbench, described in
 the testbench's own document. Findings F1 to F6 concern STATUS bit 4,
-`frame_done`, added in release 1.2 by a metal-only change. Its bench tests
-are in the bench patch of ``eco/``, and its runs are those of release 1.2
-(``make eco-bench``, and the ECO configuration's sign-off). Release 1.3, the
-second metal-only change, corrects F6 and adds REVISION (F7 to F12). Its
-tests are in the bench patch of ``eco_1_3/`` (``make eco13-bench`` and
-``make eco13-bench-bad``).
+`frame_done`, added in release 1.2 by a metal-only change. Release 1.3, the
+second metal-only change, corrects F6 and adds REVISION (F7 to F12). Both
+changes were made as patches at the time, and their tests now stand in the
+one testbench in ``tb/`` that release 1.4 folds them into. Findings P1 to P9
+are the risks of the release 1.4 respin.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +289,86 @@ tests are in the bench patch of ``eco_1_3/`` (``make eco13-bench`` and
      - run r27 (assignment, hold rounds); sign-off hold of the release 1.3
        configuration in both modes; own scan and gating checks; view trace
        (``make eco13-trace-views``)
+   * - P1
+     - serious
+     - Folding the patches of releases 1.2 and 1.3 into readable RTL by hand
+       could change the function that those releases shipped.
+     - The folded RTL is held to release 1.3's RTL, taken from its own
+       commit, by a formal equivalence proof, with REVISION's value set to
+       0x13 by one substitution that the proof's record shows.
+     - ``make fold-equiv`` (EQUIVALENT) and ``make fold-equiv-bad`` (0x14
+       is NOT-EQUIVALENT on three read data bits), runs r32 and r33
+   * - P2
+     - moderate
+     - The expected release number must be read by sign-off's bench, which
+       compiles the design file's list without make, and by make's own
+       runs alike, or a release could pass with a stale number.
+     - The number stands alone in a package of its own in ``tb/``, first in
+       the design file's bench list, which the Makefile also reads.
+     - ``make bench-bad-revision``: a copy of the RTL that reads 0x13 fails
+       sign-off's bench on the REVISION reads only (run r32); sign-off's
+       bench in run r33
+   * - P3
+     - serious
+     - The five flip-flops of releases 1.2 and 1.3 were spare flops on no
+       chain. As scan flops in new places they must shift, keep the chain
+       lengths balanced and not end a chain on a synchronizer.
+     - Scan replaces every flop of the function, and the stitch splits
+       each clock's flops into chains of equal length.
+     - own scan check on the final netlist (8 of 8 chains intact, seven of
+       684 on `clk`, one of 242 on `aclk`, run r33); sign-off's crossing
+       and shift-mode timing checks (run r33); the chain order file of the
+       hand-off (run r34)
+   * - P4
+     - moderate
+     - The clock trunk's double-width, double-spacing rule named the two
+       trunk layers as one range, which the database does not take, so the
+       rule carried default widths in releases 1.0 to 1.3. Once in effect it
+       must survive repair and routing.
+     - The rule names each trunk layer by itself, and the trunk nets keep
+       it from the tree through repair to detailed routing.
+     - the routed database read back by ``make trunk-report`` (run r33); the
+       sign-off routing check, which holds these nets to the LEF's spacing
+       and notes it (run r33)
+   * - P5
+     - moderate
+     - Taking the tie-high trees of the reset pins apart could disconnect a
+       pin or leave a tie cell with more loads than the library allows, and
+       tie repair could merge or move REVISION's ties.
+     - Each constant net gets tie cells of at most eight loads among its
+       loads. REVISION's ties and their nets are kept through synthesis,
+       set dont_touch at the floorplan and left out of the tie stage.
+     - ``make tie-report`` on the final layout (run r33); sign-off's
+       structure, electrical, equivalence and LVS checks (run r33)
+   * - P6
+     - moderate
+     - A REVISION bit that a later change sets in metal must find a tie
+       net of the other value close to its reader, with no new cell.
+     - Each bit's reader is moved to another REVISION bit's tie net or a
+       spare group's low tie net.
+     - the metal-only trial of 0x15 on the routed layout (run r36)
+   * - P7
+     - serious
+     - The new clock tree could shrink the hold between `clk` and `aclk`
+       below the 0.18 ns that the SoC is granted between the two pins.
+     - The ECO stage repairs the paths between the clocks with the
+       tolerance added to their hold uncertainty.
+     - ``make integration-timing`` (fast corner, with its bad case of a
+       late `aclk`, run r34); sign-off's hold in both modes (run r33)
+   * - P8
+     - serious
+     - The SoC balances its tree to the block's mean clock arrival. A
+       respin that moves it and leaves the integration notes' clock table
+       as it was would skew every path across the block's edge.
+     - The clock table is measured again for each corner in a session of
+       its own, and each move beyond 0.05 ns is listed as a rebalance in
+       the integration notes (Changes in release 1.4).
+     - ``make integration-timing`` (run r34); own clock check (run r33)
+   * - P9
+     - moderate
+     - The respin must keep the outline, pins and pin order of release 1.0
+       and its port budgets.
+     - The floorplan places the pins by the release 1.0 scheme.
+     - ``make check-handoff`` (abstract and pins against release 1.0,
+       port budgets by port group, run r34); sign-off's release run (run
+       r35)

@@ -4,6 +4,8 @@
 SCAN_ORDER = python3 scripts/scan_order.py --chains $(REPORTS_DIR)/3_2_scan_chains.rpt \
   $(foreach pair,$(SCAN_FLOP_MAP),--scan-flop $(lastword $(subst :, ,$(pair))))
 
+$(REPORTS_DIR)/3_2_scan_chains.rpt: $(FLOW_DIR)/3_2_scan_stitch.odb
+
 $(HANDOFF)/$(DESIGN_NAME).scan_chains: $(FLOW_DIR)/6_final.v $(REPORTS_DIR)/3_2_scan_chains.rpt scripts/scan_order.py
 	@mkdir -p $(@D)
 	$(SCAN_ORDER) --netlist $< --out $@

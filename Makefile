@@ -53,7 +53,7 @@ $(SYNTH_NETLIST): $(SUMS)/synth.sum
 synth: $(SYNTH_NETLIST)
 
 # floorplan, scan swap and power grid
-$(SUMS)/floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl $(SETUP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+$(SUMS)/floorplan.sum: $(SYNTH_NETLIST) flow/floorplan.tcl $(SETUP) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(PINS_FROM_ABSTRACT)
 $(FLOW_DIR)/2_1_floorplan.odb: $(SUMS)/floorplan.sum
 	$(call run_stage,$(PNR) flow/floorplan.tcl,2_1_floorplan)
 

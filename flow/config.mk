@@ -49,6 +49,8 @@ export PINS_WEST = pix_in_valid pix_in_sof pix_in_data* pix_in_ready
 export PINS_EAST_UPPER = disp_out_valid disp_out_sof disp_out_eol disp_out_data* disp_out_ready
 export PINS_SOUTH_CHANNEL = clk aclk rst_n aresetn
 export PINS_SOUTH_EAST = s_axi_* scan_en scan_mode scan_in* scan_out*
+# a respin places every pin where release 1.0's abstract has it
+export PINS_FROM_ABSTRACT = views/release_1.0/cutbank_asw.lef
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 

@@ -136,38 +136,90 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# clock and reset pins in the south channel
-set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
-set pitch 8.4
-set offset [expr {-$pitch * ([llength $::env(PINS_SOUTH_CHANNEL)] - 1) / 2.0}]
-foreach name $::env(PINS_SOUTH_CHANNEL) {
-    set x [expr {$site_width * round(($channel_middle + $offset) / $site_width)}]
-    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
-    set offset [expr {$offset + $pitch}]
-}
-
-# other pins by edge
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
+# pins
+# a respin keeps the pins that the SoC has placed the block by, taken shape for shape from the released
+# abstract. Without one, the pins go by edge as the floorplan section lays out.
+if {$::env(PINS_FROM_ABSTRACT) ne ""} {
+    set in [open $::env(PINS_FROM_ABSTRACT)]
+    set pin ""
+    set placed 0
+    while {[gets $in line] >= 0} {
+        set words [string map {";" ""} [string trim $line]]
+        switch -- [lindex $words 0] {
+            PIN {
+                set pin [lindex $words 1]
+                set layer ""
+                set done 0
+            }
+            USE {
+                if {[lindex $words 1] ne "SIGNAL"} {
+                    set pin ""
+                }
+            }
+            LAYER {
+                set layer [lindex $words 1]
+            }
+            RECT {
+                if {$pin eq "" || $done} {
+                    continue
+                }
+                if {[$block findBTerm $pin] eq "NULL"} {
+                    fail "pin $pin of $::env(PINS_FROM_ABSTRACT) is not a port of the design"
+                }
+                lassign [lrange $words 1 4] x0 y0 x1 y1
+                place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+                    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+                set done 1
+                incr placed
+            }
+            END {
+                if {[lindex $words 1] eq $pin} {
+                    set pin ""
+                }
             }
         }
     }
-    return $names
-}
+    close $in
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+            fail "port [$bterm getName] has no pin in $::env(PINS_FROM_ABSTRACT)"
+        }
+    }
+    puts "$placed pins placed from $::env(PINS_FROM_ABSTRACT)"
+} else {
+    # clock and reset pins in the south channel
+    set channel_middle [expr {([lindex $channel 0] + [lindex $channel 1]) / 2}]
+    set pitch 8.4
+    set offset [expr {-$pitch * ([llength $::env(PINS_SOUTH_CHANNEL)] - 1) / 2.0}]
+    foreach name $::env(PINS_SOUTH_CHANNEL) {
+        set x [expr {$site_width * round(($channel_middle + $offset) / $site_width)}]
+        place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] -force_to_die_boundary
+        set offset [expr {$offset + $pitch}]
+    }
 
-set west_from [expr {$die_height / 3}]
-set west_to [expr {2 * $die_height / 3}]
-set east_from [expr {$die_height / 2}]
-set south_from [expr {$south_end + $halo_x}]
-set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] -region left:$west_from-$west_to
-set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST_UPPER)] -region right:$east_from-$die_height
-set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH_EAST)] -region bottom:$south_from-$die_width
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+    # other pins by edge
+    proc port_names {patterns} {
+        set names {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend names [$bterm getName]
+                    break
+                }
+            }
+        }
+        return $names
+    }
+
+    set west_from [expr {$die_height / 3}]
+    set west_to [expr {2 * $die_height / 3}]
+    set east_from [expr {$die_height / 2}]
+    set south_from [expr {$south_end + $halo_x}]
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_WEST)] -region left:$west_from-$west_to
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_EAST_UPPER)] -region right:$east_from-$die_height
+    set_io_pin_constraint -pin_names [port_names $::env(PINS_SOUTH_EAST)] -region bottom:$south_from-$die_width
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 20
+}
 
 # release number ties
 # each REVISION bit keeps its tie cell and net through every repair, so that a metal-only change can move it

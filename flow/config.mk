@@ -127,6 +127,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # inputs up to 16 ps below the eco's figure (runs r17 and r19). The eco therefore repairs hold to 20 ps over
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
+export PORT_HOLD_MARGIN = 0.18
+export PORT_HOLD_INPUTS = clk {pix_in_* disp_out_ready} aclk {s_axi_*}
 # the clk and aclk pins may arrive this far apart at the fast corner (integration notes, section Clocks)
 export CLOCK_PIN_TOLERANCE = 0.18
 

@@ -172,9 +172,9 @@ endef
 integration-timing: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef \
   $(HANDOFF)/$(DESIGN_NAME)_slow.spef $(HANDOFF)/$(DESIGN_NAME)_fast.spef scripts/integration_timing.tcl
 	@mkdir -p $(INTEGRATION_DIR)
-	failed=0; for corner in slow typ fast; do \
-	  ($(call integration_timing,$${corner},$<,$(INTEGRATION_DIR)/$${corner}.log)) || failed=$$((failed + 1)); \
-	done; test $$failed -eq 0
+	failed=0; \
+	$(foreach corner,slow typ fast,($(call integration_timing,$(corner),$<,$(INTEGRATION_DIR)/$(corner).log)) || failed=$$((failed + 1));) \
+	test $$failed -eq 0
 
 # an SoC that drives aclk 0.2 ns after clk eats into the hold of the paths from clk to aclk, which must then
 # fall under the tolerance

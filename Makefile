@@ -397,3 +397,4 @@ include eco/eco.mk
 include eco/layout.mk
 include tools/bench_bad.mk
 include tools/fold_equiv.mk
+include eco_revision/revision.mk

@@ -297,7 +297,7 @@ are the risks of the release 1.4 respin.
        commit, by a formal equivalence proof, with REVISION's value set to
        0x13 by one substitution that the proof's record shows.
      - ``make fold-equiv`` (EQUIVALENT) and ``make fold-equiv-bad`` (0x14
-       is NOT-EQUIVALENT on three read data bits), runs r32 and r33
+       is NOT-EQUIVALENT on three read data bits), run r32 and every CI run
    * - P2
      - moderate
      - The expected release number must be read by sign-off's bench, which
@@ -307,7 +307,7 @@ are the risks of the release 1.4 respin.
        the design file's bench list, which the Makefile also reads.
      - ``make bench-bad-revision``: a copy of the RTL that reads 0x13 fails
        sign-off's bench on the REVISION reads only (run r32); sign-off's
-       bench in run r33
+       bench in run r34
    * - P3
      - serious
      - The five flip-flops of releases 1.2 and 1.3 were spare flops on no
@@ -316,9 +316,9 @@ are the risks of the release 1.4 respin.
      - Scan replaces every flop of the function, and the stitch splits
        each clock's flops into chains of equal length.
      - own scan check on the final netlist (8 of 8 chains intact, seven of
-       684 on `clk`, one of 242 on `aclk`, run r33); sign-off's crossing
-       and shift-mode timing checks (run r33); the chain order file of the
-       hand-off (run r34)
+       684 on `clk`, one of 242 on `aclk`, run r34); sign-off's crossing
+       and shift-mode timing checks (run r34); the chain order file of the
+       hand-off (run r35)
    * - P4
      - moderate
      - The clock trunk's double-width, double-spacing rule named the two
@@ -327,9 +327,9 @@ are the risks of the release 1.4 respin.
        must survive repair and routing.
      - The rule names each trunk layer by itself, and the trunk nets keep
        it from the tree through repair to detailed routing.
-     - the routed database read back by ``make trunk-report`` (run r33); the
+     - the routed database read back by ``make trunk-report`` (run r34); the
        sign-off routing check, which holds these nets to the LEF's spacing
-       and notes it (run r33)
+       and notes it (run r34)
    * - P5
      - moderate
      - Taking the tie-high trees of the reset pins apart could disconnect a
@@ -338,15 +338,15 @@ are the risks of the release 1.4 respin.
      - Each constant net gets tie cells of at most eight loads among its
        loads. REVISION's ties and their nets are kept through synthesis,
        set dont_touch at the floorplan and left out of the tie stage.
-     - ``make tie-report`` on the final layout (run r33); sign-off's
-       structure, electrical, equivalence and LVS checks (run r33)
+     - ``make tie-report`` on the final layout (run r34); sign-off's
+       structure, electrical, equivalence and LVS checks (run r34)
    * - P6
      - moderate
      - A REVISION bit that a later change sets in metal must find a tie
        net of the other value close to its reader, with no new cell.
      - Each bit's reader is moved to another REVISION bit's tie net or a
        spare group's low tie net.
-     - the metal-only trial of 0x15 on the routed layout (run r36)
+     - the metal-only trial of 0x15 on the routed layout (run r37)
    * - P7
      - serious
      - The new clock tree could shrink the hold between `clk` and `aclk`
@@ -354,7 +354,7 @@ are the risks of the release 1.4 respin.
      - The ECO stage repairs the paths between the clocks with the
        tolerance added to their hold uncertainty.
      - ``make integration-timing`` (fast corner, with its bad case of a
-       late `aclk`, run r34); sign-off's hold in both modes (run r33)
+       late `aclk`, run r35); sign-off's hold in both modes (run r34)
    * - P8
      - serious
      - The SoC balances its tree to the block's mean clock arrival. A
@@ -363,12 +363,17 @@ are the risks of the release 1.4 respin.
      - The clock table is measured again for each corner in a session of
        its own, and each move beyond 0.05 ns is listed as a rebalance in
        the integration notes (Changes in release 1.4).
-     - ``make integration-timing`` (run r34); own clock check (run r33)
+     - ``make integration-timing`` (run r35); own clock check (run r34)
    * - P9
      - moderate
      - The respin must keep the outline, pins and pin order of release 1.0
-       and its port budgets.
-     - The floorplan places the pins by the release 1.0 scheme.
+       and its port budgets. The pin placer, given the same edge regions,
+       ordered the changed netlist's pins differently, and the new tree and
+       hold repair raised one input's hold requirement by more than its
+       interface's slack at release 1.0 (run r33).
+     - The floorplan takes every signal pin's layer and rectangle from
+       release 1.0's abstract, and the ECO stage repairs the inputs' hold
+       with 0.18 ns beyond its margin.
      - ``make check-handoff`` (abstract and pins against release 1.0,
-       port budgets by port group, run r34); sign-off's release run (run
-       r35)
+       port budgets by port group, run r35); sign-off's release run (run
+       r36)

@@ -19,7 +19,7 @@ TIE_REPORT_FILES = TIE_BEFORE=$(FLOW_DIR)/3_2_scan_stitch.odb TIE_AFTER=$(FLOW_D
 tie-report: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_3_detail_place.odb $(FLOW_DIR)/6_final.odb scripts/tie_report.tcl
 	$(call measure,$(TIE_REPORT_FILES),$(MEASURE_DIR)/tie_report.txt,scripts/tie_report.tcl)
 
-# a final layout with a buffer put back behind tie_hi_0, and a typical Liberty without the low tie
+# a final layout with a buffer put back behind the first local high tie, and a typical Liberty without the low tie
 TIE_BAD = $(MEASURE_DIR)/tie_bad
 TIE_BAD_LIB = $(TIE_BAD)/$(notdir $(firstword $(TYP_LIB_FILES)))
 
@@ -33,7 +33,7 @@ tie-report-bad: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_3_detail_place.odb
 	! $(TIE_REPORT_FILES) TIE_FINAL=$(TIE_BAD)/6_final.odb TYP_LIB_FILES="$(TIE_BAD_LIB) $(wordlist 2,99,$(TYP_LIB_FILES))" \
 	  timeout 900 $(PNR) scripts/tie_report.tcl > $(TIE_BAD)/tie_report.txt 2>&1
 	grep '^FAIL' $(TIE_BAD)/tie_report.txt
-	grep -q '^FAIL tie_buffer_back (sg13g2_buf_1) drives constant net tie_buffer_back_net behind tie_hi_0$$' $(TIE_BAD)/tie_report.txt
+	grep -q '^FAIL tie_buffer_back (sg13g2_buf_1) drives constant net tie_buffer_back_net behind tie_hi_[0-9]*$$' $(TIE_BAD)/tie_report.txt
 	grep -q '^FAIL no cell_leakage_power for sg13g2_tielo in the typ Liberty$$' $(TIE_BAD)/tie_report.txt
 	! grep -q '^FIGURE tie_leakage_recovered_typ' $(TIE_BAD)/tie_report.txt
 	! $(TIE_REPORT_FILES) TIE_BEFORE=$(TIE_BAD)/missing.odb timeout 900 $(PNR) scripts/tie_report.tcl > $(TIE_BAD)/missing.txt 2>&1

@@ -1,6 +1,13 @@
 read_db $::env(GOOD_LAYOUT)
 set block [ord::get_db_block]
-set tie [$block findInst tie_hi_0]
+# the first local high tie that the repair kept
+set tie NULL
+foreach inst [$block getInsts] {
+    if {[regexp {^tie_hi_(\d+)$} [$inst getName] -> number] && ($tie eq "NULL" || $number < $first)} {
+        set tie $inst
+        set first $number
+    }
+}
 set net [[$tie findITerm L_HI] getNet]
 
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] tie_buffer_back]
@@ -18,5 +25,5 @@ foreach iterm [$net getITerms] {
 $buffer setLocation {*}[$tie getLocation]
 $buffer setPlacementStatus PLACED
 
-puts "tie_buffer_back behind tie_hi_0, [llength [$buffered getITerms]] pins on tie_buffer_back_net"
+puts "tie_buffer_back behind [$tie getName], [llength [$buffered getITerms]] pins on tie_buffer_back_net"
 write_db $::env(BAD_LAYOUT)

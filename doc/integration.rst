@@ -18,13 +18,66 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of release 1.1 (run r19, built from commit 73b31b2), whose cells and
-places releases 1.2 and 1.3 keep. Its DEF gives the geometry. Where release
-1.2 or 1.3 changes a figure, its value from run r24 or r28 is given beside
-it.
+layout of release 1.4 (run r34, built from commit 9e20c70). Its DEF gives the
+geometry. The notes of earlier releases are kept in their own sections and
+in the release history.
+
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new layout of release 1.3's function, built from one RTL in
+which the changes of releases 1.2 and 1.3 are written out. Its function, its
+registers and its port budgets are release 1.3's, and REVISION reads 0x14.
+The outline, the pins (name, edge, layer, position and shape) and the supply
+straps are release 1.0's, and ``make check-release-pins`` holds the abstract
+to release 1.0's. A top built on the 1.3 views takes the 1.4 GDS, netlist,
+SPEFs and views in its place, balances its clock tree again to the figures
+below, and must be timed again with them.
+
+* REVISION reads 0x14. Each of its bits comes from a tie cell of its own, so
+  that a later number is set in metal alone (interface document, section
+  Revision).
+* The mean register clock arrival, which the SoC balances its tree to, and
+  the latest arrival moved by more than 0.05 ns at the slow and typical
+  corners, and the latest `clk` arrival at the fast corner. The SoC must
+  rebalance both clock pins by these amounts, in ns:
+
+  =======  ===========  ===========  ===========  ===========
+  Corner   `clk` mean   `clk`        `aclk`       `aclk`
+                        latest       mean         latest
+  =======  ===========  ===========  ===========  ===========
+  slow     +0.128       +0.138       +0.086       +0.076
+  typical  +0.076       +0.081       +0.053       (+0.041)
+  fast     (+0.042)     +0.057       (+0.025)     (+0.019)
+  =======  ===========  ===========  ===========  ===========
+
+  Moves of 0.05 ns or less are in brackets. The skew within the block is
+  0.178 ns at the slow corner (0.174 ns in 1.3), and the full table is under
+  Insertion delay.
+* The SRAM clock pins lead the `clk` mean by 0.34 to 0.48 ns at the slow
+  corner, up to 0.20 ns less than in 1.3 (see SRAM clocks). They are not
+  balanced by the SoC.
+* The five flip-flops that releases 1.2 and 1.3 built on spare cells
+  (`status_clear[2]`, `clear_done_taken`, `frame_done_seen`,
+  `clear_early_taken`, `clear_missing_taken`) are now scan flops: four joined
+  the `clk` chains and `status_clear[2]` the `aclk` chain. Each `clk` chain
+  now has 684 flops and the `aclk` chain 242 (see Test), and the shift order
+  of every chain is in the hand-off file ``cutbank_asw.scan_chains``.
+* The ECO stage repairs the inputs' hold with 0.18 ns beyond its margin, so
+  the pixel, disparity ready and AXI4-Lite inputs have +0.30 ns of hold slack
+  or more at the fast corner. The setup slack of the pixel inputs fell to
+  +1.935 ns, and every interface keeps its budget (see Port budgets).
+* The hold between `clk` and `aclk` at the fast corner is +0.205 ns and
+  +0.203 ns, beyond the 0.18 ns tolerance between the pins (see Clocks).
+* The clock trunk carries a rule of double width and spacing on Metal4 and
+  Metal5, and the flip-flops' reset pins take their constant from local tie
+  cells in place of buffer trees.
+* No spare cell is in use. The 585 spares stand in 39 new places (see Spare
+  cells).
 
 Changes in release 1.3
 ----------------------
@@ -217,13 +270,13 @@ The block times the two clocks as one synchronous system with one `clk`
 period for a path between them, so both must come from the same tree, and
 the rising edge of `aclk` at its pin must coincide with a rising edge of
 `clk` at its pin. On the routed layout the worst hold slack of a path between
-the clocks at the fast corner is +0.255 ns from `clk` to `aclk` and
-+0.199 ns from `aclk` to `clk`, after the 0.05 ns hold uncertainty of the
-constraints. The two pins must stay within 0.18 ns of each other at the fast
-corner, as for release 1.0. The ECO stage holds the paths between the clocks
-to that tolerance (CLOCK_PIN_TOLERANCE in the flow's settings), so the
-measured slack keeps 19 ps beyond it. The worst setup slack between the
-clocks is +3.850 ns
+the clocks at the fast corner is +0.205 ns from `clk` to `aclk` and
++0.203 ns from `aclk` to `clk`, after the 0.05 ns hold uncertainty of the
+constraints (``make integration-timing``, run r35). The two pins must stay
+within 0.18 ns of each other at the fast corner, as for release 1.0. The ECO
+stage holds the paths between the clocks to that tolerance
+(CLOCK_PIN_TOLERANCE in the flow's settings), and the measured slack keeps
+23 ps beyond it. The worst setup slack between the clocks is +3.652 ns
 (`aclk` to `clk`) at the slow corner. Both clocks were timed with 0.25 ns of
 setup and 0.05 ns of hold uncertainty, which must cover the jitter at the
 pins.
@@ -232,23 +285,20 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The insertion delay is the arrival of the rising edge at the register clock
-pins, counted from the clock pin. It was measured on the final layout of run
-r19, in one timing session per corner with that corner's libraries and SPEF,
-with propagated clocks and the 5% late derate of the constraints. The SRAM
-clock pins are left out, and all figures are in ns. At the slow corner the
-latest arrivals agree with the project's clock check on the same layout
-(1.748 ns for `clk`, 1.731 ns for `aclk`). The check gives the skew as
-0.173 ns against the session's 0.174 ns, because it runs in the router's
-timer, whose arrivals differ from the session's by a fraction of a
-picosecond.
+pins, counted from the clock pin. It is measured on the hand-off netlist,
+SPEFs and functional constraints by ``make integration-timing``, in one
+timing session per corner with that corner's libraries, with propagated
+clocks and the 5% late derate of the constraints (run r35). The SRAM clock
+pins are left out, and all figures are in ns. Release 1.3's figures, from
+run r19's layout, are in brackets.
 
-=======  =========  ===========  =========  ===========  ==========
-Corner   clk mean   clk latest   aclk mean  aclk latest  skew, both
-=======  =========  ===========  =========  ===========  ==========
-slow     1.660      1.748        1.702      1.731        0.174
-typical  1.047      1.092        1.066      1.086        0.098
-fast     0.690      0.719        0.721      0.736        0.084
-=======  =========  ===========  =========  ===========  ==========
+=======  ===============  ===============  ===============  ===============  ===============
+Corner   clk mean         clk latest       aclk mean        aclk latest      skew, both
+=======  ===============  ===============  ===============  ===============  ===============
+slow     1.788 (1.660)    1.886 (1.748)    1.788 (1.702)    1.807 (1.731)    0.178 (0.174)
+typical  1.123 (1.047)    1.173 (1.092)    1.119 (1.066)    1.127 (1.086)    0.109 (0.098)
+fast     0.732 (0.690)    0.776 (0.719)    0.746 (0.721)    0.755 (0.736)    0.091 (0.084)
+=======  ===============  ===============  ===============  ===============  ===============
 
 The port budgets count from the clock edge at a register of the block nearest
 the mean arrival, not from the clock pin. The SoC's tree therefore drives the
@@ -271,12 +321,12 @@ plan was about 0.5 ns at the slow corner.
 =======================  ======  =======  ======
 SRAM clock pin           slow    typical  fast
 =======================  ======  =======  ======
-u_lb_ref.u_hi, A_CLK     0.481   0.303    0.197
-u_lb_ref.u_lo, A_CLK     0.543   0.349    0.230
-u_lb_tgt.u_hi, A_CLK     0.481   0.303    0.197
-u_lb_tgt.u_lo, A_CLK     0.536   0.344    0.225
-u_winner, A_CLK          0.539   0.344    0.225
-u_winner, B_CLK          0.541   0.346    0.227
+u_lb_ref.u_hi, A_CLK     0.410   0.265    0.178
+u_lb_ref.u_lo, A_CLK     0.410   0.257    0.168
+u_lb_tgt.u_hi, A_CLK     0.480   0.302    0.195
+u_lb_tgt.u_lo, A_CLK     0.341   0.228    0.164
+u_winner, A_CLK          0.434   0.280    0.188
+u_winner, B_CLK          0.434   0.280    0.188
 =======================  ======  =======  ======
 
 Port budgets
@@ -293,28 +343,25 @@ are modelled as driven by `sg13g2_buf_2` (bus inputs) or `sg13g2_buf_4`
 (clocks, resets and scan), and every output as loaded by 0.015 pF.
 
 The Max and Min columns are the budgets. The Setup and Hold columns are the
-worst slacks measured on the final layout of run r19 with the SPEF of each
-corner, setup at the slow corner and hold at the fast corner. All are in ns.
-Measured the same way on the layout of release 1.2 (run r24), every figure
-lies within 4 ps of the table; the disparity ready input's hold reads
-+0.218 ns. On the layout of release 1.3 (run r28) every figure lies within
-6 ps of the table: the AXI4-Lite inputs read +2.636 ns of setup, and their
-worst path is still on the write channel. The read address inputs lost
-0.93 ns of setup slack against release 1.2 through REVISION's decode, and
-still have more than the write channel.
+worst slacks measured on the final layout of release 1.4 with the SPEF of
+each corner, setup at the slow corner and hold at the fast corner (``make
+integration-timing``, run r35), with release 1.3's figures in brackets (run
+r19's layout, within 6 ps of run r28's). All are in ns. The inputs' hold
+rose and the pixel inputs' setup fell because the ECO stage repairs the
+inputs' hold with 0.18 ns beyond its margin (Changes in release 1.4).
 
-================  ================================  ===  =====  ====  ===  ======  ======
-Interface         Ports                             Dir  Clock  Max   Min  Setup   Hold
-================  ================================  ===  =====  ====  ===  ======  ======
-pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +2.399  +0.134
+================  ================================  ===  =====  ====  ===  ===============  ===============
+Interface         Ports                             Dir  Clock  Max   Min  Setup            Hold
+================  ================================  ===  =====  ====  ===  ===============  ===============
+pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +1.935 (+2.399)  +0.338 (+0.134)
                   pix_in_data
-pixel input       pix_in_ready                      out  clk    3.3   0    +3.936  +0.219
-disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.014  +0.215
+pixel input       pix_in_ready                      out  clk    3.3   0    +3.903 (+3.936)  +0.217 (+0.219)
+disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.445 (+2.014)  +0.215 (+0.215)
                   disp_out_eol, disp_out_data
-disparity output  disp_out_ready                    in   clk    3.75  0    +1.536  +0.214
-AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.642  +0.130
-AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.261  +0.148
-================  ================================  ===  =====  ====  ===  ======  ======
+disparity output  disp_out_ready                    in   clk    3.75  0    +1.709 (+1.536)  +0.354 (+0.214)
+AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.715 (+2.636)  +0.302 (+0.130)
+AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.236 (+7.261)  +0.159 (+0.148)
+================  ================================  ===  =====  ====  ===  ===============  ===============
 
 `rst_n` and `aresetn` have no port budget. The constraints bound the path
 from each pin to the first flop of its synchronizer at 4.0 ns within the block
@@ -519,21 +566,25 @@ estimated.
 Test
 ----
 
-Scan has eight chains, each on the flops of one clock, 5,025 flops in all.
-The lengths are those of the scan chain report of run r19, and the same
-lengths were traced on its final netlist.
+Scan has eight chains, each on the flops of one clock, 5,030 flops in all.
+The lengths are those of the scan chain report of run r34, the own scan
+check shifted all eight intact on its final netlist, and ``make handoff``
+writes the shift order of every chain, traced in the final netlist, to
+``cutbank_asw.scan_chains``. Position 0 of a chain is the flop next to its
+scan input, so the bit shifted in first ends in the last position. Chains 0
+and 2 each pass two pairs of inverters, which leave the data unchanged.
 
 =====  =====  ==========  ===========  ======
 Chain  Clock  Input       Output       Length
 =====  =====  ==========  ===========  ======
-0      clk    scan_in[0]  scan_out[0]  683
-1      clk    scan_in[1]  scan_out[1]  683
+0      clk    scan_in[0]  scan_out[0]  684
+1      clk    scan_in[1]  scan_out[1]  684
 2      clk    scan_in[2]  scan_out[2]  684
-3      clk    scan_in[3]  scan_out[3]  683
+3      clk    scan_in[3]  scan_out[3]  684
 4      clk    scan_in[4]  scan_out[4]  684
-5      clk    scan_in[5]  scan_out[5]  683
+5      clk    scan_in[5]  scan_out[5]  684
 6      clk    scan_in[6]  scan_out[6]  684
-7      aclk   scan_in[7]  scan_out[7]  241
+7      aclk   scan_in[7]  scan_out[7]  242
 =====  =====  ==========  ===========  ======
 
 ==========  =========  ==========  ==============================================
@@ -550,7 +601,7 @@ block's `aclk` pin to the tester clock. `scan_mode` bypasses the reset
 synchronizers, so that `rst_n` and `aresetn` drive their domains directly.
 `scan_en` opens every clock gate and holds the SRAMs disabled. The longest
 chain takes 684 shift cycles, 27.4 us at 25 MHz. Shift is timed as a mode of
-its own (hold +0.120 ns at the fast corner in the sign-off of run r19).
+its own (hold +0.120 ns at the fast corner in the sign-off of run r34).
 Capture is not a timing mode of its own and was not timed separately.
 
 Spare cells
@@ -599,24 +650,24 @@ spare flip-flop    D, CLK and RESET_B tied low, so Q is held at 0 and the flop i
                    on no clock tree and no scan chain
 =================  ==============================================================
 
-The groups' lower left corners on the final layout of run r19 are:
+The groups' lower left corners on the final layout of run r34 are:
 
 ===========  ==================  ===========  ==================  ===========  ==================
 Group        Origin (um)         Group        Origin (um)         Group        Origin (um)
 ===========  ==================  ===========  ==================  ===========  ==================
-spare_0_0    1,228.80, 34.02     spare_2_1    238.08, 464.94      spare_3_5    1,049.76, 616.14
-spare_0_1    1,374.72, 34.02     spare_2_2    446.88, 464.94      spare_3_6    1,145.76, 616.14
-spare_0_2    1,550.88, 34.02     spare_2_3    626.88, 464.94      spare_3_7    1,364.16, 616.14
-spare_1_0    110.40, 309.96      spare_2_4    913.92, 464.94      spare_3_8    1,471.68, 616.14
-spare_1_1    222.72, 313.74      spare_2_5    997.92, 464.94      spare_4_0    80.16, 763.56
-spare_1_2    446.88, 313.74      spare_2_6    1,180.80, 464.94    spare_4_1    271.20, 759.78
-spare_1_3    671.52, 313.74      spare_2_7    1,436.64, 464.94    spare_4_2    482.40, 763.56
-spare_1_4    777.60, 313.74      spare_2_8    1,499.52, 464.94    spare_4_3    530.40, 763.56
-spare_1_5    997.44, 313.74      spare_3_0    174.24, 608.58      spare_4_4    779.04, 763.56
-spare_1_6    1,102.08, 313.74    spare_3_1    263.52, 616.14      spare_4_5    1,047.84, 763.56
-spare_1_7    1,397.28, 313.74    spare_3_2    488.64, 616.14      spare_4_6    1,197.12, 763.56
-spare_1_8    1,547.52, 313.74    spare_3_3    552.48, 616.14      spare_4_7    1,284.00, 763.56
-spare_2_0    80.16, 464.94       spare_3_4    893.28, 623.70      spare_4_8    1,509.60, 763.56
+spare_0_0    1,217.76, 34.02     spare_2_1    196.80, 468.72      spare_3_5    938.88, 616.14
+spare_0_1    1,374.72, 34.02     spare_2_2    446.88, 464.94      spare_3_6    1,180.80, 616.14
+spare_0_2    1,550.88, 34.02     spare_2_3    542.40, 464.94      spare_3_7    1,364.16, 616.14
+spare_1_0    179.04, 309.96      spare_2_4    809.28, 472.50      spare_3_8    1,447.68, 616.14
+spare_1_1    273.60, 313.74      spare_2_5    997.44, 464.94      spare_4_0    66.24, 763.56
+spare_1_2    411.84, 313.74      spare_2_6    1,180.80, 464.94    spare_4_1    274.56, 763.56
+spare_1_3    684.96, 313.74      spare_2_7    1,313.76, 464.94    spare_4_2    523.68, 763.56
+spare_1_4    762.24, 317.52      spare_2_8    1,499.04, 464.94    spare_4_3    671.52, 767.34
+spare_1_5    1,007.04, 313.74    spare_3_0    105.60, 616.14      spare_4_4    814.08, 767.34
+spare_1_6    1,227.36, 317.52    spare_3_1    263.52, 616.14      spare_4_5    997.44, 763.56
+spare_1_7    1,379.52, 313.74    spare_3_2    446.88, 616.14      spare_4_6    1,164.48, 763.56
+spare_1_8    1,527.36, 313.74    spare_3_3    632.64, 612.36      spare_4_7    1,323.36, 763.56
+spare_2_0    77.28, 464.94       spare_3_4    814.08, 616.14      spare_4_8    1,547.52, 767.34
 ===========  ==================  ===========  ==================  ===========  ==================
 
 A metal-only change can use any gate of a group, and its tie cells as a
@@ -629,93 +680,21 @@ fanout limit, so the flop needs a leaf with room or a spare buffer as a leaf of
 its own. Its reset pin goes to the reset of that clock domain, or high through
 a spare inverter.
 
-Release 1.2 uses 15 spares, and release 1.3 26 more, which leaves 544 for
-the next change. The remaining inputs of a used group stay tied low.
-
-==================  ========================================  ====
-Spare in use        Role                                      Left
-==================  ========================================  ====
-spare_1_5_dfrbpq_0  `status_clear[2]` (1.2), clock            34
-                    ``clknet_leaf_5_aclk``
-spare_2_4_dfrbpq_0  `clear_done_taken` (1.2), clock
-                    ``clknet_leaf_27_clk``
-spare_2_5_dfrbpq_0  `frame_done_seen` (1.2), clock
-                    ``clknet_leaf_27_clk``
-spare_3_4_dfrbpq_0  `clear_early_taken` (1.3), clock
-                    ``clknet_leaf_34_clk``
-spare_1_4_dfrbpq_0  `clear_missing_taken` (1.3), clock
-                    ``clknet_leaf_23_clk``
-spare_1_5_and2_0,   AND2 gates (1.2)                          32
-spare_1_6_and2_0,
-spare_2_5_and2_0
-spare_1_4_and2_0,   AND2 gates (1.3)
-spare_2_4_and2_0,
-spare_0_0_and2_0,
-spare_3_4_and2_0
-spare_3_5_nor2_0,   NOR2 gates (1.2)                          70
-spare_3_6_nor2_1,
-spare_1_6_nor2_0
-spare_2_4_nor2_0,   NOR2 gates (1.3)
-spare_2_4_nor2_1,
-spare_1_4_nor2_0,
-spare_1_4_nor2_1,
-spare_2_5_nor2_0
-spare_0_0_nand2_0,  NAND2 gates (1.2)                         70
-spare_2_5_nand2_1
-spare_0_0_nand2_1   REVISION's decode of 0x30, low when
-                    addressed (1.3)
-spare_1_6_nand2_1,  REVISION bits 0, 1 and 4 (1.3), each
-spare_1_5_nand2_1,  with the inverter on its released read
-spare_1_6_nand2_0   data
-spare_2_4_nand2_1,  NAND2 gates (1.3)
-spare_1_4_nand2_1
-spare_1_6_or2_0     OR2 gate (1.2)                            37
-spare_2_4_or2_0     OR2 gate (1.3)
-spare_2_5_inv_0     inverter (1.2)                            72
-spare_1_6_inv_0,    inverters of REVISION's bits (1.3)
-spare_1_5_inv_1,
-spare_1_6_inv_1
-spare_2_4_inv_1,    inverters (1.3)
-spare_1_4_inv_1
-spare_2_4_buf_0,    buffers for hold in front of              73
-spare_2_4_buf_1     `clear_done_taken` (1.2)
-spare_3_4_buf_1     buffer for hold in front of
-                    `clear_early_taken` (1.3)
-spare_1_4_buf_0,    buffers for hold in front of
-spare_1_4_buf_1     `clear_missing_taken` (1.3)
-(none)              MUX2                                      39
-==================  ========================================  ====
-
-``clknet_leaf_27_clk`` drives eight sinks, the library's fanout limit, and
-takes no further flip-flop; ``clknet_leaf_34_clk`` and
-``clknet_leaf_23_clk`` drive six and five. Each used flip-flop's reset pin is
-on the reset tie tree of the design's flip-flops. The `aclk` flip-flop sits
-at the end of 128 um of clock wire and ``clear_missing_taken`` at the end of
-138 um. ``flow/eco_metal.tcl`` writes the assignment of every change to
-``eco_assignment.rpt`` in the ECO's reports, and the list of every spare in
-use to ``eco_spares_in_use.txt``, which the next change reads.
-
-REVISION's value is changed with these cells alone: its bit k that reads 1
-is cleared by moving pin A of that bit's NAND gate above from
-``eco13__02_`` to a high tie net (a net of the flip-flops' reset tie tree,
-or a spare inverter on a group's tie-low net), and a bit that reads 0 is set by a free
-inverter and NAND2 between the bit's read data and its read data register,
-with the NAND's other input on ``eco13__02_`` (interface document, section
-Revision).
+No spare is in use in release 1.4. The 41 spares that releases 1.2 and 1.3
+wired up on release 1.1's layout are described in the release history, and
+the logic that they built is part of the RTL now. REVISION's value is changed
+with its own tie cells and no spare gate: each bit's read logic is moved to
+a tie net of the other value (interface document, section Revision), which
+run r37 tried on this layout for 0x15.
 
 The project's checks treat the spares as follows:
 
 * The gating check leaves out spare flip-flops whose clock pin is driven by a
-  tie cell and prints how many it left out (39). Its figure is 95.14%, and
-  94.41% with the spares counted. A spare flop that a change has clocked
-  counts again: in release 1.2 it leaves out 36 and counts the three clocked
-  ones as ungated (95.09%), and in release 1.3 it leaves out 34 and counts
-  five (95.05%).
-* The spares are placed after the clock tree, which is release 1.0's with its
-  5,031 sinks (5,025 flops and six SRAM clock pins), 4,784 registers on `clk`
-  and 241 on `aclk`. The clock check leaves out spare flops without a clock
-  and prints their count (39).
-* Sign-off's structure check passed in run r19 with the open outputs of the
+  tie cell and prints how many it left out (39).
+* The clock check leaves out spare flops without a clock and prints their
+  count (39). The tree has 5,036 sinks: 4,788 flops on `clk`, 242 on `aclk`
+  and six SRAM clock pins.
+* Sign-off's structure check passed in run r34 with the open outputs of the
   spares.
 * The hand-off constraint check times each mode at the slow and fast corners,
   and every session warns of 39 unclocked register pins. The check accepts

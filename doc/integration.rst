@@ -482,50 +482,53 @@ Power at three loads
 --------------------
 
 The figures are those of the project's power check on the final layout of
-release 1.3 (run r28) at the typical corner (1.20 V, 25 C). Its activity
-comes from gate-level runs of the routed netlist with the patched
-testbench's fullload, halfload and idle tests, and its parasitics from the
-final SPEF. Full load is one row in every 8,000-cycle line time, half load
-one row in alternate line times, and idle has the clocks running and no
-frames. Release 1.2's figures (run r24) were lower by 0.010, 0.009 and
-0.009 mW at full load, half load and idle, and release 1.1's (run r19) by
-0.022, 0.021 and 0.021 mW.
+release 1.4 (run r34) at the typical corner (1.20 V, 25 C). Its activity
+comes from gate-level runs of the routed netlist with the testbench's
+fullload, halfload and idle tests, and its parasitics from the final SPEF.
+Full load is one row in every 8,000-cycle line time, half load one row in
+alternate line times, and idle has the clocks running and no frames.
+Release 1.3's figures (run r28) are in brackets.
 
 =====  ===================  ==========  ==========  ==============  ==========
 Load   Standard cells (mW)  SRAMs (mW)  Total (mW)  Standard cells  Total, of
                                                     of full load    full load
 =====  ===================  ==========  ==========  ==============  ==========
-full   20.968               10.006      30.974      100%            100%
-half   12.205               3.189       15.394      58.2%           49.7%
-idle   2.097                0.001       2.098       10.0%           6.8%
+full   21.159 (20.968)      10.006      31.165      100%            100%
+half   12.393 (12.205)      3.189       15.582      58.6% (58.2%)   50.0%
+idle   2.276 (2.097)        0.001       2.277       10.8% (10.0%)   7.3%
 =====  ===================  ==========  ==========  ==============  ==========
 
 The standard-cell power divides into groups as follows, in mW. The clock tree
 is every buffer that drives a clock net, the hold and delay cells are the
-repair's hold buffers and every delay cell, and the spare cells are the 41
-spares that releases 1.2 and 1.3 use (five of them clocked flip-flops) and
-the unused ones, which draw leakage only.
+repair's hold buffers and every delay cell, and the spare cells, none of
+which is in use, draw leakage only.
 
-====================  ======  ======  ======  ========
-Group                 Full    Half    Idle    Workload
-====================  ======  ======  ======  ========
-clock tree buffers    6.792   4.331   1.260   8.745
-clock gates           0.541   0.350   0.111   0.747
-flip-flops            10.540  5.948   0.710   14.057
-hold and delay cells  0.023   0.013   0.000   0.031
-spare cells           0.012   0.012   0.012   0.012
-other logic           3.061   1.552   0.003   4.241
-standard cells        20.968  12.205  2.097   27.833
-SRAMs                 10.006  3.189   0.001   17.503
-====================  ======  ======  ======  ========
+====================  ===============  ======  ======  ========
+Group                 Full             Half    Idle    Workload
+====================  ===============  ======  ======  ========
+clock tree buffers    6.965 (6.792)    4.507   1.439   8.918
+clock gates           0.565 (0.541)    0.363   0.111   0.780
+flip-flops            10.547 (10.540)  5.960   0.722   14.059
+hold and delay cells  0.024 (0.023)    0.013   0.000   0.033
+spare cells           0.000 (0.012)    0.000   0.000   0.000
+other logic           3.058 (3.061)    1.550   0.003   4.238
+standard cells        21.159 (20.968)  12.393  2.276   28.027
+SRAMs                 10.006 (10.006)  3.189   0.001   17.503
+====================  ===============  ======  ======  ========
+
+The clock tree draws 0.173 mW more at full load than in release 1.3, and
+0.179 mW more at idle, where the tree up to the clock gates and the ungated
+flops toggles alone. The trunk rule accounts for about 0.015 mW of it; the
+rest lies in the sizes that the tree builder chose for the respin's
+placement (run r33).
 
 The workload column is the testbench's workload run, the one that the sign-off
 command times, through the same power check. It sends a 16-row frame with the
 input saturated, so rows follow back to back (16 rows in 119,898 cycles
-against 12 in 119,482 at full load), and its standard-cell power is 1.33 times
-the full load's, exactly the ratio of rows per cycle, with the same energy per
-row. The sign-off command's own figure for the same run is 51.66 mW (51.64 mW
-for release 1.2 and 51.62 mW for release 1.1). It is higher because its power
+against 12 in 119,482 at full load), and its standard-cell power is 1.32 times
+the full load's, near the ratio of rows per cycle (1.33), with about the same
+energy per row. The sign-off command's own figure for the same run is 51.81 mW (51.66 mW
+for release 1.3). It is higher because its power
 engine weights the flip-flops' internal power differently: a pin's
 internal-power table without a condition counts there in full beside the
 tables of the states, where the project's check uses it only for the states

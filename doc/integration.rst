@@ -518,8 +518,8 @@ SRAMs                 10.006 (10.006)  3.189   0.001   17.503
 
 The clock tree draws 0.173 mW more at full load than in release 1.3, and
 0.179 mW more at idle, where the tree up to the clock gates and the ungated
-flops toggles alone. The trunk rule accounts for about 0.015 mW of it; the
-rest lies in the sizes that the tree builder chose for the respin's
+flops toggles alone. The trunk rule accounts for 0.025 mW of it (run r34);
+the rest lies in the sizes that the tree builder chose for the respin's
 placement (run r33).
 
 The workload column is the testbench's workload run, the one that the sign-off

@@ -7,10 +7,12 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of release 1.1 (rows
-cutbank_asw, run r19, written again unchanged by run r23), of release 1.2
-(rows cutbank_asw-eco, run r24) and of release 1.3 (rows cutbank_asw-eco13,
-run r28) as the sign-off command wrote them with its --record option.
+the run's name. `signoff.csv` holds the figures of release 1.4 (rows
+cutbank_asw, run r34), of release 1.2 (rows cutbank_asw-eco, run r24), of
+release 1.3 (rows cutbank_asw-eco13, run r28) and of the REVISION 0x15 trial
+(rows cutbank_asw-rev15, run r37) as the sign-off command wrote them with
+its --record option. Release 1.1's rows (run r19) stand at its release
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +325,39 @@ run r28) as the sign-off command wrote them with its --record option.
      - n/a
      - n/a
      - n/a
+   * - r33
+     - 5fd155f clean checkout; ebff31c development build
+     - first clean respin: SIGNOFF PASS, but 206 pins moved and idle at 11.4%; release 1.0's pins and the inputs' hold margin judged
+     - +1.277
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - cells 599,813
+   * - r34
+     - 9e20c70, clean checkout
+     - make signoff SIGNOFF_ARGS=--record, SIGNOFF PASS, 30 checks, every own check passed; tie and trunk reports passed
+     - +1.292
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - cells 602,254
+   * - r35
+     - 9e20c70 (tie-report-bad at ff647d9), layout of r34
+     - make check-handoff integration-timing tie-report trunk-report scan-order-bad and bad cases, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r36
+     - ff647d9, layout of r34
+     - signoff --release on release 1.4, SIGNOFF PASS, 31 checks
+     - +1.292
+     - 0
+     - +0.117
+     - 0
+     - 0 (extra rules left out)
+     - cells 602,254

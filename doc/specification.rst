@@ -394,9 +394,11 @@ Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5
 horizontal straps, which also cross the SRAMs' Metal4 supply pins, and
 TopMetal1 vertical straps, whose shapes are the block's supply pins. TopMetal2
 stays empty for the SoC. The clock trunk runs on Metal4 and Metal5 from the
-south channel to the centre. It was planned with a double-width,
-double-spacing rule, which the layouts of releases 1.0 and 1.1 do not carry
-(the tree stage gives the rule its layers as one range, which is not taken).
+south channel to the centre, with a double-width, double-spacing rule on
+both layers. The layouts of releases 1.0 to 1.3 do not carry it, because the
+tree stage gave the rule its layers as one range, which is not taken; release
+1.4 names each layer. The pins were placed by edge for release 1.0, and a
+later layout takes each pin's layer and shape from release 1.0's abstract.
 
 The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
 of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the

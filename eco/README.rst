@@ -1,43 +1,35 @@
-Release 1.2 change
+Metal-only changes
 ==================
 
-Release 1.2 is release 1.1 with STATUS bit 4, `frame_done`, added in metal
-only. The RTL and the testbench under ``rtl/`` and ``tb/`` build release 1.1
-and stay as they are. The change is kept here as patches, which ``make
-eco-src`` applies with ``patch -p1`` to copies under ``build/eco/src``. The
-design file ``design.json`` names those copies, and the sign-off
-configuration ``signoff/cutbank_asw_eco.toml`` reads it.
+These rules make a metal-only change on the final layout of this build. They
+made releases 1.2 and 1.3 on release 1.1's layout, and those releases are
+rebuilt from their own commits (release history). Here they serve the next
+change on release 1.4's layout.
 
-=====================  ======================================================
-File                   Content
-=====================  ======================================================
-``rtl.patch``          the `frame_done` register, the clear that acts on the
-                       first of its two `clk` cycles, and the wider status
-                       buses (``asw_pix_in``, ``asw_regs``, ``cutbank_asw``)
-``tb_model.patch``     the bench's model of `frame_done`, kept from what the
-                       bench sees at the ports
-``tb.patch``           bit 4 compared on every STATUS read, and the new tests
-                       inside the runs `regs`, `core_reset`, `axi_reset` and
-                       `backpressure`
-``design.json``        the design file of release 1.2: the patched copies and
-                       the same twelve bench runs
-``eco.mk``             patched copies, their synthesis, and the hand-off,
-                       sign-off and own checks of the ECO layout
-``layout.mk``          the metal-only ECO stage and its bad case
-=====================  ======================================================
+A change lives in a folder of its own with patches of ``rtl/`` and ``tb/``,
+a design file that names the patched copies under the build folder, a
+sign-off configuration with [frozen] from the final layout, and a make
+include that runs these rules with its own ``ECO_NAME``, ``ECO_DIR``,
+``ECO_PATCHES`` and ``ECO_CONFIG``. ``eco_revision/`` is such a folder.
 
-Each patch begins with a header that says what it changes and why. The
-interface document specifies the bit (Status, Requests on one resource,
-Resets), and the design review lists its findings F1 to F6.
+==============  ==============================================================
+File            Content
+==============  ==============================================================
+``eco.mk``      patched copies of the RTL and testbench, their bench and
+                synthesis, and the hand-off, sign-off and own checks of the
+                changed layout
+``layout.mk``   the spare-cell ECO stage, its final stage and GDS, and its bad
+                case
+==============  ==============================================================
 
-The ECO stage (``make eco-layout``) starts from release 1.1's final database
-as ``make`` rebuilds it. ``scripts/eco_patch.py`` takes the cones of the
-patched registers from the synthesis of the patched RTL, synthesis maps them
-onto the spare functions, and ``flow/eco_metal.tcl`` wires them to spare
-cells and routes the touched nets. Run r22 records the patch, the spares
-used and the timing of the patched paths.
+The spare-cell stage (``make eco-layout`` in the change's sub-make) starts
+from ``build/flow/6_final.odb``. ``scripts/eco_patch.py`` takes the cones of
+the changed registers from the synthesis of the patched RTL, synthesis maps
+them onto the spare functions, and ``flow/eco_metal.tcl`` wires them to the
+nearest free spares, repairs hold with spare buffers and routes only the
+touched nets. Runs r22 and r27 record the two changes made this way.
 
-The order from a clean checkout is ``make signoff`` (release 1.1), then
-``make eco-layout eco-signoff`` and ``make eco-check-handoff``. The release
-1.2 targets need ``BUILD_DIR`` to be ``build``, since the design file names
-the copies there.
+A change of REVISION alone needs no spare gate. Its tie stage
+(``flow/eco_revision.tcl``) moves the read logic of each changed bit to a tie
+net of the other value, and its final stage and GDS are those of
+``layout.mk`` (run r37).

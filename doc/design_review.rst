@@ -13,7 +13,8 @@ the testbench's own document. Findings F1 to F6 concern STATUS bit 4,
 `frame_done`, added in release 1.2 by a metal-only change. Release 1.3, the
 second metal-only change, corrects F6 and adds REVISION (F7 to F12). Both
 changes were made as patches at the time, and their tests now stand in the
-one testbench in ``tb/`` that release 1.4 folds them into. Findings P1 to P9
+one testbench in ``tb/`` that release 1.4 folds them into. The make targets
+that rows F1 to F12 name are those of release 1.3's commit (84c80f2). Findings P1 to P9
 are the risks of the release 1.4 respin.
 
 .. list-table::

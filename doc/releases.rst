@@ -7,14 +7,17 @@ at 120 MHz with five SRAMs and two disparity lanes, and its settings come
 over AXI4-Lite. Release 1.0 is the first signed-off layout. Release 1.1 is a
 new layout of the same RTL and constraints, with 585 spare cells in 39
 groups for later metal-only changes. Releases 1.2 and 1.3 are such changes,
-each made on the final layout of the release before it. The outline, the
-pins, the supply straps and the port budgets of every release are those of
+each made on the final layout of the release before it. Release 1.4 is a
+new layout of release 1.3's function from one RTL. The outline, the pins,
+the supply straps and the port budgets of every release are those of
 release 1.0, and software tells the releases apart as the integration notes
-describe (section Changes in release 1.3).
+describe (sections Changes in release 1.3 and 1.4).
 
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
+1.4      (r36)    9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
+                                          from one RTL, REVISION 0x14
 1.3      84c80f2  73c4628     2026-12-22  clear of STATUS bits 2 and 3 on the     r27 to r30
                                           first cycle only, register REVISION,
                                           metal only
@@ -33,7 +36,8 @@ Rebuilding a release
 --------------------
 
 Releases 1.0 to 1.3 are rebuilt from their own commits, not from main. Later
-commits change the RTL and the testbench, so main does not reproduce them. A
+commits change the RTL, the testbench and the flow, so main does not
+reproduce them. Release 1.4 is built from main at its release commit. A
 rebuild starts from a clean clone checked out at the release commit::
 
     git clone <repository> cutbank_asw
@@ -49,8 +53,9 @@ it, and a rebuild that is only compared with a release leaves it out.
 Which tool runs each step is given in the tools document (Tools).
 
 The abstract and timing views of each release are kept in their own folder,
-``views/release_1.0`` to ``views/release_1.3``. The views of release 1.3
-are those that the top-level ``views`` folder holds at commit 84c80f2. In
+``views/release_1.0`` to ``views/release_1.3``, and release 1.4's in the
+top-level ``views`` folder. The views of release 1.3 are those that the
+top-level ``views`` folder holds at commit 84c80f2. In
 each release commit the top-level ``views`` folder holds the views of that
 release, and the sign-off configuration of the release holds the rebuilt
 views to them. The LEF abstract is the same file in releases 1.1, 1.2 and
@@ -76,6 +81,64 @@ cutbank_asw_fast.lib       timing view, 1.32 V, -40 C
 cutbank_asw.func.sdc       functional constraints
 cutbank_asw.shift.sdc      scan shift constraints
 =========================  ====================================================
+
+Release 1.4
+-----------
+
+Release 1.4 is the commit that records its release run (run r36), and its
+layout and views were built from commit 9e20c70. The commits between them
+changed documents, recorded figures, a bad case of the tie report and the
+metal-only trial of REVISION 0x15. Release 1.4 is a new layout of release
+1.3's function, made from one RTL and one testbench in which the patches of
+releases 1.2 and 1.3 are written out by hand, with REVISION reading 0x14.
+The outline, pins, supply straps and port budgets are release 1.0's, and the
+pins are read from release 1.0's abstract.
+
+* ``rtl/`` is proved equal to release 1.3's RTL, taken from commit 84c80f2,
+  with REVISION's value set to 0x13 by one substitution (``make
+  fold-equiv``, run r32). Each REVISION bit comes from a tie cell of its own
+  behind the wrapper ``asw_revision``.
+* ``tb/`` is release 1.3's patched testbench, with the expected release
+  number alone in ``tb/asw_release_pkg.sv``.
+* Every flip-flop is a scan flop on one of the eight chains, the five of
+  releases 1.2 and 1.3 included: seven chains of 684 on `clk`, one of 242 on
+  `aclk`.
+* The clock trunk carries its double-width, double-spacing rule on Metal4
+  and Metal5, 32 nets through routing, and the flip-flops' reset pins take
+  their constant from 1,083 local tie cells in place of 1,043 buffers and
+  inverters.
+* The ECO stage gives the inputs 0.18 ns of hold beyond its margin, so that
+  no input's hold requirement rises beyond release 1.0's slack of its
+  interface (run r33).
+* 585 spare cells stand in 39 new places, none in use.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r31     development build of the respin, sign-off's slack, electrical and
+        clock checks
+r32     folded testbench: bench, coverage and mutants on the folded RTL,
+        its bad copies, and the proof against release 1.3's RTL
+r33     first clean build of the respin (5fd155f): SIGNOFF PASS, but pins
+        moved and idle power at 11.4%; release 1.0's pins and the inputs'
+        hold margin judged in a development build
+r34     clean checkout of commit 9e20c70, ``make signoff
+        SIGNOFF_ARGS=--record``, SIGNOFF PASS, 30 checks, every project
+        check passed, figures recorded; tie cells and trunk rule measured
+r35     same checkout, ``make check-handoff``, ``integration-timing``, the
+        scan order and the measurements with their bad cases, all passing
+r36     release run of the sign-off command
+r37     metal-only trial of REVISION 0x15 on the routed layout, signed off
+        in full with its own configuration, not released
+======  ====================================================================
+
+Release 1.4 is rebuilt from its commit as follows, with the release run last::
+
+    make signoff SIGNOFF_ARGS=--record
+    make handoff
+    make check-handoff integration-timing integration-timing-bad
+    make tie-report tie-report-bad trunk-report trunk-report-bad scan-order-bad
+    signoff run signoff/cutbank_asw.toml --release
 
 Release 1.3
 -----------
@@ -390,6 +453,9 @@ skew, sign-off (ns)                       0.160        0.160        0.160
 flops behind clock gates                  95.14%       95.09%       95.05%
 utilization, routed                       59.71%       59.71%       59.71%
 ========================================  ===========  ===========  ===========
+
+Release 1.3 against release 1.4 is given in run r34 (section Against
+release 1.3).
 
 Every figure of releases 1.2 and 1.3 stays within 1% of its limit of the
 release before it. The gating share counts the spare flip-flops in use

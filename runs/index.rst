@@ -361,3 +361,12 @@ commit.
      - 0
      - 0 (extra rules left out)
      - cells 602,254
+   * - r37
+     - 745896c, layout of r34
+     - metal-only trial of REVISION 0x15 (tie stage), full sign-off of its own configuration, SIGNOFF PASS, 30 checks, frozen 0 cells changed
+     - +1.292
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - cells 602,254

@@ -41,3 +41,17 @@ cutbank_asw-eco13,setup_slack_ns,1.32784
 cutbank_asw-eco13,synth_cells,28598
 cutbank_asw-eco13,timed_endpoints,21045
 cutbank_asw-eco13,wire_length_um,1.53801e+06
+cutbank_asw-rev15,bench_cycles_per_row,7224
+cutbank_asw-rev15,cell_area_um2,602254
+cutbank_asw-rev15,core_area_um2,1.80328e+06
+cutbank_asw-rev15,die_area_um2,1.8632e+06
+cutbank_asw-rev15,excepted_endpoints,1104
+cutbank_asw-rev15,exceptions,8
+cutbank_asw-rev15,hold_slack_ns,0.117143
+cutbank_asw-rev15,max_delays_ns,20
+cutbank_asw-rev15,period_ns,8.333
+cutbank_asw-rev15,power_mw,51.8106
+cutbank_asw-rev15,setup_slack_ns,1.29157
+cutbank_asw-rev15,synth_cells,28693
+cutbank_asw-rev15,timed_endpoints,21053
+cutbank_asw-rev15,wire_length_um,1.5182e+06

@@ -16,7 +16,7 @@ describe (sections Changes in release 1.3 and 1.4).
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
-1.4      (r36)    9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
+1.4      746bd3e  9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
                                           from one RTL, REVISION 0x14
 1.3      84c80f2  73c4628     2026-12-22  clear of STATUS bits 2 and 3 on the     r27 to r30
                                           first cycle only, register REVISION,
@@ -85,10 +85,11 @@ cutbank_asw.shift.sdc      scan shift constraints
 Release 1.4
 -----------
 
-Release 1.4 is the commit that records its release run (run r36), and its
-layout and views were built from commit 9e20c70. The commits between them
-changed documents, recorded figures, a bad case of the tie report and the
-metal-only trial of REVISION 0x15. Release 1.4 is a new layout of release
+Release 1.4 is commit 746bd3e, and its layout and views were built from
+commit 9e20c70. The commits between them changed documents, recorded
+figures, a bad case of the tie report and the metal-only trial of REVISION
+0x15. CI (``.ci/run`` on a clean clone of 746bd3e with an empty home folder)
+passed 27 of 27 steps in 14.5 minutes. Release 1.4 is a new layout of release
 1.3's function, made from one RTL and one testbench in which the patches of
 releases 1.2 and 1.3 are written out by hand, with REVISION reading 0x14.
 The outline, pins, supply straps and port budgets are release 1.0's, and the

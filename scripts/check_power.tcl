@@ -13,6 +13,11 @@ if {[info exists ::env(CHECK_POWER_SPEF)] && $::env(CHECK_POWER_SPEF) ne ""} {
     puts "parasitics estimated from placement"
 }
 
+# clocks are propagated through the tree, so that the slew at each clock pin sets the internal power of the
+# flip-flops and clock gates as the tree gives it, not as an ideal edge would
+set_propagated_clock [all_clocks]
+puts "clocks propagated"
+
 set failures 0
 
 proc fail {message} {

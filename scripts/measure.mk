@@ -69,3 +69,19 @@ trunk-report-bad: $(FLOW_DIR)/6_final.odb scripts/trunk_report.tcl tests/cases/t
 	  > $(TRUNK_BAD)/missing.txt 2>&1
 	grep -q '^FAIL no layout $(TRUNK_BAD)/missing.odb' $(TRUNK_BAD)/missing.txt
 	@echo "the trunk report refuses the narrowed net, the net without its rule, the net without a wire and the missing layout"
+
+# release 1.4's layout under this commit's power check
+# BASE_BUILD is the build folder of release 1.4's commit after its make signoff, which leaves the routed layout
+# and the activity of every load there
+BASE_BUILD ?=
+BASE_POWER_DIR = $(MEASURE_DIR)/power_base
+
+.PHONY: power-base
+power-base: CHECK_POWER_DEF = $(BASE_BUILD)/flow/6_final.def
+power-base: CHECK_POWER_SPEF = $(BASE_BUILD)/flow/6_final.spef
+power-base: scripts/check_power.tcl
+	@test -n "$(BASE_BUILD)" || { echo "FAIL no BASE_BUILD given"; exit 1; }
+	rm -rf $(BASE_POWER_DIR) && mkdir -p $(BASE_POWER_DIR)
+	$(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),cp $(BASE_BUILD)/checks/power/6_final/$(load).saif \
+	  $(BASE_BUILD)/checks/power/6_final/$(load).log $(BASE_POWER_DIR)/ &&) true
+	$(call power_check,$(BASE_POWER_DIR),$(BASE_POWER_DIR)/check_power.log)

@@ -6,14 +6,20 @@ related_clocks = [["aclk", "clk"]]
 
 # the eco stage times the routed layout before the eco with -D layout=build/flow/5_2_route
 # another build folder is given with -D flow=FOLDER -D layout=FOLDER/6_final
+# the power check's activity comes from the workload run, or from another run of the bench given with
+# -D workload=test=NAME (make power-engine)
 [vars]
 flow = "build/flow"
 layout = "build/flow/6_final"
+workload = "test=workload"
 
 [files]
 synth = "$flow/1_synth.v"
 def = "$layout.def"
 gds = "$flow/6_final.gds"
+
+[power]
+workload = "$workload"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

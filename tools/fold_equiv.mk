@@ -1,8 +1,8 @@
 .PHONY: fold-equiv fold-equiv-bad
 
-# folded rtl against release 1.3
-# Release 1.3's rtl and both of its patches are read from the release commit, not from the work tree.
-FOLD_RELEASE = 84c80f2
+# rtl against release 1.4
+# Release 1.4's rtl and its file list are read from the release commit, not from the work tree.
+FOLD_RELEASE = 746bd3e
 FOLD_THREADS = 4
 FOLD_WALL_S = 540
 FOLD_TIMEOUT_S = 600
@@ -10,19 +10,19 @@ FOLD_TIMEOUT_S = 600
 # the checker refuses paths through links, so every path that it or its inputs take is the real one
 FOLD_DIR = $(BUILD_DIR)/fold_equiv
 FOLD_REAL = $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/fold_equiv
-FOLD_GOLDEN = $(FOLD_REAL)/release_1_3
-FOLD_COPY = $(FOLD_REAL)/folded
-FOLD_GOLDEN_FILES = $(patsubst rtl/%,$(FOLD_GOLDEN)/rtl/%,$(filter-out rtl/asw_revision.sv,$(VERILOG_FILES)))
+FOLD_GOLDEN = $(FOLD_REAL)/release_1_4
+FOLD_COPY = $(FOLD_REAL)/changed
+FOLD_GOLDEN_FILES = $(addprefix $(FOLD_GOLDEN)/,$(shell git show $(FOLD_RELEASE):design.json 2>/dev/null \
+  | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 FOLD_COPY_FILES = $(patsubst rtl/%,$(FOLD_COPY)/rtl/%,$(VERILOG_FILES))
 
 # REVISION set aside
-# the folded side reads 0x13 from a copy of rtl/ changed by this line alone, and the record holds the copy's
-# whole diff. The dot stands for the quote of 8'h14 and is kept by the back-reference.
-FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h14/\1h13/
+# the changed side reads 0x14 from a copy of rtl/ changed by this line alone, and the record holds the copy's
+# whole diff. The dot stands for the quote of 8'h15 and is kept by the back-reference.
+FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h15/\1h14/
 
 # commands, run as written here and copied into the record
-FOLD_ARCHIVE = git archive $(FOLD_RELEASE) rtl eco/rtl.patch eco_1_3/rtl.patch | tar -x -C $(FOLD_GOLDEN)
-FOLD_PATCH = patch -d $(FOLD_GOLDEN) -p1 --forward --batch -s --no-backup-if-mismatch
+FOLD_ARCHIVE = git archive $(FOLD_RELEASE) rtl design.json | tar -x -C $(FOLD_GOLDEN)
 FOLD_REF = gatesyn ref --top $(DESIGN_NAME) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --threads $(FOLD_THREADS) \
   --findings $(FOLD_GOLDEN)/findings.txt -o $(FOLD_GOLDEN)/ref.v $(FOLD_GOLDEN_FILES)
 FOLD_VALUE = sed -e "$(FOLD_VALUE_SED)" rtl/asw_revision.sv > $(FOLD_COPY)/rtl/asw_revision.sv
@@ -30,20 +30,18 @@ fold_synth = THREADS=$(FOLD_THREADS) VERILOG_FILES="$(1)" SYNTH_NETLIST=$(2)/in/
   SYNTH_REPORT=$(2)/synth.rpt gatesyn tools/synth.tcl
 fold_check = cd $(1) && timeout $(FOLD_TIMEOUT_S) eqcheck --config job.yml > check.log 2>&1
 
-# release 1.3 as the reference
+# release 1.4 as the reference
 $(FOLD_GOLDEN)/ref.v: tools/fold_equiv.mk $(SLOW_LIB_FILES)
 	rm -rf $(FOLD_GOLDEN) && mkdir -p $(FOLD_GOLDEN)
 	$(FOLD_ARCHIVE)
-	$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco/rtl.patch
-	$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco_1_3/rtl.patch
-	printf '%s\n' $(filter-out rtl/asw_revision.sv,$(VERILOG_FILES)) | sort | diff - <(cd $(FOLD_GOLDEN) && ls rtl/* | sort)
+	test -n "$(FOLD_GOLDEN_FILES)"
+	ls $(FOLD_GOLDEN_FILES) > /dev/null
 	$(FOLD_REF) > $(FOLD_GOLDEN)/ref.log 2>&1 || { tail -5 $(FOLD_GOLDEN)/ref.log; exit 1; }
-	{ echo "release 1.3: $$(git rev-parse $(FOLD_RELEASE))"; \
+	{ echo "release 1.4: $$(git rev-parse $(FOLD_RELEASE))"; \
 	  echo; echo "reference commands"; \
-	  printf '  %s\n' 'mkdir -p $(FOLD_GOLDEN)' '$(FOLD_ARCHIVE)' '$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco/rtl.patch' \
-	    '$(FOLD_PATCH) < $(FOLD_GOLDEN)/eco_1_3/rtl.patch' '$(FOLD_REF)'; \
+	  printf '  %s\n' 'mkdir -p $(FOLD_GOLDEN)' '$(FOLD_ARCHIVE)' '$(FOLD_REF)'; \
 	  echo; echo "reference inputs (sha256)"; \
-	  cd $(FOLD_GOLDEN) && sha256sum eco/rtl.patch eco_1_3/rtl.patch rtl/* ref.v ref.v.boxes | sed 's/^/  /'; \
+	  cd $(FOLD_GOLDEN) && sha256sum design.json rtl/* ref.v ref.v.boxes | sed 's/^/  /'; \
 	  echo; echo "reference findings: $$(cut -d' ' -f1 findings.txt | sort | uniq -c | xargs echo)"; \
 	} > $(FOLD_GOLDEN)/record.txt
 
@@ -69,12 +67,12 @@ endef
 # record of the reference, the copy and both proofs, each as far as it has run
 define fold_record
 	{ echo "$(FOLD_DIR) stands for $(FOLD_REAL), where the commands ran"; \
-	  echo "REVISION is set aside: the folded side is read from a copy of rtl/ whose whole diff, under folded, is one line"; \
+	  echo "REVISION is set aside: the changed side is read from a copy of rtl/ whose whole diff, under changed, is one line"; \
 	  { echo "synthesis: $$(gatesyn --version | head -1)"; \
 	    echo "equivalence checker: $$(eqcheck --version | head -1)"; \
 	    echo "rtl/: commit $$(git rev-parse HEAD), $$(git status --porcelain rtl | wc -l) files changed since"; \
 	    cat $(FOLD_GOLDEN)/record.txt; \
-	    for part in copy:folded proof:fold-equiv bad:fold-equiv-bad; do \
+	    for part in copy:changed proof:fold-equiv bad:fold-equiv-bad; do \
 	      echo; echo "== $${part#*:}"; \
 	      cat $(FOLD_REAL)/$${part%%:*}/record.txt 2>/dev/null || echo "not run"; \
 	    done; \
@@ -88,7 +86,7 @@ fold-equiv: $(FOLD_GOLDEN)/ref.v
 	$(FOLD_VALUE)
 	diff -ru rtl $(FOLD_COPY)/rtl > $(FOLD_REAL)/copy/diff.txt; test $$? -eq 1
 	test $$(grep -c '^[-+][^-+]' $(FOLD_REAL)/copy/diff.txt) -eq 2
-	grep -q "^+  parameter logic \[7:0\] VALUE = 8'h13$$" $(FOLD_REAL)/copy/diff.txt
+	grep -q "^+  parameter logic \[7:0\] VALUE = 8'h14$$" $(FOLD_REAL)/copy/diff.txt
 	{ echo "commands"; printf '  %s\n' 'cp -p rtl/* $(FOLD_COPY)/rtl/' '$(FOLD_VALUE)' 'diff -ru rtl $(FOLD_COPY)/rtl'; \
 	  echo; echo "whole diff of the copy against rtl/"; sed 's/^/  /' $(FOLD_REAL)/copy/diff.txt; \
 	} > $(FOLD_REAL)/copy/record.txt
@@ -97,10 +95,10 @@ fold-equiv: $(FOLD_GOLDEN)/ref.v
 	tail -5 $(FOLD_REAL)/proof/check.log
 	test $$(cat $(FOLD_REAL)/proof/status) -eq 0
 	grep -q '^\[.*\] Verdict: EQUIVALENT (exit 0)' $(FOLD_REAL)/proof/check.log
-	@echo "folded rtl equals release 1.3 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
+	@echo "rtl equals release 1.4 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
 
 # without the value set aside the checker must answer not equal, not merely no answer, on a read data bit
-# where 0x13 and 0x14 differ
+# where 0x14 and 0x15 differ
 fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	$(call fold_proof,$(FOLD_REAL)/bad,$(VERILOG_FILES))
 	$(fold_record)
@@ -108,4 +106,4 @@ fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	test $$(cat $(FOLD_REAL)/bad/status) -eq 1
 	grep -q '^\[.*\] Verdict: NOT-EQUIVALENT (exit 1)' $(FOLD_REAL)/bad/check.log
 	grep -q 'Found difference for PO: s_axi_rdata\[[012]\]' $(FOLD_REAL)/bad/check.log
-	@echo "the checker refuses rtl/ with REVISION 0x14 as not equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"
+	@echo "the checker refuses rtl/ with REVISION 0x15 as not equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"

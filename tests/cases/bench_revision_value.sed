@@ -1,1 +1,1 @@
-s/parameter logic \[7:0\] VALUE = 8'h14$/parameter logic [7:0] VALUE = 8'h13/
+s/parameter logic \[7:0\] VALUE = 8'h15$/parameter logic [7:0] VALUE = 8'h14/

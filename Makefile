@@ -397,4 +397,5 @@ include eco/eco.mk
 include eco/layout.mk
 include tools/bench_bad.mk
 include tools/fold_equiv.mk
+include tools/gate_activity.mk
 include eco_revision/revision.mk

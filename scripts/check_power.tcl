@@ -76,6 +76,13 @@ foreach cell [get_cells -filter "ref_name !~ sg13g2_fill*"] {
     dict set group_of $name $group
 }
 
+# membership, for the sign-off engine's instances to be grouped alike
+set channel [open $::env(CHECK_POWER_SAIF_DIR)/groups.tsv w]
+dict for {name group} $group_of {
+    puts $channel "[string map {\\ {}} $name]\t$group"
+}
+close $channel
+
 foreach group [concat $group_names sram] {
     set area($group) 0.0
     foreach cell $members($group) {

@@ -35,10 +35,11 @@ tie-report-bad: $(FLOW_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/3_3_detail_place.odb
 	grep '^FAIL' $(TIE_BAD)/tie_report.txt
 	grep -q '^FAIL tie_buffer_back (sg13g2_buf_1) drives constant net tie_buffer_back_net behind tie_hi_[0-9]*$$' $(TIE_BAD)/tie_report.txt
 	grep -q '^FAIL no cell_leakage_power for sg13g2_tielo in the typ Liberty$$' $(TIE_BAD)/tie_report.txt
+	grep -q '^FAIL .* lies [0-9.]* um from its tie tie_lo_[0-9]*, over $(TIE_REACH) um$$' $(TIE_BAD)/tie_report.txt
 	! grep -q '^FIGURE tie_leakage_recovered_typ' $(TIE_BAD)/tie_report.txt
 	! $(TIE_REPORT_FILES) TIE_BEFORE=$(TIE_BAD)/missing.odb timeout 900 $(PNR) scripts/tie_report.tcl > $(TIE_BAD)/missing.txt 2>&1
 	grep -q '^FAIL no database $(TIE_BAD)/missing.odb' $(TIE_BAD)/missing.txt
-	@echo "the tie report refuses the buffer behind a tie, the Liberty without a tie master and the missing database"
+	@echo "the tie report refuses the buffer behind a tie, the far tie, the Liberty without a tie master and the missing database"
 
 # clock trunk rule
 # the router draws the last stretch to a pin at the default width, which may run this far on a rule layer
@@ -85,3 +86,35 @@ power-base: scripts/check_power.tcl
 	$(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),cp $(BASE_BUILD)/checks/power/6_final/$(load).saif \
 	  $(BASE_BUILD)/checks/power/6_final/$(load).log $(BASE_POWER_DIR)/ &&) true
 	$(call power_check,$(BASE_POWER_DIR),$(BASE_POWER_DIR)/check_power.log)
+
+# the sign-off command's power engine at each load, grouped as the power check groups its own figures
+# ENGINE_FLOW is a build's flow folder, and ENGINE_GROUPS the membership that the power check wrote for it
+ENGINE_FLOW ?= $(FLOW_DIR)
+ENGINE_GROUPS ?= $(CHECKS_DIR)/power/6_final/groups.tsv
+ENGINE_DIR = $(MEASURE_DIR)/power_engine
+ENGINE_LOADS = fullload halfload idle
+ENGINE_THREADS = 4
+
+.PHONY: power-engine power-engine-bad
+power-engine: $(ENGINE_GROUPS)
+	rm -rf $(ENGINE_DIR) && mkdir -p $(ENGINE_DIR)
+	for load in $(ENGINE_LOADS); do \
+	  signoff run signoff/cutbank_asw.toml -j $(ENGINE_THREADS) --only power -D flow=$(ENGINE_FLOW) \
+	    -D layout=$(ENGINE_FLOW)/6_final -D workload=test=$$load --out $(ENGINE_DIR)/$$load \
+	    > $(ENGINE_DIR)/$$load.log 2>&1 & \
+	done; wait
+	python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) \
+	  $(foreach load,$(ENGINE_LOADS),--run $(load) $(ENGINE_DIR)/$(load)) | tee $(ENGINE_DIR)/power_engine.txt
+	grep -q '^PASS' $(ENGINE_DIR)/power_engine.txt
+
+# the full-load run given for every load breaks both shares, and a missing run is refused
+power-engine-bad: $(ENGINE_GROUPS)
+	test -f $(ENGINE_DIR)/fullload/report.json
+	! python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) \
+	  $(foreach load,$(ENGINE_LOADS),--run $(load) $(ENGINE_DIR)/fullload) > $(ENGINE_DIR)/bad_shares.txt
+	grep -q '^FAIL halfload draws 100.0% of full load' $(ENGINE_DIR)/bad_shares.txt
+	grep -q '^FAIL idle draws 100.0% of full load' $(ENGINE_DIR)/bad_shares.txt
+	! python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) --run fullload $(ENGINE_DIR)/fullload \
+	  --run halfload $(ENGINE_DIR)/missing --run idle $(ENGINE_DIR)/idle > $(ENGINE_DIR)/bad_missing.txt
+	grep -q '^FAIL power engine: no report in $(ENGINE_DIR)/missing' $(ENGINE_DIR)/bad_missing.txt
+	@echo "the engine summary refuses full-load activity for every load and a missing run"

@@ -94,6 +94,8 @@ export SPARE_SEARCH = 100
 # constant pins are shared out among local tie cells of at most TIE_FANOUT loads, the library's fanout limit
 export PORT_BUFFER = sg13g2_buf_1
 export TIE_FANOUT = 8
+# loads lie within TIE_SPAN um of their tie, width plus height of the group, below the 100 um kept for every tie
+export TIE_SPAN = 90
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 

@@ -84,20 +84,23 @@ foreach root $roots {
 }
 
 # groups by recursive halving along the longer side
-proc split_loads {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
+# A group is halved until it holds at most TIE_FANOUT loads within a box of TIE_SPAN um, width plus height.
+# The tie sits at the group's centre, so no load lies further from it than that, and legalization moves it a
+# few microns. Halving by count alone once left a load 494 um from its tie, in a group of two.
+proc split_loads {loads limit span} {
     set xs [lmap load $loads {lindex [[[lindex $load 0] getInst] getLocation] 0}]
     set ys [lmap load $loads {lindex [[[lindex $load 0] getInst] getLocation] 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] == 1 || ([llength $loads] <= $limit && $width + $height <= $span)} {
+        return [list $loads]
+    }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index 1 [lmap load $loads {list $load [lindex [[[lindex $load 0] getInst] getLocation] $axis]}]]
     set half [expr {[llength $sorted] / 2}]
     set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
     set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-    return [concat [split_loads $low $limit] [split_loads $high $limit]]
+    return [concat [split_loads $low $limit $span] [split_loads $high $limit $span]]
 }
 
 set ties 0
@@ -106,7 +109,7 @@ foreach value {1 0} {
     if {![llength $pins]} {
         continue
     }
-    foreach group [split_loads $pins $::env(TIE_FANOUT)] {
+    foreach group [split_loads $pins $::env(TIE_FANOUT) [expr {$::env(TIE_SPAN) * $dbu}]] {
         set name [expr {$value ? "tie_hi_$ties" : "tie_lo_$ties"}]
         set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
         set net [odb::dbNet_create $block ${name}_net]

@@ -355,10 +355,16 @@ foreach kind [lsort [dict keys $distances]] {
 foreach load [lrange [lsort -real -decreasing -index 0 $local_loads] 0 4] {
     puts [format "far local load: %s at %.1f um from %s" [lindex $load 2] [lindex $load 0] [lindex $load 1]]
 }
+foreach load $local_loads {
+    if {[lindex $load 0] > $::env(TIE_REACH)} {
+        report_failure [format "%s lies %.1f um from its tie %s, over %s um" [lindex $load 2] [lindex $load 0] \
+            [lindex $load 1] $::env(TIE_REACH)]
+    }
+}
 puts "FIGURE tie_port_buffers $port_buffers"
 
 if {$failures} {
     puts "FAIL tie report: $failures failures"
     exit 1
 }
-puts "PASS tie report: no buffer or inverter on a constant net but the ports' own, REVISION's ties untouched"
+puts "PASS tie report: no buffer or inverter on a constant net but the ports' own, REVISION's ties untouched, every local load within $::env(TIE_REACH) um of its tie"

@@ -26,4 +26,17 @@ $buffer setLocation {*}[$tie getLocation]
 $buffer setPlacementStatus PLACED
 
 puts "tie_buffer_back behind [$tie getName], [llength [$buffered getITerms]] pins on tie_buffer_back_net"
+
+# the first local low tie moved 300 um from its loads
+set far_tie NULL
+foreach inst [$block getInsts] {
+    if {[regexp {^tie_lo_(\d+)$} [$inst getName] -> number] && ($far_tie eq "NULL" || $number < $first_low)} {
+        set far_tie $inst
+        set first_low $number
+    }
+}
+lassign [$far_tie getLocation] x y
+set shift [expr {300 * [$block getDbUnitsPerMicron]}]
+$far_tie setLocation [expr {$x > $shift ? $x - $shift : $x + $shift}] $y
+puts "[$far_tie getName] moved 300 um"
 write_db $::env(BAD_LAYOUT)

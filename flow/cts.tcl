@@ -5,11 +5,102 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CTS_TRUNK_LAYERS)
 set_dont_use $::env(REPAIR_DONT_USE_CELLS)
 
+# clock gates at the centre of their sinks
+# placement leaves a gate where its enable and its clock pull it, and the gated clock net then spans
+# further than the flops it serves
+set dbu [$block getDbUnitsPerMicron]
+set gates_moved 0
+set gate_travel 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(CLOCK_GATE_CELLS) || [$inst isFixed]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+
+    # a gate that clocks other gates is a branch of the trunk, and stays where placement put it
+    set branch 0
+    foreach sink $sinks {
+        if {[[$sink getMaster] getName] in $::env(CLOCK_GATE_CELLS)} {
+            set branch 1
+        }
+    }
+    if {$branch || ![llength $sinks]} {
+        continue
+    }
+
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / [llength $sinks] - [$box dx] / 2.0)}]
+    set y [expr {round($sum_y / [llength $sinks] - [$box dy] / 2.0)}]
+    set gate_travel [expr {$gate_travel + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+    $inst setLocation $x $y
+    incr gates_moved
+}
+detailed_placement
+puts [format "clock gates moved to their sinks: %d, %.0f um in all" $gates_moved $gate_travel]
+
 # clock trees
-# the skew bound keeps the builder from spending skew on timing, and it balances clk and aclk to each
-# other because paths between them are timed in one clk period.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-    -apply_ndr none
+# leaves of CTS_LEAF_BUFFER drive at most CTS_CLUSTER_SIZE sinks within CTS_CLUSTER_DIAMETER, and the levels
+# above take the cells of CTS_BUFFERS. The skew bound keeps the builder from spending skew on timing, and it
+# balances clk and aclk to each other because paths between them are timed in one clk period.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# single-load chains
+# a tree buffer whose output drives one buffer or gate within CTS_CHAIN_REACH um only delays the edge, so its
+# two nets become one. Repeaters on longer wires stay, and the balance and SRAM tap buffers come later.
+set chain {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input [$iterm getNet]
+        } elseif {[$iterm isOutputSignal]} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL" || [$output getBTerms] ne ""} {
+        continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![is_buffer $load] && [[$load getMaster] getName] ni $::env(CLOCK_GATE_CELLS)} {
+        continue
+    }
+    set reach 0.0
+    foreach net [list $input $output] {
+        set box [$net getTermBBox]
+        set reach [expr {$reach + double([$box dx] + [$box dy]) / $dbu}]
+    }
+    if {$reach <= $::env(CTS_CHAIN_REACH)} {
+        lappend chain [$inst getName]
+        puts [format "single-load %s (%s) into %s, %.0f um" [$inst getName] [[$inst getMaster] getName] [$load getName] $reach]
+    }
+}
+puts "single-load tree buffers removed: [llength $chain]"
+if {[llength $chain]} {
+    remove_buffers {*}$chain
+}
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 
 # arrivals at the slow corner
@@ -61,7 +152,6 @@ proc macro_clock_pins {} {
 # clock balance
 # the builder balances aclk against clk only as far as hold asks. Buffers at the root of the earlier
 # clock bring the two means together, so that the skew bound holds over the registers of both.
-set dbu [$block getDbUnitsPerMicron]
 set port_location {}
 foreach port {clk aclk} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]

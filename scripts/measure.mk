@@ -119,3 +119,58 @@ power-engine-bad: $(ENGINE_GROUPS)
 	  --run halfload $(ENGINE_DIR)/missing --run idle $(ENGINE_DIR)/idle > $(ENGINE_DIR)/bad_missing.txt
 	grep -q '^FAIL power engine: no report in $(ENGINE_DIR)/missing' $(ENGINE_DIR)/bad_missing.txt
 	@echo "the engine summary refuses full-load activity for every load and a missing run"
+
+# clock tree power and structure
+# one session for each load, each reading the three corners' parasitics for the clock pin slews and arrivals.
+# The clock pin slew limit at the typical corner is the sign-off command's.
+CLOCK_TREE_FLOW ?= $(FLOW_DIR)
+CLOCK_TREE_SAIF_DIR ?= $(CHECKS_DIR)/power/6_final
+CLOCK_TREE_DIR ?= $(MEASURE_DIR)/clock_tree
+CLOCK_TREE_LOADS = fullload halfload idle
+CLOCK_TREE_SLEW_LIMIT = 0.150
+CLOCK_TREE_SPEFS = slow $(CLOCK_TREE_FLOW)/6_final_slow.spef typ $(CLOCK_TREE_FLOW)/6_final.spef \
+  fast $(CLOCK_TREE_FLOW)/6_final_fast.spef
+clock_tree_files = CORNERS='slow typ fast' CLOCK_TREE_LAYOUT=$(1) CLOCK_TREE_SPEFS='$(or $(5),$(CLOCK_TREE_SPEFS))' \
+  CLOCK_TREE_SAIF_DIR=$(2) CLOCK_TREE_LOAD=$(3) CLOCK_TREE_SCOPE=$(BENCH_TOP)/dut \
+  CLOCK_TREE_SLEW_LIMIT=$(CLOCK_TREE_SLEW_LIMIT) CLOCK_TREE_INSTANCES=$(4)
+CLOCK_TREE_TARGETS = $(addprefix clock-tree-report-,$(CLOCK_TREE_LOADS))
+
+.PHONY: clock-tree-report clock-tree-report-bad $(CLOCK_TREE_TARGETS)
+clock-tree-report: $(CLOCK_TREE_TARGETS)
+
+$(CLOCK_TREE_TARGETS): clock-tree-report-%: $(CLOCK_TREE_FLOW)/6_final.odb scripts/clock_tree_report.tcl
+	$(call measure,$(call clock_tree_files,$<,$(CLOCK_TREE_SAIF_DIR),$*,$(CLOCK_TREE_DIR)/$*.instances.rpt),$(CLOCK_TREE_DIR)/$*.txt,scripts/clock_tree_report.tcl)
+
+# a final layout whose first leaf that drives flops alone has its output taken off the net, an activity
+# folder without the idle load, and a typical SPEF without the clk port's net
+CLOCK_TREE_BAD = $(MEASURE_DIR)/clock_tree_bad
+CLOCK_TREE_BAD_SPEFS = slow $(CLOCK_TREE_FLOW)/6_final_slow.spef typ $(CLOCK_TREE_BAD)/6_final.spef \
+  fast $(CLOCK_TREE_FLOW)/6_final_fast.spef
+
+clock-tree-report-bad: $(CLOCK_TREE_FLOW)/6_final.odb scripts/clock_tree_report.tcl tests/cases/clock_leaf_open.tcl
+	rm -rf $(CLOCK_TREE_BAD) && mkdir -p $(CLOCK_TREE_BAD)/activity
+	GOOD_LAYOUT=$< BAD_LAYOUT=$(CLOCK_TREE_BAD)/6_final.odb $(PNR) tests/cases/clock_leaf_open.tcl \
+	  > $(CLOCK_TREE_BAD)/clock_leaf_open.log 2>&1 || { cat $(CLOCK_TREE_BAD)/clock_leaf_open.log; exit 1; }
+	grep '^opened' $(CLOCK_TREE_BAD)/clock_leaf_open.log
+	! $(call clock_tree_files,$(CLOCK_TREE_BAD)/6_final.odb,$(CLOCK_TREE_SAIF_DIR),fullload,$(CLOCK_TREE_BAD)/fullload.instances.rpt) \
+	  timeout 900 $(PNR) scripts/clock_tree_report.tcl > $(CLOCK_TREE_BAD)/leaf_open.txt 2>&1
+	grep '^FAIL' $(CLOCK_TREE_BAD)/leaf_open.txt
+	names=($$(sed -n 's/^opened \([^ ]*\) ([^)]*), flops \([^ ]*\) and .*$$/\1 \2/p' $(CLOCK_TREE_BAD)/clock_leaf_open.log)); \
+	  test $${#names[@]} -eq 2 && \
+	  grep -qF "FAIL flop $${names[1]} gets no clock from the tree" $(CLOCK_TREE_BAD)/leaf_open.txt && \
+	  grep -qF "FAIL clock buffer $${names[0]} (" $(CLOCK_TREE_BAD)/leaf_open.txt && \
+	  grep -q '^FAIL clock buffer .* falls in 0 parts' $(CLOCK_TREE_BAD)/leaf_open.txt
+	! grep -q '^PASS' $(CLOCK_TREE_BAD)/leaf_open.txt
+	cp $(CLOCK_TREE_SAIF_DIR)/fullload.saif $(CLOCK_TREE_SAIF_DIR)/fullload.log $(CLOCK_TREE_BAD)/activity/
+	! $(call clock_tree_files,$<,$(CLOCK_TREE_BAD)/activity,idle,$(CLOCK_TREE_BAD)/idle.instances.rpt) \
+	  timeout 900 $(PNR) scripts/clock_tree_report.tcl > $(CLOCK_TREE_BAD)/no_idle.txt 2>&1
+	grep -q '^FAIL no activity or log of test=idle in $(CLOCK_TREE_BAD)/activity$$' $(CLOCK_TREE_BAD)/no_idle.txt
+	awk '$$1 ~ /^\*[0-9]+$$/ && $$2 == "clk" {id = $$1} $$1 == "*D_NET" && $$2 == id {skip = 1} !skip {print} \
+	  skip && $$1 == "*END" {skip = 0}' $(CLOCK_TREE_FLOW)/6_final.spef > $(CLOCK_TREE_BAD)/6_final.spef
+	test $$(grep -c '^\*D_NET' $(CLOCK_TREE_BAD)/6_final.spef) -eq $$(( $$(grep -c '^\*D_NET' $(CLOCK_TREE_FLOW)/6_final.spef) - 1 ))
+	! $(call clock_tree_files,$<,$(CLOCK_TREE_SAIF_DIR),idle,$(CLOCK_TREE_BAD)/idle.instances.rpt,$(CLOCK_TREE_BAD_SPEFS)) \
+	  timeout 900 $(PNR) scripts/clock_tree_report.tcl > $(CLOCK_TREE_BAD)/no_clk_net.txt 2>&1
+	grep -q '^FAIL clock net clk has no wire capacitance at the typ corner$$' $(CLOCK_TREE_BAD)/no_clk_net.txt
+	! grep -q '^FAIL clock net .* at the \(slow\|fast\) corner' $(CLOCK_TREE_BAD)/no_clk_net.txt
+	@echo "the clock tree report refuses the flops cut off their leaf, the buffer in no part, the missing load and" \
+	  "the clock net without parasitics"

@@ -370,3 +370,30 @@ commit.
      - 0
      - 0
      - cells 602,254
+   * - r38
+     - 7128a8b, layout of r34
+     - release 1.4 measured again: power check with propagated clocks, sign-off power engine at three loads, gate activity and its bad case, all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r39
+     - bb5c52c, layouts of r34 and of release 1.3
+     - clock tree report at three loads on releases 1.4 and 1.3 and its bad case, all passed; clock tree stage of r34 run again with and without the tie stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r40
+     - e9a524e and trials before it, release 1.4's RTL
+     - five clock trees routed and judged by the power check at three loads; E2 kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -60,13 +60,13 @@ whether any of its flops then has D unlike Q. A gate behind another counts as
 open only when both are. Totals over the 203 gates and their 4,781 flops, in
 flop clock edges per `clk` cycle:
 
-========  =======  =======  =====  ======
-Load      Cycles   Open     Load   Wasted
-========  =======  =======  =====  ======
+========  =======  =======  =======  ======
+Run       Cycles   Open     Load     Wasted
+========  =======  =======  =======  ======
 fullload  119,457  2,262.6  1,844.4  418.1
-halfload  143,454  1,270.7  987.1  283.6
-idle      120,108  33.0     0.0    33.0
-========  =======  =======  =====  ======
+halfload  143,454  1,270.7  987.1    283.6
+idle      120,108  33.0     0.0      33.0
+========  =======  =======  =======  ======
 
 The gates that are open beyond need because of how their enables are
 written, at full load:

@@ -65,6 +65,28 @@ if {[info exists all_arrivals]} {
     set sorted [lsort -real $all_arrivals]
     figure clock_skew_${corner}_ns [expr {[lindex $sorted end] - [lindex $sorted 0]}]
 }
+
+# the SoC's tree
+# the two means stay together, so that one balance serves both clocks, and neither comes later than the
+# previous release's by more than the SoC's tree can absorb
+if {[info exists mean(clk)] && [info exists mean(aclk)]} {
+    set apart [expr {abs($mean(clk) - $mean(aclk))}]
+    figure clock_means_apart_${corner}_ns $apart
+    if {$apart > $::env(CLOCK_MEAN_MATCH)} {
+        fail [format "the clk and aclk mean arrivals lie %.3f ns apart, over %.2f ns" $apart $::env(CLOCK_MEAN_MATCH)]
+    }
+}
+foreach {clock base} [dict get $::env(CLOCK_MEAN_BASE) $corner] {
+    if {![info exists mean($clock)]} {
+        continue
+    }
+    set move [expr {$mean($clock) - $base}]
+    figure clock_${clock}_mean_move_${corner}_ns $move
+    if {$move > $::env(CLOCK_MEAN_RISE)} {
+        fail [format "the %s mean arrival is %.3f ns later than the previous release's %.3f ns, over %.2f ns" \
+            $clock $move $base $::env(CLOCK_MEAN_RISE)]
+    }
+}
 if {[llength $sram_pins] != 6} {
     fail "[llength $sram_pins] SRAM clock pins found, 6 expected"
 }

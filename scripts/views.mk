@@ -161,8 +161,14 @@ corner_handoff_spef_slow = $(HANDOFF)/$(DESIGN_NAME)_slow.spef
 corner_handoff_spef_typ = $(HANDOFF)/$(DESIGN_NAME).spef
 corner_handoff_spef_fast = $(HANDOFF)/$(DESIGN_NAME)_fast.spef
 
+# mean register arrivals of release 1.4 at each corner (run r35), and how far a later release may move from them
+CLOCK_MEAN_BASE = slow {clk 1.788 aclk 1.788} typ {clk 1.123 aclk 1.119} fast {clk 0.732 aclk 0.746}
+CLOCK_MEAN_RISE = 0.10
+CLOCK_MEAN_MATCH = 0.05
+
 # corner, constraints, log
 define integration_timing
+	CLOCK_MEAN_BASE='$(CLOCK_MEAN_BASE)' CLOCK_MEAN_RISE=$(CLOCK_MEAN_RISE) CLOCK_MEAN_MATCH=$(CLOCK_MEAN_MATCH) \
 	CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v CHECK_SPEF=$(corner_handoff_spef_$(1)) \
 	  timeout 900 $(INTEGRATION_TIMING) > $(3) 2>&1; status=$$?; \
 	  grep -E '^(corner|clock|sram|FIGURE|PASS|FAIL)' $(3); test $$status -eq 0 && grep -q '^PASS' $(3)
@@ -184,4 +190,6 @@ integration-timing-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_N
 	{ cat $<; echo 'set_clock_latency -source 0.2 [get_clocks aclk]'; } > $(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc
 	! ($(call integration_timing,fast,$(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc,$(INTEGRATION_DIR)/bad/fast.log))
 	grep -q '^FAIL hold from clk to aclk .* under the clock pin tolerance of 0.18 ns' $(INTEGRATION_DIR)/bad/fast.log
+	grep -q '^FAIL the clk and aclk mean arrivals lie .* apart, over 0.05 ns' $(INTEGRATION_DIR)/bad/fast.log
+	grep -q '^FAIL the aclk mean arrival is .* later than the previous release' $(INTEGRATION_DIR)/bad/fast.log
 	@echo "the timing figures refuse the late aclk"

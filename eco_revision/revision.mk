@@ -3,7 +3,7 @@ REVISION_DIR = $(BUILD_DIR)/eco_revision
 REVISION_SRC = $(REVISION_DIR)/src
 REVISION_FLOW = $(REVISION_DIR)/flow
 REVISION_BASE = $(FLOW_DIR)
-REVISION_CONFIG = signoff/cutbank_asw_rev15.toml
+REVISION_CONFIG = signoff/cutbank_asw_rev16.toml
 
 # the rules of eco/ make the patched copies, their synthesis, the final stage and the GDS in this folder
 REVISION_MAKE = $(MAKE) --no-print-directory ECO_NAME=revision ECO_DIR=$(REVISION_DIR) \
@@ -45,19 +45,25 @@ revision-layout: revision-synth $(REVISION_FLOW)/5_3_eco.odb
 	$(REVISION_MAKE) -o $(REVISION_FLOW)/5_3_eco.odb $(REVISION_FLOW)/6_final.gds
 	cat $(REVISION_FLOW)/reports/eco_revision.rpt
 
-# 0x01 turns bit 0 to 1 and bits 2 and 4, the only high ties, to 0, so bit 0 finds no high tie left. The stage
-# must stop with its message and write no database.
+# 0x02 turns bit 1 to 1 and bits 0, 2 and 4, the only high ties, to 0, so bit 1 finds no high tie left. With
+# a reach of 1 um the change to 0x16 finds no tie near enough. The stage must stop with its message each time
+# and write no database.
 REVISION_BAD = $(REVISION_DIR)/bad
 
 revision-bad: $(REVISION_BASE)/6_final.odb flow/eco_revision.tcl
 	rm -rf $(REVISION_BAD) && mkdir -p $(REVISION_BAD)/reports
 	! RESULTS_DIR=$(REVISION_BAD) REPORTS_DIR=$(REVISION_BAD)/reports ECO_START_DB=$(REVISION_BASE)/6_final.odb \
-	  REVISION_VALUE=0x01 $(PNR) flow/eco_revision.tcl > $(REVISION_BAD)/eco_revision.log 2>&1
+	  REVISION_VALUE=0x02 $(PNR) flow/eco_revision.tcl > $(REVISION_BAD)/eco_revision.log 2>&1
 	grep '^error: ' $(REVISION_BAD)/eco_revision.log
-	grep -q '^error: REVISION bit 0 turns to 1, and no tie of that value is left to take its loads' \
+	grep -q '^error: REVISION bit 1 turns to 1, and no tie of that value is left to take its loads' \
 	  $(REVISION_BAD)/eco_revision.log
+	! RESULTS_DIR=$(REVISION_BAD) REPORTS_DIR=$(REVISION_BAD)/reports ECO_START_DB=$(REVISION_BASE)/6_final.odb \
+	  REVISION_VALUE=0x16 TIE_REACH=1 $(PNR) flow/eco_revision.tcl > $(REVISION_BAD)/eco_revision_reach.log 2>&1
+	grep '^error: ' $(REVISION_BAD)/eco_revision_reach.log
+	grep -q '^error: REVISION bit [01] turns to [01], and its load .* lies [0-9.]* um from the nearest tie of that value, over 1 um' \
+	  $(REVISION_BAD)/eco_revision_reach.log
 	test -z "$$(find $(REVISION_BAD) -name '*.odb')"
-	@echo "the tie stage stops when no tie of the new value is left"
+	@echo "the tie stage stops when no tie of the new value is left, and when none lies near enough"
 
 # full sign-off of the changed layout
 revision-signoff: revision-layout

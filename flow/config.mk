@@ -94,8 +94,10 @@ export SPARE_SEARCH = 100
 # constant pins are shared out among local tie cells of at most TIE_FANOUT loads, the library's fanout limit
 export PORT_BUFFER = sg13g2_buf_1
 export TIE_FANOUT = 8
-# loads lie within TIE_SPAN um of their tie, width plus height of the group, below the 100 um kept for every tie
+# loads lie within TIE_SPAN um of their tie, width plus height of the group, below the TIE_REACH um that every
+# constant load keeps to its tie, also after a metal-only change of REVISION
 export TIE_SPAN = 90
+export TIE_REACH = 100
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 

@@ -2,7 +2,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 
 # released layout
-# the start is release 1.4's final database. Every cell keeps its master and its place, fill included: only
+# the start is the release's final database. Every cell keeps its master and its place, fill included: only
 # the load pins of the changed REVISION bits and their wires move.
 read_db $::env(ECO_START_DB)
 read_constraints $::env(SDC_FILE)
@@ -25,7 +25,7 @@ if {[info exists ::env(REVISION_VALUE)]} {
     set given $::env(REVISION_VALUE)
 }
 if {![regexp {^0x([0-9a-fA-F]{1,2})$} $given -> digits]} {
-    fail "REVISION_VALUE '$given' is not one byte in hexadecimal, such as 0x15"
+    fail "REVISION_VALUE '$given' is not one byte in hexadecimal, such as 0x16"
 }
 scan $digits %x new_value
 
@@ -147,6 +147,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
         }
         if {$best eq ""} {
             fail "REVISION bit $bit turns to $value, and every tie of that value has $::env(TIE_FANOUT) loads"
+        }
+        if {$best_distance > $::env(TIE_REACH)} {
+            fail [format "REVISION bit %d turns to %d, and its load %s lies %.1f um from the nearest tie of that value, over %s um" \
+                $bit $value [$load getName] $best_distance $::env(TIE_REACH)]
         }
         dict incr load_count [$best getName]
         lappend moves [list $bit $load $from $best $best_distance]

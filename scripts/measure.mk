@@ -13,7 +13,6 @@ endef
 # the stage's databases are the one that detailed placement reads and the one it writes
 TIE_KEEP = u_regs.u_revision.g_bit*.g_tie.u_tie
 TIE_FAR = 20
-TIE_REACH = 100
 TIE_REPORT_FILES = TIE_BEFORE=$(FLOW_DIR)/3_2_scan_stitch.odb TIE_AFTER=$(FLOW_DIR)/3_3_detail_place.odb \
   TIE_FINAL=$(FLOW_DIR)/6_final.odb TIE_KEEP='$(TIE_KEEP)' TIE_FAR=$(TIE_FAR) TIE_REACH=$(TIE_REACH)
 

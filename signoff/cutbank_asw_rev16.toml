@@ -1,11 +1,11 @@
 include = "signoff/cutbank_asw.limits.toml"
 design = "eco_revision/design.json"
-name = "cutbank_asw-rev15"
+name = "cutbank_asw-rev16"
 
 # aclk is clk divided by two outside the block, with its rising edges on clk's
 related_clocks = [["aclk", "clk"]]
 
-# the REVISION 0x15 trial, a metal-only change of release 1.4's layout
+# the REVISION 0x16 trial, a metal-only change of release 1.5's layout
 # another build folder is given with -D flow=FOLDER -D layout=FOLDER/6_final
 [vars]
 flow = "build/eco_revision/flow"
@@ -55,7 +55,7 @@ sdc = ["constraints/cutbank_asw.func.sdc"]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
 
-# release 1.4's final layout as make builds it
+# release 1.5's final layout as make builds it
 [frozen]
 start = "build/flow/6_final.def"
 keep = [

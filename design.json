@@ -3,6 +3,7 @@
   "files": [
     "rtl/asw_pkg.sv",
     "rtl/asw_clock_gate.sv",
+    "rtl/asw_isolate.sv",
     "rtl/asw_sync.sv",
     "rtl/asw_reset_sync.sv",
     "rtl/asw_sram_lb64.sv",

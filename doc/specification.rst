@@ -182,7 +182,7 @@ asw_disp_out      read-out of a row's final winners, output queue, output
                   stream, frame end
 asw_regs          AXI4-Lite slave and register file (aclk domain)
 wrappers          asw_sram_lb64, asw_sram_lb16, asw_sram_win, asw_clock_gate,
-                  asw_sync, asw_reset_sync
+                  asw_isolate, asw_sync, asw_reset_sync
 ================  =========================================================
 
 Memories
@@ -251,13 +251,47 @@ registers that load when the lane has valid work (operand isolation), so a
 lane whose disparity lies beyond the range, or a bubble, toggles nothing
 downstream of those registers. The weight products and absolute differences
 that feed the operand registers are combinational on the lane's inputs,
-which come from the shared delay lines, so they do toggle while a lane is
-beyond the range. The isolation check (``make check-isolation``) measures
-this on gate-level runs of a netlist. It splits the cycles of the idle run and
-of the narrow run (ranges of 1 to 11 in most frames, so lane 1 lies beyond
-the range in later passes) into working and isolated cycles by each lane's
-valid pipeline, and counts the toggles of the operand registers and of every
-net behind them. It fails when any of them toggles in an isolated cycle.
+which come from the shared delay lines. In every lane but the first, which
+is always active, they see those inputs through `sg13g2_and2_1` isolation
+cells behind `asw_isolate`, one a bit (288 a lane: reference and target
+pixels and vertical weights, and both horizontal weights), which hold them
+at zero while the lane's disparity lies beyond the range:
+
+======================  ==========================  ===========================
+Operands                Isolation select open       Registers load on
+======================  ==========================  ===========================
+vertical weights and    `active`                    `work` (`in_valid` and
+costs                                               `active`)
+horizontal weights and  `active` or                 `h_window_valid`
+costs                   `h_window_valid`
+======================  ==========================  ===========================
+
+Each select is open in every cycle in which its registers load, so no
+register ever takes an isolated value, and each register's next state,
+load ? next : hold, is that of release 1.4. The horizontal select keeps
+`h_window_valid` because the last columns of an active pass are still in
+the horizontal stage when the next pass, which may lie beyond the range,
+starts. `active` follows the column tag, which changes only with a valid
+column, and the copied range, which changes only at a frame's start with
+the lanes empty; so a select never changes in a bubble of an active lane,
+and at full load (range 32) it stays open from the first frame on. The
+cells add one AND gate, and the select's fan-out, to the paths into the
+lane's operand registers. The layout keeps each cell as it is (dont_touch
+from the floorplan on), so that the timing repairs cannot fold it into the
+products behind it. The column compares of the frame flag (``in_frame``)
+are not isolated and still toggle with the tag.
+
+The isolation check (``make check-isolation``) measures this on gate-level
+runs of a netlist. It splits the cycles of the idle run and of the narrow run
+(ranges of 1 to 11 in most frames, so lane 1 lies beyond the range in later
+passes) into working and isolated cycles by each lane's valid pipeline, and
+counts the toggles of the operand registers and of every net behind them. It
+fails when any of them toggles in an isolated cycle. It also counts the
+front nets of each lane, the logic-driven nets that feed only that lane's
+operand or later registers (the isolation cells' outputs and the products,
+differences and frame flag behind them, not the register outputs that feed
+the lane), and fails when they toggle more than 0.01 times per net and cycle
+while the lane is beyond the range with valid input.
 
 Full load is one row in every 8,000-cycle line time, half load one row in
 alternate line times, and idle has the clocks running and no frames. The

@@ -234,4 +234,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# operand isolation cells
+# The timing repairs rebuild cones of logic and folded three isolation cells into the gates behind them. Each
+# cell is kept as it is, so that the isolation stays in front of the products and a netlist edit finds it.
+foreach inst [$block getInsts] {
+    if {[string match *.g_isolate.*.u_and [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 save_stage 2_1_floorplan

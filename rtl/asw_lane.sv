@@ -191,6 +191,80 @@ module asw_lane
     end
   end
 
+  // operand isolation
+  // A lane beyond the range feeds zeros to the products and differences in front of its operand registers.
+  // Each select is open whenever its registers load (on work, or on h_window_valid, which trails active by
+  // the lane's pipeline), so no register ever takes an isolated value.
+  logic [PIX_BITS-1:0]    isolated_ref_pix;
+  logic [WEIGHT_BITS-1:0] isolated_ref_weight;
+  logic [PIX_BITS-1:0]    isolated_tgt_pix;
+  logic [WEIGHT_BITS-1:0] isolated_tgt_weight;
+  logic [WEIGHT_BITS-1:0] isolated_href_weight;
+  logic [WEIGHT_BITS-1:0] isolated_htgt_weight;
+
+  if (LANE > 0) begin : g_isolate
+    logic vertical_open;
+    logic horizontal_open;
+
+    assign vertical_open = active;
+    assign horizontal_open = active || h_window_valid;
+
+    asw_isolate #(
+      .WIDTH(PIX_BITS)
+    ) u_isolate_ref_pix (
+      .enable  (vertical_open),
+      .in_data (in_ref_pix),
+      .out_data(isolated_ref_pix)
+    );
+
+    asw_isolate #(
+      .WIDTH(WEIGHT_BITS)
+    ) u_isolate_ref_weight (
+      .enable  (vertical_open),
+      .in_data (in_ref_weight),
+      .out_data(isolated_ref_weight)
+    );
+
+    asw_isolate #(
+      .WIDTH(PIX_BITS)
+    ) u_isolate_tgt_pix (
+      .enable  (vertical_open),
+      .in_data (in_tgt_pix),
+      .out_data(isolated_tgt_pix)
+    );
+
+    asw_isolate #(
+      .WIDTH(WEIGHT_BITS)
+    ) u_isolate_tgt_weight (
+      .enable  (vertical_open),
+      .in_data (in_tgt_weight),
+      .out_data(isolated_tgt_weight)
+    );
+
+    asw_isolate #(
+      .WIDTH(WEIGHT_BITS)
+    ) u_isolate_href_weight (
+      .enable  (horizontal_open),
+      .in_data (in_href_weight),
+      .out_data(isolated_href_weight)
+    );
+
+    asw_isolate #(
+      .WIDTH(WEIGHT_BITS)
+    ) u_isolate_htgt_weight (
+      .enable  (horizontal_open),
+      .in_data (in_htgt_weight),
+      .out_data(isolated_htgt_weight)
+    );
+  end else begin : g_always_active
+    assign isolated_ref_pix = in_ref_pix;
+    assign isolated_ref_weight = in_ref_weight;
+    assign isolated_tgt_pix = in_tgt_pix;
+    assign isolated_tgt_weight = in_tgt_weight;
+    assign isolated_href_weight = in_href_weight;
+    assign isolated_htgt_weight = in_htgt_weight;
+  end
+
   // vertical pass, three taps a group
   for (genvar g = 0; g < GROUPS; g++) begin : g_vert
     logic [11:0] weight_next;
@@ -211,13 +285,13 @@ module asw_lane
         logic [7:0] tgt_pix;
         logic [7:0] diff;
 
-        ref_weight = in_ref_weight[4*(3*g+t) +: 4];
-        tgt_weight = in_tgt_weight[4*(3*g+t) +: 4];
+        ref_weight = isolated_ref_weight[4*(3*g+t) +: 4];
+        tgt_weight = isolated_tgt_weight[4*(3*g+t) +: 4];
         product = ref_weight * tgt_weight;
         weight_next[4*t +: 4] = in_frame ? product[7:4] : 4'd0;
 
-        ref_pix = in_ref_pix[8*(3*g+t) +: 8];
-        tgt_pix = in_tgt_pix[8*(3*g+t) +: 8];
+        ref_pix = isolated_ref_pix[8*(3*g+t) +: 8];
+        tgt_pix = isolated_tgt_pix[8*(3*g+t) +: 8];
         diff = (ref_pix >= tgt_pix) ? ref_pix - tgt_pix : tgt_pix - ref_pix;
 
         // a tap without weight passes a zero cost, so pixels never written leave no unknowns
@@ -330,7 +404,7 @@ module asw_lane
       for (int t = 0; t < 3; t++) begin
         logic [7:0] product;
 
-        product = in_href_weight[4*(3*g+t) +: 4] * in_htgt_weight[4*(3*g+t) +: 4];
+        product = isolated_href_weight[4*(3*g+t) +: 4] * isolated_htgt_weight[4*(3*g+t) +: 4];
         weight_next[4*t +: 4] = product[7:4];
         cost_next[10*t +: 10] = (product[7:4] == 4'd0) ? 10'd0 : window[10*t +: 10];
       end

@@ -22,6 +22,9 @@ INPUT_VALID = "col_valid[0]"
 COUNTED = ("operand", "behind")
 MAX_LISTED = 12
 
+# front nets of a lane beyond the range, toggles per net and cycle
+FRONT_BAR = 0.01
+
 
 class CheckError(Exception):
     pass
@@ -495,7 +498,7 @@ class Windows:
         self.values = ["x"] * self.count
         self.results = {lane: {"working": 0, "isolated": 0, "skipped": 0, "undecided": 0, "skipped_front_toggles": 0,
                                "working_toggles": Counter(), "isolated_toggles": Counter(),
-                               "isolated_nets": Counter()} for lane in self.lanes}
+                               "isolated_nets": Counter(), "skipped_front_nets": Counter()} for lane in self.lanes}
         self.previous = {lane: False for lane in self.lanes}
         self.window = None
 
@@ -521,6 +524,7 @@ class Windows:
                 if self.window["valid"][lane]:
                     result["skipped"] += 1
                     result["skipped_front_toggles"] += len(toggles[(lane, "front")])
+                    result["skipped_front_nets"].update(toggles[(lane, "front")])
                 for role in COUNTED + ("front",):
                     result["isolated_toggles"][role] += len(toggles[(lane, role)])
                 for role in COUNTED:
@@ -597,7 +601,8 @@ def measure(mapping, runs):
     lanes = sorted(int(lane) for lane in mapping["lanes"])
     failures = []
     totals = {lane: {"working": 0, "isolated": 0, "skipped": 0, "skipped_front_toggles": 0,
-                     "working_toggles": Counter(), "isolated_toggles": Counter(), "isolated_nets": Counter()}
+                     "working_toggles": Counter(), "isolated_toggles": Counter(), "isolated_nets": Counter(),
+                     "skipped_front_nets": Counter()}
               for lane in lanes}
     for run, vcd_path, log_path in runs:
         with open(log_path) as handle:
@@ -622,6 +627,8 @@ def measure(mapping, runs):
                 total[key].update(result[key])
             for index, hits in result["isolated_nets"].items():
                 total["isolated_nets"][(run, index)] += hits
+            for index, hits in result["skipped_front_nets"].items():
+                total["skipped_front_nets"][(run, index)] += hits
 
     for lane in lanes:
         entry = mapping["lanes"][str(lane)]
@@ -637,9 +644,22 @@ def measure(mapping, runs):
         for key, windows in (("working", total["working"]), ("isolated", total["isolated"])):
             front_rate = rate(total[f"{key}_toggles"]["front"], windows, len(entry["front"]))
             print(f"FIGURE isolation_lane{lane}_front_{key}_toggle_rate {front_rate:.6f}")
-        if lane > 0:
-            front_rate = rate(total["skipped_front_toggles"], total["skipped"], len(entry["front"]))
-            print(f"FIGURE isolation_lane{lane}_front_beyond_range_toggle_rate {front_rate:.6f}")
+        beyond_rate = rate(total["skipped_front_toggles"], total["skipped"], len(entry["front"]))
+        if lane > 0 or total["skipped"]:
+            print(f"FIGURE isolation_lane{lane}_front_beyond_range_toggle_rate {beyond_rate:.6f}")
+        else:
+            print(f"lane {lane}: never beyond the range with valid input, so the front bar has no cycles to count")
+
+        # front bar
+        # A lane beyond the range must hold the inputs of its products and differences. The bar leaves room
+        # for the column compares of the lane's frame flag, which follow the shared tag and are not isolated.
+        if total["skipped"] and not entry["front"]:
+            failures.append(f"lane {lane}: no front nets found, so its isolation cannot be measured")
+        elif total["skipped"] and beyond_rate > FRONT_BAR:
+            failures.append(f"lane {lane}: front nets toggle {beyond_rate:.6f} times per net and cycle beyond the "
+                            f"range, above {FRONT_BAR}")
+            for (run, index), hits in total["skipped_front_nets"].most_common(MAX_LISTED):
+                print(f"front toggles: run {run} lane {lane} {mapping['names'][index]} {hits}")
         if working == 0:
             failures.append(f"lane {lane}: no toggles in working cycles, so the dump shows nothing of the lane")
         if lane > 0 and total["skipped"] == 0:
@@ -689,7 +709,8 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS isolation: no operand or later net of the {len(mapping['lanes'])} lanes toggles while isolated")
+    print(f"PASS isolation: no operand or later net of the {len(mapping['lanes'])} lanes toggles while isolated, "
+          f"and no front net beyond the range more than {FRONT_BAR} times per net and cycle")
     return 0
 
 

@@ -312,7 +312,7 @@ check-handoff: check-abstract check-abstract-bad check-antenna-bad check-handoff
 SIGNOFF_ARGS ?=
 # the own checks of what the sign-off command does not measure, on the routed design
 FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power check-isolation \
-  check-isolation-bad
+  check-isolation-bad check-isolation-front-bad
 FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_UTILIZATION_DEF=$(FLOW_DIR)/6_final.def CHECK_CLOCK_DEF=$(FLOW_DIR)/6_final.def \
   CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
@@ -362,7 +362,7 @@ bench:
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
-  bench-bad bench-bad-revision fold-equiv fold-equiv-bad
+  check-isolation-front-bad bench-bad bench-bad-revision fold-equiv fold-equiv-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

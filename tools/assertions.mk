@@ -14,7 +14,7 @@ define assert_runs
 	for test in $(2); do for seed in $(3); do \
 	  log=$(4)/$$test.$$seed.log; \
 	  timeout 900 $(CHECK_SIM) +define+FUNCTIONAL --two-state=random:$$seed --two-state-module $(DESIGN_NAME) \
-	    --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tie.v $(SRAM_MODELS) $(1) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v tests/models/sg13g2_tie.v $(SRAM_MODELS) $(1) $(BENCH_FILES) \
 	    +test=$$test +period_ns=$(ASSERT_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  errors=$$(grep -c '^ERROR: ' $$log); verdict=$$(grep '^BENCH' $$log | tail -1); \
 	  echo "test=$$test seed=$$seed: exit $$status, $$errors errors, $${verdict:-no verdict}"; \

@@ -64,7 +64,7 @@ define bench_bad_case
 	if cmp -s rtl/$(bench_bad_file_$(1)) $$copy; then \
 	  echo "$(1): NOT CAUGHT, the copy of $(bench_bad_file_$(1)) is unchanged"; failed=$$((failed + 1)); \
 	else \
-	  timeout 600 $(CHECK_SIM) +define+FUNCTIONAL --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v $(BENCH_BAD_TIES) \
+	  timeout 600 $(CHECK_SIM) +define+FUNCTIONAL --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v $(BENCH_BAD_TIES) \
 	    $(SRAM_MODELS) $(patsubst rtl/$(bench_bad_file_$(1)),$$copy,$(VERILOG_FILES)) $(BENCH_FILES) \
 	    +test=$(bench_bad_run_$(1)) +period_ns=$(BENCH_BAD_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  verdict=$$(grep '^BENCH' $$log | tail -1); \

@@ -28,7 +28,7 @@ check-scan-bad: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_REPORT) $(CELL_MODELS)
 
 # four-state simulation of the rtl from an unknown start
 define xprop
-	timeout 1800 $(CHECK_SIM) +define+FUNCTIONAL --top xprop_tb tests/xprop/xprop_tb.sv tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tie.v \
+	timeout 1800 $(CHECK_SIM) +define+FUNCTIONAL --top xprop_tb tests/xprop/xprop_tb.sv tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v tests/models/sg13g2_tie.v \
 	  $(SRAM_MODELS) $(1) > $(2) 2>&1; \
 	  status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(2); test $$status -eq 0 && grep -q '^PASS' $(2)
 endef
@@ -134,7 +134,7 @@ check-power-bad: $(CHECK_POWER_DEF) $(POWER_DIR)/fullload.saif
 # one full-size frame through the rtl, too long for the regular bench runs
 check-fullheight: $(VERILOG_FILES) $(BENCH_FILES)
 	@mkdir -p $(CHECKS_DIR)/fullheight
-	timeout 3000 $(CHECK_SIM) +define+FUNCTIONAL --x-initial 0 --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tie.v \
+	timeout 3000 $(CHECK_SIM) +define+FUNCTIONAL --x-initial 0 --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v tests/models/sg13g2_tie.v \
 	  $(SRAM_MODELS) $(VERILOG_FILES) $(BENCH_FILES) +test=fullheight +period_ns=8.333 \
 	  > $(CHECKS_DIR)/fullheight/bench.log 2>&1; status=$$?; tail -3 $(CHECKS_DIR)/fullheight/bench.log; \
 	  test $$status -eq 0 && test "$$(tail -1 $(CHECKS_DIR)/fullheight/bench.log)" = "BENCH PASS"

@@ -1,4 +1,4 @@
-.PHONY: fold-equiv fold-equiv-bad
+.PHONY: fold-equiv fold-equiv-bad fold-equiv-bad-open
 
 # rtl against release 1.4
 # Release 1.4's rtl and its file list are read from the release commit, not from the work tree.
@@ -107,3 +107,22 @@ fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	grep -q '^\[.*\] Verdict: NOT-EQUIVALENT (exit 1)' $(FOLD_REAL)/bad/check.log
 	grep -q 'Found difference for PO: s_axi_rdata\[[012]\]' $(FOLD_REAL)/bad/check.log
 	@echo "the checker refuses rtl/ with REVISION 0x15 as not equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"
+
+# a lane whose horizontal isolation select drops the in-flight columns loads isolated zeros. The checker, which
+# takes each clock gate as its flops' enable, must not prove it equal. It answers no answer (exit 2), naming the
+# register data that differs, because only a run of the lane reaches the difference.
+FOLD_OPEN_BAD = $(FOLD_REAL)/bad_open
+FOLD_OPEN_SED = s/assign horizontal_open = active || h_window_valid;/assign horizontal_open = active;/
+
+fold-equiv-bad-open: $(FOLD_GOLDEN)/ref.v
+	rm -rf $(FOLD_OPEN_BAD)/rtl && mkdir -p $(FOLD_OPEN_BAD)/rtl
+	cp -p rtl/* $(FOLD_OPEN_BAD)/rtl/
+	sed -e "$(FOLD_VALUE_SED)" rtl/asw_revision.sv > $(FOLD_OPEN_BAD)/rtl/asw_revision.sv
+	sed -e "$(FOLD_OPEN_SED)" rtl/asw_lane.sv > $(FOLD_OPEN_BAD)/rtl/asw_lane.sv
+	! cmp -s rtl/asw_lane.sv $(FOLD_OPEN_BAD)/rtl/asw_lane.sv
+	$(call fold_proof,$(FOLD_OPEN_BAD)/proof,$(patsubst rtl/%,$(FOLD_OPEN_BAD)/rtl/%,$(VERILOG_FILES)))
+	tail -5 $(FOLD_OPEN_BAD)/proof/check.log
+	test $$(cat $(FOLD_OPEN_BAD)/proof/status) -ne 0
+	! grep -q 'Verdict: EQUIVALENT' $(FOLD_OPEN_BAD)/proof/check.log
+	grep -q '^\[.*\] Verdict: .*_\[[0-9]*\]:data differs' $(FOLD_OPEN_BAD)/proof/check.log
+	@echo "the checker does not prove the lane that loads isolated zeros, in $$(cat $(FOLD_OPEN_BAD)/proof/seconds) s"

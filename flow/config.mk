@@ -105,19 +105,21 @@ export TNS_END_PERCENT = 100
 # The tree is built for power, since its buffers and the flops' clock pins draw over half of the standard
 # cells' power at full load. Leaves are sg13g2_buf_4, which draws 2.7 uW of internal power at full load where
 # the buf_8 that the builder picks for its own slew aim of 84 ps draws 3.7 uW at the same load. They drive at
-# most eight sinks, the library's fanout limit, within 80 um, just above the 70 um that a buf_4 leaf spans on
-# release 1.4. The slew aim of 0.15 ns at the slow corner comes to about 0.10 ns at the typical one, where the
-# clock-pin limit is 0.15 ns. The levels above the leaves carry the long wires and few cells, so they take
-# buf_8 and buf_16, and the root buf_16, where release 1.4 had a buf_1 root and buf_4 on 1,200 um wires.
+# most eight sinks, the library's fanout limit, within 150 um: the flops of one clock gate span 73 by 87 um
+# at the median, and a span of 80 um cut them into leaves of 4.4 sinks on average (run r40). The slew aim of
+# 0.15 ns at the slow corner comes to about 0.10 ns at the typical one, where the clock-pin limit is 0.15 ns.
+# Above the leaves the builder sizes buf_2 to buf_16 by load, so that the trunk's long wires get large cells
+# and the gated subtrees small ones, and the root is a buf_8, where release 1.4 had a buf_1.
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_LEAF_BUFFER = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 80
+export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SLEW = 0.15
 export CTS_MAX_SKEW = 0.2
-# a single-load tree buffer within this reach, counting the wires on both of its sides, is taken out
+# a single-load tree buffer ahead of the gates within this reach, counting the wires on both of its sides, is
+# taken out unless the tree's balance needs it
 export CTS_CHAIN_REACH = 200
 # nets above the leaves form the trunk on Metal4 and Metal5 under a rule of double width and spacing
 export CTS_TRUNK_LAYERS = Metal4-Metal5

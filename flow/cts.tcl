@@ -59,48 +59,6 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -max_slew $::env(CTS_MAX_SLEW) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 
-# single-load chains
-# a tree buffer whose output drives one buffer or gate within CTS_CHAIN_REACH um only delays the edge, so its
-# two nets become one. Repeaters on longer wires stay, and the balance and SRAM tap buffers come later.
-set chain {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set input ""
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set input [$iterm getNet]
-        } elseif {[$iterm isOutputSignal]} {
-            set output [$iterm getNet]
-        }
-    }
-    if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL" || [$output getBTerms] ne ""} {
-        continue
-    }
-    set loads [lsearch -all -inline -not [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
-    if {[llength $loads] != 1} {
-        continue
-    }
-    set load [[lindex $loads 0] getInst]
-    if {![is_buffer $load] && [[$load getMaster] getName] ni $::env(CLOCK_GATE_CELLS)} {
-        continue
-    }
-    set reach 0.0
-    foreach net [list $input $output] {
-        set box [$net getTermBBox]
-        set reach [expr {$reach + double([$box dx] + [$box dy]) / $dbu}]
-    }
-    if {$reach <= $::env(CTS_CHAIN_REACH)} {
-        lappend chain [$inst getName]
-        puts [format "single-load %s (%s) into %s, %.0f um" [$inst getName] [[$inst getMaster] getName] [$load getName] $reach]
-    }
-}
-puts "single-load tree buffers removed: [llength $chain]"
-if {[llength $chain]} {
-    remove_buffers {*}$chain
-}
 report_cts -out_file $::env(REPORTS_DIR)/4_cts_tree.rpt
 
 # arrivals at the slow corner
@@ -147,6 +105,130 @@ proc macro_clock_pins {} {
         }
     }
     return $pins
+}
+
+# single-load chains above the gates
+# A tree buffer ahead of the gates whose output drives one buffer or gate within CTS_CHAIN_REACH um only
+# delays its branch. It is taken out where the branch's earliest register, less the buffer's delay, still
+# comes no earlier than the earliest register of the tree, so that the skew does not grow. The others carry
+# the tree's balance and stay, as do repeaters on longer wires.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_gate {inst} {
+    expr {[[$inst getMaster] getName] in $::env(CLOCK_GATE_CELLS)}
+}
+
+# earliest register clock arrival under a net, through buffers and gates
+proc branch_earliest {net} {
+    set earliest ""
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || [is_gate $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            set late [get_property $pin arrival_max_rise]
+            if {[string is double -strict $late] && abs($late) < 1e6 && ($earliest eq "" || $late < $earliest)} {
+                set earliest $late
+            }
+        }
+    }
+    return $earliest
+}
+
+foreach clock {clk aclk} {
+    set tree_earliest($clock) ""
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6 && ![is_macro [$pin instance]]
+            && ($tree_earliest($clock) eq "" || $late < $tree_earliest($clock))} {
+            set tree_earliest($clock) $late
+        }
+    }
+}
+
+# buffers ahead of the gates, from the clock ports through buffers alone
+set ahead {}
+foreach clock {clk aclk} {
+    set queue [list [[$block findBTerm $clock] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend ahead [list $inst $clock]
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+}
+
+set chain {}
+foreach entry $ahead {
+    lassign $entry inst clock
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [output_net $inst]
+    set loads [input_loads $output]
+    if {[llength $loads] != 1 || [$output getBTerms] ne ""} {
+        continue
+    }
+    set load [[lindex $loads 0] getInst]
+    if {![is_buffer $load] && ![is_gate $load]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set reach 0.0
+    foreach net [list $input $output] {
+        set box [$net getTermBBox]
+        set reach [expr {$reach + double([$box dx] + [$box dy]) / $dbu}]
+    }
+    set in_pin [get_pins [$inst getName]/A]
+    set out_pin [get_pins [$inst getName]/X]
+    set delay [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+    set earliest [branch_earliest $output]
+    set kept [expr {$reach > $::env(CTS_CHAIN_REACH) || $earliest eq "" || $earliest - $delay < $tree_earliest($clock)}]
+    puts [format "single-load %s (%s) into %s, %.0f um, %.3f ns, branch from %s ns: %s" [$inst getName] \
+        [[$inst getMaster] getName] [$load getName] $reach $delay $earliest [expr {$kept ? "kept" : "taken out"}]]
+    if {!$kept} {
+        lappend chain [$inst getName]
+    }
+}
+puts [format "single-load tree buffers taken out: %d, earliest register clk %.3f ns, aclk %.3f ns" [llength $chain] \
+    $tree_earliest(clk) $tree_earliest(aclk)]
+if {[llength $chain]} {
+    remove_buffers {*}$chain
+    estimate_parasitics -placement
 }
 
 # clock balance

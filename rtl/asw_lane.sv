@@ -75,24 +75,31 @@ module asw_lane
       assign enable = col_valid[s-1];
     end
 
+    logic load;
+
+    // only the first lane's tag reaches the winner
+    // A later lane holds the candidate flag alone, which changes only at the edge columns of a pass, so its
+    // gate opens only when the flag does.
+    if (LANE == 0) begin : g_tag
+      assign load = enable;
+
+      always_ff @(posedge gclk) begin
+        tag <= tag_in;
+      end
+    end else begin : g_no_tag
+      assign load = enable && cand_in != cand;
+      assign tag = '0;
+    end
+
     asw_clock_gate u_cg (
       .clk    (clk),
-      .enable (enable),
+      .enable (load),
       .test_en(test_en),
       .gclk   (gclk)
     );
 
     always_ff @(posedge gclk) begin
       cand <= cand_in;
-    end
-
-    // only the first lane's tag reaches the winner
-    if (LANE == 0) begin : g_tag
-      always_ff @(posedge gclk) begin
-        tag <= tag_in;
-      end
-    end else begin : g_no_tag
-      assign tag = '0;
     end
   end
 
@@ -303,11 +310,24 @@ module asw_lane
       end
     end
 
+    // A group whose taps all lack a weight operand, or a column out of the frame, gives zeros, which the
+    // operand register skips once it holds them.
+    logic [2:0] weighted;
+    logic       weight_load;
+    logic       part_load;
+
+    for (genvar t = 0; t < 3; t++) begin : g_weighted
+      assign weighted[t] = in_ref_weight[4*(3*g+t) +: 4] != 4'd0 && in_tgt_weight[4*(3*g+t) +: 4] != 4'd0;
+    end
+
+    assign weight_load = work && ((in_frame && weighted != 3'd0) || weight != 12'd0 || cost != 18'd0);
+    assign part_load = v_weight_valid && (weight != 12'd0 || num_part != 12'd0 || den_part != 6'd0);
+
     // This enable adds a short range compare to a register output. It keeps a lane beyond the range
     // from loading any operand, and the horizontal window then holds still too.
     asw_clock_gate u_cg_weight (
       .clk    (clk),
-      .enable (work),
+      .enable (weight_load),
       .test_en(test_en),
       .gclk   (gclk_weight)
     );
@@ -319,7 +339,7 @@ module asw_lane
 
     asw_clock_gate u_cg_part (
       .clk    (clk),
-      .enable (v_weight_valid),
+      .enable (part_load),
       .test_en(test_en),
       .gclk   (gclk_part)
     );
@@ -410,10 +430,22 @@ module asw_lane
       end
     end
 
+    // a group whose taps all lack a weight operand gives zeros, which the operand register skips once it holds them
+    logic [2:0] weighted;
+    logic       weight_load;
+    logic       part_load;
+
+    for (genvar t = 0; t < 3; t++) begin : g_weighted
+      assign weighted[t] = in_href_weight[4*(3*g+t) +: 4] != 4'd0 && in_htgt_weight[4*(3*g+t) +: 4] != 4'd0;
+    end
+
+    assign weight_load = h_window_valid && (weighted != 3'd0 || weight != 12'd0 || cost != 30'd0);
+    assign part_load = h_weight_valid && (weight != 12'd0 || num_part != 16'd0 || den_part != 6'd0);
+
     // the window is copied because the next column can shift it one cycle later
     asw_clock_gate u_cg_weight (
       .clk    (clk),
-      .enable (h_window_valid),
+      .enable (weight_load),
       .test_en(test_en),
       .gclk   (gclk_weight)
     );
@@ -425,7 +457,7 @@ module asw_lane
 
     asw_clock_gate u_cg_part (
       .clk    (clk),
-      .enable (h_weight_valid),
+      .enable (part_load),
       .test_en(test_en),
       .gclk   (gclk_part)
     );

@@ -1,7 +1,8 @@
 module asw_linebuf
   import asw_pkg::*;
 #(
-  parameter int TAGW = 1
+  parameter int TAGW = 1,
+  parameter bit LOAD_ON_CHANGE = 1'b0
 ) (
   input  logic                clk,
   input  logic                ram_clk,
@@ -121,15 +122,21 @@ module asw_linebuf
   end
 
   // E1: command fields
+  // The fields hold for a whole row. With LOAD_ON_CHANGE their stages load only when a field changes; a
+  // buffer whose tag changes every column leaves it off, as the compare would then never close the gate.
   logic [3:0]      rot_base_e1;
   logic [TAPS-1:0] row_mask_e1;
   logic [TAGW-1:0] tag_e1;
   logic [TAPS-1:0] frame_mask_e1;
+  logic            e1_load;
   logic            gclk_e1;
+
+  assign e1_load = cmd_valid && (!LOAD_ON_CHANGE
+    || {cmd_rot_base, cmd_row_mask, frame_mask} != {rot_base_e1, row_mask_e1, frame_mask_e1});
 
   asw_clock_gate u_cg_e1 (
     .clk    (clk),
-    .enable (cmd_valid),
+    .enable (e1_load),
     .test_en(test_en),
     .gclk   (gclk_e1)
   );
@@ -173,11 +180,15 @@ module asw_linebuf
   logic [TAPS-1:0] row_mask_e2;
   logic [TAGW-1:0] tag_e2;
   logic [TAPS-1:0] frame_mask_e2;
+  logic            e2_load;
   logic            gclk_e2;
+
+  assign e2_load = valid[0] && (!LOAD_ON_CHANGE
+    || {rot_base_e1, row_mask_e1, frame_mask_e1} != {rot_base_e2, row_mask_e2, frame_mask_e2});
 
   asw_clock_gate u_cg_e2 (
     .clk    (clk),
-    .enable (valid[0]),
+    .enable (e2_load),
     .test_en(test_en),
     .gclk   (gclk_e2)
   );
@@ -212,9 +223,13 @@ module asw_linebuf
   logic [HALF-1:0] col_pix_lo;
   logic [HALF-1:0] col_pix_hi;
   logic [TAPS-1:0] frame_mask_e3;
+  logic            e3_side_load;
   logic            gclk_e3_lo;
   logic            gclk_e3_hi;
   logic            gclk_e3_side;
+
+  assign e3_side_load = valid[1] && (!LOAD_ON_CHANGE
+    || {row_mask_e2, frame_mask_e2} != {col_mask, frame_mask_e3});
 
   asw_clock_gate u_cg_e3_lo (
     .clk    (clk),
@@ -232,7 +247,7 @@ module asw_linebuf
 
   asw_clock_gate u_cg_e3_side (
     .clk    (clk),
-    .enable (valid[1]),
+    .enable (e3_side_load),
     .test_en(test_en),
     .gclk   (gclk_e3_side)
   );

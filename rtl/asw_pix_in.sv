@@ -53,21 +53,27 @@ module asw_pix_in
   } frame_state_t;
 
   // input register
+  // It follows the port while ready is high, so its gate opens only on a new value; the queue entry that
+  // takes it loads with the registered push.
   logic        push;
   logic        input_gclk;
+  logic [16:0] input_next;
+  logic        input_load;
   logic [16:0] input_entry;
 
   assign push = pix_in_valid && pix_in_ready;
+  assign input_next = {pix_in_sof, pix_in_data};
+  assign input_load = pix_in_ready && input_next != input_entry;
 
   asw_clock_gate u_cg_input (
     .clk    (clk),
-    .enable (pix_in_ready),
+    .enable (input_load),
     .test_en(test_en),
     .gclk   (input_gclk)
   );
 
   always_ff @(posedge input_gclk) begin
-    input_entry <= {pix_in_sof, pix_in_data};
+    input_entry <= input_next;
   end
 
   // fifo storage, one gate an entry, selected one cycle ahead of the data
@@ -309,7 +315,19 @@ module asw_pix_in
   end
 
   // the frame size has a reset value because the pixel after a frame's first one is counted before the copy lands
-  always_ff @(posedge clk) begin
+  logic size_load;
+  logic size_gclk;
+
+  assign size_load = !rst_n || copying;
+
+  asw_clock_gate u_cg_size (
+    .clk    (clk),
+    .enable (size_load),
+    .test_en(test_en),
+    .gclk   (size_gclk)
+  );
+
+  always_ff @(posedge size_gclk) begin
     if (!rst_n) begin
       cfg_width <= 9'd376;
       cfg_height <= 8'd240;

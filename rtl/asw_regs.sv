@@ -227,7 +227,9 @@ module asw_regs (
   end
 
   // read channel
-  logic read_gclk;
+  logic        read_gclk;
+  logic [31:0] read_next;
+  logic        read_load;
 
   assign s_axi_rresp = 2'b00;
 
@@ -248,16 +250,20 @@ module asw_regs (
     end
   end
 
-  // the data register follows the address while the port waits, and holds once the read is taken
+  // The data register follows the address while the port waits, and holds once the read is taken. Its gate
+  // opens only when the value changes, because the port waits with one address for most of its time.
+  assign read_next = read_value(s_axi_araddr[7:2]);
+  assign read_load = s_axi_arready && read_next != s_axi_rdata;
+
   asw_clock_gate u_cg_read (
     .clk    (aclk),
-    .enable (s_axi_arready),
+    .enable (read_load),
     .test_en(test_en),
     .gclk   (read_gclk)
   );
 
   always_ff @(posedge read_gclk) begin
-    s_axi_rdata <= read_value(s_axi_araddr[7:2]);
+    s_axi_rdata <= read_next;
   end
 
 endmodule

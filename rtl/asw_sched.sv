@@ -98,14 +98,70 @@ module asw_sched
   assign issue = write_go || col_go;
   assign wr_grant = write_go;
 
-  always_ff @(posedge clk) begin
+  // The position registers sit behind three gates by how often they change: the column at every issue, the
+  // pass at the end of a pass, and the row at the end of a row. Each gate stays open during reset and at a
+  // frame's start, so that the synchronous resets behind it act.
+  logic col_load;
+  logic pass_load;
+  logic row_load;
+  logic position_col_gclk;
+  logic position_pass_gclk;
+  logic position_row_gclk;
+
+  assign col_load = !rst_n || frame_start || col_go;
+  assign pass_load = !rst_n || frame_start || (col_go && pass_end);
+  assign row_load = !rst_n || frame_start || (col_go && row_end);
+
+  asw_clock_gate u_cg_position_col (
+    .clk    (clk),
+    .enable (col_load),
+    .test_en(test_en),
+    .gclk   (position_col_gclk)
+  );
+
+  asw_clock_gate u_cg_position_pass (
+    .clk    (clk),
+    .enable (pass_load),
+    .test_en(test_en),
+    .gclk   (position_pass_gclk)
+  );
+
+  asw_clock_gate u_cg_position_row (
+    .clk    (clk),
+    .enable (row_load),
+    .test_en(test_en),
+    .gclk   (position_row_gclk)
+  );
+
+  always_ff @(posedge position_col_gclk) begin
+    if (!rst_n || frame_start) begin
+      col <= 9'd0;
+      col_in_frame <= 1'b1;
+    end else if (!pass_end) begin
+      col <= col + 9'd1;
+      if (col == last_image_col) begin
+        col_in_frame <= 1'b0;
+      end
+    end else begin
+      col <= 9'd0;
+      col_in_frame <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge position_pass_gclk) begin
+    if (!rst_n || frame_start || pass_last) begin
+      pass_index <= 5'd0;
+      pass_offset <= 6'd0;
+    end else begin
+      pass_index <= pass_index + 5'd1;
+      pass_offset <= pass_offset + LANE_STEP;
+    end
+  end
+
+  always_ff @(posedge position_row_gclk) begin
     if (!rst_n) begin
       active <= 1'b0;
       row <= 8'd0;
-      pass_index <= 5'd0;
-      pass_offset <= 6'd0;
-      col <= 9'd0;
-      col_in_frame <= 1'b1;
       rot_base <= 4'd6;
       row_mask <= 9'b1_1111_0000;
       row_need <= 8'd5;
@@ -113,37 +169,17 @@ module asw_sched
     end else if (frame_start) begin
       active <= 1'b1;
       row <= 8'd0;
-      pass_index <= 5'd0;
-      pass_offset <= 6'd0;
-      col <= 9'd0;
-      col_in_frame <= 1'b1;
       rot_base <= 4'd6;
       row_mask <= 9'b1_1111_0000;
       row_need <= 8'd5;
       write_limit <= 8'd6;
-    end else if (col_go) begin
-      if (col == last_image_col) begin
-        col_in_frame <= 1'b0;
-      end
-      if (!pass_end) begin
-        col <= col + 9'd1;
-      end else if (!pass_last) begin
-        col <= 9'd0;
-        col_in_frame <= 1'b1;
-        pass_index <= pass_index + 5'd1;
-        pass_offset <= pass_offset + LANE_STEP;
-      end else begin
-        col <= 9'd0;
-        col_in_frame <= 1'b1;
-        pass_index <= 5'd0;
-        pass_offset <= 6'd0;
-        row <= row + 8'd1;
-        rot_base <= (rot_base == 4'd9) ? 4'd0 : rot_base + 4'd1;
-        row_mask <= {row_need != cfg_height, row_mask[TAPS-1:1]};
-        row_need <= (row_need == cfg_height) ? row_need : row_need + 8'd1;
-        write_limit <= write_limit + 8'd1;
-        active <= row + 8'd1 != cfg_height;
-      end
+    end else begin
+      row <= row + 8'd1;
+      rot_base <= (rot_base == 4'd9) ? 4'd0 : rot_base + 4'd1;
+      row_mask <= {row_need != cfg_height, row_mask[TAPS-1:1]};
+      row_need <= (row_need == cfg_height) ? row_need : row_need + 8'd1;
+      write_limit <= write_limit + 8'd1;
+      active <= row + 8'd1 != cfg_height;
     end
   end
 

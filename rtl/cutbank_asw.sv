@@ -295,7 +295,8 @@ module cutbank_asw
   );
 
   asw_linebuf #(
-    .TAGW(1)
+    .TAGW          (1),
+    .LOAD_ON_CHANGE(1'b1)
   ) u_lb_tgt (
     .clk         (datapath_clk),
     .ram_clk     (clk),

@@ -362,7 +362,8 @@ bench:
 CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
-  check-isolation-front-bad bench-bad bench-bad-revision fold-equiv fold-equiv-bad fold-equiv-bad-open
+  check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \
+  fold-equiv-bad-open
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -398,4 +399,5 @@ include eco/layout.mk
 include tools/bench_bad.mk
 include tools/fold_equiv.mk
 include tools/gate_activity.mk
+include tools/gate_checks.mk
 include eco_revision/revision.mk

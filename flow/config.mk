@@ -117,7 +117,9 @@ export CTS_LEAF_BUFFER = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SLEW = 0.15
-export CTS_MAX_SKEW = 0.2
+# the buf_4 leaves gain more skew in routing than the builder reserves for it: a bound of 0.2 ns left 0.347 ns
+# over the flops of both clocks after routing (run r42), and 0.15 ns leaves 0.23 ns
+export CTS_MAX_SKEW = 0.15
 # a single-load tree buffer ahead of the gates within this reach, counting the wires on both of its sides, is
 # taken out unless the tree's balance needs it
 export CTS_CHAIN_REACH = 200
@@ -151,6 +153,10 @@ export PORT_HOLD_MARGIN = 0.18
 export PORT_HOLD_INPUTS = clk {pix_in_* disp_out_ready} aclk {s_axi_*}
 # the clk and aclk pins may arrive this far apart at the fast corner (integration notes, section Clocks)
 export CLOCK_PIN_TOLERANCE = 0.18
+# the clk and aclk mean register arrivals stay this close, and the ECO stage resizes the balance chain among
+# these cells to keep them so
+export CLOCK_MEAN_MATCH = 0.05
+export BALANCE_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # global route
 export GRT_ADJUST_METAL2 = 0.5

@@ -64,6 +64,75 @@ foreach inst [$block getInsts] {
 violations
 remove_fillers
 global_route -start_incremental
+
+# clock balance on sign-off's parasitics
+# Routing and extraction move aclk's mean register arrival against clk's by more than the clock tree stage
+# foresees. Whole buffers of the balance chain at aclk's root are taken out while aclk is later by more than
+# half a buffer's delay, and then single chain buffers are resized while that brings the two means closer,
+# until they lie within a quarter of CLOCK_MEAN_MATCH at the slow corner.
+proc mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        if {[is_macro [$pin instance]] || ![string is double -strict $late] || abs($late) > 1e6} {
+            continue
+        }
+        set sum [expr {$sum + $late}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+proc balance_gap {} {
+    expr {[mean_arrival aclk] - [mean_arrival clk]}
+}
+
+proc balance_chain {} {
+    lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] \
+        {expr {[string match clock_balance* [$inst getName]] ? [$inst getName] : [continue]}}]
+}
+
+set balance_tolerance [expr {$::env(CLOCK_MEAN_MATCH) / 4.0}]
+set gap [balance_gap]
+puts [format "clock balance: aclk mean %.3f ns from clk's, %d chain buffers" $gap [llength [balance_chain]]]
+while {[llength [balance_chain]] > 0} {
+    set last [lindex [balance_chain] end]
+    set stage [expr {[get_property [get_pins $last/X] arrival_max_rise] - [get_property [get_pins $last/A] arrival_max_rise]}]
+    if {$gap <= $stage / 2.0} {
+        break
+    }
+    remove_buffers $last
+    set gap [balance_gap]
+    puts [format "clock balance: %s taken out, aclk mean %.3f ns from clk's" $last $gap]
+}
+foreach round {1 2 3} {
+    if {abs($gap) <= $balance_tolerance} {
+        break
+    }
+    set best ""
+    foreach name [balance_chain] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        foreach size $::env(BALANCE_SIZES) {
+            if {$size eq $master} {
+                continue
+            }
+            replace_cell $name $size
+            set trial [balance_gap]
+            if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 2]))} {
+                set best [list $name $size $trial]
+            }
+            replace_cell $name $master
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lassign $best name size gap
+    replace_cell $name $size
+    puts [format "clock balance: %s resized to %s, aclk mean %.3f ns from clk's" $name $size $gap]
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 

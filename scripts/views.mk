@@ -164,7 +164,6 @@ corner_handoff_spef_fast = $(HANDOFF)/$(DESIGN_NAME)_fast.spef
 # mean register arrivals of release 1.4 at each corner (run r35), and how far a later release may move from them
 CLOCK_MEAN_BASE = slow {clk 1.788 aclk 1.788} typ {clk 1.123 aclk 1.119} fast {clk 0.732 aclk 0.746}
 CLOCK_MEAN_RISE = 0.10
-CLOCK_MEAN_MATCH = 0.05
 
 # corner, constraints, log
 define integration_timing

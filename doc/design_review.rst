@@ -15,7 +15,9 @@ second metal-only change, corrects F6 and adds REVISION (F7 to F12). Both
 changes were made as patches at the time, and their tests now stand in the
 one testbench in ``tb/`` that release 1.4 folds them into. The make targets
 that rows F1 to F12 name are those of release 1.3's commit (84c80f2). Findings P1 to P9
-are the risks of the release 1.4 respin.
+are the risks of the release 1.4 respin, and Q1 to Q16 those of the release 1.5 respin,
+which recovers power with a new clock tree, tighter clock gate enables and operand
+isolation in front of the lanes' operand registers.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +380,148 @@ are the risks of the release 1.4 respin.
      - ``make check-handoff`` (abstract and pins against release 1.0,
        port budgets by port group, run r35); sign-off's release run (run
        r36)
+   * - Q1
+     - serious
+     - A saving made only while rows run lowers full load more than half
+       load and idle. With full load 20.10 mW and idle 2.10 mW, half load
+       at 11.78 mW reads 58.6%, and the sign-off engine, which read 59.8%
+       on release 1.4, can pass the required 60%.
+     - Bars on the absolute power at full and half load (5% lower each)
+       and at idle (no higher), and on the 60% and 15% shares in both
+       engines; every change judged at all three loads.
+     - ``make check-power`` and ``make power-engine`` on release 1.4 (run
+       r38) and release 1.5 (runs r42, r43); the clock tree trials at
+       three loads (run r40)
+   * - Q2
+     - serious
+     - The power check timed ideal clocks, so smaller leaves that slow the
+       clock edge would raise the flip-flops' internal power unseen, and a
+       clock tree bar could be met by moving power into the flip-flops.
+     - The power check propagates the clocks on the routed SPEF, release
+       1.4 is measured again that way as the base, and the clock tree
+       buffers, clock gates and flip-flops are given apart and together.
+     - ``make check-power`` (runs r38, r42); the clock tree report's power
+       by part (runs r39, r43)
+   * - Q3
+     - serious
+     - A rule of no single-load chains above the gates removes the
+       ``clock_balance`` chain and the ``sram_clock_tap`` buffers: `aclk`
+       arrives several buffer delays early, and the SRAMs lose their early
+       clock. Taking out tree buffers that balance a branch made some flops
+       0.27 ns early in a trial (run r40).
+     - The balance and tap buffers stay; a single-load tree buffer is taken
+       out only where its branch stays no earlier than the clock's earliest
+       register. Bars on the two clocks' mean arrivals (0.05 ns apart) and
+       on each mean's move against release 1.4 (at most 0.10 ns later).
+     - ``make integration-timing`` with its bad case (run r43); the clock
+       tree stage's log
+   * - Q4
+     - serious
+     - The fixed testbench cannot see an enable change: a tightened enable
+       stuck open, or one that misses a load, may change no port.
+     - A bound checker compares each changed enable with release 1.4's and
+       each gated register with release 1.4's next state, and is seen to
+       fail on fourteen bad copies of the RTL. The RTL is proven equal to
+       release 1.4's register by register, each clock gate taken as its
+       flops' enable.
+     - ``make check-gate-checks``, ``check-gate-checks-bad``,
+       ``fold-equiv``, ``fold-equiv-bad``, ``fold-equiv-bad-open`` (run
+       r41, and in CI); sign-off's bench, coverage and mutants (run r42)
+   * - Q5
+     - moderate
+     - Isolation made for recovery would force the lanes' inputs in
+       bubbles too, which adds transitions on 288 nets a lane at every row,
+       while full load and the workload never have a lane beyond the
+       range.
+     - Isolation only while a lane is beyond the range, only in front of
+       registers that already load on valid work, and judged in the narrow
+       run. Its select follows the pass, so it never changes in a bubble.
+     - ``make check-isolation`` and ``check-isolation-front-bad`` (runs
+       r41, r42); ``fold-equiv-bad-open``
+   * - Q6
+     - moderate
+     - Leaves of sg13g2_buf_4 at a slew aim of 0.15 ns at the slow corner
+       can break the sign-off command's 150 ps clock-pin limit at the
+       typical corner.
+     - The aim was set from release 1.4's ratio of typical to slow slew
+       (0.64); a trial at 0.20 ns was dropped for its insertion delay.
+     - Sign-off's clock check (run r42); the clock tree report's slews at
+       three corners (run r43)
+   * - Q7
+     - moderate
+     - Slower clock edges raise the flip-flops' clock-pin internal power.
+     - Judged by the propagated power check, group by group.
+     - ``make check-power`` (runs r40, r42)
+   * - Q8
+     - serious
+     - A new tree moves hold at every port and between registers, and the
+       SoC balances its tree to the block's clock table.
+     - Hold repair as in release 1.4; the clock table is rebuilt at three
+       corners, each move over 0.05 ns named.
+     - Sign-off's slack in both modes (run r42); ``make
+       integration-timing`` and the port budgets (run r43)
+   * - Q9
+     - moderate
+     - The SRAM tap buffers set the SRAMs' early clock, which the read
+       paths and the SRAMs' input hold need.
+     - The taps stay and keep their dont_touch; the clock table gives the
+       SRAM lead on the `clk` mean beside release 1.4's.
+     - ``make integration-timing`` (run r43); sign-off's slack (run r42)
+   * - Q10
+     - serious
+     - An enable that misses one load changes the function, and an enable
+       whose compare covers an unread constant register keeps that
+       register, which the equivalence proof then cannot pair.
+     - Each enable is open whenever release 1.4's was open and a flop
+       would take a new value; the target line buffer's compares leave out
+       its tag, which is tied low and read by nothing, and the checker
+       asserts that the tag stays constant.
+     - The fixed testbench (16 of 16, run r42); the checker and its bad
+       copies; ``fold-equiv`` (run r41)
+   * - Q11
+     - serious
+     - A gate behind which flops reset synchronously must be open during
+       reset, or the reset does not act.
+     - The datapath gate keeps its enable open during reset, and every new
+       gate on registers with a synchronous reset (the scheduler's
+       position, the frame size) includes the reset in its enable.
+     - Bench runs core_reset and axi_reset; ``fold-equiv``, which compares
+       each register's next state in reset too; ``check-xprop``
+   * - Q12
+     - moderate
+     - The isolation cells add an AND and the select's fan-out to the
+       paths into the lanes' operand registers, and the new enables add
+       compares in front of their gates.
+     - Measured on the placed and routed layout.
+     - Sign-off's slack (run r42)
+   * - Q13
+     - moderate
+     - The isolation cells switch with their inputs at full load.
+     - The select stays open from the first frame on at full load; the
+       cells' own power is measured.
+     - ``make check-power``, other logic group (run r42)
+   * - Q14
+     - serious
+     - A new tree can move `clk` and `aclk` apart at the fast corner and
+       eat the 0.18 ns tolerance that the SoC is granted between the
+       clock pins.
+     - The ECO stage repairs the paths between the clocks with the
+       tolerance added, as in release 1.4.
+     - ``make integration-timing`` with its bad case (run r43)
+   * - Q15
+     - moderate
+     - A constant load far from its tie cell: one stood 494 um away in
+       release 1.4, because a group was halved by count alone.
+     - The tie stage halves a group until its loads lie within 90 um, and
+       the tie report and the metal-only REVISION stage fail any load more
+       than 100 um from its tie.
+     - ``make tie-report`` and ``tie-report-bad`` (run r43); ``make
+       revision-bad`` (run r45)
+   * - Q16
+     - minor
+     - The REVISION 0x15 trial of release 1.4 would clash with release
+       1.5, which reads 0x15.
+     - The trial leaves main and stays buildable from release 1.4's commit;
+       the next trial moves to 0x16 on release 1.5's layout.
+     - The release history (Release 1.4); ``make revision-signoff`` (run
+       r45)

@@ -246,6 +246,34 @@ column issue until that column has left the lanes (26 cycles), and keeps it
 open during reset so that the synchronous resets behind it act. Two gate
 levels are the most that any flop sees.
 
+Where a gate's flops often keep their value while its valid is high, the
+enable also asks for a new value, so that the gate opens only when a flop
+loads one:
+
+==================================  ===========================================
+Registers                           Gate opens on
+==================================  ===========================================
+AXI4-Lite read data                 `s_axi_arready` and a changed read value
+pixel input register                `pix_in_ready` and a changed input
+target line buffer, E1 to E3        valid and a changed rotation, row or frame
+fields                              mask (the tag, tied low, is left out)
+lane operands, vertical and         work and, in the frame, a tap with weight,
+horizontal                          or an operand register not yet zero
+lane partial sums                   valid and a weight, partial sum or weight
+                                    sum not yet zero
+later lanes' candidate flags        valid and a changed flag
+scheduler position: column, pass,   an issue, a pass's end, a row's end, a
+row                                 frame's start or reset
+frame size in u_pix_in              a settings copy or reset
+==================================  ===========================================
+
+Each enable is release 1.4's enable, or no gate at all for the last two
+rows, and a condition that holds whenever one of the gate's flops would take
+a new value, so every register's next state is release 1.4's. The compares
+add logic in front of the gates' enables, timed to the gates' clock pins,
+which the tree clocks earlier than the flops. The winner's read capture keeps its enable,
+because its data come straight from the SRAM outputs.
+
 Each lane's multipliers, sums and dividers see their operands only through
 registers that load when the lane has valid work (operand isolation), so a
 lane whose disparity lies beyond the range, or a bubble, toggles nothing
@@ -437,6 +465,51 @@ later layout takes each pin's layer and shape from release 1.0's abstract.
 The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
 of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the
 slow corner), and delay cells pad the rest.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built for power, because its buffers and the flops' clock pins
+draw over half of the standard-cell power at full load, and 80% of the
+buffers' power lies behind the clock gates, where it follows their enables.
+The clock tree stage (``flow/cts.tcl``, settings in ``flow/config.mk``) runs
+in these steps:
+
+#. Each clock gate that drives flops alone moves to the centre of its flops
+   and is legalized there. The datapath gate, which clocks other gates,
+   stays where placement put it, since it is a branch of the trunk.
+#. The tree is built with sg13g2_buf_4 leaves of at most eight sinks (the
+   library's fanout limit) within 150 um, a slew aim of 0.15 ns at the slow
+   corner, a skew bound of 0.15 ns, an sg13g2_buf_8 root, and buf_2 to
+   buf_16 above the leaves, sized by load, so that the trunk's long wires
+   get large cells and the gated subtrees small ones. Routing adds more skew
+   to the buf_4 leaves than the builder reserves: a bound of 0.2 ns left
+   0.347 ns after routing (run r42). A buf_4 leaf draws 2.7 uW of internal power at
+   full load where the buf_8 that the builder picks for its own slew aim of
+   84 ps draws 3.7 uW. The flops of one gate span 73 by 87 um at the median,
+   and a span of 80 um cut them into leaves of 4.4 sinks on average.
+#. A single-load tree buffer ahead of the gates, whose two nets together
+   span at most 200 um, is taken out only where its branch's earliest
+   register, less the buffer's delay, comes no earlier than the clock's
+   earliest register. The builder's single loads balance their branches,
+   and on release 1.5's layout none qualifies.
+#. ``clock_balance`` buffers at the root of `aclk` bring its mean register
+   arrival to that of `clk`, since paths between the clocks are timed in one
+   `clk` period, and ``sram_clock_tap`` buffers clock the SRAMs early. Both
+   stay, with dont_touch on the taps.
+#. The trunk's nets take the double-width, double-spacing rule on Metal4
+   and Metal5, and the timing repair follows.
+
+Routing made `aclk`'s mean arrival 0.05 to 0.08 ns later against `clk`'s than
+the clock tree stage's estimate (run r42). The ECO stage (``flow/eco.tcl``)
+therefore balances the two again on the sign-off command's parasitics, before
+its repairs: it takes out buffers of the balance chain while `aclk` is later
+than `clk` by more than half a buffer's delay, and then resizes single chain
+buffers among sg13g2_buf_2 to buf_16 while that brings the two means closer,
+until they lie within 0.0125 ns at the slow corner.
+
+A slew aim of 0.20 ns gave fuller leaves and 0.5% less power at full load,
+but moved the mean `clk` arrival 0.2 ns later than release 1.4's (run r41).
 
 Spare cells
 ~~~~~~~~~~~

@@ -1,18 +1,18 @@
 name,figure,value
 cutbank_asw,bench_cycles_per_row,7224
-cutbank_asw,cell_area_um2,602254
+cutbank_asw,cell_area_um2,612311
 cutbank_asw,core_area_um2,1.80328e+06
 cutbank_asw,die_area_um2,1.8632e+06
-cutbank_asw,excepted_endpoints,1104
+cutbank_asw,excepted_endpoints,1112
 cutbank_asw,exceptions,8
-cutbank_asw,hold_slack_ns,0.117143
+cutbank_asw,hold_slack_ns,0.113266
 cutbank_asw,max_delays_ns,20
 cutbank_asw,period_ns,8.333
-cutbank_asw,power_mw,51.8106
-cutbank_asw,setup_slack_ns,1.29157
-cutbank_asw,synth_cells,28741
-cutbank_asw,timed_endpoints,21053
-cutbank_asw,wire_length_um,1.51819e+06
+cutbank_asw,power_mw,49.9977
+cutbank_asw,setup_slack_ns,1.32434
+cutbank_asw,synth_cells,29527
+cutbank_asw,timed_endpoints,21061
+cutbank_asw,wire_length_um,1.56131e+06
 cutbank_asw-eco,bench_cycles_per_row,7224
 cutbank_asw-eco,cell_area_um2,597415
 cutbank_asw-eco,core_area_um2,1.80328e+06

@@ -363,7 +363,7 @@ CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-b
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
   check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \
-  fold-equiv-bad-open
+  fold-equiv-bad-open fold-equiv-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -126,3 +126,25 @@ fold-equiv-bad-open: $(FOLD_GOLDEN)/ref.v
 	! grep -q 'Verdict: EQUIVALENT' $(FOLD_OPEN_BAD)/proof/check.log
 	grep -q '^\[.*\] Verdict: .*_\[[0-9]*\]:data differs' $(FOLD_OPEN_BAD)/proof/check.log
 	@echo "the checker does not prove the lane that loads isolated zeros, in $$(cat $(FOLD_OPEN_BAD)/proof/seconds) s"
+
+# surviving mutants of the sign-off command that change the enable of a clock gate alone
+# Each copy must be proven equal to release 1.4's RTL: the gate then opens in more cycles, never in fewer in
+# which a flop takes a new value, so no test at the ports or in the checker can catch it.
+FOLD_MUTANTS = vertical_weighted
+fold_mutant_file_vertical_weighted = asw_lane.sv
+
+.PHONY: fold-equiv-mutants
+fold-equiv-mutants: $(FOLD_GOLDEN)/ref.v $(foreach mutant,$(FOLD_MUTANTS),tests/cases/mutant_$(mutant).sed)
+	$(foreach mutant,$(FOLD_MUTANTS), \
+	  rm -rf $(FOLD_REAL)/mutant_$(mutant) && mkdir -p $(FOLD_REAL)/mutant_$(mutant)/rtl && \
+	  cp -p rtl/* $(FOLD_REAL)/mutant_$(mutant)/rtl/ && \
+	  sed -e "$(FOLD_VALUE_SED)" rtl/asw_revision.sv > $(FOLD_REAL)/mutant_$(mutant)/rtl/asw_revision.sv && \
+	  sed -f tests/cases/mutant_$(mutant).sed rtl/$(fold_mutant_file_$(mutant)) \
+	    > $(FOLD_REAL)/mutant_$(mutant)/rtl/$(fold_mutant_file_$(mutant)) && \
+	  test $$(diff rtl/$(fold_mutant_file_$(mutant)) $(FOLD_REAL)/mutant_$(mutant)/rtl/$(fold_mutant_file_$(mutant)) \
+	    | grep -c '^[<>]') -eq 2 &&) true
+	$(foreach mutant,$(FOLD_MUTANTS), \
+	  $(call fold_proof,$(FOLD_REAL)/mutant_$(mutant)/proof,$(patsubst rtl/%,$(FOLD_REAL)/mutant_$(mutant)/rtl/%,$(VERILOG_FILES))) && \
+	  tail -2 $(FOLD_REAL)/mutant_$(mutant)/proof/check.log && \
+	  test $$(cat $(FOLD_REAL)/mutant_$(mutant)/proof/status) -eq 0 &&) true
+	@echo "every listed mutant is proven equal to release 1.4's rtl"

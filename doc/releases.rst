@@ -8,14 +8,17 @@ over AXI4-Lite. Release 1.0 is the first signed-off layout. Release 1.1 is a
 new layout of the same RTL and constraints, with 585 spare cells in 39
 groups for later metal-only changes. Releases 1.2 and 1.3 are such changes,
 each made on the final layout of the release before it. Release 1.4 is a
-new layout of release 1.3's function from one RTL. The outline, the pins,
+new layout of release 1.3's function from one RTL, and release 1.5 a new
+layout of release 1.4's function built for power. The outline, the pins,
 the supply straps and the port budgets of every release are those of
 release 1.0, and software tells the releases apart as the integration notes
-describe (sections Changes in release 1.3 and 1.4).
+describe (sections Changes in release 1.3, 1.4 and 1.5).
 
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
+1.5      @REL@  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
+                                          built for power, REVISION 0x15
 1.4      746bd3e  9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
                                           from one RTL, REVISION 0x14
 1.3      84c80f2  73c4628     2026-12-22  clear of STATUS bits 2 and 3 on the     r27 to r30
@@ -35,9 +38,9 @@ gives the figures and commit of every run.
 Rebuilding a release
 --------------------
 
-Releases 1.0 to 1.3 are rebuilt from their own commits, not from main. Later
+Releases 1.0 to 1.4 are rebuilt from their own commits, not from main. Later
 commits change the RTL, the testbench and the flow, so main does not
-reproduce them. Release 1.4 is built from main at its release commit. A
+reproduce them. Release 1.5 is built from main at its release commit. A
 rebuild starts from a clean clone checked out at the release commit::
 
     git clone <repository> cutbank_asw
@@ -53,9 +56,9 @@ it, and a rebuild that is only compared with a release leaves it out.
 Which tool runs each step is given in the tools document (Tools).
 
 The abstract and timing views of each release are kept in their own folder,
-``views/release_1.0`` to ``views/release_1.3``, and release 1.4's in the
-top-level ``views`` folder. The views of release 1.3 are those that the
-top-level ``views`` folder holds at commit 84c80f2. In
+``views/release_1.0`` to ``views/release_1.4``, and release 1.5's in the
+top-level ``views`` folder. The views of releases 1.3 and 1.4 are those that
+the top-level ``views`` folder holds at commits 84c80f2 and 746bd3e. In
 each release commit the top-level ``views`` folder holds the views of that
 release, and the sign-off configuration of the release holds the rebuilt
 views to them. The LEF abstract is the same file in releases 1.1, 1.2 and
@@ -81,6 +84,64 @@ cutbank_asw_fast.lib       timing view, 1.32 V, -40 C
 cutbank_asw.func.sdc       functional constraints
 cutbank_asw.shift.sdc      scan shift constraints
 =========================  ====================================================
+
+Release 1.5
+-----------
+
+Release 1.5 is commit @REL@, and its layout and views were built from
+commit 5e5b64e. The commits between them changed documents, pictures,
+recorded figures, the views and the proof of a mutant. Release 1.5 is a new
+layout of release 1.4's function, built for power, with REVISION reading
+0x15. The outline, pins, supply straps and port budgets are release 1.0's.
+
+* The clock tree has sg13g2_buf_4 leaves of up to eight sinks within 150 um,
+  an sg13g2_buf_8 root, clock gates at the centre of their flops and a skew
+  bound of 0.15 ns, and the ECO stage balances `aclk`'s mean arrival to
+  `clk`'s on the sign-off parasitics.
+* Clock gates open only when their flops take a new value, and four new
+  gates stop the scheduler's position and the frame size. A bound checker
+  holds every changed gate to release 1.4's enable, and the RTL is proven
+  equal to release 1.4's register by register.
+* Every lane but the first sees its operands through 288 isolation cells
+  while its disparity lies beyond the range.
+* The tie stage keeps every constant load within 100 um of its tie.
+* The power check times propagated clocks, and release 1.4 was measured
+  again that way as the base (run r38).
+
+At the typical corner the standard cells draw 19.813 mW at full load, 11.297
+mW at half load and 1.653 mW at idle, 5.6%, 8.1% and 26.5% less than release
+1.4 measured the same way.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r38     release 1.4 measured again: propagated power check, sign-off power
+        engine at three loads, clock gate probe
+r39     clock tree report of releases 1.4 and 1.3, and the cause of 1.4's
+        clock rise
+r40     five clock trees judged at three loads on release 1.4's netlist
+r41     enables, isolation, the checker and the proof against release 1.4
+r42     first clean build (a74bdf5): SIGNOFF PASS, but skew 0.347 ns and the
+        clock means 0.055 ns apart; skew bound and ECO balance added
+r43     clean checkout of commit 5e5b64e, ``make signoff
+        SIGNOFF_ARGS=--record``, SIGNOFF PASS, 30 checks, every project
+        check passed, figures recorded
+r44     same checkout, hand-off checks, clock table, power engine, clock
+        tree report, gate probe, tie and trunk reports, and the release run
+r45     metal-only trial of REVISION 0x16 on the routed layout, signed off in
+        full with its own configuration, not released
+======  ====================================================================
+
+Release 1.5 is rebuilt from its commit as follows, with the release run last::
+
+    make THREADS=8 handoff
+    make THREADS=8 release-views
+    make THREADS=8 signoff SIGNOFF_ARGS=--record
+    make check-handoff integration-timing integration-timing-bad
+    make tie-report tie-report-bad trunk-report trunk-report-bad scan-order-bad revision-bad
+    make gate-activity power-engine power-engine-bad clock-tree-report clock-tree-report-bad
+    make revision-signoff SIGNOFF_ARGS=--record
+    signoff run signoff/cutbank_asw.toml --release
 
 Release 1.4
 -----------
@@ -140,6 +201,10 @@ Release 1.4 is rebuilt from its commit as follows, with the release run last::
     make check-handoff integration-timing integration-timing-bad
     make tie-report tie-report-bad trunk-report trunk-report-bad scan-order-bad
     signoff run signoff/cutbank_asw.toml --release
+
+The metal-only trial of REVISION 0x15 (run r37) is rebuilt from the same
+commit with ``make revision-signoff``. It left main with release 1.5, which
+reads 0x15 itself, and main's trial is now 0x16.
 
 Release 1.3
 -----------

@@ -324,7 +324,27 @@ while the lane is beyond the range with valid input.
 Full load is one row in every 8,000-cycle line time, half load one row in
 alternate line times, and idle has the clocks running and no frames. The
 energy of a row does not depend on LANES, so half-load power is close to the
-mean of full load and idle.
+mean of full load and idle. It reads higher because the halfload run carries
+rows at 0.555 times the full-load rate: both runs end with the same drain of
+about 23,400 cycles after their last input row (run r38).
+
+The power check (``make check-power``) times the gate-level activity of the
+three runs on the final SPEF at the typical corner, with the clocks
+propagated through the tree, so that the slew at each clock pin sets the
+internal power of the flops and clock gates as the tree gives it. ``make
+power-engine`` runs the sign-off command's own power check on the same
+three runs and groups its figures alike. Standard cells, mW:
+
+======  =================  =================  =================  =================
+Load    Release 1.5, own   Release 1.4, own   Release 1.5,       Release 1.4,
+        check (r43)        check (r38)        engine (r44)       engine (r38)
+======  =================  =================  =================  =================
+full    19.813             20.988             24.446             26.097
+half    11.297 (57.0%)     12.287 (58.5%)     14.208 (58.1%)     15.609 (59.8%)
+idle    1.653 (8.3%)       2.250 (10.7%)      2.055 (8.4%)       2.927 (11.2%)
+======  =================  =================  =================  =================
+
+The engines differ in the flip-flops' internal power alone (run r18).
 
 Supply feed
 ~~~~~~~~~~~

@@ -7,12 +7,13 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of release 1.4 (rows
-cutbank_asw, run r34), of release 1.2 (rows cutbank_asw-eco, run r24), of
-release 1.3 (rows cutbank_asw-eco13, run r28) and of the REVISION 0x15 trial
-(rows cutbank_asw-rev15, run r37) as the sign-off command wrote them with
-its --record option. Release 1.1's rows (run r19) stand at its release
-commit.
+the run's name. `signoff.csv` holds the figures of release 1.5 (rows
+cutbank_asw, run r43), of release 1.2 (rows cutbank_asw-eco, run r24), of
+release 1.3 (rows cutbank_asw-eco13, run r28), of the REVISION 0x15 trial on
+release 1.4 (rows cutbank_asw-rev15, run r37) and of the REVISION 0x16 trial
+on release 1.5 (rows cutbank_asw-rev16, run r45) as the sign-off command
+wrote them with its --record option. The rows of releases 1.1 (run r19) and
+1.4 (run r34) stand at their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +398,48 @@ commit.
      - n/a
      - n/a
      - n/a
+   * - r41
+     - c4ce510 and development builds before it
+     - enables, isolation and the checker judged in development builds; proof against release 1.4, checker and bad copies passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r42
+     - a74bdf5
+     - make signoff from a clean checkout, SIGNOFF PASS, 30 checks; clock table failed (means 0.055 ns apart), skew 0.347 ns over its bar
+     - +1.210
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - cells 611,807
+   * - r43
+     - 5e5b64e
+     - make signoff from a clean checkout, SIGNOFF PASS, 30 checks, every own check passed, rows recorded
+     - +1.324
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - cells 612,311
+   * - r44
+     - 5e5b64e (pulled to 51242d4), layout of r43
+     - hand-off checks, clock table, power engine, clock tree report, gate probe, tie and trunk reports, all passed; release run @RELEASE_SHORT@
+     - +1.324
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - cells 612,311
+   * - r45
+     - 51242d4, layout of r43
+     - metal-only trial of REVISION 0x16 (tie stage), full sign-off of its own configuration, @TRIAL_SHORT@
+     - @TRIAL_WNS@
+     - 0
+     - @TRIAL_HOLD@
+     - 0
+     - 0
+     - cells 612,311

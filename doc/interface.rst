@@ -118,7 +118,7 @@ Address  Name         Fields                                                 Res
 0x24     V_TABLE_HI   entry e at [4(e-8)+3:4(e-8)], e = 8 .. 15              0x01234567
 0x28     H_TABLE_LO   as V_TABLE_LO, horizontal pass                         0x89ABCDEF
 0x2C     H_TABLE_HI   as V_TABLE_HI, horizontal pass                         0x01234567
-0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x14
+0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x15
                       added in release 1.3)
 =======  ===========  =====================================================  ==========
 
@@ -196,8 +196,8 @@ Revision
 ~~~~~~~~
 
 REVISION (0x30) reads the release number: the major number in bits [7:4] and
-the minor number in bits [3:0], so 0x13 in release 1.3 and 0x14 from the RTL
-of release 1.4 on. Bits [31:8] read 0. The register is read only: a write is
+the minor number in bits [3:0], so 0x13 in release 1.3, 0x14 in release 1.4
+and 0x15 in release 1.5. Bits [31:8] read 0. The register is read only: a write is
 accepted, changes nothing and is answered OKAY, as writes to the other
 read-only bits and unlisted addresses are. Its value does not depend on either
 reset, so a read accepted during `rst_n` or on the first `aclk` edge on which

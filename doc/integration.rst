@@ -18,13 +18,111 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of release 1.4 (run r34, built from commit 9e20c70). Its DEF gives the
+layout of release 1.5 (run r43, built from commit 5e5b64e). Its DEF gives the
 geometry. The notes of earlier releases are kept in their own sections and
 in the release history.
 
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new layout of release 1.4's function, with a clock tree
+built for power, new clock gate enables and operand isolation in the lanes
+(specification, sections Power and Clock tree). Its function and its
+registers are release 1.4's, and the RTL is proven equal to release 1.4's
+register by register (run r41). The outline, the pins, the supply straps and
+the port budgets are release 1.0's, as in release 1.4. A top built on the 1.4
+views takes the 1.5 GDS, netlist, SPEFs and views in its place, balances its
+clock tree again to the figures below, and must be timed again with them.
+
+* REVISION reads 0x15. Its bits come from tie cells, as in release 1.4.
+* The mean register clock arrival of both clocks moved earlier by more than
+  0.05 ns at the slow and typical corners, and so did the latest `clk`
+  arrival at the slow corner. The SoC balances its tree to the mean, and an
+  earlier arrival is for it to pad at the clock pin or to balance as it sees
+  fit. The moves, in ns:
+
+  =======  ===========  ===========  ===========  ===========
+  Corner   `clk` mean   `clk`        `aclk`       `aclk`
+                        latest       mean         latest
+  =======  ===========  ===========  ===========  ===========
+  slow     -0.082       -0.056       -0.075       (-0.036)
+  typical  -0.060       (-0.049)     -0.055       (-0.028)
+  fast     (-0.036)     (-0.043)     (-0.038)     (-0.025)
+  =======  ===========  ===========  ===========  ===========
+
+  Moves of 0.05 ns or less are in brackets. The skew within the block is
+  0.233 ns at the slow corner (0.178 ns in 1.4), since routing adds more skew
+  to the tree's buf_4 leaves than the tree builder reserves (specification,
+  section Clock tree). The full table is under Insertion delay.
+* The SRAM clock pins lead the `clk` mean by 0.421 to 0.457 ns at the slow
+  corner, against 0.341 to 0.480 ns in 1.4 (see SRAM clocks). They are not
+  balanced by the SoC.
+* The hold between `clk` and `aclk` at the fast corner is +0.224 ns from
+  `clk` to `aclk` and +0.193 ns from `aclk` to `clk` (+0.205 and +0.203 ns
+  in 1.4), beyond the 0.18 ns tolerance between the pins (see Clocks).
+* The setup slack at the slow corner fell to +1.649 ns on the pixel inputs
+  (+1.935 ns in 1.4), to +2.103 ns on the disparity outputs (+2.445 ns), to
+  +2.472 ns on the AXI4-Lite inputs (+2.715 ns) and to +7.126 ns on the
+  AXI4-Lite outputs (+7.236 ns). It rose to +1.827 ns on `disp_out_ready`
+  (+1.709 ns). The setup slack of `pix_in_ready` and the hold slack of every
+  interface moved by 0.05 ns or less, and every interface keeps its budget
+  (see Port budgets).
+* The power check now propagates the clocks on the routed SPEF, and release
+  1.4's figures below are those of its layout measured again that way (run
+  r38). At the typical corner the standard cells draw, in mW, with release
+  1.4's figures in brackets:
+
+  ====================  ===============  ===============  =============  ===============  ===============  =============
+  Group                 Own check                                        Sign-off engine
+  --------------------  -----------------------------------------------  -----------------------------------------------
+  \                     Full             Half             Idle           Full             Half             Idle
+  ====================  ===============  ===============  =============  ===============  ===============  =============
+  clock tree buffers    6.190 (6.905)    3.905 (4.469)    1.107 (1.427)  6.081 (6.785)    3.831 (4.384)    1.076 (1.389)
+  clock gates           0.552 (0.557)    0.355 (0.358)    0.113 (0.109)  0.552 (0.553)    0.355 (0.356)    0.113 (0.109)
+  flip-flops            9.801 (10.445)   5.380 (5.897)    0.430 (0.710)  14.528 (15.669)  8.357 (9.300)    0.863 (1.426)
+  hold and delay cells  0.024 (0.024)    0.014 (0.013)    0.000 (0.000)  0.024 (0.024)    0.013 (0.013)    0.000 (0.000)
+  spare cells           0.000 (0.000)    0.000 (0.000)    0.000 (0.000)  0.000 (0.000)    0.000 (0.000)    0.000 (0.000)
+  other logic           3.247 (3.058)    1.644 (1.550)    0.003 (0.003)  3.261 (3.066)    1.652 (1.556)    0.003 (0.003)
+  standard cells        19.813 (20.988)  11.297 (12.287)  1.653 (2.250)  24.446 (26.097)  14.208 (15.609)  2.055 (2.927)
+  of full load          100%             57.0% (58.5%)    8.3% (10.7%)   100%             58.1% (59.8%)    8.4% (11.2%)
+  ====================  ===============  ===============  =============  ===============  ===============  =============
+
+  The engines differ in the flip-flops' internal power as before (run r18).
+  The SRAMs draw what they drew in release 1.4, within 0.001 mW (see Power
+  at three loads).
+* 940 of the clock tree's 997 leaves are sg13g2_buf_4 cells (specification,
+  section Clock tree). Beside the 207 clock gates the tree has 261 other buffers, five of them
+  ``clock_balance`` buffers at the root of `aclk` and six SRAM taps. The ECO
+  stage balances `aclk`'s mean arrival to `clk`'s on the sign-off
+  parasitics, and the two means lie 0.012 ns apart or less at every corner.
+* More clock gates open only when one of their flops takes a new value, and
+  four new gates clock the scheduler's column, pass and row position and the
+  frame size in the pixel input. The block has 207 clock gates (203 in 1.4),
+  and 96.56% of the flip-flops stand behind them (95.05%).
+* In every lane but the first, the products and differences that feed the
+  operand registers see their inputs through isolation cells, which hold them
+  at zero while the lane's disparity lies beyond the range. The isolation
+  cells and the enables' compares add about 0.19 mW of other logic at full
+  load (3.247 against 3.058 mW).
+* Scan keeps eight chains, seven of 684 flops on `clk` and one of 242 on
+  `aclk` (see Test). The shift order in ``cutbank_asw.scan_chains`` changed
+  with the new placement, so the top takes the new file.
+* Every local constant load lies within 100 um of its tie cell, 91.2 um at
+  most and 17.2 um on average (run r44).
+* No spare cell is in use. The block keeps 585 spares in 39 groups, some at new places (see
+  Spare cells).
+* The layout places 35,242 cells (34,292 in 1.4) with 612,311 um2 of cell
+  area (602,254 um2), a utilization of 53.51% at the floorplan and 60.54%
+  placed (52.96% and 59.98%). Sign-off (run r43) passed 30 checks with
+  +1.324 ns of setup at the slow corner, +0.113 ns (functional) and
+  +0.120 ns (shift) of hold at the fast corner, a skew of 0.167 ns as sign-off
+  measures it and a static IR drop of 0.045%. The workload run draws
+  50.00 mW under the sign-off engine (51.81 mW), 17.54 mW of it in the
+  SRAMs.
 
 Changes in release 1.4
 ----------------------
@@ -270,13 +368,13 @@ The block times the two clocks as one synchronous system with one `clk`
 period for a path between them, so both must come from the same tree, and
 the rising edge of `aclk` at its pin must coincide with a rising edge of
 `clk` at its pin. On the routed layout the worst hold slack of a path between
-the clocks at the fast corner is +0.205 ns from `clk` to `aclk` and
-+0.203 ns from `aclk` to `clk`, after the 0.05 ns hold uncertainty of the
-constraints (``make integration-timing``, run r35). The two pins must stay
+the clocks at the fast corner is +0.224 ns from `clk` to `aclk` and
++0.193 ns from `aclk` to `clk`, after the 0.05 ns hold uncertainty of the
+constraints (``make integration-timing``, run r44). The two pins must stay
 within 0.18 ns of each other at the fast corner, as for release 1.0. The ECO
 stage holds the paths between the clocks to that tolerance
 (CLOCK_PIN_TOLERANCE in the flow's settings), and the measured slack keeps
-23 ps beyond it. The worst setup slack between the clocks is +3.652 ns
+13 ps beyond it. The worst setup slack between the clocks is +3.539 ns
 (`aclk` to `clk`) at the slow corner. Both clocks were timed with 0.25 ns of
 setup and 0.05 ns of hold uncertainty, which must cover the jitter at the
 pins.
@@ -288,17 +386,22 @@ The insertion delay is the arrival of the rising edge at the register clock
 pins, counted from the clock pin. It is measured on the hand-off netlist,
 SPEFs and functional constraints by ``make integration-timing``, in one
 timing session per corner with that corner's libraries, with propagated
-clocks and the 5% late derate of the constraints (run r35). The SRAM clock
-pins are left out, and all figures are in ns. Release 1.3's figures, from
-run r19's layout, are in brackets.
+clocks and the 5% late derate of the constraints (run r44). The SRAM clock
+pins are left out, and all figures are in ns. Release 1.4's figures (run r35)
+are in brackets.
 
 =======  ===============  ===============  ===============  ===============  ===============
 Corner   clk mean         clk latest       aclk mean        aclk latest      skew, both
 =======  ===============  ===============  ===============  ===============  ===============
-slow     1.788 (1.660)    1.886 (1.748)    1.788 (1.702)    1.807 (1.731)    0.178 (0.174)
-typical  1.123 (1.047)    1.173 (1.092)    1.119 (1.066)    1.127 (1.086)    0.109 (0.098)
-fast     0.732 (0.690)    0.776 (0.719)    0.746 (0.721)    0.755 (0.736)    0.091 (0.084)
+slow     1.706 (1.788)    1.830 (1.886)    1.713 (1.788)    1.771 (1.807)    0.233 (0.178)
+typical  1.063 (1.123)    1.124 (1.173)    1.064 (1.119)    1.099 (1.127)    0.140 (0.109)
+fast     0.696 (0.732)    0.733 (0.776)    0.708 (0.746)    0.730 (0.755)    0.102 (0.091)
 =======  ===============  ===============  ===============  ===============  ===============
+
+The ECO stage balances `aclk`'s mean arrival to `clk`'s on the sign-off
+parasitics (specification, section Clock tree). The two means lie 0.007 ns
+apart at the slow corner, 0.001 ns at the typical corner and 0.012 ns at the
+fast corner.
 
 The port budgets count from the clock edge at a register of the block nearest
 the mean arrival, not from the clock pin. The SoC's tree therefore drives the
@@ -315,19 +418,19 @@ SRAM clocks
 The SRAM clock pins are clocked early by design, from a tap off the trunk, to
 cover part of the macros' input hold. They are not part of the block's skew
 and must not be balanced by the SoC. They lead the mean `clk` register arrival
-of their own corner by the amounts below, in ns, from the same sessions. The
-plan was about 0.5 ns at the slow corner.
+of their corner by the amounts below, in ns, from the same sessions, with
+release 1.4's in brackets. The plan was about 0.5 ns at the slow corner.
 
-=======================  ======  =======  ======
-SRAM clock pin           slow    typical  fast
-=======================  ======  =======  ======
-u_lb_ref.u_hi, A_CLK     0.410   0.265    0.178
-u_lb_ref.u_lo, A_CLK     0.410   0.257    0.168
-u_lb_tgt.u_hi, A_CLK     0.480   0.302    0.195
-u_lb_tgt.u_lo, A_CLK     0.341   0.228    0.164
-u_winner, A_CLK          0.434   0.280    0.188
-u_winner, B_CLK          0.434   0.280    0.188
-=======================  ======  =======  ======
+=======================  =============  =============  =============
+SRAM clock pin           slow           typical        fast
+=======================  =============  =============  =============
+u_lb_ref.u_hi, A_CLK     0.436 (0.410)  0.285 (0.265)  0.199 (0.178)
+u_lb_ref.u_lo, A_CLK     0.457 (0.410)  0.299 (0.257)  0.208 (0.168)
+u_lb_tgt.u_hi, A_CLK     0.421 (0.480)  0.270 (0.302)  0.186 (0.195)
+u_lb_tgt.u_lo, A_CLK     0.438 (0.341)  0.278 (0.228)  0.188 (0.164)
+u_winner, A_CLK          0.455 (0.434)  0.296 (0.280)  0.205 (0.188)
+u_winner, B_CLK          0.456 (0.434)  0.296 (0.280)  0.205 (0.188)
+=======================  =============  =============  =============
 
 Port budgets
 ------------
@@ -343,24 +446,24 @@ are modelled as driven by `sg13g2_buf_2` (bus inputs) or `sg13g2_buf_4`
 (clocks, resets and scan), and every output as loaded by 0.015 pF.
 
 The Max and Min columns are the budgets. The Setup and Hold columns are the
-worst slacks measured on the final layout of release 1.4 with the SPEF of
+worst slacks measured on the final layout of release 1.5 with the SPEF of
 each corner, setup at the slow corner and hold at the fast corner (``make
-integration-timing``, run r35), with release 1.3's figures in brackets (run
-r19's layout, within 6 ps of run r28's). All are in ns. The inputs' hold
-rose and the pixel inputs' setup fell because the ECO stage repairs the
-inputs' hold with 0.18 ns beyond its margin (Changes in release 1.4).
+integration-timing``, run r44), with release 1.4's figures in brackets (run
+r35). All are in ns. The setup slack moved by 0.11 to 0.34 ns on every
+interface but `pix_in_ready`, and the hold slack by 0.031 ns or less
+(Changes in release 1.5).
 
 ================  ================================  ===  =====  ====  ===  ===============  ===============
 Interface         Ports                             Dir  Clock  Max   Min  Setup            Hold
 ================  ================================  ===  =====  ====  ===  ===============  ===============
-pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +1.935 (+2.399)  +0.338 (+0.134)
+pixel input       pix_in_valid, pix_in_sof,         in   clk    3.3   0    +1.649 (+1.935)  +0.307 (+0.338)
                   pix_in_data
-pixel input       pix_in_ready                      out  clk    3.3   0    +3.903 (+3.936)  +0.217 (+0.219)
-disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.445 (+2.014)  +0.215 (+0.215)
+pixel input       pix_in_ready                      out  clk    3.3   0    +3.942 (+3.903)  +0.215 (+0.217)
+disparity output  disp_out_valid, disp_out_sof,     out  clk    3.75  0    +2.103 (+2.445)  +0.222 (+0.215)
                   disp_out_eol, disp_out_data
-disparity output  disp_out_ready                    in   clk    3.75  0    +1.709 (+1.536)  +0.354 (+0.214)
-AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.715 (+2.636)  +0.302 (+0.130)
-AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.236 (+7.261)  +0.159 (+0.148)
+disparity output  disp_out_ready                    in   clk    3.75  0    +1.827 (+1.709)  +0.350 (+0.354)
+AXI4-Lite         s_axi_* inputs                    in   aclk   8.3   0    +2.472 (+2.715)  +0.304 (+0.302)
+AXI4-Lite         s_axi_* outputs                   out  aclk   8.3   0    +7.126 (+7.236)  +0.162 (+0.159)
 ================  ================================  ===  =====  ====  ===  ===============  ===============
 
 `rst_n` and `aresetn` have no port budget. The constraints bound the path
@@ -471,9 +574,9 @@ feed                both ends of every strap, from the SoC's grid
 ==================  ==========================================================
 
 With these straps the TopMetal1 segment between two crossings and the TopVia2
-cuts add at most 0.20 mV to the block's own 0.505 mV drop, so the block and
-its feed take 0.059% of the supply (specification, section Power, Supply
-feed). The top is given 2.5% for everything above the TopVia2 cuts. Of that
+cuts add at most 0.20 mV (specification, section Power, Supply feed). The
+block's static drop is 0.045% of the supply in the sign-off of run r43, so
+the block and its feed take about 0.062% of the supply. The top is given 2.5% for everything above the TopVia2 cuts. Of that
 share the TopMetal2 straps over the block take about 0.10% (1.2 mV for a
 10 um strap fed at both ends and loaded by a 100 um band of the block), and
 the whole path then stays within the specification's 3%.
@@ -482,60 +585,92 @@ Power at three loads
 --------------------
 
 The figures are those of the project's power check on the final layout of
-release 1.4 (run r34) at the typical corner (1.20 V, 25 C). Its activity
+release 1.5 (run r43) at the typical corner (1.20 V, 25 C). Its activity
 comes from gate-level runs of the routed netlist with the testbench's
-fullload, halfload and idle tests, and its parasitics from the final SPEF.
+fullload, halfload and idle tests, and its parasitics from the final SPEF,
+on which it propagates the clocks. Up to release 1.4 the check timed ideal
+clocks, so release 1.4's figures in brackets are those of its layout
+measured again with propagated clocks (run r38), not those of run r34.
 Full load is one row in every 8,000-cycle line time, half load one row in
 alternate line times, and idle has the clocks running and no frames.
-Release 1.3's figures (run r28) are in brackets.
 
-=====  ===================  ==========  ==========  ==============  ==========
-Load   Standard cells (mW)  SRAMs (mW)  Total (mW)  Standard cells  Total, of
-                                                    of full load    full load
-=====  ===================  ==========  ==========  ==============  ==========
-full   21.159 (20.968)      10.006      31.165      100%            100%
-half   12.393 (12.205)      3.189       15.582      58.6% (58.2%)   50.0%
-idle   2.276 (2.097)        0.001       2.277       10.8% (10.0%)   7.3%
-=====  ===================  ==========  ==========  ==============  ==========
+=====  ===================  ==========  ===============  ==============  =============
+Load   Standard cells (mW)  SRAMs (mW)  Total (mW)       Standard cells  Total, of
+                                                         of full load    full load
+=====  ===================  ==========  ===============  ==============  =============
+full   19.813 (20.988)      10.006      29.819 (30.994)  100%            100%
+half   11.297 (12.287)      3.189       14.486 (15.476)  57.0% (58.5%)   48.6% (49.9%)
+idle   1.653 (2.250)        0.001       1.654 (2.251)    8.3% (10.7%)    5.5% (7.3%)
+=====  ===================  ==========  ===============  ==============  =============
+
+The SRAMs draw the same at each load as in release 1.4. Half load reads
+57.0% of full load, above the 54.2% of the mean of full load and idle,
+because the halfload run carries rows at 0.555 times the full-load rate, as
+both runs end with the same drain after the last input row (run r38).
 
 The standard-cell power divides into groups as follows, in mW. The clock tree
 is every buffer that drives a clock net, the hold and delay cells are the
 repair's hold buffers and every delay cell, and the spare cells, none of
 which is in use, draw leakage only.
 
-====================  ===============  ======  ======  ========
-Group                 Full             Half    Idle    Workload
-====================  ===============  ======  ======  ========
-clock tree buffers    6.965 (6.792)    4.507   1.439   8.918
-clock gates           0.565 (0.541)    0.363   0.111   0.780
-flip-flops            10.547 (10.540)  5.960   0.722   14.059
-hold and delay cells  0.024 (0.023)    0.013   0.000   0.033
-spare cells           0.000 (0.012)    0.000   0.000   0.000
-other logic           3.058 (3.061)    1.550   0.003   4.238
-standard cells        21.159 (20.968)  12.393  2.276   28.027
-SRAMs                 10.006 (10.006)  3.189   0.001   17.503
-====================  ===============  ======  ======  ========
+====================  ===============  ===============  =============  ===============
+Group                 Full             Half             Idle           Workload
+====================  ===============  ===============  =============  ===============
+clock tree buffers    6.190 (6.905)    3.905 (4.469)    1.107 (1.427)  8.028 (8.842)
+clock gates           0.552 (0.557)    0.355 (0.358)    0.113 (0.109)  0.758 (0.769)
+flip-flops            9.801 (10.445)   5.380 (5.897)    0.430 (0.710)  13.209 (13.927)
+hold and delay cells  0.024 (0.024)    0.014 (0.013)    0.000 (0.000)  0.033 (0.033)
+spare cells           0.000 (0.000)    0.000 (0.000)    0.000 (0.000)  0.000 (0.000)
+other logic           3.247 (3.058)    1.644 (1.550)    0.003 (0.003)  4.497 (4.238)
+standard cells        19.813 (20.988)  11.297 (12.287)  1.653 (2.250)  26.524 (27.808)
+SRAMs                 10.006 (10.006)  3.189 (3.189)    0.001 (0.001)  17.503 (17.503)
+====================  ===============  ===============  =============  ===============
 
-The clock tree draws 0.173 mW more at full load than in release 1.3, and
-0.179 mW more at idle, where the tree up to the clock gates and the ungated
-flops toggles alone. The trunk rule accounts for 0.025 mW of it (run r34);
-the rest lies in the sizes that the tree builder chose for the respin's
-placement (run r33).
+The clock tree buffers draw 0.715 mW less at full load than in release 1.4,
+and 0.320 mW less at idle, where the tree up to the clock gates and the
+ungated flops toggles alone. The flip-flops draw 0.644 mW less at full load
+and 0.280 mW less at idle. The tree is built for power, with sg13g2_buf_4
+leaves (specification, section Clock tree), and more clock gates open only
+when one of their flops takes a new value, four of them new (specification,
+section Power). In the development builds most of the fall came with the new
+enables and gates (run r41). The other logic draws 0.19 mW more at full load,
+in the isolation cells and the enables' compares.
+
+The sign-off command's power engine, run on the same layout with the same
+three tests (run r44), divides as follows, in mW.
+
+====================  ===============  ======  ======
+Group                 Full             Half    Idle
+====================  ===============  ======  ======
+clock tree buffers    6.081 (6.785)    3.831   1.076
+clock gates           0.552 (0.553)    0.355   0.113
+flip-flops            14.528 (15.669)  8.357   0.863
+hold and delay cells  0.024 (0.024)    0.013   0.000
+spare cells           0.000 (0.000)    0.000   0.000
+other logic           3.261 (3.066)    1.652   0.003
+standard cells        24.446 (26.097)  14.208  2.055
+SRAMs                 10.031 (10.030)  3.201   0.001
+====================  ===============  ======  ======
+
+Under the engine half load is 58.1% of full load (59.8% in release 1.4) and
+idle 8.4% (11.2%).
 
 The workload column is the testbench's workload run, the one that the sign-off
 command times, through the same power check. It sends a 16-row frame with the
 input saturated, so rows follow back to back (16 rows in 119,898 cycles
-against 12 in 119,482 at full load), and its standard-cell power is 1.32 times
+against 12 in 119,482 at full load), and its standard-cell power is 1.34 times
 the full load's, near the ratio of rows per cycle (1.33), with about the same
-energy per row. The sign-off command's own figure for the same run is 51.81 mW (51.66 mW
-for release 1.3). It is higher because its power
-engine weights the flip-flops' internal power differently: a pin's
-internal-power table without a condition counts there in full beside the
-tables of the states, where the project's check uses it only for the states
-that no condition covers. That difference gives the flip-flops 1.46 times the
-power and accounts for the whole gap in the standard cells (run r18). Which
-reading is right was not settled. For the SoC's budget the sign-off figure is
-the upper bound.
+energy per row. The sign-off command's own figure for the same run is
+50.00 mW (51.81 mW for release 1.4), 17.54 mW of it in the SRAMs. It is
+higher because its power engine weights the flip-flops' internal power
+differently: a pin's internal-power table without a condition counts there
+in full beside the tables of the states, where the project's check uses it
+only for the states that no condition covers. That difference gave the
+flip-flops 1.46 times the power in run r18 and accounts for the whole gap in
+the standard cells. At full load in release 1.5 the engine gives the
+flip-flops 1.48 times the project's figure, and every other group lies within
+0.11 mW of it. Which reading is right was not settled. For the SoC's budget
+the sign-off figure is the upper bound.
 
 Both engines take the SRAMs' clock energy from state tables and weight each
 state with the product of the enable pins' duties, as if the pins were
@@ -558,10 +693,10 @@ needs TopMetal1 fill.
 The SoC fills the block's area on every layer together with its own and
 checks density over the merged layout. The fill adds coupling capacitance to
 the block's wires that the signed-off parasitics do not contain. It slows the
-signal and clock wires somewhat. In the sign-off of run r19 the setup slack
-of +1.328 ns at the slow corner leaves room for that, but the hold slack of
-+0.104 ns at the fast corner, on an SRAM address input, is small and can move
-either way when fill loads the clock and data wires differently. The top must
+signal and clock wires somewhat. In the sign-off of run r43 the setup slack
+of +1.324 ns at the slow corner leaves room for that, but the hold slack of
++0.113 ns at the fast corner is small and can move either way when fill
+loads the clock and data wires differently. The top must
 therefore extract the block again with its fill in place and time both modes
 at all three corners with those parasitics. The size of the change was not
 estimated.
@@ -570,7 +705,7 @@ Test
 ----
 
 Scan has eight chains, each on the flops of one clock, 5,030 flops in all.
-The lengths are those of the scan chain report of run r34, the own scan
+The lengths are those of the scan chain report of run r43, the own scan
 check shifted all eight intact on its final netlist, and ``make handoff``
 writes the shift order of every chain, traced in the final netlist, to
 ``cutbank_asw.scan_chains``. Position 0 of a chain is the flop next to its
@@ -604,7 +739,7 @@ block's `aclk` pin to the tester clock. `scan_mode` bypasses the reset
 synchronizers, so that `rst_n` and `aresetn` drive their domains directly.
 `scan_en` opens every clock gate and holds the SRAMs disabled. The longest
 chain takes 684 shift cycles, 27.4 us at 25 MHz. Shift is timed as a mode of
-its own (hold +0.120 ns at the fast corner in the sign-off of run r34).
+its own (hold +0.120 ns at the fast corner in the sign-off of run r43).
 Capture is not a timing mode of its own and was not timed separately.
 
 Spare cells
@@ -653,24 +788,24 @@ spare flip-flop    D, CLK and RESET_B tied low, so Q is held at 0 and the flop i
                    on no clock tree and no scan chain
 =================  ==============================================================
 
-The groups' lower left corners on the final layout of run r34 are:
+The groups' lower left corners on the final layout of run r43 are:
 
 ===========  ==================  ===========  ==================  ===========  ==================
 Group        Origin (um)         Group        Origin (um)         Group        Origin (um)
 ===========  ==================  ===========  ==================  ===========  ==================
-spare_0_0    1,217.76, 34.02     spare_2_1    196.80, 468.72      spare_3_5    938.88, 616.14
-spare_0_1    1,374.72, 34.02     spare_2_2    446.88, 464.94      spare_3_6    1,180.80, 616.14
-spare_0_2    1,550.88, 34.02     spare_2_3    542.40, 464.94      spare_3_7    1,364.16, 616.14
-spare_1_0    179.04, 309.96      spare_2_4    809.28, 472.50      spare_3_8    1,447.68, 616.14
-spare_1_1    273.60, 313.74      spare_2_5    997.44, 464.94      spare_4_0    66.24, 763.56
-spare_1_2    411.84, 313.74      spare_2_6    1,180.80, 464.94    spare_4_1    274.56, 763.56
-spare_1_3    684.96, 313.74      spare_2_7    1,313.76, 464.94    spare_4_2    523.68, 763.56
-spare_1_4    762.24, 317.52      spare_2_8    1,499.04, 464.94    spare_4_3    671.52, 767.34
-spare_1_5    1,007.04, 313.74    spare_3_0    105.60, 616.14      spare_4_4    814.08, 767.34
-spare_1_6    1,227.36, 317.52    spare_3_1    263.52, 616.14      spare_4_5    997.44, 763.56
-spare_1_7    1,379.52, 313.74    spare_3_2    446.88, 616.14      spare_4_6    1,164.48, 763.56
-spare_1_8    1,527.36, 313.74    spare_3_3    632.64, 612.36      spare_4_7    1,323.36, 763.56
-spare_2_0    77.28, 464.94       spare_3_4    814.08, 616.14      spare_4_8    1,547.52, 767.34
+spare_0_0    1,247.52, 34.02     spare_2_1    247.68, 464.94      spare_3_5    959.52, 612.36
+spare_0_1    1,374.72, 34.02     spare_2_2    454.56, 464.94      spare_3_6    1,180.80, 612.36
+spare_0_2    1,550.88, 34.02     spare_2_3    535.20, 464.94      spare_3_7    1,364.16, 616.14
+spare_1_0    80.16, 313.74       spare_2_4    806.40, 464.94      spare_3_8    1,475.04, 616.14
+spare_1_1    245.28, 313.74      spare_2_5    1,022.88, 464.94    spare_4_0    179.52, 759.78
+spare_1_2    476.16, 313.74      spare_2_6    1,180.80, 464.94    spare_4_1    227.04, 763.56
+spare_1_3    630.24, 313.74      spare_2_7    1,315.20, 464.94    spare_4_2    446.88, 763.56
+spare_1_4    766.56, 317.52      spare_2_8    1,592.16, 464.94    spare_4_3    537.60, 763.56
+spare_1_5    997.44, 313.74      spare_3_0    111.84, 612.36      spare_4_4    822.72, 763.56
+spare_1_6    1,092.96, 313.74    spare_3_1    215.04, 616.14      spare_4_5    955.20, 759.78
+spare_1_7    1,333.44, 313.74    spare_3_2    446.88, 616.14      spare_4_6    1,200.48, 763.56
+spare_1_8    1,568.64, 313.74    spare_3_3    603.84, 616.14      spare_4_7    1,404.48, 763.56
+spare_2_0    107.52, 476.28      spare_3_4    793.44, 623.70      spare_4_8    1,533.12, 767.34
 ===========  ==================  ===========  ==================  ===========  ==================
 
 A metal-only change can use any gate of a group, and its tie cells as a
@@ -683,12 +818,12 @@ fanout limit, so the flop needs a leaf with room or a spare buffer as a leaf of
 its own. Its reset pin goes to the reset of that clock domain, or high through
 a spare inverter.
 
-No spare is in use in release 1.4. The 41 spares that releases 1.2 and 1.3
+No spare is in use in release 1.5. The 41 spares that releases 1.2 and 1.3
 wired up on release 1.1's layout are described in the release history, and
 the logic that they built is part of the RTL now. REVISION's value is changed
 with its own tie cells and no spare gate: each bit's read logic is moved to
 a tie net of the other value (interface document, section Revision), which
-run r37 tried on this layout for 0x15.
+run r37 tried on release 1.4's layout for 0x15.
 
 The project's checks treat the spares as follows:
 
@@ -697,7 +832,7 @@ The project's checks treat the spares as follows:
 * The clock check leaves out spare flops without a clock and prints their
   count (39). The tree has 5,036 sinks: 4,788 flops on `clk`, 242 on `aclk`
   and six SRAM clock pins.
-* Sign-off's structure check passed in run r34 with the open outputs of the
+* Sign-off's structure check passed in run r43 with the open outputs of the
   spares.
 * The hand-off constraint check times each mode at the slow and fast corners,
   and every session warns of 39 unclocked register pins. The check accepts

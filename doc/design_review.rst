@@ -390,7 +390,7 @@ isolation in front of the lanes' operand registers.
        and at idle (no higher), and on the 60% and 15% shares in both
        engines; every change judged at all three loads.
      - ``make check-power`` and ``make power-engine`` on release 1.4 (run
-       r38) and release 1.5 (runs r42, r43); the clock tree trials at
+       r38) and release 1.5 (runs r43, r44); the clock tree trials at
        three loads (run r40)
    * - Q2
      - serious
@@ -400,8 +400,8 @@ isolation in front of the lanes' operand registers.
      - The power check propagates the clocks on the routed SPEF, release
        1.4 is measured again that way as the base, and the clock tree
        buffers, clock gates and flip-flops are given apart and together.
-     - ``make check-power`` (runs r38, r42); the clock tree report's power
-       by part (runs r39, r43)
+     - ``make check-power`` (runs r38, r43); the clock tree report's power
+       by part (runs r39, r44)
    * - Q3
      - serious
      - A rule of no single-load chains above the gates removes the
@@ -413,7 +413,7 @@ isolation in front of the lanes' operand registers.
        out only where its branch stays no earlier than the clock's earliest
        register. Bars on the two clocks' mean arrivals (0.05 ns apart) and
        on each mean's move against release 1.4 (at most 0.10 ns later).
-     - ``make integration-timing`` with its bad case (run r43); the clock
+     - ``make integration-timing`` with its bad case (run r44); the clock
        tree stage's log
    * - Q4
      - serious
@@ -426,7 +426,7 @@ isolation in front of the lanes' operand registers.
        flops' enable.
      - ``make check-gate-checks``, ``check-gate-checks-bad``,
        ``fold-equiv``, ``fold-equiv-bad``, ``fold-equiv-bad-open`` (run
-       r41, and in CI); sign-off's bench, coverage and mutants (run r42)
+       r41, and in CI); sign-off's bench, coverage and mutants (run r43)
    * - Q5
      - moderate
      - Isolation made for recovery would force the lanes' inputs in
@@ -437,7 +437,7 @@ isolation in front of the lanes' operand registers.
        registers that already load on valid work, and judged in the narrow
        run. Its select follows the pass, so it never changes in a bubble.
      - ``make check-isolation`` and ``check-isolation-front-bad`` (runs
-       r41, r42); ``fold-equiv-bad-open``
+       r41, r43); ``fold-equiv-bad-open``
    * - Q6
      - moderate
      - Leaves of sg13g2_buf_4 at a slew aim of 0.15 ns at the slow corner
@@ -445,28 +445,30 @@ isolation in front of the lanes' operand registers.
        typical corner.
      - The aim was set from release 1.4's ratio of typical to slow slew
        (0.64); a trial at 0.20 ns was dropped for its insertion delay.
-     - Sign-off's clock check (run r42); the clock tree report's slews at
-       three corners (run r43)
+     - Sign-off's clock check, register clock pins at most 76 ps (run r43);
+       the clock tree report's slews at three corners (run r44), which
+       finds one clock gate's clock pin at 160.6 ps, over the 150 ps that
+       sign-off holds registers to
    * - Q7
      - moderate
      - Slower clock edges raise the flip-flops' clock-pin internal power.
      - Judged by the propagated power check, group by group.
-     - ``make check-power`` (runs r40, r42)
+     - ``make check-power`` (runs r40, r43)
    * - Q8
      - serious
      - A new tree moves hold at every port and between registers, and the
        SoC balances its tree to the block's clock table.
      - Hold repair as in release 1.4; the clock table is rebuilt at three
        corners, each move over 0.05 ns named.
-     - Sign-off's slack in both modes (run r42); ``make
-       integration-timing`` and the port budgets (run r43)
+     - Sign-off's slack in both modes (run r43); ``make
+       integration-timing`` and the port budgets (run r44)
    * - Q9
      - moderate
      - The SRAM tap buffers set the SRAMs' early clock, which the read
        paths and the SRAMs' input hold need.
      - The taps stay and keep their dont_touch; the clock table gives the
        SRAM lead on the `clk` mean beside release 1.4's.
-     - ``make integration-timing`` (run r43); sign-off's slack (run r42)
+     - ``make integration-timing`` (run r44); sign-off's slack (run r43)
    * - Q10
      - serious
      - An enable that misses one load changes the function, and an enable
@@ -476,7 +478,7 @@ isolation in front of the lanes' operand registers.
        would take a new value; the target line buffer's compares leave out
        its tag, which is tied low and read by nothing, and the checker
        asserts that the tag stays constant.
-     - The fixed testbench (16 of 16, run r42); the checker and its bad
+     - The fixed testbench (16 of 16, run r43); the checker and its bad
        copies; ``fold-equiv`` (run r41)
    * - Q11
      - serious
@@ -493,13 +495,13 @@ isolation in front of the lanes' operand registers.
        paths into the lanes' operand registers, and the new enables add
        compares in front of their gates.
      - Measured on the placed and routed layout.
-     - Sign-off's slack (run r42)
+     - Sign-off's slack (run r43)
    * - Q13
      - moderate
      - The isolation cells switch with their inputs at full load.
      - The select stays open from the first frame on at full load; the
        cells' own power is measured.
-     - ``make check-power``, other logic group (run r42)
+     - ``make check-power``, other logic group (run r43)
    * - Q14
      - serious
      - A new tree can move `clk` and `aclk` apart at the fast corner and
@@ -507,7 +509,7 @@ isolation in front of the lanes' operand registers.
        clock pins.
      - The ECO stage repairs the paths between the clocks with the
        tolerance added, as in release 1.4.
-     - ``make integration-timing`` with its bad case (run r43)
+     - ``make integration-timing`` with its bad case (run r44)
    * - Q15
      - moderate
      - A constant load far from its tie cell: one stood 494 um away in
@@ -515,8 +517,8 @@ isolation in front of the lanes' operand registers.
      - The tie stage halves a group until its loads lie within 90 um, and
        the tie report and the metal-only REVISION stage fail any load more
        than 100 um from its tie.
-     - ``make tie-report`` and ``tie-report-bad`` (run r43); ``make
-       revision-bad`` (run r45)
+     - ``make tie-report``, ``tie-report-bad`` and ``revision-bad`` (run
+       r44); the tie stage of the REVISION trial (run r45)
    * - Q16
      - minor
      - The REVISION 0x15 trial of release 1.4 would clash with release

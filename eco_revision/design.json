@@ -3,6 +3,7 @@
   "files": [
     "build/eco_revision/src/rtl/asw_pkg.sv",
     "build/eco_revision/src/rtl/asw_clock_gate.sv",
+    "build/eco_revision/src/rtl/asw_isolate.sv",
     "build/eco_revision/src/rtl/asw_sync.sv",
     "build/eco_revision/src/rtl/asw_reset_sync.sv",
     "build/eco_revision/src/rtl/asw_sram_lb64.sv",

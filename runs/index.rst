@@ -427,7 +427,7 @@ wrote them with its --record option. The rows of releases 1.1 (run r19) and
      - cells 612,311
    * - r44
      - 5e5b64e (pulled to 51242d4), layout of r43
-     - hand-off checks, clock table, power engine, clock tree report, gate probe, tie and trunk reports, all passed; release run @RELEASE_SHORT@
+     - hand-off checks, clock table, power engine, clock tree report, gate probe, tie and trunk reports, all passed; release run SIGNOFF PASS, 31 checks
      - +1.324
      - 0
      - +0.113

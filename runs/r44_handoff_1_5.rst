@@ -13,7 +13,7 @@ The same checkout and build as run r43 (commit 5e5b64e, later pulled to
     signoff run signoff/cutbank_asw.toml --release -j 6 --out build/signoff/release
 
 Every make target passed, each bad case was refused, and the release run
-gave @RELEASE_VERDICT@.
+gave SIGNOFF PASS with 31 checks.
 
 Clock table
 -----------
@@ -91,4 +91,18 @@ stood 494 um away. The local ties take 4,030 um2 more than the 1,054 buffers
 that they replace. The trunk rule covers 37 nets, read back from the wires at
 0.400 um on Metal4 and Metal5.
 
-@RELEASE_SECTION@
+Release run
+-----------
+
+``signoff run signoff/cutbank_asw.toml --release`` held the build to the
+release bars, with nothing open, and the rows that run r43 recorded::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  slack        30 of 30 items passed, 479 s
+    PASS  mutants      2 of 2 items passed, 1039 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cutbank_asw: 31 passed; not applicable: frozen, levels, faults
+
+Its DRC deck ran 590 of the kit's KLayout rules, without the extra rules
+that run r43 ran (862 rules, no marker). It ran at six threads beside the
+REVISION trial of run r45 and took 18 minutes.

@@ -435,11 +435,11 @@ wrote them with its --record option. The rows of releases 1.1 (run r19) and
      - 0
      - cells 612,311
    * - r45
-     - 51242d4, layout of r43
-     - metal-only trial of REVISION 0x16 (tie stage), full sign-off of its own configuration, @TRIAL_SHORT@
-     - @TRIAL_WNS@
+     - e00c500, layout of r43
+     - metal-only trial of REVISION 0x16 (tie stage), full sign-off of its own configuration, SIGNOFF PASS, 30 checks, frozen 0 changes
+     - +1.324
      - 0
-     - @TRIAL_HOLD@
+     - +0.113
      - 0
      - 0
      - cells 612,311

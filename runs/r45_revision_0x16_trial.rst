@@ -3,7 +3,8 @@ r45: metal-only trial of REVISION 0x16 on release 1.5's layout
 
 The trial turns REVISION from 0x15 to 0x16, bit 0 from 1 to 0 and bit 1 from
 0 to 1, in metal alone on release 1.5's routed layout (run r43). It was
-built and signed off in the checkout of runs r43 and r44, at commit 51242d4::
+built and signed off in the checkout of runs r43 and r44, at commit 51242d4
+and again at e00c500::
 
     make THREADS=6 revision-signoff SIGNOFF_ARGS=--record
 
@@ -31,7 +32,22 @@ Every moved load lies within 50 um of its new tie, inside the stage's bar of
 100 um. Bit 0's loads went to bit 3's low tie and to a spare group's low
 tie, and bit 1's to bit 2's high tie.
 
-@TRIAL_RESULT@
+The first sign-off run failed in its design, bench, RTL and power checks,
+because the trial's design file did not list the isolation wrapper, and the
+RTL copy did not elaborate. With the wrapper listed (commit e00c500) the
+full run of ``signoff/cutbank_asw_rev16.toml`` at ten threads gave SIGNOFF
+PASS with 30 checks and recorded the rows of ``cutbank_asw-rev16``::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  mutants      2 of 2 items passed, 814 s
+    PASS  drc          3 of 3 items passed, 1334 s
+    SIGNOFF PASS cutbank_asw-rev16: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check counted no change to the base layers, placement, pins,
+outline, ports or TopMetal layers. Equivalence proved all 5,030 registers
+and 61 outputs against the synthesis of the patched RTL. Setup reads +1.324
+ns and hold +0.113 ns, as on release 1.5, and the workload 50.00 mW.
 
 ``make revision-bad`` (run r44) refused the value 0x02, which turns bit 1
 high with no high tie left, and 0x16 with a reach of 1 um, and wrote no

@@ -55,3 +55,17 @@ cutbank_asw-rev15,setup_slack_ns,1.29157
 cutbank_asw-rev15,synth_cells,28693
 cutbank_asw-rev15,timed_endpoints,21053
 cutbank_asw-rev15,wire_length_um,1.5182e+06
+cutbank_asw-rev16,bench_cycles_per_row,7224
+cutbank_asw-rev16,cell_area_um2,612311
+cutbank_asw-rev16,core_area_um2,1.80328e+06
+cutbank_asw-rev16,die_area_um2,1.8632e+06
+cutbank_asw-rev16,excepted_endpoints,1112
+cutbank_asw-rev16,exceptions,8
+cutbank_asw-rev16,hold_slack_ns,0.113266
+cutbank_asw-rev16,max_delays_ns,20
+cutbank_asw-rev16,period_ns,8.333
+cutbank_asw-rev16,power_mw,49.9977
+cutbank_asw-rev16,setup_slack_ns,1.32434
+cutbank_asw-rev16,synth_cells,29379
+cutbank_asw-rev16,timed_endpoints,21061
+cutbank_asw-rev16,wire_length_um,1.56134e+06

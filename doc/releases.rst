@@ -17,7 +17,7 @@ describe (sections Changes in release 1.3, 1.4 and 1.5).
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
-1.5      @REL@  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
+1.5      7c39812  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
                                           built for power, REVISION 0x15
 1.4      746bd3e  9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
                                           from one RTL, REVISION 0x14
@@ -88,9 +88,11 @@ cutbank_asw.shift.sdc      scan shift constraints
 Release 1.5
 -----------
 
-Release 1.5 is commit @REL@, and its layout and views were built from
+Release 1.5 is commit 7c39812, and its layout and views were built from
 commit 5e5b64e. The commits between them changed documents, pictures,
-recorded figures, the views and the proof of a mutant. Release 1.5 is a new
+recorded figures, the views, the proof of a mutant, the claim of the
+REVISION bad proof and the REVISION trial's design file. CI (``.ci/run`` on a clean clone of 7c39812 with
+an empty home folder) passed 32 of 32 steps in 17.2 minutes. Release 1.5 is a new
 layout of release 1.4's function, built for power, with REVISION reading
 0x15. The outline, pins, supply straps and port budgets are release 1.0's.
 

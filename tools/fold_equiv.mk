@@ -1,8 +1,8 @@
 .PHONY: fold-equiv fold-equiv-bad fold-equiv-bad-open
 
-# rtl against release 1.4
-# Release 1.4's rtl and its file list are read from the release commit, not from the work tree.
-FOLD_RELEASE = 746bd3e
+# rtl against release 1.5
+# Release 1.5's rtl and its file list are read from the release commit, not from the work tree.
+FOLD_RELEASE = 7c39812
 FOLD_THREADS = 4
 FOLD_WALL_S = 540
 FOLD_TIMEOUT_S = 600
@@ -10,16 +10,16 @@ FOLD_TIMEOUT_S = 600
 # the checker refuses paths through links, so every path that it or its inputs take is the real one
 FOLD_DIR = $(BUILD_DIR)/fold_equiv
 FOLD_REAL = $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/fold_equiv
-FOLD_GOLDEN = $(FOLD_REAL)/release_1_4
+FOLD_GOLDEN = $(FOLD_REAL)/release_1_5
 FOLD_COPY = $(FOLD_REAL)/changed
 FOLD_GOLDEN_FILES = $(addprefix $(FOLD_GOLDEN)/,$(shell git show $(FOLD_RELEASE):design.json 2>/dev/null \
   | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
 FOLD_COPY_FILES = $(patsubst rtl/%,$(FOLD_COPY)/rtl/%,$(VERILOG_FILES))
 
 # REVISION set aside
-# the changed side reads 0x14 from a copy of rtl/ changed by this line alone, and the record holds the copy's
-# whole diff. The dot stands for the quote of 8'h15 and is kept by the back-reference.
-FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h15/\1h14/
+# the changed side reads 0x15 from a copy of rtl/ changed by this line alone, and the record holds the copy's
+# whole diff. The dot stands for the quote of 8'h16 and is kept by the back-reference.
+FOLD_VALUE_SED = s/\(parameter logic \[7:0\] VALUE = 8.\)h16/\1h15/
 
 # commands, run as written here and copied into the record
 FOLD_ARCHIVE = git archive $(FOLD_RELEASE) rtl design.json | tar -x -C $(FOLD_GOLDEN)
@@ -30,14 +30,14 @@ fold_synth = THREADS=$(FOLD_THREADS) VERILOG_FILES="$(1)" SYNTH_NETLIST=$(2)/in/
   SYNTH_REPORT=$(2)/synth.rpt gatesyn tools/synth.tcl
 fold_check = cd $(1) && timeout $(FOLD_TIMEOUT_S) eqcheck --config job.yml > check.log 2>&1
 
-# release 1.4 as the reference
+# release 1.5 as the reference
 $(FOLD_GOLDEN)/ref.v: tools/fold_equiv.mk $(SLOW_LIB_FILES)
 	rm -rf $(FOLD_GOLDEN) && mkdir -p $(FOLD_GOLDEN)
 	$(FOLD_ARCHIVE)
 	test -n "$(FOLD_GOLDEN_FILES)"
 	ls $(FOLD_GOLDEN_FILES) > /dev/null
 	$(FOLD_REF) > $(FOLD_GOLDEN)/ref.log 2>&1 || { tail -5 $(FOLD_GOLDEN)/ref.log; exit 1; }
-	{ echo "release 1.4: $$(git rev-parse $(FOLD_RELEASE))"; \
+	{ echo "release 1.5: $$(git rev-parse $(FOLD_RELEASE))"; \
 	  echo; echo "reference commands"; \
 	  printf '  %s\n' 'mkdir -p $(FOLD_GOLDEN)' '$(FOLD_ARCHIVE)' '$(FOLD_REF)'; \
 	  echo; echo "reference inputs (sha256)"; \
@@ -86,7 +86,7 @@ fold-equiv: $(FOLD_GOLDEN)/ref.v
 	$(FOLD_VALUE)
 	diff -ru rtl $(FOLD_COPY)/rtl > $(FOLD_REAL)/copy/diff.txt; test $$? -eq 1
 	test $$(grep -c '^[-+][^-+]' $(FOLD_REAL)/copy/diff.txt) -eq 2
-	grep -q "^+  parameter logic \[7:0\] VALUE = 8'h14$$" $(FOLD_REAL)/copy/diff.txt
+	grep -q "^+  parameter logic \[7:0\] VALUE = 8'h15$$" $(FOLD_REAL)/copy/diff.txt
 	{ echo "commands"; printf '  %s\n' 'cp -p rtl/* $(FOLD_COPY)/rtl/' '$(FOLD_VALUE)' 'diff -ru rtl $(FOLD_COPY)/rtl'; \
 	  echo; echo "whole diff of the copy against rtl/"; sed 's/^/  /' $(FOLD_REAL)/copy/diff.txt; \
 	} > $(FOLD_REAL)/copy/record.txt
@@ -95,11 +95,10 @@ fold-equiv: $(FOLD_GOLDEN)/ref.v
 	tail -5 $(FOLD_REAL)/proof/check.log
 	test $$(cat $(FOLD_REAL)/proof/status) -eq 0
 	grep -q '^\[.*\] Verdict: EQUIVALENT (exit 0)' $(FOLD_REAL)/proof/check.log
-	@echo "rtl equals release 1.4 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
+	@echo "rtl equals release 1.5 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
 
-# without the value set aside the checker must not prove the RTL equal, and must name the read data bit where
-# 0x14 and 0x15 differ. It answers no answer (exit 2), not a trace, because release 1.4 has no partner for the
-# four clock gates that release 1.5 adds.
+# without the value set aside the checker must not prove the RTL equal, and must name the read data bit 0,
+# where 0x15 and 0x16 differ.
 fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	$(call fold_proof,$(FOLD_REAL)/bad,$(VERILOG_FILES))
 	$(fold_record)
@@ -107,7 +106,7 @@ fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	test $$(cat $(FOLD_REAL)/bad/status) -ne 0
 	! grep -q 'Verdict: EQUIVALENT' $(FOLD_REAL)/bad/check.log
 	grep -q 'u_regs\.s_axi_rdata\[0\]' $(FOLD_REAL)/bad/check.log
-	@echo "the checker does not prove rtl/ with REVISION 0x15 equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"
+	@echo "the checker does not prove rtl/ with REVISION 0x16 equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"
 
 # a lane whose horizontal isolation select drops the in-flight columns loads isolated zeros. The checker, which
 # takes each clock gate as its flops' enable, must not prove it equal. It answers no answer (exit 2), naming the
@@ -129,7 +128,7 @@ fold-equiv-bad-open: $(FOLD_GOLDEN)/ref.v
 	@echo "the checker does not prove the lane that loads isolated zeros, in $$(cat $(FOLD_OPEN_BAD)/proof/seconds) s"
 
 # surviving mutants of the sign-off command that change the enable of a clock gate alone
-# Each copy must be proven equal to release 1.4's RTL: the gate then opens in more cycles, never in fewer in
+# Each copy must be proven equal to release 1.5's RTL: the gate then opens in more cycles, never in fewer in
 # which a flop takes a new value, so no test at the ports or in the checker can catch it.
 FOLD_MUTANTS = vertical_weighted
 fold_mutant_file_vertical_weighted = asw_lane.sv
@@ -148,4 +147,4 @@ fold-equiv-mutants: $(FOLD_GOLDEN)/ref.v $(foreach mutant,$(FOLD_MUTANTS),tests/
 	  $(call fold_proof,$(FOLD_REAL)/mutant_$(mutant)/proof,$(patsubst rtl/%,$(FOLD_REAL)/mutant_$(mutant)/rtl/%,$(VERILOG_FILES))) && \
 	  tail -2 $(FOLD_REAL)/mutant_$(mutant)/proof/check.log && \
 	  test $$(cat $(FOLD_REAL)/mutant_$(mutant)/proof/status) -eq 0 &&) true
-	@echo "every listed mutant is proven equal to release 1.4's rtl"
+	@echo "every listed mutant is proven equal to release 1.5's rtl"

@@ -125,9 +125,13 @@ route: $(FLOW_DIR)/5_2_route.odb
 # check is the eco's input, so only a run that ends in error stops here.
 ECO_INPUT = $(BUILD_DIR)/signoff/eco_input
 
-$(SUMS)/eco_input.sum: $(FLOW_DIR)/5_2_route.def $(SYNTH_NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) signoff/cutbank_asw.toml
+# The layout is built against the 144 MHz grade, so the eco reads that grade's timing.
+ECO_CONFIG = signoff/cutbank_asw_144.toml
+
+$(SUMS)/eco_input.sum: $(FLOW_DIR)/5_2_route.def $(SYNTH_NETLIST) $(SDC_FILE) $(SHIFT_SDC_FILE) $(ECO_CONFIG) \
+  signoff/cutbank_asw_144.limits.toml design_144.json
 $(ECO_INPUT)/report.json: $(SUMS)/eco_input.sum
-	signoff run signoff/cutbank_asw.toml -j $(THREADS) --only slack,electrical -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/5_2_route \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only slack,electrical -D flow=$(FLOW_DIR) -D layout=$(FLOW_DIR)/5_2_route \
 	  --out $(ECO_INPUT) > $(LOG_DIR)/5_3_eco_input.log 2>&1; test $$? -le 1
 	tail -3 $(LOG_DIR)/5_3_eco_input.log
 
@@ -318,16 +322,25 @@ FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIS
   CHECK_CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef CHECK_POWER_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_POWER_DEF=$(FLOW_DIR)/6_final.def CHECK_POWER_SPEF=$(FLOW_DIR)/6_final.spef CHECK_ISOLATION_NETLIST=$(FLOW_DIR)/6_final.v
 
+# both speed grades sign off the same build (specification, section Speed grades). A failing grade does not stop
+# the other's run, and the rule fails after both.
 signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.def $(addprefix $(HANDOFF)/,$(RELEASED_VIEWS)) check-floorplan
-	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/cutbank_asw.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/cutbank_asw_144.toml -j $(THREADS) --out $(BUILD_DIR)/signoff/full_144 $(SIGNOFF_ARGS) || status=1; \
+	test $$status -eq 0
 	$(MAKE) --no-print-directory $(FINAL_CHECK_FILES) $(FINAL_CHECKS)
 
 # equivalence, rules in the tool include
 equiv: $(FLOW_DIR)/equiv/pass
 
 # early sign-off on the placed layout
+# and the 144 MHz grade's configuration, whose constraints the layout is built on, in the lock, design and
+# early checks
 early: $(FLOW_DIR)/3_place.def
 	signoff run signoff/cutbank_asw.toml --early $< --out $(BUILD_DIR)/signoff/early
+	signoff run signoff/cutbank_asw_144.toml --only lock,design -j $(THREADS) --out $(BUILD_DIR)/signoff/design_144
+	signoff run signoff/cutbank_asw_144.toml --early $< --out $(BUILD_DIR)/signoff/early_144
 
 # floorplan and scan targets
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py

@@ -1,10 +1,14 @@
 # clocks
-set clk_period 8.333
+# clk's period in ns is the speed grade's (specification, section Speed grades): 8.333 at 120 MHz and 6.944 at
+# 144 MHz. Each grade's sign-off configuration gives it under its func mode's vars, and the flow in
+# flow/config.mk; with none given, reading this file stops.
+set clk_period $::env(CLK_PERIOD_NS)
 create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
 
 # aclk is clk divided by two outside the block and rises with every other clk edge. It is timed with clk, so a
-# path between the two gets one clk period. Its period is exactly twice clk's, 16.666 ns: at 16.667 ns the
-# edges would drift apart by 1 ps a cycle, and a crossing would be timed over that 1 ps.
+# path between the two gets one clk period. Its period is exactly twice clk's (16.666 ns at 120 MHz, 13.888 ns at
+# 144 MHz): at the rounded 16.667 ns the edges would drift apart by 1 ps a cycle, and a crossing would be timed
+# over that 1 ps.
 set aclk_period [expr {2 * $clk_period}]
 create_clock -name aclk -period $aclk_period -waveform [list 0 [expr {$aclk_period / 2}]] [get_ports aclk]
 

@@ -21,6 +21,9 @@ export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export SITE = CoreSite
 
 # constraints
+# the layout is built against the 144 MHz grade's clk period, and the 120 MHz grade signs off the same layout
+# (specification, section Speed grades)
+export CLK_PERIOD_NS = 6.944
 export SDC_FILE = constraints/cutbank_asw.func.sdc
 export SDC_HELPER = /opt/signoff/sdc.tcl
 export SHIFT_SDC_FILE = constraints/cutbank_asw.shift.sdc
@@ -129,10 +132,17 @@ export CTS_TRUNK_LAYER_NAMES = Metal4 Metal5
 export CTS_TRUNK_WIDTH = 2
 export CTS_TRUNK_SPACING = 2
 
-# the SRAM clock pins are moved from their leaves to a tap higher up the tree, so that they are clocked
-# about SRAM_CLOCK_EARLY ns before the mean register.
+# SRAM read path at 144 MHz (specification, section Speed grades)
+# The registers that capture the SRAM reads are clocked SRAM_CAPTURE_LATE ns after the mean register at the slow
+# corner, by CAPTURE_DELAY_CELL buffers below their clock gate, and each SRAM clock pin is moved from its leaf to
+# a tap higher up the tree, so that it leads the mean of its capture registers by about SRAM_CLOCK_LEAD ns. The
+# read path needs a lead of 0.39 ns at the slow corner to meet setup at 6.944 ns; 0.5 ns keeps 0.1 ns over it,
+# and with the capture registers 0.08 ns after the mean the span over every register and SRAM clock pin stays
+# near 0.55 ns, inside the 0.6 ns skew target.
+export SRAM_CAPTURE_LATE = 0.08
+export CAPTURE_DELAY_CELL = sg13g2_buf_2
+export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_PINS = A_CLK B_CLK
-export SRAM_CLOCK_EARLY = 0.5
 export SRAM_TAP_BUFFER = sg13g2_buf_8
 
 # clock budget at the slow corner

@@ -254,16 +254,144 @@ for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
 }
 
+# capture registers clocked late
+# The registers that take an SRAM's read data straight from its outputs are clocked later than the mean register
+# by design (useful skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree until the
+# mean of the gate's registers comes within half a buffer of SRAM_CAPTURE_LATE ns after the mean register of the
+# slow corner. A gate that also clocks other registers is left as it is. The read path gains what the registers
+# are delayed, and their own output paths lose it (specification, section Speed grades).
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc sram_capture_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [input_loads [$iterm getNet]] {
+            set inst [$load getInst]
+            if {[$inst findITerm CLK] ne "NULL" && ![is_macro [get_cells [$inst getName]]]} {
+                dict set registers [$inst getName] 1
+            }
+        }
+    }
+    dict keys $registers
+}
+
+proc clock_gate_of {register} {
+    set net [[[[ord::get_db_block] findInst $register] findITerm CLK] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc gated_registers {gate} {
+    set registers {}
+    set queue [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [input_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend queue [output_net $inst]
+            } else {
+                lappend registers [$inst getName]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_arrival_of {registers} {
+    set sum 0.0
+    foreach register $registers {
+        set late [arrival [get_pins $register/CLK] clk]
+        if {$late eq ""} {
+            fail "no rising clk arrival at $register/CLK"
+        }
+        set sum [expr {$sum + $late}]
+    }
+    expr {$sum / [llength $registers]}
+}
+
+set capture_target [expr {[mean_register_arrival clk] + $::env(SRAM_CAPTURE_LATE)}]
+puts [format "capture register target %.3f ns" $capture_target]
+set capture_of {}
+set capture_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+        continue
+    }
+    set registers [sram_capture_registers $inst]
+    dict set capture_of [$inst getName] $registers
+    foreach register $registers {
+        set gate [clock_gate_of $register]
+        if {$gate ne ""} {
+            dict lappend capture_gates [$gate getName] $register
+        }
+    }
+}
+set capture_buffers {}
+foreach name [dict keys $capture_gates] {
+    set gate [$block findInst $name]
+    set captures [lsort -unique [dict get $capture_gates $name]]
+    set registers [gated_registers $gate]
+    if {[llength $registers] != [llength $captures]} {
+        puts "capture gate $name also clocks other registers ([llength $registers] against [llength $captures]), left as it is"
+        continue
+    }
+    set box [$gate getBBox]
+    set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    for {set round 0} {$round < 6} {incr round} {
+        set mean [mean_arrival_of $captures]
+        set step_delay 0.12
+        if {$mean + $step_delay / 2.0 >= $capture_target} {
+            break
+        }
+        lappend capture_buffers [insert_buffer -buffer_cell $::env(CAPTURE_DELAY_CELL) \
+            -net [[$gate findITerm GCLK] getNet] -location $location -buffer_name clkbuf_capture_late \
+            -net_name capture_late]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "capture gate %s: %d registers, mean clock arrival %.3f ns after %d buffers" $name [llength $captures] \
+        [mean_arrival_of $captures] $round]
+}
+set_dont_touch $capture_buffers
+
 # early sram clocks
 # each sram clock pin leaves its leaf for a buffer on the tree net whose arrival, with the buffer's own
-# delay, comes nearest to SRAM_CLOCK_EARLY ns before the mean register, among nets with room under the
-# fanout limit. The buffers are kept from later repairs.
-set target [expr {[mean_register_arrival clk] - $::env(SRAM_CLOCK_EARLY)}]
-puts [format "sram clock target %.3f ns" $target]
+# delay, comes nearest to SRAM_CLOCK_LEAD ns before the mean arrival of the registers that capture the
+# SRAM's reads, among nets with room under the fanout limit. The buffers are kept from later repairs.
 set tap_delay 0.15
 set taps {}
 foreach pin [macro_clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
+    set registers [dict get $capture_of [[$iterm getInst] getName]]
+    if {![llength $registers]} {
+        fail "[get_full_name $pin]: the SRAM's outputs reach no register"
+    }
+    set target [expr {[mean_arrival_of $registers] - $::env(SRAM_CLOCK_LEAD)}]
+    puts [format "%s: %d capture registers, sram clock target %.3f ns" [get_full_name $pin] [llength $registers] $target]
     set net [$iterm getNet]
     set chosen $net
     set best [expr {abs([arrival $pin clk] - $target)}]

@@ -51,9 +51,11 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 reason = "board resets, each released through a two-flop synchronizer in its own clock domain"
 
+# the 120 MHz grade's clk period, which the functional constraints read
 [[mode]]
 name = "func"
 sdc = ["constraints/cutbank_asw.func.sdc"]
+vars = { CLK_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"

@@ -1,1 +1,1 @@
-s/parameter logic \[7:0\] VALUE = 8'h15$/parameter logic [7:0] VALUE = 8'h14/
+s/parameter logic \[7:0\] VALUE = 8'h16$/parameter logic [7:0] VALUE = 8'h15/

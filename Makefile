@@ -372,7 +372,7 @@ bench:
 	signoff run signoff/cutbank_asw.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD_DIR)/signoff/bench
 
 # continuous integration
-CI_STEPS = check-tools bench place equiv early check-floorplan check-floorplan-bad check-place-faults \
+CI_STEPS = check-tools bench place equiv early check-grade-design check-grade-design-bad check-floorplan check-floorplan-bad check-place-faults \
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
   check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \

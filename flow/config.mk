@@ -133,15 +133,18 @@ export CTS_TRUNK_WIDTH = 2
 export CTS_TRUNK_SPACING = 2
 
 # SRAM read path at 144 MHz (specification, section Speed grades)
-# The registers that capture the SRAM reads are clocked SRAM_CAPTURE_LATE ns after the mean register at the slow
-# corner, by CAPTURE_DELAY_CELL buffers below their clock gate, and each SRAM clock pin is moved from its leaf to
-# a tap higher up the tree, so that it leads the mean of its capture registers by about SRAM_CLOCK_LEAD ns. The
-# read path needs a lead of 0.39 ns at the slow corner to meet setup at 6.944 ns; 0.5 ns keeps 0.1 ns over it,
-# and with the capture registers 0.08 ns after the mean the span over every register and SRAM clock pin stays
-# near 0.55 ns, inside the 0.6 ns skew target.
-export SRAM_CAPTURE_LATE = 0.08
+# At the slow corner the read path meets setup at 6.944 ns when the early arrival at the capture registers, less
+# the late arrival at the SRAM clock pin, with the common path's credit, reaches 0.41 ns. The capture registers are
+# therefore clocked SRAM_CAPTURE_MARGIN ns before the latest other register, by CAPTURE_DELAY_CELL buffers below
+# their clock gate, and each SRAM clock pin is moved from its leaf to a tap that leads the mean of its capture
+# registers by about SRAM_CLOCK_LEAD ns. The ECO stage then resizes the taps and those buffers on sign-off's
+# parasitics for the most read slack while the span over every register and SRAM clock pin stays within
+# SRAM_CLOCK_SPAN ns, under the 0.6 ns skew target.
+export SRAM_CAPTURE_MARGIN = 0.03
 export CAPTURE_DELAY_CELL = sg13g2_buf_2
-export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_LEAD = 0.56
+export SRAM_CLOCK_SPAN = 0.58
+export SRAM_TRIM_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SRAM_CLOCK_PINS = A_CLK B_CLK
 export SRAM_TAP_BUFFER = sg13g2_buf_8
 

@@ -255,11 +255,12 @@ for {set round 0} {$round < 10} {incr round} {
 }
 
 # capture registers clocked late
-# The registers that take an SRAM's read data straight from its outputs are clocked later than the mean register
-# by design (useful skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree until the
-# mean of the gate's registers comes within half a buffer of SRAM_CAPTURE_LATE ns after the mean register of the
-# slow corner. A gate that also clocks other registers is left as it is. The read path gains what the registers
-# are delayed, and their own output paths lose it (specification, section Speed grades).
+# The registers that take an SRAM's read data straight from its outputs are clocked late by design (useful
+# skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree until the mean of the gate's
+# registers comes within half a buffer of SRAM_CAPTURE_MARGIN ns before the latest other register at the slow
+# corner. A gate that also clocks other registers is left as it is. The read path gains what the registers are
+# delayed, their own output paths lose it, and the span over every clock pin does not grow (specification,
+# section Speed grades).
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -333,8 +334,6 @@ proc mean_arrival_of {registers} {
     expr {$sum / [llength $registers]}
 }
 
-set capture_target [expr {[mean_register_arrival clk] + $::env(SRAM_CAPTURE_LATE)}]
-puts [format "capture register target %.3f ns" $capture_target]
 set capture_of {}
 set capture_gates {}
 foreach inst [$block getInsts] {
@@ -350,6 +349,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set captures_all {}
+foreach registers [dict values $capture_of] {
+    lappend captures_all {*}$registers
+}
+set latest_other ""
+foreach clock {clk aclk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name [$pin instance]]
+        if {[is_macro [$pin instance]] || $name in $captures_all} {
+            continue
+        }
+        set late [arrival $pin $clock]
+        if {$late ne "" && ($latest_other eq "" || $late > $latest_other)} {
+            set latest_other $late
+        }
+    }
+}
+set capture_target [expr {$latest_other - $::env(SRAM_CAPTURE_MARGIN)}]
+puts [format "latest register other than the capture registers %.3f ns, capture register target %.3f ns" \
+    $latest_other $capture_target]
+
 set capture_buffers {}
 foreach name [dict keys $capture_gates] {
     set gate [$block findInst $name]
@@ -361,9 +381,13 @@ foreach name [dict keys $capture_gates] {
     }
     set box [$gate getBBox]
     set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set step_delay 0.12
     for {set round 0} {$round < 6} {incr round} {
         set mean [mean_arrival_of $captures]
-        set step_delay 0.12
+        if {$round > 0} {
+            set step_delay [expr {$mean - $previous}]
+        }
+        set previous $mean
         if {$mean + $step_delay / 2.0 >= $capture_target} {
             break
         }

@@ -133,6 +133,80 @@ foreach round {1 2 3} {
     replace_cell $name $size
     puts [format "clock balance: %s resized to %s, aclk mean %.3f ns from clk's" $name $size $gap]
 }
+# sram lead on sign-off's parasitics
+# At 144 MHz the read paths from the SRAMs into their capture registers are the slow corner's worst, and their
+# slack follows the lead of each SRAM clock pin over its capture registers. The SRAM taps and the capture
+# registers' delay buffers are resized one at a time, keeping the change that raises the worst read slack most,
+# while the span from the earliest SRAM clock pin to the latest register stays within SRAM_CLOCK_SPAN ns.
+set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $::env(SRAM_MACROS) ? [$inst getName] : [continue]}}]
+set sram_outputs [get_pins -of_objects [get_cells $srams] -filter "direction == output"]
+set sram_clocks [lmap pin [get_pins -of_objects [get_cells $srams] -filter "direction == input"] \
+    {expr {[lsearch $::env(SRAM_CLOCK_PINS) [get_property $pin lib_pin_name]] >= 0 ? $pin : [continue]}}]
+set register_clocks [lmap pin [concat [all_registers -clock clk -edge_triggered -clock_pins] \
+    [all_registers -clock aclk -edge_triggered -clock_pins]] {expr {[is_macro [$pin instance]] ? [continue] : $pin}}]
+
+proc read_slack {} {
+    set path [lindex [find_timing_paths -path_delay max -through $::sram_outputs -group_path_count 1] 0]
+    get_property $path slack
+}
+
+proc clock_span {} {
+    set earliest ""
+    foreach pin $::sram_clocks {
+        set late [get_property $pin arrival_max_rise]
+        if {$earliest eq "" || $late < $earliest} {
+            set earliest $late
+        }
+    }
+    set latest ""
+    foreach pin $::register_clocks {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6 && ($latest eq "" || $late > $latest)} {
+            set latest $late
+        }
+    }
+    expr {$latest - $earliest}
+}
+
+# a span over the bound counts before any slack, so that a layout that starts over it is first brought within it
+proc lead_score {slack span} {
+    expr {$span > $::env(SRAM_CLOCK_SPAN) ? -1000.0 * ($span - $::env(SRAM_CLOCK_SPAN)) - 10.0 : $slack}
+}
+
+set lead_cells [lmap inst [$block getInsts] \
+    {expr {[regexp {^(sram_clock_tap|clkbuf_capture_late)} [$inst getName]] ? [$inst getName] : [continue]}}]
+unset_dont_touch [get_cells $lead_cells]
+set slack [read_slack]
+set span [clock_span]
+puts [format "sram lead: read slack %.3f ns, span %.3f ns, %d taps and delay buffers" $slack $span [llength $lead_cells]]
+set score [lead_score $slack $span]
+for {set round 1} {$round <= 6} {incr round} {
+    set best ""
+    foreach name $lead_cells {
+        set master [[[$block findInst $name] getMaster] getName]
+        foreach size $::env(SRAM_TRIM_SIZES) {
+            if {$size eq $master} {
+                continue
+            }
+            replace_cell $name $size
+            set trial_slack [read_slack]
+            set trial_span [clock_span]
+            set trial_score [lead_score $trial_slack $trial_span]
+            if {$trial_score > $score + 0.001 && ($best eq "" || $trial_score > [lindex $best 4])} {
+                set best [list $name $size $trial_slack $trial_span $trial_score]
+            }
+            replace_cell $name $master
+        }
+    }
+    if {$best eq ""} {
+        break
+    }
+    lassign $best name size slack span score
+    replace_cell $name $size
+    puts [format "sram lead: %s resized to %s, read slack %.3f ns, span %.3f ns" $name $size $slack $span]
+}
+set_dont_touch [get_cells $lead_cells]
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 

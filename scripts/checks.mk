@@ -52,3 +52,20 @@ POWER_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 POWER_LOADS = fullload halfload idle
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])' 2>/dev/null)
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+# speed grades
+# the 144 MHz grade's design file differs from design.json only in its clocks' periods, at which the bench runs
+GRADE_DESIGN_CHECK = python3 scripts/check_grade_design.py --main design.json --period clk=6.944 --period aclk=13.889
+
+.PHONY: check-grade-design check-grade-design-bad
+check-grade-design: design.json design_144.json scripts/check_grade_design.py
+	$(GRADE_DESIGN_CHECK) --grade design_144.json
+
+# a copy that drops one RTL file must be refused
+check-grade-design-bad: design_144.json scripts/check_grade_design.py tests/cases/grade_design_bad.sed
+	@mkdir -p $(CHECKS_DIR)/grade_design_bad
+	sed -f tests/cases/grade_design_bad.sed design_144.json > $(CHECKS_DIR)/grade_design_bad/design_144.json
+	! cmp -s design_144.json $(CHECKS_DIR)/grade_design_bad/design_144.json
+	! $(GRADE_DESIGN_CHECK) --grade $(CHECKS_DIR)/grade_design_bad/design_144.json > $(CHECKS_DIR)/grade_design_bad/check.txt
+	grep -q '^FAIL .*: files differs from design.json' $(CHECKS_DIR)/grade_design_bad/check.txt
+	@echo "the grade check refuses the design file that drops an RTL file"

@@ -1,0 +1,1 @@
+s|"rtl/asw_div.sv",||

@@ -389,8 +389,8 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)/*
 
-# layout picture of the placed or routed design
-PICTURE_DEF ?= $(FLOW_DIR)/3_place.def
+# routed layout picture, with the sram clock taps ringed
+PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
 PICTURE ?= doc/images/cutbank_asw.png
 
 .PHONY: picture

@@ -1,6 +1,7 @@
 # klayout -zz -r scripts/clock_image.py -rd def=DEF -rd lefs="A.lef B.lef" -rd out=PNG -rd title=RELEASE
 #   [-rd width=PIXELS] [-rd links=0, no lines from the leaf buffers to their flip-flops]
 import fnmatch
+import math
 import os
 import re
 from collections import Counter, defaultdict
@@ -9,24 +10,30 @@ import pya
 
 TREE_NAMES = ["clkbuf_*", "clock_balance*", "sram_clock_tap*"]
 LEAF_NAMES = ["clkbuf_*"]
+TAP_NAMES = ["sram_clock_tap*"]
+LATE_NAMES = ["clkbuf_capture_late*"]
 CLOCK_GATE_MASTERS = ["sg13g2_slgcp_*", "sg13g2_lgcp_*"]
 SKIPPED_MASTERS = ["sg13g2_fill_*", "sg13g2_decap_*"]
 CELL_CLOCK_PINS = {"CLK"}
 MACRO_CLOCK_PINS = {"A_CLK", "B_CLK"}
 
 SPARE_NAMES = ["spare_*"]
-FLOP_DRIVERS = [("leaf", "on leaves"), ("gate", "on clock gates"), ("other", "on other buffers"),
-                ("cell", "on other cells"), ("spare", "spare"), ("none", "unclocked")]
+FLOP_DRIVERS = [("leaf", "on leaves"), ("late", "on late capture buffers"), ("gate", "on clock gates"),
+                ("other", "on other buffers"), ("cell", "on other cells"), ("spare", "spare"), ("none", "unclocked")]
 
 CELL_GREY = "#d4d4d4"
 FLOP_COLOUR = "#a8d5a0"
 LINK_COLOUR = "#2b5d9b"
 GATE_COLOUR = "#e41a1c"
 OTHER_COLOUR = "#ff9900"
+TAP_COLOUR = "#ff00ff"
+LATE_COLOUR = "#7a0dbf"
 
 # marker half widths, in text heights
 GATE_MARKER = 0.45
 OTHER_MARKER = 0.34
+TAP_MARKER = 0.5
+LATE_MARKER = 0.45
 # leaf style by drive strength
 LEAF_STYLES = {
     1: ("#9ecae1", 0.17),
@@ -48,11 +55,17 @@ def read_lefs(paths):
         for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             pins = {}
+            spots = {}
             for pin, pin_body in re.findall(r"PIN (\S+)(.*?)END \1", body, re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin_body)
                 pins[pin] = direction.group(1) if direction else "INOUT"
+                rects = [[float(v) for v in rect] for rect in
+                         re.findall(r"RECT (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)", pin_body)]
+                if rects:
+                    spots[pin] = ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
+                                  (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
             block = re.search(r"CLASS BLOCK", body) is not None
-            masters[name] = (float(size.group(1)), float(size.group(2)), pins, block)
+            masters[name] = (float(size.group(1)), float(size.group(2)), pins, block, spots)
     if not masters:
         raise RuntimeError("no MACRO in %s" % " ".join(paths))
     return masters
@@ -142,6 +155,17 @@ def cell_box(masters, master, x, y, orient):
     return x, y, x + width, y + height
 
 
+# a point of a master in die coordinates, for the DEF orientations
+def placed_point(masters, master, x, y, orient, point):
+    width, height = masters[master][:2]
+    px, py = point
+    moved = {
+        "N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+        "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px),
+    }[orient]
+    return x + moved[0], y + moved[1]
+
+
 def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
@@ -163,7 +187,8 @@ def clock_sink(masters, components, inst, pin):
     return pin in CELL_CLOCK_PINS
 
 
-# leaves are the clkbuf_ cells whose output net reaches a clock pin of a flip-flop, clock gate or SRAM
+# leaves are the clkbuf_ cells whose output net reaches a clock pin of a flip-flop, clock gate or SRAM.
+# The sram clock taps and the late capture buffers are kinds of their own.
 def classify(masters, components, nets):
     kind = {}
     for name, (master, _, _, _) in components.items():
@@ -173,6 +198,10 @@ def classify(masters, components, nets):
             continue
         elif matches(master, CLOCK_GATE_MASTERS):
             kind[name] = "gate"
+        elif matches(name, TAP_NAMES):
+            kind[name] = "tap"
+        elif matches(name, LATE_NAMES):
+            kind[name] = "late"
         elif matches(name, TREE_NAMES):
             kind[name] = "other"
         elif is_flop(masters, master):
@@ -180,6 +209,7 @@ def classify(masters, components, nets):
         else:
             kind[name] = "cell"
     links = defaultdict(list)
+    tap_pins = defaultdict(list)
     clocked_by = {}
     clock_nets = set()
     for net, connections in nets.items():
@@ -202,11 +232,16 @@ def classify(masters, components, nets):
         if not sinks:
             continue
         for driver in drivers:
-            if matches(driver, LEAF_NAMES):
+            if kind.get(driver) == "tap":
+                tap_pins[driver] += [(inst, pin) for inst, pin in connections
+                                     if kind.get(inst) == "macro" and pin in MACRO_CLOCK_PINS]
+            elif kind.get(driver) == "late":
+                links[driver] += [sink for sink in sinks if kind[sink] == "flop"]
+            elif matches(driver, LEAF_NAMES):
                 kind[driver] = "leaf"
                 links[driver] += [sink for sink in sinks if kind[sink] == "flop"]
             clocked_by.update((sink, driver) for sink in sinks if kind[sink] == "flop")
-    return kind, links, clocked_by, clock_nets
+    return kind, links, tap_pins, clocked_by, clock_nets
 
 
 def colour(value):
@@ -245,12 +280,14 @@ missing = sorted({master for master, _, _, _ in components.values() if master no
 if missing:
     raise RuntimeError("no LEF view of %s" % " ".join(missing))
 
-kind, links, clocked_by, clock_nets = classify(masters, components, nets)
+kind, links, tap_pins, clocked_by, clock_nets = classify(masters, components, nets)
 boxes = {name: cell_box(masters, *components[name]) for name in kind}
 counts = Counter(kind.values())
 if not counts["gate"] or not counts["leaf"]:
     raise RuntimeError("%s has %d clock gates and %d leaf buffers, is it a layout after clock tree synthesis?" % (
         def_file, counts["gate"], counts["leaf"]))
+if not counts["tap"]:
+    raise RuntimeError("no sram_clock_tap* cell in %s" % def_file)
 
 leaf_masters = sorted({components[name][0] for name, value in kind.items() if value == "leaf"}, key=drive)
 unstyled = [master for master in leaf_masters if drive(master) not in LEAF_STYLES]
@@ -278,6 +315,11 @@ summary = "%s, %s: %d clock gates, %d leaf buffers (%s), %d other tree buffers (
     counts["other"], ", ".join("%s %d" % item for item in sorted(other_counts.items())), counts["flop"],
     flop_text)
 print(summary)
+for tap in sorted(name for name, value in kind.items() if value == "tap" and not tap_pins[name]):
+    print("%s drives no SRAM clock pin" % tap)
+tapped_pins = sum(len(pins) for pins in tap_pins.values())
+print("%d sram_clock_tap* cells marked, %d joined to SRAM clock pins, %d clkbuf_capture_late* cells marked" % (
+    counts["tap"], tapped_pins, counts["late"]))
 
 # drawing
 dbu = 0.001
@@ -301,12 +343,24 @@ def square(x, y, half):
     return um_box(x - half, y - half, x + half, y + half)
 
 
+def triangle(x, y, half):
+    points = [(x - half, y - half * 0.8), (x + half, y - half * 0.8), (x, y + half)]
+    return pya.Polygon([pya.Point(int(round(px / dbu)), int(round(py / dbu))) for px, py in points])
+
+
+def circle(x, y, half, points=24):
+    steps = [2 * math.pi * index / points for index in range(points)]
+    return pya.Polygon([pya.Point(int(round((x + half * math.cos(angle)) / dbu)),
+                                  int(round((y + half * math.sin(angle)) / dbu))) for angle in steps])
+
+
 def diamond(x, y, half):
     points = [(x - half, y), (x, y + half), (x + half, y), (x, y - half)]
     return pya.Polygon([pya.Point(int(round(px / dbu)), int(round(py / dbu))) for px, py in points])
 
 
-layer_names = ["outline", "cell", "flop", "link", "other", "gate", "macro", "text"] + leaf_masters
+layer_names = ["outline", "cell", "flop", "link", "other", "gate", "macro", "text", "tap", "tap_link", "late",
+               "late_link"] + leaf_masters
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(layer_names)}
 
 top.shapes(layers["outline"]).insert(um_box(*die))
@@ -317,9 +371,20 @@ for name, value in kind.items():
 if draw_links:
     for leaf, sinks in links.items():
         x0, y0 = centre(boxes[leaf])
+        layer = layers["late_link" if kind[leaf] == "late" else "link"]
         for sink in sinks:
             x1, y1 = centre(boxes[sink])
-            top.shapes(layers["link"]).insert(um_edge(x0, y0, x1, y1))
+            top.shapes(layer).insert(um_edge(x0, y0, x1, y1))
+
+# each sram clock tap to the macro clock pin it drives
+for tap, pins in tap_pins.items():
+    x0, y0 = centre(boxes[tap])
+    for macro, pin in pins:
+        master, x, y, orient = components[macro]
+        spot = masters[master][4].get(pin)
+        x1, y1 = placed_point(masters, master, x, y, orient, spot) if spot else centre(boxes[macro])
+        top.shapes(layers["tap_link"]).insert(um_edge(x0, y0, x1, y1))
+        top.shapes(layers["tap_link"]).insert(square(x1, y1, text_size * 0.15))
 
 for name, value in kind.items():
     x, y = centre(boxes[name])
@@ -331,6 +396,10 @@ for name, value in kind.items():
         master = components[name][0]
         half = LEAF_STYLES[drive(master)][1] * text_size
         top.shapes(layers[master]).insert(square(x, y, half))
+    elif value == "tap":
+        top.shapes(layers["tap"]).insert(circle(x, y, TAP_MARKER * text_size))
+    elif value == "late":
+        top.shapes(layers["late"]).insert(triangle(x, y, LATE_MARKER * text_size))
 
 # macros with their names
 for name, value in kind.items():
@@ -378,9 +447,13 @@ right = [
     ("flop", "flip-flops %s: %s" % (thousands(counts["flop"]), flop_text)),
     ("cell", "other standard cells %s, fill and decap not drawn" % thousands(counts["cell"])),
     ("macro", "SRAM macros %s" % thousands(counts["macro"])),
+    ("tap", "SRAM clock taps %s, each to its SRAM clock pin" % thousands(counts["tap"])),
+    ("late", "late capture buffers %s" % thousands(counts["late"])),
 ]
 if draw_links:
     right.append(("link", "leaf buffer to each flip-flop it clocks"))
+if draw_links and counts["late"]:
+    right.append(("late_link", "late capture buffer to each flip-flop it clocks"))
 
 rows = max(len(left), len(right))
 column_width = die_width / 2
@@ -397,8 +470,13 @@ for column, entries in enumerate((left, right)):
             top.shapes(layers[key]).insert(square(middle_x, middle_y, LEAF_STYLES[drive(key)][1] * text_size))
         elif key == "other":
             top.shapes(layers[key]).insert(square(middle_x, middle_y, OTHER_MARKER * text_size))
-        elif key == "link":
+        elif key in ("link", "late_link"):
             top.shapes(layers[key]).insert(um_edge(x, middle_y, x + text_size * 1.6, middle_y))
+        elif key == "tap":
+            top.shapes(layers["tap_link"]).insert(um_edge(x, middle_y, x + text_size * 1.6, middle_y))
+            top.shapes(layers[key]).insert(circle(middle_x, middle_y, TAP_MARKER * text_size))
+        elif key == "late":
+            top.shapes(layers[key]).insert(triangle(middle_x, middle_y, LATE_MARKER * text_size))
         elif key:
             top.shapes(layers[key]).insert(um_box(x, y - text_size, x + text_size * 1.6, y))
         indent = text_size * (2.2 if key else 0)
@@ -407,7 +485,9 @@ for column, entries in enumerate((left, right)):
 
 caption = [
     "Leaf buffers are the clkbuf_* cells whose output net reaches a clock pin: CLK of a flip-flop or clock gate,",
-    "A_CLK or B_CLK of an SRAM. Other tree buffers are the other clkbuf_*, clock_balance* and sram_clock_tap* cells.",
+    "A_CLK or B_CLK of an SRAM. Other tree buffers are the other clkbuf_* and the clock_balance* cells. The",
+    "sram_clock_tap* buffers clock the SRAMs early, and the clkbuf_capture_late* buffers, set apart from the leaves",
+    "and other buffers, clock the registers that capture SRAM reads late.",
     "From %s, drawn by scripts/clock_image.py (make picture-clock-tree)." % os.path.basename(def_file),
 ]
 caption_top = legend_top - rows * line_height - text_size * 0.8
@@ -441,8 +521,12 @@ show("outline", "#ffffff", "#404040", hollow=True)
 show("macro", "#ffffff", "#000000", width=2, hollow=True)
 for master in leaf_masters:
     show(master, LEAF_STYLES[drive(master)][0], "#000000")
+show("late_link", LATE_COLOUR, LATE_COLOUR)
 show("other", OTHER_COLOUR, "#000000")
 show("gate", GATE_COLOUR, "#000000")
+show("late", LATE_COLOUR, "#000000")
+show("tap_link", TAP_COLOUR, TAP_COLOUR, width=3)
+show("tap", TAP_COLOUR, "#000000")
 show("text", "#000000", "#000000")
 
 picture = top.dbbox().enlarged(text_size, text_size)

@@ -135,12 +135,15 @@ export CTS_TRUNK_SPACING = 2
 # SRAM read path at 144 MHz (specification, section Speed grades)
 # At the slow corner the read path meets setup at 6.944 ns when the early arrival at the capture registers, less
 # the late arrival at the SRAM clock pin, with the common path's credit, reaches 0.41 ns. The capture registers are
-# therefore clocked SRAM_CAPTURE_MARGIN ns before the latest other register, by CAPTURE_DELAY_CELL buffers below
+# therefore clocked SRAM_CAPTURE_MARGIN ns before the latest other register (at it), by CAPTURE_DELAY_CELL buffers below
 # their clock gate, and each SRAM clock pin is moved from its leaf to a tap that leads the mean of its capture
 # registers by about SRAM_CLOCK_LEAD ns. The ECO stage then resizes the taps and those buffers on sign-off's
 # parasitics for the most read slack while the span over every register and SRAM clock pin stays within
 # SRAM_CLOCK_SPAN ns, under the 0.6 ns skew target.
-export SRAM_CAPTURE_MARGIN = 0.03
+export SRAM_CAPTURE_MARGIN = 0.0
+# the 512x64 macros' clock-to-output sets the lead; the 512x16 and two-port macros keep 0.15 ns of read slack
+# without late capture registers
+export SRAM_LATE_CAPTURE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 export CAPTURE_DELAY_CELL = sg13g2_buf_2
 export SRAM_CLOCK_LEAD = 0.56
 export SRAM_CLOCK_SPAN = 0.58

@@ -256,9 +256,10 @@ for {set round 0} {$round < 10} {incr round} {
 
 # capture registers clocked late
 # The registers that take an SRAM's read data straight from its outputs are clocked late by design (useful
-# skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree until the mean of the gate's
-# registers comes within half a buffer of SRAM_CAPTURE_MARGIN ns before the latest other register at the slow
-# corner. A gate that also clocks other registers is left as it is. The read path gains what the registers are
+# skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree, one at least, until the mean
+# of the gate's registers comes within half a buffer of SRAM_CAPTURE_MARGIN ns before the latest other register
+# at the slow corner. The ECO stage sizes them on sign-off's parasitics. A gate that also clocks other registers
+# is left as it is. The read path gains what the registers are
 # delayed, their own output paths lose it, and the span over every clock pin does not grow (specification,
 # section Speed grades).
 proc driver_of {net} {
@@ -336,16 +337,21 @@ proc mean_arrival_of {registers} {
 
 set capture_of {}
 set capture_gates {}
+set late_captures {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
         continue
     }
     set registers [sram_capture_registers $inst]
     dict set capture_of [$inst getName] $registers
+    set late [expr {[[$inst getMaster] getName] in $::env(SRAM_LATE_CAPTURE_MACROS)}]
     foreach register $registers {
         set gate [clock_gate_of $register]
         if {$gate ne ""} {
             dict lappend capture_gates [$gate getName] $register
+        }
+        if {$late} {
+            lappend late_captures $register
         }
     }
 }
@@ -379,6 +385,10 @@ foreach name [dict keys $capture_gates] {
         puts "capture gate $name also clocks other registers ([llength $registers] against [llength $captures]), left as it is"
         continue
     }
+    if {![llength [lmap register $captures {expr {$register in $late_captures ? $register : [continue]}}]]} {
+        puts "capture gate $name serves no SRAM of SRAM_LATE_CAPTURE_MACROS, left as it is"
+        continue
+    }
     set box [$gate getBBox]
     set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
     set step_delay 0.12
@@ -388,7 +398,7 @@ foreach name [dict keys $capture_gates] {
             set step_delay [expr {$mean - $previous}]
         }
         set previous $mean
-        if {$mean + $step_delay / 2.0 >= $capture_target} {
+        if {$round > 0 && $mean + $step_delay / 2.0 >= $capture_target} {
             break
         }
         lappend capture_buffers [insert_buffer -buffer_cell $::env(CAPTURE_DELAY_CELL) \
@@ -404,18 +414,21 @@ set_dont_touch $capture_buffers
 
 # early sram clocks
 # each sram clock pin leaves its leaf for a buffer on the tree net whose arrival, with the buffer's own
-# delay, comes nearest to SRAM_CLOCK_LEAD ns before the mean arrival of the registers that capture the
-# SRAM's reads, among nets with room under the fanout limit. The buffers are kept from later repairs.
+# delay, comes nearest to SRAM_CLOCK_LEAD ns before the mean arrival of the late capture registers, among nets
+# with room under the fanout limit. Every SRAM takes the same target, so that the faster macros, which need less
+# lead, do not widen the span. The buffers are kept from later repairs.
 set tap_delay 0.15
 set taps {}
+if {![llength $late_captures]} {
+    fail "no register captures an SRAM of SRAM_LATE_CAPTURE_MACROS"
+}
+set target [expr {[mean_arrival_of $late_captures] - $::env(SRAM_CLOCK_LEAD)}]
+puts [format "%d late capture registers, sram clock target %.3f ns" [llength $late_captures] $target]
 foreach pin [macro_clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
-    set registers [dict get $capture_of [[$iterm getInst] getName]]
-    if {![llength $registers]} {
+    if {![llength [dict get $capture_of [[$iterm getInst] getName]]]} {
         fail "[get_full_name $pin]: the SRAM's outputs reach no register"
     }
-    set target [expr {[mean_arrival_of $registers] - $::env(SRAM_CLOCK_LEAD)}]
-    puts [format "%s: %d capture registers, sram clock target %.3f ns" [get_full_name $pin] [llength $registers] $target]
     set net [$iterm getNet]
     set chosen $net
     set best [expr {abs([arrival $pin clk] - $target)}]

@@ -168,9 +168,12 @@ proc clock_span {} {
     expr {$latest - $earliest}
 }
 
-# a span over the bound counts before any slack, so that a layout that starts over it is first brought within it
+# a span over the bound counts before any slack, so that a layout that starts over it is first brought within it.
+# Within it, a tenth of the room left counts too, so that a change which narrows the span at equal slack is
+# taken and leaves room for the next.
 proc lead_score {slack span} {
-    expr {$span > $::env(SRAM_CLOCK_SPAN) ? -1000.0 * ($span - $::env(SRAM_CLOCK_SPAN)) - 10.0 : $slack}
+    set room [expr {$::env(SRAM_CLOCK_SPAN) - $span}]
+    expr {$room < 0 ? 1000.0 * $room - 10.0 : $slack + 0.1 * $room}
 }
 
 set lead_cells [lmap inst [$block getInsts] \
@@ -180,7 +183,7 @@ set slack [read_slack]
 set span [clock_span]
 puts [format "sram lead: read slack %.3f ns, span %.3f ns, %d taps and delay buffers" $slack $span [llength $lead_cells]]
 set score [lead_score $slack $span]
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set best ""
     foreach name $lead_cells {
         set master [[[$block findInst $name] getMaster] getName]

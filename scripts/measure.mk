@@ -173,3 +173,27 @@ clock-tree-report-bad: $(CLOCK_TREE_FLOW)/6_final.odb scripts/clock_tree_report.
 	! grep -q '^FAIL clock net .* at the \(slow\|fast\) corner' $(CLOCK_TREE_BAD)/no_clk_net.txt
 	@echo "the clock tree report refuses the flops cut off their leaf, the buffer in no part, the missing load and" \
 	  "the clock net without parasitics"
+
+# paths by class at a speed grade
+# GRADE_NETLIST and GRADE_PARASITICS (a folder with sign-off's SPEF of each corner) default to this build's
+# sign-off run; another build's are given the same way, as for release 1.5's layout in run r46
+GRADE_PERIOD_NS ?= 6.944
+GRADE_NETLIST ?= $(FLOW_DIR)/6_final.v
+GRADE_PARASITICS ?= $(BUILD_DIR)/signoff/full_144/parasitics
+GRADE_DIR = $(MEASURE_DIR)/grade_paths_$(subst .,_,$(GRADE_PERIOD_NS))
+GRADE_PATHS = sta -no_init -no_splash -threads 4 -exit scripts/grade_paths.tcl
+GRADE_RUNS = func:slow:max:slow_1p08V_125C shift:slow:max:slow_1p08V_125C func:fast:min:fast_1p32V_m40C \
+  func:slow:min:slow_1p08V_125C
+
+.PHONY: grade-paths
+grade-paths: scripts/grade_paths.tcl
+	rm -rf $(GRADE_DIR) && mkdir -p $(GRADE_DIR)
+	for run in $(GRADE_RUNS); do \
+	  IFS=: read mode corner delay spef <<< "$$run"; \
+	  CLK_PERIOD_NS=$(GRADE_PERIOD_NS) CHECK_NETLIST=$(GRADE_NETLIST) CHECK_SPEF=$(GRADE_PARASITICS)/$$spef.spef \
+	    CHECK_SDC=constraints/cutbank_asw.$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    CHECK_DELAY=$$delay GRADE_NEAR_NS=0.15 timeout 900 $(GRADE_PATHS) > $(GRADE_DIR)/$${mode}_$${corner}_$$delay.log 2>&1 & \
+	done; wait
+	failed=0; for log in $(GRADE_DIR)/*.log; do \
+	  echo "== $$log"; grep -E '^(clock|FIGURE|class|delay cells|PASS|FAIL)' $$log; tail -1 $$log | grep -q '^PASS' || failed=1; \
+	done; test $$failed -eq 0

@@ -18,16 +18,21 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# new value
+# values before and after
 # expr would turn the hexadecimal text into a decimal number, so the text is taken as it is
-set given ""
-if {[info exists ::env(REVISION_VALUE)]} {
-    set given $::env(REVISION_VALUE)
+proc byte_of {variable} {
+    set given ""
+    if {[info exists ::env($variable)]} {
+        set given $::env($variable)
+    }
+    if {![regexp {^0x([0-9a-fA-F]{1,2})$} $given -> digits]} {
+        fail "$variable '$given' is not one byte in hexadecimal, such as 0x17"
+    }
+    scan $digits %x value
+    return $value
 }
-if {![regexp {^0x([0-9a-fA-F]{1,2})$} $given -> digits]} {
-    fail "REVISION_VALUE '$given' is not one byte in hexadecimal, such as 0x16"
-}
-scan $digits %x new_value
+set new_value [byte_of REVISION_VALUE]
+set base_value [byte_of REVISION_BASE_VALUE]
 
 # tie cells
 # each REVISION bit has a tie cell of its own, and each spare group has low ties for its unused inputs
@@ -101,6 +106,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set changed [expr {$old_value ^ $new_value}]
 set record [open $::env(REPORTS_DIR)/eco_revision.rpt w]
 puts $record [format "REVISION in the layout 0x%02x, new value 0x%02x" $old_value $new_value]
+
+# the moves follow from the ties in the layout alone, so a base built from other RTL would take a change that
+# the patch does not describe
+if {$old_value != $base_value} {
+    close $record
+    fail [format "the layout reads 0x%02x, not the unpatched RTL's 0x%02x" $old_value $base_value]
+}
 if {$changed == 0} {
     fail [format "the layout already reads 0x%02x" $new_value]
 }

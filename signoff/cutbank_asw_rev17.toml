@@ -1,11 +1,11 @@
 include = "signoff/cutbank_asw.limits.toml"
 design = "eco_revision/design.json"
-name = "cutbank_asw-rev16"
+name = "cutbank_asw-rev17"
 
 # aclk is clk divided by two outside the block, with its rising edges on clk's
 related_clocks = [["aclk", "clk"]]
 
-# the REVISION 0x16 trial, a metal-only change of release 1.5's layout
+# the REVISION 0x17 trial, a metal-only change of release 1.6's layout, at the 120 MHz grade
 # another build folder is given with -D flow=FOLDER -D layout=FOLDER/6_final
 [vars]
 flow = "build/eco_revision/flow"
@@ -47,21 +47,23 @@ scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 reason = "board resets, each released through a two-flop synchronizer in its own clock domain"
 
+# the 120 MHz grade's clk period, which the functional constraints read
 [[mode]]
 name = "func"
 sdc = ["constraints/cutbank_asw.func.sdc"]
+vars = { CLK_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cutbank_asw.shift.sdc"]
 
-# release 1.5's final layout as make builds it
+# release 1.6's final layout as make builds it
 [frozen]
 start = "build/flow/6_final.def"
 keep = [
   "base_layers",  # a metal-only change reuses every mask below the first metal, fill and decap cells included
-  "placement",    # the change moves load pins between tie cells that release 1.4 placed, and moves none
-  "pins",         # the SoC places the block by the release 1.4 abstract
+  "placement",    # the change moves load pins between tie cells that the layout placed, and moves none
+  "pins",         # the SoC places the block by the released abstract
   "pin_order",    # the SoC's routes reach each pin from its edge in this order
   "outline",      # the die and core boxes are the SoC's placement blockage
   "ports",        # REVISION is read over the existing AXI4-Lite data bus, so no port is added

@@ -163,24 +163,40 @@ gds: $(FLOW_DIR)/6_final.gds
 # each corner's timing view comes from a session with only that corner's libraries, so that no corner's
 # clock-to-output leaks into another's.
 VIEW_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+
+# one set of functional constraints for each speed grade, at the clk period that the grade's sign-off
+# configuration gives (specification, section Speed grades)
+HANDOFF_GRADES = 120 144
+grade_config_120 = signoff/cutbank_asw.toml
+grade_config_144 = signoff/cutbank_asw_144.toml
+grade_period = $(shell sed -n 's/^vars = { CLK_PERIOD_NS = "\([0-9.]*\)" }$$/\1/p' $(grade_config_$(1)))
+HANDOFF_MODES = $(addprefix func_,$(HANDOFF_GRADES)) shift
 corner_spef_slow = $(FLOW_DIR)/6_final_slow.spef
 corner_spef_typ = $(FLOW_DIR)/6_final.spef
 corner_spef_fast = $(FLOW_DIR)/6_final_fast.spef
 VIEWS = $(FLOW_DIR)/views
 HANDOFF = $(BUILD_DIR)/handoff
 RELEASED = views
-mode_sdc_func = $(SDC_FILE)
+mode_sdc_func_120 = $(SDC_FILE)
+mode_sdc_func_144 = $(SDC_FILE)
 mode_sdc_shift = $(SHIFT_SDC_FILE)
+mode_period_func_120 := $(call grade_period,120)
+mode_period_func_144 := $(call grade_period,144)
+mode_period_shift = $(CLK_PERIOD_NS)
 
 # constraints of each mode on the final layout, sourcing nothing
-$(SUMS)/sdc_func.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/handoff_sdc.tcl $(SETUP)
+# the functional constraints read clk's period from CLK_PERIOD_NS, so each grade's sum records its own period
+# in place of the flow's
+$(SUMS)/sdc_func_120.sum: private CLK_PERIOD_NS = $(mode_period_func_120)
+$(SUMS)/sdc_func_144.sum: private CLK_PERIOD_NS = $(mode_period_func_144)
+$(SUMS)/sdc_func_120.sum $(SUMS)/sdc_func_144.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/handoff_sdc.tcl $(SETUP)
 $(SUMS)/sdc_shift.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/handoff_sdc.tcl $(SETUP) $(SHIFT_SDC_FILE)
 $(VIEWS)/$(DESIGN_NAME).%.sdc: $(SUMS)/sdc_%.sum
 	@mkdir -p $(VIEWS)
-	$(call run_stage,MODE_SDC=$(mode_sdc_$*) HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl,7_sdc_$*)
+	$(call run_stage,CLK_PERIOD_NS=$(mode_period_$*) MODE_SDC=$(mode_sdc_$*) HANDOFF_SDC=$@ $(PNR) flow/handoff_sdc.tcl,7_sdc_$*)
 
-$(VIEWS)/$(DESIGN_NAME)_views.sdc: $(VIEWS)/$(DESIGN_NAME).func.sdc flow/view_sdc.tcl
+# the timing views are characterized at 144 MHz, the grade that the layout is built against
+$(VIEWS)/$(DESIGN_NAME)_views.sdc: $(VIEWS)/$(DESIGN_NAME).func_144.sdc flow/view_sdc.tcl
 	tclsh flow/view_sdc.tcl $< $@
 
 # timing views and abstract
@@ -231,7 +247,7 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.lib
 
 $(HANDOFF)/$(DESIGN_NAME).%.sdc: $(VIEWS)/$(DESIGN_NAME).%.sdc
 	@mkdir -p $(@D)
-	$(call release,$<,flow/handoff_sdc.tcl from $(mode_sdc_$*))
+	$(call release,$<,flow/handoff_sdc.tcl from $(mode_sdc_$*)$(if $(filter func_%,$*), at CLK_PERIOD_NS=$(mode_period_$*)))
 
 $(HANDOFF)/$(DESIGN_NAME).gds: $(FLOW_DIR)/6_final.gds
 $(HANDOFF)/$(DESIGN_NAME).v: $(FLOW_DIR)/6_final.v
@@ -294,14 +310,16 @@ check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME).$(m
 	done; done; test $$failed -eq 0
 
 # the functional constraints with a renamed port and a helper sourced from outside must be refused for both
-check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_slow.spef \
+HANDOFF_SDC_BAD_LOG = $(CHECKS_DIR)/handoff_sdc_bad/func_144_slow.log
+
+check-handoff-sdc-bad: $(HANDOFF)/$(DESIGN_NAME).func_144.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_slow.spef \
   tests/cases/handoff_sdc_bad.sed
 	@mkdir -p $(CHECKS_DIR)/handoff_sdc_bad
-	sed -f tests/cases/handoff_sdc_bad.sed $< > $(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func.sdc
-	! cmp -s $< $(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func.sdc
-	! ($(call handoff_sdc_check,$(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func.sdc,func,slow,$(CHECKS_DIR)/handoff_sdc_bad/func_slow.log))
-	grep -q "^FAIL source /opt/signoff/sdc.tcl lies outside" $(CHECKS_DIR)/handoff_sdc_bad/func_slow.log
-	grep -q "^FAIL .*port 'pix_in_start' not found" $(CHECKS_DIR)/handoff_sdc_bad/func_slow.log
+	sed -f tests/cases/handoff_sdc_bad.sed $< > $(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func_144.sdc
+	! cmp -s $< $(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func_144.sdc
+	! ($(call handoff_sdc_check,$(CHECKS_DIR)/handoff_sdc_bad/$(DESIGN_NAME).func_144.sdc,func_144,slow,$(HANDOFF_SDC_BAD_LOG)))
+	grep -q "^FAIL source /opt/signoff/sdc.tcl lies outside" $(HANDOFF_SDC_BAD_LOG)
+	grep -q "^FAIL .*port 'pix_in_start' not found" $(HANDOFF_SDC_BAD_LOG)
 	@echo "the hand-off constraint check refuses the renamed port and the outside helper"
 
 .PHONY: check-antenna-bad check-abstract check-abstract-bad check-handoff-sdc check-handoff-sdc-bad

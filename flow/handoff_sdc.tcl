@@ -24,4 +24,5 @@ set out [open $::env(HANDOFF_SDC) w]
 puts -nonewline $out $text
 close $out
 file delete $::env(HANDOFF_SDC).written
-puts "wrote $::env(HANDOFF_SDC) from $::env(MODE_SDC), library dropped from $dropped driving cells"
+puts [format "wrote %s from %s at a clk period of %.3f ns, library dropped from %d driving cells" $::env(HANDOFF_SDC) \
+    $::env(MODE_SDC) [get_property [get_clocks clk] period] $dropped]

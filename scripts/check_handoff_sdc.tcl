@@ -115,7 +115,8 @@ quietly constraints {
 quietly setup {
     check_setup -verbose
 }
-puts "read [llength $libraries] libraries, [llength [get_cells -hierarchical *]] cells, [llength [all_clocks]] clocks"
+puts [format "read %d libraries, %d cells, %d clocks, clk period %.3f ns" [llength $libraries] \
+    [llength [get_cells -hierarchical *]] [llength [all_clocks]] [get_property [get_clocks clk] period]]
 
 # parasitics on every net with a load
 # a driver without a load has no wire to extract, so it is only counted.

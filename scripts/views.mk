@@ -154,41 +154,83 @@ compare-release-noise-bad: $(NOISE_BASE)/$(DESIGN_NAME)_slow.lib
 	@echo "the comparison with the released views refuses the later s_axi_wvalid setup and reports the s_axi_araddr[4] one"
 
 # clock arrivals, interface slacks and hold between the clocks for the integration notes
-# each corner in a session of its own, on the hand-off netlist, parasitics and functional constraints
+# each corner and speed grade in a session of its own, on the hand-off netlist, parasitics and the grade's
+# functional constraints
 INTEGRATION_DIR = $(CHECKS_DIR)/integration_timing
 INTEGRATION_TIMING = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/integration_timing.tcl
-corner_handoff_spef_slow = $(HANDOFF)/$(DESIGN_NAME)_slow.spef
-corner_handoff_spef_typ = $(HANDOFF)/$(DESIGN_NAME).spef
-corner_handoff_spef_fast = $(HANDOFF)/$(DESIGN_NAME)_fast.spef
+INTEGRATION_CORNERS = slow typ fast
+handoff_spef_slow = $(DESIGN_NAME)_slow.spef
+handoff_spef_typ = $(DESIGN_NAME).spef
+handoff_spef_fast = $(DESIGN_NAME)_fast.spef
+grade_sdc = $(HANDOFF)/$(DESIGN_NAME).func_$(1).sdc
 
-# mean register arrivals of release 1.4 at each corner (run r35), and how far a later release may move from them
-CLOCK_MEAN_BASE = slow {clk 1.788 aclk 1.788} typ {clk 1.123 aclk 1.119} fast {clk 0.732 aclk 0.746}
+# mean register arrivals of release 1.5 at each corner (run r44), and how far a later release may move from them
+CLOCK_MEAN_BASE = slow {clk 1.706 aclk 1.713} typ {clk 1.063 aclk 1.064} fast {clk 0.696 aclk 0.708}
 CLOCK_MEAN_RISE = 0.10
 
-# corner, constraints, log
+# the skew target, read over every register and SRAM clock pin of both clocks
+CLOCK_SPAN_LIMIT = $(CLOCK_SKEW_LIMIT)
+
+# every clock pin at the typical corner, the clock gates' included
+CLOCK_PIN_SLEW_LIMIT = 0.150
+
+# grade, corner, constraints, log, hand-off folder
 define integration_timing
 	CLOCK_MEAN_BASE='$(CLOCK_MEAN_BASE)' CLOCK_MEAN_RISE=$(CLOCK_MEAN_RISE) CLOCK_MEAN_MATCH=$(CLOCK_MEAN_MATCH) \
-	CHECK_CORNER=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(HANDOFF)/$(DESIGN_NAME).v CHECK_SPEF=$(corner_handoff_spef_$(1)) \
-	  timeout 900 $(INTEGRATION_TIMING) > $(3) 2>&1; status=$$?; \
-	  grep -E '^(corner|clock|sram|FIGURE|PASS|FAIL)' $(3); test $$status -eq 0 && grep -q '^PASS' $(3)
+	CLOCK_SPAN_LIMIT=$(CLOCK_SPAN_LIMIT) CLOCK_PIN_SLEW_LIMIT=$(CLOCK_PIN_SLEW_LIMIT) CHECK_GRADE=$(1) CHECK_CORNER=$(2) \
+	CHECK_SDC=$(3) CHECK_NETLIST=$(or $(5),$(HANDOFF))/$(DESIGN_NAME).v CHECK_SPEF=$(or $(5),$(HANDOFF))/$(handoff_spef_$(2)) \
+	  timeout 900 $(INTEGRATION_TIMING) > $(4) 2>&1; status=$$?; \
+	  grep -E '^(corner|clock|sram|FIGURE|PASS|FAIL)' $(4); test $$status -eq 0 && grep -q '^PASS' $(4)
 endef
 
-.PHONY: integration-timing integration-timing-bad
-integration-timing: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).spef \
-  $(HANDOFF)/$(DESIGN_NAME)_slow.spef $(HANDOFF)/$(DESIGN_NAME)_fast.spef scripts/integration_timing.tcl
+.PHONY: integration-timing integration-timing-bad clock-span-bad clock-pin-slew-bad
+integration-timing: $(foreach grade,$(HANDOFF_GRADES),$(call grade_sdc,$(grade))) $(HANDOFF)/$(DESIGN_NAME).v \
+  $(foreach corner,$(INTEGRATION_CORNERS),$(HANDOFF)/$(handoff_spef_$(corner))) scripts/integration_timing.tcl
 	@mkdir -p $(INTEGRATION_DIR)
 	failed=0; \
-	$(foreach corner,slow typ fast,($(call integration_timing,$(corner),$<,$(INTEGRATION_DIR)/$(corner).log)) || failed=$$((failed + 1));) \
+	$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(INTEGRATION_CORNERS),\
+	  ($(call integration_timing,$(grade),$(corner),$(call grade_sdc,$(grade)),$(INTEGRATION_DIR)/$(grade)_$(corner).log)) \
+	  || failed=$$((failed + 1));)) \
 	test $$failed -eq 0
 
 # an SoC that drives aclk 0.2 ns after clk eats into the hold of the paths from clk to aclk, which must then
 # fall under the tolerance
-integration-timing-bad: $(HANDOFF)/$(DESIGN_NAME).func.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_fast.spef \
+integration-timing-bad: $(HANDOFF)/$(DESIGN_NAME).func_144.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_fast.spef \
   scripts/integration_timing.tcl
 	@mkdir -p $(INTEGRATION_DIR)/bad
-	{ cat $<; echo 'set_clock_latency -source 0.2 [get_clocks aclk]'; } > $(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc
-	! ($(call integration_timing,fast,$(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func.sdc,$(INTEGRATION_DIR)/bad/fast.log))
+	{ cat $<; echo 'set_clock_latency -source 0.2 [get_clocks aclk]'; } > $(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func_144.sdc
+	! ($(call integration_timing,144,fast,$(INTEGRATION_DIR)/bad/$(DESIGN_NAME).func_144.sdc,$(INTEGRATION_DIR)/bad/fast.log))
 	grep -q '^FAIL hold from clk to aclk .* under the clock pin tolerance of 0.18 ns' $(INTEGRATION_DIR)/bad/fast.log
 	grep -q '^FAIL the clk and aclk mean arrivals lie .* apart, over 0.05 ns' $(INTEGRATION_DIR)/bad/fast.log
 	grep -q '^FAIL the aclk mean arrival is .* later than the previous release' $(INTEGRATION_DIR)/bad/fast.log
 	@echo "the timing figures refuse the late aclk"
+
+# the leaf buffer of one reset synchronizer flop, derated to eight times its delay, must take the span over the
+# bar at the slow corner. A latency set on the flop's clock pin would not do, because OpenSTA leaves the
+# propagated arrival of a register clock pin as it is.
+SPAN_BAD = $(INTEGRATION_DIR)/span_bad
+
+clock-span-bad: $(HANDOFF)/$(DESIGN_NAME).func_144.sdc $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_slow.spef \
+  scripts/integration_timing.tcl tests/cases/clock_span_late_leaf.sdc
+	@mkdir -p $(SPAN_BAD)
+	cat $< tests/cases/clock_span_late_leaf.sdc > $(SPAN_BAD)/$(DESIGN_NAME).func_144.sdc
+	! ($(call integration_timing,144,slow,$(SPAN_BAD)/$(DESIGN_NAME).func_144.sdc,$(SPAN_BAD)/slow.log))
+	grep -q '^FAIL clock span [0-9.]* ns from .* over $(CLOCK_SPAN_LIMIT)' $(SPAN_BAD)/slow.log
+	@echo "the timing figures refuse the late leaf"
+
+# release 1.5's layout drives the clock gate u_weight_vref.u_cg_index.u_cg at 160 ps at the typical corner,
+# and must fail on that pin alone. CLOCK_SLEW_BAD_HANDOFF is the hand-off folder of a build of release 1.5's
+# commit, with its constraints at 120 MHz; without it the rule fails.
+CLOCK_SLEW_BAD_HANDOFF ?=
+CLOCK_SLEW_BAD_SDC ?= $(CLOCK_SLEW_BAD_HANDOFF)/$(DESIGN_NAME).func.sdc
+SLEW_BAD = $(INTEGRATION_DIR)/slew_bad
+
+clock-pin-slew-bad: $(CLOCK_SLEW_BAD_SDC) $(CLOCK_SLEW_BAD_HANDOFF)/$(DESIGN_NAME).v \
+  $(CLOCK_SLEW_BAD_HANDOFF)/$(DESIGN_NAME).spef scripts/integration_timing.tcl
+	@test -n "$(CLOCK_SLEW_BAD_HANDOFF)" || { echo "FAIL no CLOCK_SLEW_BAD_HANDOFF given"; exit 1; }
+	@mkdir -p $(SLEW_BAD)
+	! ($(call integration_timing,120,typ,$(CLOCK_SLEW_BAD_SDC),$(SLEW_BAD)/typ.log,$(CLOCK_SLEW_BAD_HANDOFF)))
+	grep -q '^FAIL clock pin slew 0.1[0-9]* ns at u_weight_vref.u_cg_index.u_cg/CLK, over $(CLOCK_PIN_SLEW_LIMIT) ns' \
+	  $(SLEW_BAD)/typ.log
+	test $$(grep '^FAIL ' $(SLEW_BAD)/typ.log | grep -cv 'u_weight_vref.u_cg_index.u_cg/CLK\|problems at') -eq 0
+	@echo "the timing figures refuse the slow clock edge at u_weight_vref.u_cg_index.u_cg"

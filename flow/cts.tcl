@@ -468,6 +468,33 @@ foreach pin [macro_clock_pins] {
         -location [list $x [expr {$y + $side}]] -buffer_name sram_clock_tap -net_name sram_clock]
     puts "[get_full_name $pin] tapped from [$chosen getName]"
 }
+
+# tap sizes
+# the tap's delay follows its wire and the macro's pin load, so each tap takes the size that brings its pin
+# nearest the target. The faster macros aim SRAM_CLOCK_OTHER_LATER ns later, so that the 512x64 macros' pins
+# open the span.
+detailed_placement
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {![string match sram_clock_tap* [$inst getName]]} {
+        continue
+    }
+    set load [lindex [input_loads [output_net $inst]] 0]
+    set sram [$load getInst]
+    set pin [get_pins [$sram getName]/[[$load getMTerm] getName]]
+    set aim [expr {[[$sram getMaster] getName] in $::env(SRAM_LATE_CAPTURE_MACROS) ? $target \
+        : $target + $::env(SRAM_CLOCK_OTHER_LATER)}]
+    set best ""
+    foreach size $::env(SRAM_TRIM_SIZES) {
+        replace_cell [$inst getName] $size
+        set late [arrival $pin clk]
+        if {$late ne "" && ($best eq "" || abs($late - $aim) < abs([lindex $best 1] - $aim))} {
+            set best [list $size $late]
+        }
+    }
+    replace_cell [$inst getName] [lindex $best 0]
+    puts [format "%s for %s: %s, %.3f ns against %.3f ns" [$inst getName] [$sram getName] {*}$best $aim]
+}
 set_dont_touch $taps
 
 # leaves that clocked only sram pins are left without a load, and go

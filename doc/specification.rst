@@ -4,9 +4,11 @@ Cutbank-ASW specification
 Cutbank-ASW aggregates stereo matching costs with adaptive support weights and
 picks one disparity for every pixel of a rectified stereo pair. It is the block
 `cutbank_asw`, a flat hard macro on IHP SG13G2 that runs at 120 MHz at the slow
-corner (1.08 V, 125 C). A rectifier upstream delivers a 376 x 240 reference and
-target image at 60 frames per second on one 16-bit stream, and a post-filter
-downstream takes one disparity per pixel over a 32-disparity range.
+corner (1.08 V, 125 C), with a 144 MHz speed grade from the same layout (see
+Speed grades). A rectifier upstream delivers a 376 x 240 reference and target
+image at 60 frames per second on one 16-bit stream, or at 72 frames per second
+in the 144 MHz grade, and a post-filter downstream takes one disparity per pixel
+over a 32-disparity range.
 
 The ports, registers and reset behaviour are specified in the Cutbank-ASW
 interface specification. This document specifies the function, the
@@ -207,12 +209,18 @@ to 1, the BIST inputs are tied off, and the memory enable is held low while
 Clocks, resets and modes
 ------------------------
 
-=====  ========  =========  =========  ===========
-Mode   clk       aclk       scan_en    scan_mode
-=====  ========  =========  =========  ===========
-func   8.333 ns  16.667 ns  0          0
-shift  40 ns     40 ns      1          1
-=====  ========  =========  =========  ===========
+================  ========  =========  =========  ===========
+Mode              clk       aclk       scan_en    scan_mode
+================  ========  =========  =========  ===========
+func, 120 MHz     8.333 ns  16.667 ns  0          0
+func, 144 MHz     6.944 ns  13.889 ns  0          0
+shift             40 ns     40 ns      1          1
+================  ========  =========  =========  ===========
+
+One set of functional constraints serves both grades. It takes `clk`'s period
+from the variable CLK_PERIOD_NS, which each grade's sign-off configuration
+sets, and the flow sets to the 144 MHz grade's period, since the layout is
+built against it.
 
 `aclk` is `clk` divided by two outside the block, with its rising edges on
 every other rising edge of `clk`. The two clocks are timed as one synchronous
@@ -482,9 +490,11 @@ tree stage gave the rule its layers as one range, which is not taken; release
 1.4 names each layer. The pins were placed by edge for release 1.0, and a
 later layout takes each pin's layer and shape from release 1.0's abstract.
 
-The SRAM clock pins are clocked early by a tap off the trunk. The useful skew
-of about 0.5 ns covers part of the macros' input hold (0.9 to 1.1 ns at the
-slow corner), and delay cells pad the rest.
+The SRAM clock pins are clocked early by a tap off the trunk, and the
+registers that capture the 512x64 macros' reads are clocked late, so that the
+read path meets the 144 MHz grade (see Speed grades). The lead also covers
+part of the macros' input hold (0.9 to 1.1 ns at the slow corner), and delay
+cells pad the rest.
 
 Clock tree
 ~~~~~~~~~~
@@ -680,7 +690,8 @@ SRAM read path
 
 8.333 - 0.25 - 1.05 x 6.50 = 1.26 ns remain for the wire to the capture
 register, its setup (0.29 ns for a scan flop) and skew, plus the SRAM clock's
-useful skew.
+useful skew. At 144 MHz the same sum leaves -0.13 ns, and the lead of the SRAM
+clock over its capture registers must make up the rest (see Speed grades).
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -694,6 +705,97 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 At most 3% of each rail, counted within the block.
+
+Speed grades
+------------
+
+The SoC's 72 frames-per-second mode of the same 376 x 240 stream needs a line
+time of 8,000 cycles at 144 MHz (`clk` 6.944 ns, `aclk` 13.889 ns, still `clk`
+divided by two and synchronous to it). Parts at 120 MHz stay in production, so
+one layout serves both grades: it is built against the 144 MHz constraints and
+signed off in full at both frequencies, with the same pins and outline. The
+row takes the same 7,224 cycles at either frequency.
+
+Budgets
+~~~~~~~
+
+The port budgets stay in ns, because the rectifier, the post-filter and the
+AXI4-Lite master keep their delays at the faster clock: pixel input 3.3 ns,
+disparity output 3.75 ns, AXI4-Lite 8.3 ns. At 144 MHz `aclk` runs at 72 MHz,
+which the SoC's AXI4-Lite master must meet, and the AXI4-Lite inputs keep
+13.889 - 8.3 = 5.59 ns inside the block against 8.37 ns at 120 MHz. The scan
+ports keep 40% of their clock's period. Uncertainty (0.25 ns setup, 0.05 ns
+hold), the 5% derates, the corners and the layers are those of the 120 MHz
+grade.
+
+SRAM read path at 6.944 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner, with 10 fF on the output and a clock slew of 0.06 ns, the
+512x64 macros' clock-to-output is 6.46 ns (6.78 ns with the late derate), the
+512x16 macros' 6.29 ns and the two-port macro's 6.40 ns. With the capture
+flip-flop's setup of 0.32 ns and the 0.25 ns uncertainty, the read path of a
+512x64 macro meets setup at 6.944 ns when::
+
+    E(capture) - L(SRAM clock) + CRPR >= 6.78 + 0.32 + 0.25 - 6.944 = 0.41 ns
+
+where E is the early clock arrival at the capture registers, L the late
+arrival at the SRAM clock pin, and CRPR the credit for their common clock path
+(0.03 ns, since the SRAM clocks leave the trunk after its root buffer and the
+capture registers sit behind the datapath gate). Release 1.5's layout leads
+its capture registers by 0.32 to 0.34 ns there and misses by up to 0.065 ns
+(run r46).
+
+Clock lead and span
+~~~~~~~~~~~~~~~~~~~
+
+The skew target of 0.6 ns is read over every register and SRAM clock pin of
+both clocks, at late arrival with the derate, so that a designed SRAM lead
+stays within it. With the capture registers at the latest arrival L of any
+register, the SRAM clock pins can come 0.6 ns earlier at most, and the early
+arrival at the capture registers is about 0.905 L at the slow corner (0.95
+over 1.05). The best read slack is then about::
+
+    0.905 L - (L - 0.6) + 0.03 - 0.41 = 0.22 - 0.095 L
+
+which is +0.05 ns for L = 1.8 ns and +0.03 ns within a span of 0.58 ns. The
+layout therefore:
+
+#. clocks the capture registers of the 512x64 macros late (useful skew), by a
+   buffer between each of their clock gates and its subtree, near the latest
+   register; the 512x16 and two-port macros keep their read slack without it,
+#. taps every SRAM clock pin off the trunk for one target, 0.56 ns before the
+   mean of those capture registers (the faster macros 0.04 ns later, so that
+   they do not open the span), and sizes each tap for it,
+#. sizes the taps and the capture buffers again in the ECO stage, on the
+   sign-off command's parasitics, for the most read slack while the span stays
+   within 0.59 ns.
+
+The capture registers stay at the macros' pins. The lead moves the SRAM input
+paths too: their setup keeps over 3.6 ns at 144 MHz, and their hold, up to
+1.05 ns at the slow corner in the kit's SRAM views, improves with an earlier
+SRAM clock. The kit's fast SRAM view is at -55 C. The delay cells that pad the
+SRAM inputs are placed by the hold repair of the new layout, only where hold
+at the slow and fast corners asks for them.
+
+Macro cycle time
+~~~~~~~~~~~~~~~~
+
+The kit states no minimum cycle time for the macros: their Liberty views hold
+only a 0.4 ns pulse width check, and the datasheets none. The 6.944 ns cycle
+exceeds the 512x64 macros' clock-to-output (6.46, 3.85 and 2.37 ns) by 0.48 ns
+at the slow corner, 3.09 ns at the typical corner and 4.58 ns at the fast
+corner, and the 512x16 and two-port macros' by more. The 144 MHz grade assumes that the
+macros recover within that cycle, which no run here shows.
+
+Next limit
+~~~~~~~~~~
+
+The 512x64 macros' read path sets the grade. Within the 0.6 ns span the read
+slack falls by about 0.1 ns for every 1 ns of clock insertion delay, and a
+faster grade needs a macro with a shorter clock-to-output, a capture flop
+without the scan multiplexer's setup, or a skew target that leaves the SRAM
+clocks out.
 
 Lane count
 ----------

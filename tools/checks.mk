@@ -87,29 +87,95 @@ check-clock-bad: $(CHECK_CLOCK_DEF)
 CHECK_POWER_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_POWER_DEF ?= $(FLOW_DIR)/3_place.def
 CHECK_POWER_SPEF ?=
-POWER_DIR = $(CHECKS_DIR)/power/$(basename $(notdir $(CHECK_POWER_NETLIST)))
+POWER_NETLIST_NAME = $(basename $(notdir $(CHECK_POWER_NETLIST)))
 
-$(POWER_DIR)/%.saif: $(CHECK_POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS)
+.PHONY: check-power-144 check-power-144-bad check-power-limits-bad
+
+# clk period of each speed grade (specification, section Speed grades)
+# the bench runs each grade's loads into a folder of the grade's own, and the power check reads the
+# constraints at the same period, because the clock pins' activity comes from the constraints
+POWER_DIR = $(CHECKS_DIR)/power/$(POWER_NETLIST_NAME)
+POWER_PERIOD_NS = 8.333
+POWER_144_DIR = $(CHECKS_DIR)/power_144/$(POWER_NETLIST_NAME)
+POWER_144_PERIOD_NS = 6.944
+
+define power_activity
 	@mkdir -p $(@D)
 	timeout 3000 $(CHECK_SIM) +define+FUNCTIONAL -nospecify --x-initial 0 --top $(BENCH_TOP) \
-	  $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_POWER_NETLIST) $(BENCH_FILES) +test=$* \
+	  $(CELL_MODELS) $(SRAM_MODELS) $(CHECK_POWER_NETLIST) $(BENCH_FILES) +test=$* +period_ns=$(1) \
 	  --activity $@.new --activity-scope $(BENCH_TOP).dut > $(@D)/$*.log 2>&1; \
 	  grep -E '^(test|BENCH)' $(@D)/$*.log; grep -q '^BENCH ' $(@D)/$*.log
 	mv $@.new $@
+endef
+
+$(POWER_DIR)/%.saif: $(CHECK_POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS)
+	$(call power_activity,$(POWER_PERIOD_NS))
+
+$(POWER_144_DIR)/%.saif: $(CHECK_POWER_NETLIST) $(BENCH_FILES) $(CELL_MODELS)
+	$(call power_activity,$(POWER_144_PERIOD_NS))
 
 # the sign-off workload, with rows back to back, is reported beside the three loads and held to no share
 POWER_REPORTED_LOADS = workload
+power_saifs = $(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),$(1)/$(load).saif)
+
+# activity folder, log, optional libraries
+# the grade's period and figure names come from POWER_GRADE_PERIOD_NS and POWER_FIGURES, set per target
+POWER_GRADE_PERIOD_NS = $(POWER_PERIOD_NS)
+POWER_FIGURES = power
 
 define power_check
-	CHECK_POWER_DEF=$(CHECK_POWER_DEF) CHECK_POWER_SPEF=$(CHECK_POWER_SPEF) CHECK_POWER_LIB_FILES="$(or $(3),$(POWER_LIB_FILES))" \
+	CLK_PERIOD_NS=$(POWER_GRADE_PERIOD_NS) CHECK_POWER_FIGURES=$(POWER_FIGURES) \
+	  CHECK_POWER_DEF=$(CHECK_POWER_DEF) CHECK_POWER_SPEF=$(CHECK_POWER_SPEF) CHECK_POWER_LIB_FILES="$(or $(3),$(POWER_LIB_FILES))" \
 	  CHECK_POWER_SAIF_DIR=$(1) CHECK_POWER_SCOPE=$(BENCH_TOP)/dut CHECK_POWER_REPORTED_LOADS="$(POWER_REPORTED_LOADS)" \
 	  timeout 900 $(CHECK_PNR) scripts/check_power.tcl > $(2) 2>&1; \
-	  status=$$?; grep -E '^(layout|parasitics|test=|FIGURE|PASS|FAIL)' $(2); \
+	  status=$$?; grep -E '^(grade|layout|parasitics|test=|bar|FIGURE|PASS|FAIL)' $(2); \
 	  test $$status -eq 0 && grep -q '^PASS' $(2)
 endef
 
-check-power: $(CHECK_POWER_DEF) $(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),$(POWER_DIR)/$(load).saif)
-	$(call power_check,$(POWER_DIR),$(POWER_DIR)/check_power.log)
+# bars at 120 MHz from release 1.5's own check (run r43): full load at most 2% over its 19.813 mW, idle at
+# most its 1.653 mW
+POWER_FULL_LIMIT_MW = 20.209
+POWER_IDLE_LIMIT_MW = 1.653
+
+check-power: $(CHECK_POWER_DEF) $(call power_saifs,$(POWER_DIR))
+	CHECK_POWER_FULL_LIMIT_MW=$(POWER_FULL_LIMIT_MW) CHECK_POWER_IDLE_LIMIT_MW=$(POWER_IDLE_LIMIT_MW) \
+	  $(call power_check,$(POWER_DIR),$(POWER_DIR)/check_power.log)
+
+# the same activity must break bars set below its figures
+POWER_LIMITS_BAD = $(CHECKS_DIR)/power_limits_bad
+
+check-power-limits-bad: $(CHECK_POWER_DEF) $(call power_saifs,$(POWER_DIR))
+	@mkdir -p $(POWER_LIMITS_BAD)
+	$(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),cp $(POWER_DIR)/$(load).saif $(POWER_DIR)/$(load).log $(POWER_LIMITS_BAD)/;)
+	! (CHECK_POWER_FULL_LIMIT_MW=10.000 CHECK_POWER_IDLE_LIMIT_MW=1.000 \
+	  $(call power_check,$(POWER_LIMITS_BAD),$(POWER_LIMITS_BAD)/check_power.log))
+	grep -q '^FAIL fullload draws [0-9.]* mW at 120 MHz, over the bar of 10.000 mW' $(POWER_LIMITS_BAD)/check_power.log
+	grep -q '^FAIL idle draws [0-9.]* mW at 120 MHz, over the bar of 1.000 mW' $(POWER_LIMITS_BAD)/check_power.log
+	test $$(grep -c '^FAIL' $(POWER_LIMITS_BAD)/check_power.log) -eq 3
+	@echo "the power check refuses full load and idle over their bars"
+
+check-power-144 check-power-144-bad: POWER_GRADE_PERIOD_NS = $(POWER_144_PERIOD_NS)
+check-power-144 check-power-144-bad: POWER_FIGURES = power_144
+
+check-power-144: $(CHECK_POWER_DEF) $(call power_saifs,$(POWER_144_DIR))
+	$(call power_check,$(POWER_144_DIR),$(POWER_144_DIR)/check_power.log)
+
+# activity of the 120 MHz grade must be refused at 144 MHz, a run without its cycle count too, and the check
+# must stop without a clk period
+POWER_144_BAD = $(CHECKS_DIR)/power_144_bad
+
+check-power-144-bad: $(CHECK_POWER_DEF) $(call power_saifs,$(POWER_DIR))
+	@mkdir -p $(POWER_144_BAD)
+	$(foreach load,$(POWER_LOADS) $(POWER_REPORTED_LOADS),cp $(POWER_DIR)/$(load).saif $(POWER_DIR)/$(load).log $(POWER_144_BAD)/;)
+	sed -i '/ clk cycles$$/d' $(POWER_144_BAD)/workload.log
+	! ($(call power_check,$(POWER_144_BAD),$(POWER_144_BAD)/check_power.log))
+	grep -q '^grade 144 MHz, clk period 6.944 ns' $(POWER_144_BAD)/check_power.log
+	test $$(grep -c '^FAIL test=[a-z]*: the bench ran clk at 8\.33[0-9] ns, not at the grade.s 6.944 ns' \
+	  $(POWER_144_BAD)/check_power.log) -eq $(words $(POWER_LOADS))
+	grep -q '^FAIL no run length or clk cycle count for test=workload' $(POWER_144_BAD)/check_power.log
+	! (CLK_PERIOD_NS= $(CHECK_PNR) scripts/check_power.tcl > $(POWER_144_BAD)/no_period.log 2>&1)
+	grep -q '^FAIL no clk period in CLK_PERIOD_NS' $(POWER_144_BAD)/no_period.log
+	@echo "the 144 MHz power check refuses the 120 MHz activity, a run without its cycle count and a missing period"
 
 # full-load activity given for every load must break both shares, and a cell library whose one-site fill cell
 # leaks 1 uW must break the sum of the cell groups, which leave the fill cells out

@@ -333,7 +333,7 @@ check-handoff: check-abstract check-abstract-bad check-antenna-bad check-handoff
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 # the own checks of what the sign-off command does not measure, on the routed design
-FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power check-isolation \
+FINAL_CHECKS = check-scan check-xprop check-utilization check-gating check-clock check-power check-power-144 check-isolation \
   check-isolation-bad check-isolation-front-bad
 FINAL_CHECK_FILES = CHECK_SCAN_NETLIST=$(FLOW_DIR)/6_final.v CHECK_GATING_NETLIST=$(FLOW_DIR)/6_final.v \
   CHECK_UTILIZATION_DEF=$(FLOW_DIR)/6_final.def CHECK_CLOCK_DEF=$(FLOW_DIR)/6_final.def \

@@ -1,9 +1,26 @@
+# speed grade
+# the functional constraints read clk's period from CLK_PERIOD_NS, and the clock pins' activity follows it,
+# not the activity files
+if {![info exists ::env(CLK_PERIOD_NS)] || ![string is double -strict $::env(CLK_PERIOD_NS)]
+    || $::env(CLK_PERIOD_NS) <= 0} {
+    puts "FAIL no clk period in CLK_PERIOD_NS"
+    exit 1
+}
+set clk_period $::env(CLK_PERIOD_NS)
+set grade [format "%.0f MHz" [expr {1000.0 / $clk_period}]]
+set figure_prefix power
+if {[info exists ::env(CHECK_POWER_FIGURES)] && $::env(CHECK_POWER_FIGURES) ne ""} {
+    set figure_prefix $::env(CHECK_POWER_FIGURES)
+}
+puts "grade $grade, clk period $clk_period ns"
+
 source scripts/check_setup.tcl
 load_layout $::env(CHECK_POWER_DEF) $::env(CHECK_POWER_LIB_FILES)
 
 set idle_limit 15.0
 set half_limit 60.0
 set annotated_limit 95.0
+set period_tolerance 1.0
 
 if {[info exists ::env(CHECK_POWER_SPEF)] && $::env(CHECK_POWER_SPEF) ne ""} {
     read_spef $::env(CHECK_POWER_SPEF)
@@ -142,7 +159,7 @@ proc group_power {load cells macros} {
     }
     puts [format "%-12s %7s %12s %10.3f" "cells, sum" "" "" $sum]
     foreach group [concat $::group_names sram] {
-        puts [format "FIGURE power_%s_%s_mw %.3f" $load $group $milliwatts($group)]
+        puts [format "FIGURE %s_%s_%s_mw %.3f" $::figure_prefix $load $group $milliwatts($group)]
     }
 
     if {abs($sum - $cells) > 0.001 * $cells} {
@@ -150,6 +167,30 @@ proc group_power {load cells macros} {
     }
     if {abs($milliwatts(sram) - $macros) > 0.001 * $macros} {
         fail [format "test=%s: sram instances add up to %.3f mW, macros %.3f mW" $load $milliwatts(sram) $macros]
+    }
+}
+
+# clk period of the bench run
+# the run's length over its clk cycles must give the grade's period, so that one grade's activity is never
+# read at the other's clock
+proc activity_period {load saif log} {
+    set channel [open $saif]
+    set header [read $channel 4096]
+    close $channel
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set units {fs 1e-6 ps 1e-3 ns 1.0 us 1e3}
+    if {![regexp {\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\s*\)} $header -> scale unit]
+        || ![regexp {\(DURATION\s+(\d+)\s*\)} $header -> duration]
+        || ![regexp -line {^test \S+:.* (\d+) clk cycles$} $text -> cycles] || $cycles == 0} {
+        fail "no run length or clk cycle count for test=$load"
+        return
+    }
+    set period [expr {double($duration) * $scale * [dict get $units $unit] / $cycles}]
+    puts [format "test=%s: bench ran clk at %.3f ns over %d cycles" $load $period $cycles]
+    if {abs($period - $::clk_period) > $::period_tolerance / 100.0 * $::clk_period} {
+        fail [format "test=%s: the bench ran clk at %.3f ns, not at the grade's %s ns" $load $period $::clk_period]
     }
 }
 
@@ -167,6 +208,7 @@ proc cell_power {load} {
     if {!$bench} {
         fail "the bench run test=$load did not pass, so its activity is not that load's"
     }
+    activity_period $load $saif $log
 
     read_saif -scope $::env(CHECK_POWER_SCOPE) $saif
     with_output_to_variable annotation {report_activity_annotation}
@@ -192,7 +234,7 @@ proc cell_power {load} {
     set cells [expr {1000.0 * ([dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad])}]
     puts [format "test=%s: %.1f%% of pins annotated, standard cells %.3f mW, macros %.3f mW" $load $share $cells \
         [expr {1000.0 * [dict get $groups Macro]}]]
-    puts [format "FIGURE power_%s_mw %.3f" $load $cells]
+    puts [format "FIGURE %s_%s_mw %.3f" $::figure_prefix $load $cells]
     group_power $load $cells [expr {1000.0 * [dict get $groups Macro]}]
     return $cells
 }
@@ -212,7 +254,7 @@ if {[string is double -strict $power(fullload)] && $power(fullload) > 0} {
             continue
         }
         set ratio [expr {100.0 * $power($load) / $power(fullload)}]
-        puts [format "FIGURE power_%s_pct %.1f" $load $ratio]
+        puts [format "FIGURE %s_%s_pct %.1f" $figure_prefix $load $ratio]
         if {$ratio > $limit} {
             fail [format "%s draws %.1f%% of full load, over %.0f%%" $load $ratio $limit]
         }
@@ -221,8 +263,30 @@ if {[string is double -strict $power(fullload)] && $power(fullload) > 0} {
     fail "no full-load power to compare with"
 }
 
+# bars of the grade
+# figures are compared as printed, to three decimals
+foreach load {fullload idle} variable {CHECK_POWER_FULL_LIMIT_MW CHECK_POWER_IDLE_LIMIT_MW} {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+        continue
+    }
+    set bar $::env($variable)
+    if {![string is double -strict $bar]} {
+        fail "$variable is not a number: $bar"
+        continue
+    }
+    if {![string is double -strict $power($load)]} {
+        fail "no $load power to hold to the bar of $bar mW"
+        continue
+    }
+    set figure [format %.3f $power($load)]
+    puts [format "bar %s %s mW at %s, at most %.3f mW" $load $figure $grade $bar]
+    if {$figure > $bar} {
+        fail [format "%s draws %s mW at %s, over the bar of %.3f mW" $load $figure $grade $bar]
+    }
+}
+
 if {$failures} {
-    puts "FAIL power check: $failures failures"
+    puts "FAIL power check at $grade: $failures failures"
     exit 1
 }
-puts "PASS power check: idle and half load within their shares of full load"
+puts "PASS power check at $grade: idle and half load within their shares of full load"

@@ -88,36 +88,69 @@ power-base: scripts/check_power.tcl
 	$(call power_check,$(BASE_POWER_DIR),$(BASE_POWER_DIR)/check_power.log)
 
 # the sign-off command's power engine at each load, grouped as the power check groups its own figures
-# ENGINE_FLOW is a build's flow folder, and ENGINE_GROUPS the membership that the power check wrote for it
+# ENGINE_FLOW is a build's flow folder, and ENGINE_GROUPS the membership that the power check wrote for it.
+# Each speed grade runs under its own configuration, whose design file sets the bench's clk period.
 ENGINE_FLOW ?= $(FLOW_DIR)
 ENGINE_GROUPS ?= $(CHECKS_DIR)/power/6_final/groups.tsv
 ENGINE_DIR = $(MEASURE_DIR)/power_engine
+ENGINE_144_GROUPS ?= $(CHECKS_DIR)/power_144/6_final/groups.tsv
+ENGINE_144_DIR = $(MEASURE_DIR)/power_engine_144
 ENGINE_LOADS = fullload halfload idle
 ENGINE_THREADS = 4
 
-.PHONY: power-engine power-engine-bad
-power-engine: $(ENGINE_GROUPS)
-	rm -rf $(ENGINE_DIR) && mkdir -p $(ENGINE_DIR)
+# configuration, output folder
+define engine_runs
+	rm -rf $(2) && mkdir -p $(2)
 	for load in $(ENGINE_LOADS); do \
-	  signoff run signoff/cutbank_asw.toml -j $(ENGINE_THREADS) --only power -D flow=$(ENGINE_FLOW) \
-	    -D layout=$(ENGINE_FLOW)/6_final -D workload=test=$$load --out $(ENGINE_DIR)/$$load \
-	    > $(ENGINE_DIR)/$$load.log 2>&1 & \
+	  signoff run $(1) -j $(ENGINE_THREADS) --only power -D flow=$(ENGINE_FLOW) \
+	    -D layout=$(ENGINE_FLOW)/6_final -D workload=test=$$load --out $(2)/$$load \
+	    > $(2)/$$load.log 2>&1 & \
 	done; wait
-	python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) \
-	  $(foreach load,$(ENGINE_LOADS),--run $(load) $(ENGINE_DIR)/$(load)) | tee $(ENGINE_DIR)/power_engine.txt
+endef
+
+# membership, output folder, grade in MHz, figure prefix, run folder of each load
+engine_summary = python3 scripts/power_engine.py --groups $(1) --grade $(3) --figures $(4) \
+  $(foreach load,$(ENGINE_LOADS),--run $(load) $(or $(5),$(2)/$(load)))
+
+.PHONY: power-engine power-engine-bad power-engine-144 power-engine-144-bad
+power-engine: $(ENGINE_GROUPS)
+	$(call engine_runs,signoff/cutbank_asw.toml,$(ENGINE_DIR))
+	$(call engine_summary,$(ENGINE_GROUPS),$(ENGINE_DIR),120,engine) | tee $(ENGINE_DIR)/power_engine.txt
 	grep -q '^PASS' $(ENGINE_DIR)/power_engine.txt
 
-# the full-load run given for every load breaks both shares, and a missing run is refused
+power-engine-144: $(ENGINE_144_GROUPS)
+	$(call engine_runs,signoff/cutbank_asw_144.toml,$(ENGINE_144_DIR))
+	$(call engine_summary,$(ENGINE_144_GROUPS),$(ENGINE_144_DIR),144,engine_144) | tee $(ENGINE_144_DIR)/power_engine.txt
+	grep -q '^PASS' $(ENGINE_144_DIR)/power_engine.txt
+
+# the full-load run given for every load breaks both shares, a missing run is refused, and so are the runs of
+# the other grade and a report without the clk period
+engine_no_period = import json, sys; report = json.load(open(sys.argv[1])); power = report["checks"]["power"]; \
+  power["items"] = [item for item in power["items"] if item["name"] != "period/clk"]; json.dump(report, open(sys.argv[2], "w"))
+
+define engine_bad
+	test -f $(2)/fullload/report.json
+	! $(call engine_summary,$(1),$(2),$(3),$(4),$(2)/fullload) > $(2)/bad_shares.txt
+	grep -q '^FAIL halfload draws 100.0% of full load' $(2)/bad_shares.txt
+	grep -q '^FAIL idle draws 100.0% of full load' $(2)/bad_shares.txt
+	! python3 scripts/power_engine.py --groups $(1) --grade $(3) --run fullload $(2)/fullload \
+	  --run halfload $(2)/missing --run idle $(2)/idle > $(2)/bad_missing.txt
+	grep -q '^FAIL power engine: no report in $(2)/missing' $(2)/bad_missing.txt
+	! $(call engine_summary,$(1),$(2),$(5),$(4)) > $(2)/bad_grade.txt
+	grep -q "^FAIL power engine: $(2)/fullload: clk at [0-9.]* ns, not at the $(5) MHz grade's" $(2)/bad_grade.txt
+	mkdir -p $(2)/no_period
+	python3 -c '$(engine_no_period)' $(2)/fullload/report.json $(2)/no_period/report.json
+	! python3 scripts/power_engine.py --groups $(1) --run fullload $(2)/no_period > $(2)/bad_period.txt
+	grep -q '^FAIL power engine: $(2)/no_period: no clk period in the power check' $(2)/bad_period.txt
+endef
+
 power-engine-bad: $(ENGINE_GROUPS)
-	test -f $(ENGINE_DIR)/fullload/report.json
-	! python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) \
-	  $(foreach load,$(ENGINE_LOADS),--run $(load) $(ENGINE_DIR)/fullload) > $(ENGINE_DIR)/bad_shares.txt
-	grep -q '^FAIL halfload draws 100.0% of full load' $(ENGINE_DIR)/bad_shares.txt
-	grep -q '^FAIL idle draws 100.0% of full load' $(ENGINE_DIR)/bad_shares.txt
-	! python3 scripts/power_engine.py --groups $(ENGINE_GROUPS) --run fullload $(ENGINE_DIR)/fullload \
-	  --run halfload $(ENGINE_DIR)/missing --run idle $(ENGINE_DIR)/idle > $(ENGINE_DIR)/bad_missing.txt
-	grep -q '^FAIL power engine: no report in $(ENGINE_DIR)/missing' $(ENGINE_DIR)/bad_missing.txt
-	@echo "the engine summary refuses full-load activity for every load and a missing run"
+	$(call engine_bad,$(ENGINE_GROUPS),$(ENGINE_DIR),120,engine,144)
+	@echo "the engine summary refuses full-load activity for every load, a missing run, runs at 144 MHz and no period"
+
+power-engine-144-bad: $(ENGINE_144_GROUPS)
+	$(call engine_bad,$(ENGINE_144_GROUPS),$(ENGINE_144_DIR),144,engine_144,120)
+	@echo "the 144 MHz engine summary refuses full-load activity for every load, a missing run, runs at 120 MHz and no period"
 
 # clock tree power and structure
 # one session for each load, each reading the three corners' parasitics for the clock pin slews and arrivals.

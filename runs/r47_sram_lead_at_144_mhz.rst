@@ -1,0 +1,70 @@
+r47: SRAM lead at 144 MHz, five layouts
+=======================================
+
+Run r46 left one class of paths for the clock to close: the reads of the
+512x64 line-buffer macros into their capture registers. Five layouts were
+built against the 144 MHz constraints, each from a development copy of the
+tree with ``make THREADS=8 gds``, and judged at the ECO stage's input, where
+the sign-off command times the routed layout (``build/signoff/eco_input``),
+and by the ECO stage's own trim on the same parasitics. Every other class
+kept at least +0.45 ns of setup slack at the slow corner from the first
+layout on: the flow's repair, now at 6.944 ns, took the AXI4-Lite read
+address into the read data's clock gate from -0.263 ns to over +0.4 ns.
+
+The slack of a 512x64 read follows E(capture) - L(SRAM clock) + CRPR - 0.41
+ns (specification, section Speed grades). The early arrival at the capture
+registers is about 0.905 times their late arrival, so each nanosecond of lead
+in late arrivals is worth less at the capture side, and the 0.6 ns span over
+every register and SRAM clock pin caps the lead.
+
+==========  ===================================================  ==============  ============  ==========
+Layout      Change                                               Read slack,     After trim    Span after
+                                                                 ECO input (ns)  (ns)          trim (ns)
+==========  ===================================================  ==============  ============  ==========
+a           taps 0.5 ns before the capture registers' mean,      -0.086          -0.084        0.572
+            capture registers 0.08 ns after the mean register
+b           capture registers at the latest other register       -0.087          -0.087        0.574
+            less 0.03 ns (no buffer was needed at the clock
+            tree stage's estimate)
+c           at least one late buffer under every capture gate    -0.024          -0.024        0.593
+d           late buffers only for the 512x64 macros' readers,    -0.038          -0.018        0.579
+            one tap target for every SRAM, trim that also
+            rewards a narrower span
+e           each tap sized at the clock tree stage for its       -0.038          -0.019        0.589
+            target, the faster macros 0.04 ns later, trim
+            within 0.59 ns
+==========  ===================================================  ==============  ============  ==========
+
+Layout a's trim met a span of 0.598 ns at its start and spent its rounds
+bringing it under 0.58 ns. In layout b the routed capture registers came
+out 0.1 ns ahead of the latest register, which the estimate at the clock
+tree stage had not shown. In layout c the winner's capture registers became
+the latest registers of the block (1.807 ns) although the two-port macro's
+read keeps +0.17 ns, and they set the span. Layouts d and e clock only the
+512x64 macros' readers late. In both, the trim made the capture buffers
+slower for +0.02 ns, and then no single resize of a tap or capture buffer
+raised the worst read slack within the span: the 512x64 macros' taps stood
+0.03 to 0.05 ns later than the 512x16 and two-port macros' taps at the first
+of them, and the latest register is a pixel input register, not a capture
+register.
+
+Per-macro figures of layout d, on the flow's own slow-corner extraction
+(capacitance times 1.12, about 0.04 ns more pessimistic than sign-off's), in
+ns:
+
+===================  ============  ===============
+SRAM clock pin       Late arrival  Worst read slack
+===================  ============  ===============
+u_lb_ref.u_hi A_CLK  1.270         -0.056
+u_lb_ref.u_lo A_CLK  1.219         +0.178
+u_lb_tgt.u_hi A_CLK  1.267         -0.061
+u_lb_tgt.u_lo A_CLK  1.236         +0.126
+u_winner A_CLK       1.219         +0.104
+===================  ============  ===============
+
+The latest register arrives at 1.805 ns and the capture registers at 1.757
+to 1.774 ns. With all four macros at the 512x64 macros' taps and the capture
+registers at the latest arrival, the derivation gives about +0.03 ns, so the
+last 0.02 to 0.05 ns lie in the placement of the taps and of the latest
+leaves, which the ECO stage's resizing cannot move. Layout e's settings are
+those of the release build (run r48).

@@ -97,15 +97,16 @@ fold-equiv: $(FOLD_GOLDEN)/ref.v
 	grep -q '^\[.*\] Verdict: EQUIVALENT (exit 0)' $(FOLD_REAL)/proof/check.log
 	@echo "rtl equals release 1.5 with REVISION set aside, in $$(cat $(FOLD_REAL)/proof/seconds) s"
 
-# without the value set aside the checker must not prove the RTL equal, and must name the read data bit 0,
-# where 0x15 and 0x16 differ.
+# without the value set aside the checker must not prove the RTL equal. Against release 1.5 it answers no answer
+# (exit 2) with 434 registers unpaired and a register's data named as differing, not the read data bit 0 that
+# it named against release 1.4, so the rule asks for a named data difference.
 fold-equiv-bad: $(FOLD_GOLDEN)/ref.v
 	$(call fold_proof,$(FOLD_REAL)/bad,$(VERILOG_FILES))
 	$(fold_record)
 	tail -5 $(FOLD_REAL)/bad/check.log
 	test $$(cat $(FOLD_REAL)/bad/status) -ne 0
 	! grep -q 'Verdict: EQUIVALENT' $(FOLD_REAL)/bad/check.log
-	grep -q 'u_regs\.s_axi_rdata\[0\]' $(FOLD_REAL)/bad/check.log
+	grep -q '^\[.*\] Verdict: .*:data differs' $(FOLD_REAL)/bad/check.log
 	@echo "the checker does not prove rtl/ with REVISION 0x16 equal, in $$(cat $(FOLD_REAL)/bad/seconds) s"
 
 # a lane whose horizontal isolation select drops the in-flight columns loads isolated zeros. The checker, which

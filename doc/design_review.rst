@@ -17,7 +17,8 @@ one testbench in ``tb/`` that release 1.4 folds them into. The make targets
 that rows F1 to F12 name are those of release 1.3's commit (84c80f2). Findings P1 to P9
 are the risks of the release 1.4 respin, and Q1 to Q16 those of the release 1.5 respin,
 which recovers power with a new clock tree, tighter clock gate enables and operand
-isolation in front of the lanes' operand registers.
+isolation in front of the lanes' operand registers. G1 to G10 are the risks of release
+1.6, which adds a 144 MHz speed grade to the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -527,3 +528,84 @@ isolation in front of the lanes' operand registers.
        the next trial moves to 0x16 on release 1.5's layout.
      - The release history (Release 1.4); ``make revision-signoff`` (run
        r45)
+   * - G1
+     - serious
+     - The port budgets stay in ns at 144 MHz, so the AXI4-Lite inputs keep
+       5.59 ns inside the block in place of 8.37 ns; release 1.5 misses by
+       0.263 ns from the read address into the read data's clock gate.
+     - The layout is built against the 144 MHz constraints, and its repair
+       closes the path by sizing.
+     - ``make grade-paths`` on release 1.5 (run r46); the 144 MHz sign-off
+       and the port slacks of ``make integration-timing`` for both grades
+       (runs r48, r49)
+   * - G2
+     - serious
+     - The SRAM lead needed at 144 MHz breaks the 0.6 ns skew target, read
+       over every register and SRAM clock pin.
+     - The capture registers are clocked late instead of the SRAMs earlier,
+       and the ECO stage trims the taps within a span of 0.59 ns.
+     - ``make integration-timing`` (span at three corners) and
+       ``clock-span-bad`` (run r49)
+   * - G3
+     - serious
+     - A larger lead breaks the SRAM input setup at 144 MHz, or a later
+       SRAM clock their hold at the slow or fast corner (the kit's fast SRAM
+       view is at -55 C).
+     - The taps keep one target for every macro; the hold repair pads the
+       SRAM inputs at both corners.
+     - ``make grade-paths``, SRAM input class at both corners (runs r46,
+       r49); both sign-off runs (run r48)
+   * - G4
+     - moderate
+     - The isolation cells in front of lane 1's operand registers lie on a
+       failing path and are resized away from their function.
+     - The class was timed first: it keeps over +0.6 ns at 144 MHz, and the
+       isolation check runs again on the new layout.
+     - ``make grade-paths`` (runs r46, r49); ``make check-isolation`` and
+       its bad cases (run r48)
+   * - G5
+     - serious
+     - The kit states no minimum cycle time for the macros, so the 144 MHz
+       grade rests on an assumption.
+     - The specification gives, at each corner, how far 6.944 ns exceeds
+       the clock-to-output; the README and the integration notes list the
+       assumption.
+     - Not covered by any run: no macro model here has a cycle time
+   * - G6
+     - moderate
+     - The layout is built on constraints that CI does not hold to the
+       grade's limits.
+     - CI runs the 144 MHz configuration's lock and design checks and its
+       early check on the placed layout, and holds design_144.json to
+       design.json.
+     - ``make early`` and ``check-grade-design`` with its bad case, in CI
+   * - G7
+     - moderate
+     - The clock gate enables from the pass scheduler lose the gater's
+       earlier clock at the shorter period.
+     - The class was timed first, and the repair at 6.944 ns covers it.
+     - ``make grade-paths``, gate enable classes (runs r46, r49)
+   * - G8
+     - minor
+     - Delay cells that the old lead needed stay in the new layout and cost
+       area and power.
+     - The layout is built anew, and the hold repair places only what hold
+       at both corners asks for; the count is compared with release 1.5's.
+     - ``make grade-paths`` hold report, delay cells (runs r46, r49)
+   * - G9
+     - moderate
+     - The power check reads the constraints at the flow's 144 MHz period
+       and gives wrong 120 MHz figures, or mixes the grades' activity.
+     - Each grade's check runs the bench at its own period, names it, and
+       refuses activity from the other grade.
+     - ``make check-power``, ``check-power-144``, their bad cases and
+       ``power-engine-144-bad`` (runs r48, r49)
+   * - G10
+     - minor
+     - The REVISION 0x16 trial of release 1.5 would clash with release 1.6,
+       which reads 0x16.
+     - The trial leaves main and stays buildable from release 1.5's commit;
+       the next trial moves to 0x17, with a configuration for each grade,
+       and stops on a base that does not read 0x16.
+     - The release history (Release 1.5); ``make revision-bad`` on the
+       release 1.6 layout

@@ -1,8 +1,8 @@
-r47: SRAM lead at 144 MHz, five layouts
+r47: SRAM lead at 144 MHz, nine layouts
 =======================================
 
 Run r46 left one class of paths for the clock to close: the reads of the
-512x64 line-buffer macros into their capture registers. Five layouts were
+512x64 line-buffer macros into their capture registers. Nine layouts were
 built against the 144 MHz constraints, each from a development copy of the
 tree with ``make THREADS=8 gds``, and judged at the ECO stage's input, where
 the sign-off command times the routed layout (``build/signoff/eco_input``),
@@ -63,8 +63,34 @@ u_winner A_CLK       1.219         +0.104
 ===================  ============  ===============
 
 The latest register arrives at 1.805 ns and the capture registers at 1.757
-to 1.774 ns. With all four macros at the 512x64 macros' taps and the capture
-registers at the latest arrival, the derivation gives about +0.03 ns, so the
-last 0.02 to 0.05 ns lie in the placement of the taps and of the latest
-leaves, which the ECO stage's resizing cannot move. Layout e's settings are
-those of the release build (run r48).
+to 1.774 ns. With the 512x64 macros' pins 0.05 ns earlier, at the span's
+bound, the derivation gives about +0.03 ns, so the last 0.02 to 0.05 ns lie
+in the taps of the 512x64 macros, which the ECO stage's resizing cannot move
+that far. Four more layouts tried to place the taps more finely:
+
+==========  ===================================================  ==============  ============  ==========
+Layout      Change from e                                        Read slack,     After trim    Span after
+                                                                 ECO input (ns)  (ns)          trim (ns)
+==========  ===================================================  ==============  ============  ==========
+f           two-buffer tap chains from a net chosen for twice    -0.055          -0.055        0.892
+            the delay, each chain sized for its target
+g           as f, and each chain's input may move one net down   -0.083          -0.106        0.789
+            or two up the tree
+h           one tap, placed next to its tree net's driver        +0.070          -0.341        0.602
+i           one tap, three quarters of the way from the driver   -0.032          -0.032        0.804
+            to the pin, no buf_1 on taps
+==========  ===================================================  ==============  ============  ==========
+
+Each of them missed its aim after routing. In f the 512x16 and two-port
+macros' chains landed 0.22 to 0.26 ns later than aimed, and in g the moved
+chains 0.07 to 0.15 ns earlier. In h the read paths met setup by +0.070 ns,
+but the routed taps came about 0.15 ns earlier than the clock tree stage's
+estimate, so the span was 0.773 ns, and the trim, which brings the span
+within its bound before it looks at slack, slowed the taps to buf_1 on their
+long wires: -0.341 ns and two slew violations. In i the span was 0.858 ns.
+The clock tree stage estimates a tap's arrival from placement only, and
+once its wire is routed the arrival moves by -0.25 to +0.07 ns with the tap's
+place, while the ECO stage's resizing reaches about 0.05 ns. No layout met
+setup within the span, and the settings of layout e, whose taps stand at the
+macro pins, where the estimate holds within 0.07 ns, are those of the
+release build (run r48). The code of layouts f to i was not kept.

@@ -166,8 +166,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # inputs up to 16 ps below the eco's figure (runs r17 and r19). The eco therefore repairs hold to 20 ps over
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
-export PORT_HOLD_MARGIN = 0.18
-export PORT_HOLD_INPUTS = clk {pix_in_* disp_out_ready} aclk {s_axi_*}
+# Each input group gets its margin of hold slack over the mean arrival in the ECO's hold repair. The repair at
+# 6.944 ns made the AXI4-Lite read address paths 0.2 ns faster, and a margin of 0.18 ns left s_axi_araddr's hold
+# requirement 200 ps over release 1.0's view, beyond that interface's 172 ps of slack there (run r49).
+export PORT_HOLD_INPUTS = clk 0.18 {pix_in_* disp_out_ready} aclk 0.28 {s_axi_*}
 # the clk and aclk pins may arrive this far apart at the fast corner (integration notes, section Clocks)
 export CLOCK_PIN_TOLERANCE = 0.18
 # the clk and aclk mean register arrivals stay this close, and the ECO stage resizes the balance chain among

@@ -223,12 +223,12 @@ set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks clk] -to [ge
 set_clock_uncertainty -hold $crossing_uncertainty -from [get_clocks aclk] -to [get_clocks clk]
 
 # The SoC closed hold at each input against release 1.0's views, and a respin may raise no input's hold
-# requirement by more than its interface's slack there. Inputs therefore get PORT_HOLD_MARGIN more hold
+# requirement by more than its interface's slack there. Inputs therefore get their group's margin more hold
 # slack in this repair alone, by a negative minimum input delay from the same reference.
 set port_inputs {}
-foreach {clock patterns} $::env(PORT_HOLD_INPUTS) {
+foreach {clock margin patterns} $::env(PORT_HOLD_INPUTS) {
     set ports [get_ports -filter "direction == input" $patterns]
-    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::env(PORT_HOLD_MARGIN)}] $ports
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
     lappend port_inputs $clock $ports
 }
 repair_hold_to_margin $::env(ECO_HOLD_MARGIN)

@@ -18,13 +18,121 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of release 1.5 (run r43, built from commit 5e5b64e). Its DEF gives the
+layout of release 1.6 (run r48, built from commit 1003587). Its DEF gives the
 geometry. The notes of earlier releases are kept in their own sections and
 in the release history.
 
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 is a new layout of release 1.5's function, built against a 144 MHz
+speed grade and signed off at 120 MHz as well, so that one macro serves both
+grades (specification, section Speed grades). The outline, pins, supply
+straps and port budgets in ns are release 1.0's. The RTL is release 1.5's
+with REVISION reading 0x16, proven equal to release 1.5's with that value set
+aside. A top built on the 1.5 views takes the 1.6 GDS, netlist, SPEFs and
+views in their place and must be timed again with them.
+
+* At 144 MHz `clk` has a period of 6.944 ns and `aclk` of 13.889 ns (72 MHz),
+  still `clk` divided by two with its rising edges on `clk`'s. The SoC's
+  AXI4-Lite master must meet 72 MHz in that grade.
+* The hand-off folder holds one functional SDC for each grade,
+  ``cutbank_asw.func_120.sdc`` and ``cutbank_asw.func_144.sdc``, which differ
+  in the clock periods and the scan ports' budgets (40% of the period), and
+  ``cutbank_asw.shift.sdc``. The port budgets stay in ns: pixel input 3.3
+  ns, disparity output 3.75 ns, AXI4-Lite 8.3 ns. The Liberty views are
+  written with the 144 MHz constraints and serve both grades.
+* REVISION reads 0x16. Its bits come from tie cells, as before.
+* The released views are release 1.6's, and release 1.5's stand in
+  ``views/release_1.5``. The slow view is 13.4 ps more pessimistic than the
+  block's flat timing on the setup of s_axi_awaddr[7], beyond the 10 ps the
+  view check allows (run r49); every other arc lies within it.
+* The 144 MHz grade assumes that the SRAM macros recover within the 6.944 ns
+  cycle. The kit states no minimum cycle time for them, and no run here
+  shows it (specification, section Speed grades).
+
+Interface slacks at the slow corner (setup) and the fast corner (hold), in ns,
+from ``make integration-timing`` on the hand-off files (run r49):
+
+=====================  ============  ============  ==========
+Interface              Setup 120     Setup 144     Hold
+=====================  ============  ============  ==========
+pixel inputs           +1.640        +0.251        +0.310
+`pix_in_ready`         +3.869        +2.480        +0.230
+disparity outputs      +2.368        +0.979        +0.201
+`disp_out_ready`       +2.128        +0.739        +0.299
+AXI4-Lite inputs       +3.180        +0.402        +0.395
+AXI4-Lite outputs      +7.331        +4.553        +0.164
+=====================  ============  ============  ==========
+
+Hold does not depend on the grade. The ECO stage pads the AXI4-Lite inputs to
+0.28 ns of hold slack in its own repair, 0.1 ns more than the other inputs,
+because the repair at 6.944 ns made the read address paths about 0.2 ns
+faster, and release 1.0's view allows a rise of at most 0.172 ns in their
+hold requirement. The hold between `clk` and `aclk` at the
+fast corner is +0.236 ns from `clk` to `aclk` and +0.187 ns from `aclk` to
+`clk`, beyond the 0.18 ns tolerance between the pins.
+
+The clock table of run r49, in ns, with release 1.5's figures (run r44) in
+brackets. The span runs from the earliest to the latest clock pin over every
+register and SRAM clock pin of both clocks. The clock gates' clock pins lie
+ahead of their leaves by design (the datapath gate at 0.275 ns at the slow
+corner), and the span with them is given apart:
+
+=======  =============  =============  =============  =============  =============  =============  ===============
+Corner   clk mean       clk latest     aclk mean      aclk latest    skew           span           span with gates
+=======  =============  =============  =============  =============  =============  =============  ===============
+slow     1.666 (1.706)  1.803 (1.830)  1.681 (1.713)  1.715 (1.771)  0.235 (0.233)  0.578 (0.580)  1.528 (1.557)
+typical  1.042 (1.063)  1.124 (1.124)  1.056 (1.064)  1.074 (1.099)  0.137 (0.140)  0.376 (0.359)  0.956 (0.958)
+fast     0.686 (0.696)  0.751 (0.733)  0.715 (0.708)  0.724 (0.730)  0.106 (0.102)  0.274 (0.245)  0.646 (0.628)
+=======  =============  =============  =============  =============  =============  =============  ===============
+
+No mean moved by more than 0.05 ns: `clk`'s moved -0.040, -0.021 and -0.010
+ns and `aclk`'s -0.032, -0.008 and +0.007 ns at the slow, typical and fast
+corners. The two means lie 0.014, 0.014 and 0.029 ns apart. The worst clock
+pin slew at the typical corner is 126 ps, on a lane clock gate, where release
+1.5 had 160.6 ps on u_weight_vref.u_cg_index.
+
+The SRAM clock pins lead the `clk` mean and the mean of the registers that
+capture their reads by the amounts below, in ns. The registers that capture
+the 512x64 macros' reads are clocked late by design, near the latest
+register, and are not for the SoC to balance:
+
+=======================  ==================  ==================  ==================
+SRAM clock pin           slow                typical             fast
+                         (clk / capture)     (clk / capture)     (clk / capture)
+=======================  ==================  ==================  ==================
+u_lb_ref.u_hi, A_CLK     0.395 / 0.497       0.255 / 0.325       0.179 / 0.231
+u_lb_ref.u_lo, A_CLK     0.439 / 0.552       0.290 / 0.370       0.207 / 0.269
+u_lb_tgt.u_hi, A_CLK     0.398 / 0.491       0.260 / 0.320       0.184 / 0.226
+u_lb_tgt.u_lo, A_CLK     0.419 / 0.517       0.277 / 0.340       0.197 / 0.239
+u_winner, A_CLK          0.437 / 0.491       0.290 / 0.312       0.208 / 0.210
+u_winner, B_CLK          0.441 / 0.495       0.293 / 0.314       0.210 / 0.211
+=======================  ==================  ==================  ==================
+
+Power at the typical corner, standard cells, in mW, with clocks propagated on
+the routed SPEF. The project's power check runs the bench at each grade's
+period (run r48) and the sign-off command's engine takes the same runs (run
+r49). Release 1.5's own check at 120 MHz (run r43) is in brackets:
+
+==========  =================  =============  =============  =============
+Load        Own, 120 MHz       Own, 144 MHz   Engine, 120    Engine, 144
+==========  =================  =============  =============  =============
+full        19.838 (19.813)    23.808         24.461         29.356
+half        11.295 (11.297)    13.553         14.200         17.041
+idle        1.611 (1.653)      1.931          2.012          2.414
+half/full   56.9%              56.9%          58.1%          58.0%
+idle/full   8.1%               8.1%           8.2%           8.2%
+==========  =================  =============  =============  =============
+
+At 144 MHz every group draws 1.2 times its 120 MHz figure, within 0.5%. The
+SRAMs draw 10.0 mW at full load at 120 MHz and 12.0 mW at 144 MHz. The
+sign-off command's workload figure is 50.02 mW at 120 MHz and 60.03 mW at
+144 MHz (release 1.5: 50.00 mW).
 
 Changes in release 1.5
 ----------------------

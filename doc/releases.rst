@@ -8,15 +8,19 @@ over AXI4-Lite. Release 1.0 is the first signed-off layout. Release 1.1 is a
 new layout of the same RTL and constraints, with 585 spare cells in 39
 groups for later metal-only changes. Releases 1.2 and 1.3 are such changes,
 each made on the final layout of the release before it. Release 1.4 is a
-new layout of release 1.3's function from one RTL, and release 1.5 a new
-layout of release 1.4's function built for power. The outline, the pins,
+new layout of release 1.3's function from one RTL, release 1.5 a new
+layout of release 1.4's function built for power, and release 1.6 a new
+layout of release 1.5's function with a 144 MHz speed grade beside the
+120 MHz one. The outline, the pins,
 the supply straps and the port budgets of every release are those of
 release 1.0, and software tells the releases apart as the integration notes
-describe (sections Changes in release 1.3, 1.4 and 1.5).
+describe (sections Changes in release 1.3 to 1.6).
 
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
+1.6      (text)   1003587     2026-12-23  new layout of release 1.5's function    r46 to r50
+                                          with a 144 MHz grade, REVISION 0x16
 1.5      7c39812  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
                                           built for power, REVISION 0x15
 1.4      746bd3e  9e20c70     2026-12-22  new layout of release 1.3's function    r31 to r37
@@ -84,6 +88,62 @@ cutbank_asw_fast.lib       timing view, 1.32 V, -40 C
 cutbank_asw.func.sdc       functional constraints
 cutbank_asw.shift.sdc      scan shift constraints
 =========================  ====================================================
+
+Release 1.6
+-----------
+
+Release 1.6 is the commit that adds this entry, and its layout and views were
+built from commit 1003587. The commits between them changed documents,
+pictures, recorded figures, the pending list and the views. Release 1.6 is a new layout of
+release 1.5's function, built against the 144 MHz grade's constraints and put
+through the full sign-off at 120 MHz and 144 MHz on the same build, with
+REVISION reading 0x16. The outline, pins, supply straps and
+port budgets in ns are release 1.0's.
+
+* One functional SDC takes `clk`'s period from each grade's configuration
+  (``signoff/cutbank_asw.toml``, ``signoff/cutbank_asw_144.toml``), and the
+  hand-off folder holds an SDC for each grade.
+* The registers that capture the 512x64 macros' reads are clocked late, and
+  the SRAM taps lead them within the 0.6 ns span over every register and
+  SRAM clock pin; the ECO stage trims both on sign-off's parasitics.
+* The power checks run the bench at each grade's period.
+* The REVISION trial moves to 0x17, with a configuration for each grade.
+
+At 120 MHz the sign-off command gave SIGNOFF PASS with 30 checks, setup
++1.369 ns and hold +0.119 ns, and every own check passed. At 144 MHz it passed
+29 checks and left setup open at -0.020 ns on the 512x64 macros' reads into
+their capture registers, which stand in ``signoff/pending``: the 144 MHz grade
+is not signed off. At the typical corner the standard cells draw 19.838 mW
+at full load, 11.295 mW at half load and 1.611 mW at idle at 120 MHz, and
+23.808, 13.553 and 1.931 mW at 144 MHz.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r46     release 1.5's layout timed at 144 MHz by path class: the 512x64
+        reads and one AXI4-Lite input path miss, every other class keeps
+        over +0.45 ns
+r47     five layouts that set the SRAM lead at 144 MHz
+r48     clean clone of commit 1003587: layout, hand-off views and both
+        grades' full sign-off with ``--record``, and the own checks
+r49     same build: hand-off checks, clock table for both grades, paths by
+        class, power of both grades in both engines, pictures
+r50     metal-only trial of REVISION 0x17 on the routed layout, signed off in
+        full at both grades, not released; both release runs
+======  ====================================================================
+
+Release 1.6 is rebuilt from its commit as follows::
+
+    make THREADS=8 handoff
+    make THREADS=8 release-views
+    make THREADS=8 signoff SIGNOFF_ARGS=--record
+    make -k check-handoff integration-timing integration-timing-bad clock-span-bad
+    make grade-paths power-engine power-engine-144
+    make picture picture-units picture-clock-tree
+    make -o build/flow/6_final.odb CLK_PERIOD_NS=8.333 revision-layout revision-bad
+    make revision-signoff SIGNOFF_ARGS=--record
+    signoff run signoff/cutbank_asw.toml --release
+    signoff run signoff/cutbank_asw_144.toml --release
 
 Release 1.5
 -----------

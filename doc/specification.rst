@@ -336,21 +336,25 @@ mean of full load and idle. It reads higher because the halfload run carries
 rows at 0.555 times the full-load rate: both runs end with the same drain of
 about 23,400 cycles after their last input row (run r38).
 
-The power check (``make check-power``) times the gate-level activity of the
-three runs on the final SPEF at the typical corner, with the clocks
+The power check (``make check-power``, and ``make check-power-144`` at 144
+MHz) times the gate-level activity of the three runs on the final SPEF at the typical corner, with the clocks
 propagated through the tree, so that the slew at each clock pin sets the
 internal power of the flops and clock gates as the tree gives it. ``make
 power-engine`` runs the sign-off command's own power check on the same
 three runs and groups its figures alike. Standard cells, mW:
 
-======  =================  =================  =================  =================
-Load    Release 1.5, own   Release 1.4, own   Release 1.5,       Release 1.4,
-        check (r43)        check (r38)        engine (r44)       engine (r38)
-======  =================  =================  =================  =================
-full    19.813             20.988             24.446             26.097
-half    11.297 (57.0%)     12.287 (58.5%)     14.208 (58.1%)     15.609 (59.8%)
-idle    1.653 (8.3%)       2.250 (10.7%)      2.055 (8.4%)       2.927 (11.2%)
-======  =================  =================  =================  =================
+=====  ==============  ==============  ==============  ==============  ==============
+Load   1.6 own,        1.6 own,        1.6 engine,     1.6 engine,     1.5 own,
+       120 MHz (r48)   144 MHz (r48)   120 MHz (r49)   144 MHz (r49)   120 MHz (r43)
+=====  ==============  ==============  ==============  ==============  ==============
+full   19.838          23.808          24.461          29.356          19.813
+half   11.295 (56.9%)  13.553 (56.9%)  14.200 (58.1%)  17.041 (58.0%)  11.297 (57.0%)
+idle   1.611 (8.1%)    1.931 (8.1%)    2.012 (8.2%)    2.414 (8.2%)    1.653 (8.3%)
+=====  ==============  ==============  ==============  ==============  ==============
+
+Each grade's check runs the bench at that grade's period, and refuses activity
+whose clock runs at the other's. At 144 MHz every group draws 1.2 times its
+120 MHz figure, so the shares of full load are the same at both grades.
 
 The engines differ in the flip-flops' internal power alone (run r18).
 
@@ -525,8 +529,12 @@ in these steps:
    and on release 1.5's layout none qualifies.
 #. ``clock_balance`` buffers at the root of `aclk` bring its mean register
    arrival to that of `clk`, since paths between the clocks are timed in one
-   `clk` period, and ``sram_clock_tap`` buffers clock the SRAMs early. Both
-   stay, with dont_touch on the taps.
+   `clk` period.
+#. A ``clkbuf_capture_late`` buffer goes under each clock gate of the
+   registers that capture the 512x64 macros' reads, so that they are clocked
+   near the latest register, and ``sram_clock_tap`` buffers clock every SRAM
+   0.56 ns before those registers' mean, each sized for that target (see
+   Speed grades). Both kinds stay, with dont_touch.
 #. The trunk's nets take the double-width, double-spacing rule on Metal4
    and Metal5, and the timing repair follows.
 
@@ -536,7 +544,10 @@ therefore balances the two again on the sign-off command's parasitics, before
 its repairs: it takes out buffers of the balance chain while `aclk` is later
 than `clk` by more than half a buffer's delay, and then resizes single chain
 buffers among sg13g2_buf_2 to buf_16 while that brings the two means closer,
-until they lie within 0.0125 ns at the slow corner.
+until they lie within 0.0125 ns at the slow corner. It then resizes the SRAM
+taps and the late capture buffers, one change a round, for the most read
+slack from the SRAMs while the span over every register and SRAM clock pin
+stays within 0.59 ns.
 
 A slew aim of 0.20 ns gave fuller leaves and 0.5% less power at full load,
 but moved the mean `clk` arrival 0.2 ns later than release 1.4's (run r41).
@@ -770,6 +781,12 @@ layout therefore:
 #. sizes the taps and the capture buffers again in the ECO stage, on the
    sign-off command's parasitics, for the most read slack while the span stays
    within 0.59 ns.
+
+On release 1.6's layout the span is 0.578 ns at the slow corner, and the
+512x64 macros' reads miss by 0.020 ns (runs r48, r49): their taps arrive
+0.04 ns after the two-port macro's, which opens the span, and a tap at the
+macro pin lands either on one level of the tree or about 0.2 ns earlier on
+the next, with no size between them (run r47).
 
 The capture registers stay at the macros' pins. The lead moves the SRAM input
 paths too: their setup keeps over 3.6 ns at 144 MHz, and their hold, up to

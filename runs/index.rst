@@ -7,13 +7,15 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of release 1.5 (rows
-cutbank_asw, run r43), of release 1.2 (rows cutbank_asw-eco, run r24), of
+the run's name. `signoff.csv` holds the figures of release 1.6 (rows
+cutbank_asw and cutbank_asw_144, run r48), of release 1.2 (rows cutbank_asw-eco, run r24), of
 release 1.3 (rows cutbank_asw-eco13, run r28), of the REVISION 0x15 trial on
 release 1.4 (rows cutbank_asw-rev15, run r37) and of the REVISION 0x16 trial
-on release 1.5 (rows cutbank_asw-rev16, run r45) as the sign-off command
-wrote them with its --record option. The rows of releases 1.1 (run r19) and
-1.4 (run r34) stand at their release commits.
+on release 1.5 (rows cutbank_asw-rev16, run r45) and of the REVISION 0x17
+trial on release 1.6 (rows cutbank_asw-rev17 and cutbank_asw-rev17_144, run
+r50) as the sign-off command wrote them with its --record option. The rows of
+releases 1.1 (run r19), 1.4 (run r34) and 1.5 (run r43) stand at their release
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +445,48 @@ wrote them with its --record option. The rows of releases 1.1 (run r19) and
      - 0
      - 0
      - cells 612,311
+   * - r46
+     - b6a06da, layout of r43
+     - release 1.5's layout timed at 144 MHz by path class: 128 SRAM reads and two AXI4-Lite inputs miss
+     - -0.263
+     - -5.749
+     - +0.113
+     - n/a
+     - n/a
+     - cells 612,311
+   * - r47
+     - development builds between b6a06da and 95f84bf
+     - ten layouts for the SRAM lead at 144 MHz, judged at the ECO stage's input; none meets setup within the span
+     - -0.018 at best
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - r48
+     - 1003587 (first build 95f84bf)
+     - make gds, handoff, both grades' full sign-off with --record: 120 MHz SIGNOFF PASS, 30 checks; 144 MHz SIGNOFF OPEN on setup; every own check passed
+     - +1.369 (120), -0.020 (144)
+     - 0 (120), -0.630 (144)
+     - +0.119
+     - 0
+     - 0
+     - cells 613,331
+   * - r49
+     - 1003587, layout of r48
+     - hand-off checks (func_144 setup and one view arc fail), clock table, paths by class, power in both engines, ties, trunk, pictures
+     - -0.020 (144)
+     - -0.629 (144)
+     - +0.119
+     - 0
+     - 0
+     - cells 613,331
+   * - r50
+     - 1003587, layout of r48
+     - REVISION 0x17 trial on the routed layout: 120 MHz SIGNOFF PASS, 30 checks, 144 MHz fails setup alone as the base; release runs: 120 MHz SIGNOFF PASS, 31 checks, 144 MHz fails setup
+     - +1.369 (120), -0.020 (144)
+     - 0 (120), -0.630 (144)
+     - +0.119
+     - 0
+     - 0
+     - cells 613,331

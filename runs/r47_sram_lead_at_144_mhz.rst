@@ -1,8 +1,8 @@
-r47: SRAM lead at 144 MHz, nine layouts
-=======================================
+r47: SRAM lead at 144 MHz, ten layouts
+======================================
 
 Run r46 left one class of paths for the clock to close: the reads of the
-512x64 line-buffer macros into their capture registers. Nine layouts were
+512x64 line-buffer macros into their capture registers. Ten layouts were
 built against the 144 MHz constraints, each from a development copy of the
 tree with ``make THREADS=8 gds``, and judged at the ECO stage's input, where
 the sign-off command times the routed layout (``build/signoff/eco_input``),
@@ -90,7 +90,12 @@ within its bound before it looks at slack, slowed the taps to buf_1 on their
 long wires: -0.341 ns and two slew violations. In i the span was 0.858 ns.
 The clock tree stage estimates a tap's arrival from placement only, and
 once its wire is routed the arrival moves by -0.25 to +0.07 ns with the tap's
-place, while the ECO stage's resizing reaches about 0.05 ns. No layout met
-setup within the span, and the settings of layout e, whose taps stand at the
+place, while the ECO stage's resizing reaches about 0.05 ns. A tenth layout, j,
+aimed the 512x64 macros' taps 0.04 ns earlier (lead 0.60 ns, the faster
+macros 0.08 ns later): their taps stayed on the same tree net at the same
+size, since every size on that net lands at or after 1.202 ns by the
+estimate and the net above comes about 0.2 ns earlier, and the layout came
+out equal to e (-0.019 ns after the trim). No layout met setup within the
+span, and the settings of layout e, whose taps stand at the
 macro pins, where the estimate holds within 0.07 ns, are those of the
 release build (run r48). The code of layouts f to i was not kept.

@@ -19,7 +19,7 @@ describe (sections Changes in release 1.3 to 1.6).
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
-1.6      (text)   1003587     2026-12-23  new layout of release 1.5's function    r46 to r50
+1.6      636d87d  1003587     2026-12-23  new layout of release 1.5's function    r46 to r50
                                           with a 144 MHz grade, REVISION 0x16
 1.5      7c39812  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
                                           built for power, REVISION 0x15
@@ -92,8 +92,8 @@ cutbank_asw.shift.sdc      scan shift constraints
 Release 1.6
 -----------
 
-Release 1.6 is the commit that adds this entry, and its layout and views were
-built from commit 1003587. The commits between them changed documents,
+Release 1.6 is commit 636d87d, and its layout and views were built from
+commit 1003587. The commits between them changed documents,
 pictures, recorded figures, the pending list and the views. Release 1.6 is a new layout of
 release 1.5's function, built against the 144 MHz grade's constraints and put
 through the full sign-off at 120 MHz and 144 MHz on the same build, with

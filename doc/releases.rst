@@ -93,7 +93,9 @@ Release 1.6
 -----------
 
 Release 1.6 is commit 636d87d, and its layout and views were built from
-commit 1003587. The commits between them changed documents,
+commit 1003587. CI (``.ci/run`` on a clean clone of 9e494f9, which only names
+the release commit, with an empty home folder) passed 34 of 34 steps in 18.3
+minutes. The commits between them changed documents,
 pictures, recorded figures, the pending list and the views. Release 1.6 is a new layout of
 release 1.5's function, built against the 144 MHz grade's constraints and put
 through the full sign-off at 120 MHz and 144 MHz on the same build, with

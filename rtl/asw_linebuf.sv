@@ -6,6 +6,7 @@ module asw_linebuf
 ) (
   input  logic                clk,
   input  logic                ram_clk,
+  input  logic                datapath_en,
   input  logic                rst_n,
   input  logic                test_en,
   input  logic [8:0]          cfg_width,
@@ -149,21 +150,28 @@ module asw_linebuf
   end
 
   // E2: read capture, with nothing between the macro outputs and the flops
+  // The capture gates take the memories' own clock, so that the layout can branch them off the tree
+  // together with the macros' clock pins and the read path shares that clock path (specification, section
+  // Speed grades). clk is ram_clk gated by datapath_en, so the datapath enable joins the read enable here:
+  // the capture flops load in exactly the cycles in which a gate on clk with read_done alone loads them.
   logic [39:0] capture_a;
   logic [39:0] capture_b;
+  logic        capture_load;
   logic        gclk_capture_a;
   logic        gclk_capture_b;
 
+  assign capture_load = read_done & datapath_en;
+
   asw_clock_gate u_cg_capture_a (
-    .clk    (clk),
-    .enable (read_done),
+    .clk    (ram_clk),
+    .enable (capture_load),
     .test_en(test_en),
     .gclk   (gclk_capture_a)
   );
 
   asw_clock_gate u_cg_capture_b (
-    .clk    (clk),
-    .enable (read_done),
+    .clk    (ram_clk),
+    .enable (capture_load),
     .test_en(test_en),
     .gclk   (gclk_capture_b)
   );

@@ -3,7 +3,7 @@
 // optimization. A later number is then set in metal alone: the read logic of a bit is joined to a tie cell
 // of the other value (interface document, section Revision).
 module asw_revision #(
-  parameter logic [7:0] VALUE = 8'h16
+  parameter logic [7:0] VALUE = 8'h17
 ) (
   output logic [7:0] value
 );

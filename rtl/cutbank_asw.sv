@@ -272,6 +272,7 @@ module cutbank_asw
   ) u_lb_ref (
     .clk         (datapath_clk),
     .ram_clk     (clk),
+    .datapath_en (datapath_en),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),
     .cfg_width   (cfg_width),
@@ -300,6 +301,7 @@ module cutbank_asw
   ) u_lb_tgt (
     .clk         (datapath_clk),
     .ram_clk     (clk),
+    .datapath_en (datapath_en),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),
     .cfg_width   (cfg_width),

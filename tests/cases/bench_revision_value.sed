@@ -1,1 +1,1 @@
-s/parameter logic \[7:0\] VALUE = 8'h16$/parameter logic [7:0] VALUE = 8'h15/
+s/parameter logic \[7:0\] VALUE = 8'h17$/parameter logic [7:0] VALUE = 8'h16/

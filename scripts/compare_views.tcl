@@ -155,6 +155,100 @@ proc measure {direction port clock edge check} {
     return [format %.5f [expr {$check eq "early" ? [lindex $found 0] : [lindex $found end]}]]
 }
 
+# input slews of the flat session
+# write_timing_model characterizes the setup of each input with every other input at its max transition, the
+# worst case of what the view lets a top drive them with. A gate that two inputs share takes the slower of the
+# two slews on its late side, so the address decode of the AXI4-Lite port comes out slower than with the other
+# inputs at 0: by 13.4 ps at s_axi_awaddr[7] at the slow corner of release 1.6, which failed the comparison
+# while the flat session held every input at 0 (run r49). Hold it characterizes with the other inputs at 0, the
+# early worst case, and the clock-to-output arcs of release 1.6 do not move with the input slews. The flat
+# session therefore times the setup of each input with the other inputs at their max transition and the input
+# itself at 0, the view's first table point, and every other arc with all inputs at 0. The clock ports stay at
+# 0. An input without a gate on its net has no max transition and no arc, and stays at 0.
+set input_limits {}
+set inputs_at_limit 0
+set input_at_zero ""
+
+proc library_max_transition {file} {
+    if {![dict exists $::library_limits $file]} {
+        if {![regexp {default_max_transition\s*:\s*([0-9.eE+-]+)\s*;} [read_file $file] -> limit]} {
+            set limit ""
+        }
+        dict set ::library_limits $file $limit
+    }
+    return [dict get $::library_limits $file]
+}
+
+# the max transition of each input port but the clocks': the smallest default_max_transition of the libraries
+# whose cells its net drives
+proc find_input_limits {} {
+    set ::library_limits {}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} {
+            continue
+        }
+        set limit ""
+        set net [get_nets -quiet -of_objects $port]
+        if {[llength $net]} {
+            foreach pin [get_pins -quiet -of_objects $net] {
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                foreach cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]] {
+                    set value [library_max_transition [get_property $cell filename]]
+                    if {$value ne "" && ($limit eq "" || $value < $limit)} {
+                        set limit $value
+                    }
+                }
+            }
+        }
+        if {$limit eq ""} {
+            continue
+        }
+        dict set ::input_limits $name [list $port $limit]
+    }
+    if {![dict size $::input_limits]} {
+        problem "no input port has a max transition in the libraries"
+    }
+}
+
+proc set_input_slews {direction port check} {
+    if {$::session ne "flat"} {
+        return
+    }
+    if {$direction eq "input" && $check eq "setup"} {
+        if {!$::inputs_at_limit} {
+            dict for {name entry} $::input_limits {
+                set_input_transition [lindex $entry 1] [lindex $entry 0]
+            }
+            set ::inputs_at_limit 1
+        }
+        if {$::input_at_zero ne $port} {
+            if {[dict exists $::input_limits $::input_at_zero]} {
+                lassign [dict get $::input_limits $::input_at_zero] object limit
+                set_input_transition $limit $object
+            }
+            if {[dict exists $::input_limits $port]} {
+                set_input_transition 0 [lindex [dict get $::input_limits $port] 0]
+            }
+            set ::input_at_zero $port
+        }
+    } elseif {$::inputs_at_limit} {
+        dict for {name entry} $::input_limits {
+            set_input_transition 0 [lindex $entry 0]
+        }
+        set ::inputs_at_limit 0
+        set ::input_at_zero ""
+    }
+}
+
 proc measure_groups {delays} {
     set figures {}
     foreach {name direction pattern check label} $::groups {
@@ -162,11 +256,13 @@ proc measure_groups {delays} {
             if {![string match $pattern $port]} {
                 continue
             }
+            set_input_slews $direction $port $check
             foreach edge {rise fall} {
                 dict set figures "$port $edge $check" [measure $direction $port $clock $edge $check]
             }
         }
     }
+    set_input_slews output "" late
     return $figures
 }
 
@@ -187,10 +283,15 @@ if {$session eq "flat"} {
     read_constraints $constraints
     read_spef $::env(COMPARE_SPEF)
     puts "read $::env(RESULTS_DIR)/6_final.odb, $::env(COMPARE_SPEF) and $constraints"
+    find_input_limits
+    finish
+    set limits [lsort -unique -real [lmap entry [dict values $input_limits] {lindex $entry 1}]]
+    set slews "each input's setup with the other inputs of [dict size $input_limits] at their max transition ([join $limits {, }] ns)"
+    puts "timing $slews, every other arc with all inputs at 0"
 
     set figures [measure_groups $delays]
     finish
-    set lines [list "# flat figures at the $corner corner, written by scripts/compare_views.tcl"]
+    set lines [list "# flat figures at the $corner corner, written by scripts/compare_views.tcl" "# $slews"]
     dict for {arc value} $figures {
         lappend lines "$arc $value"
     }

@@ -2,7 +2,8 @@
 
 # timing views against the final layout
 # the flat figures come from the router's session with one corner's libraries and parasitics, and each view
-# is then timed as the one cell of a small top in OpenSTA.
+# is then timed as the one cell of a small top in OpenSTA. As the view's writer does, the flat session times the
+# setup of each input with the other inputs at their max transition, and every other arc with all inputs at 0.
 COMPARE_DIR ?= $(CHECKS_DIR)/compare_views
 COMPARE_CORNERS = slow fast
 COMPARE_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc

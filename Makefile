@@ -394,7 +394,7 @@ CI_STEPS = check-tools bench place equiv early check-grade-design check-grade-de
   check-xprop check-xprop-bad check-scan check-scan-bad check-utilization check-utilization-bad check-gating check-gating-bad check-cts-faults \
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
   check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \
-  fold-equiv-bad-open fold-equiv-mutants
+  fold-equiv-bad-open fold-equiv-bad-capture fold-equiv-mutants
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -407,7 +407,7 @@ ci:
 clean-flow:
 	rm -rf $(FLOW_DIR)/*
 
-# routed layout picture, with the sram clock taps ringed
+# routed layout picture, with the sram clock taps ringed and the sram branches drawn
 PICTURE_DEF ?= $(FLOW_DIR)/6_final.def
 PICTURE ?= doc/images/cutbank_asw.png
 

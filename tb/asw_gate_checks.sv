@@ -68,6 +68,72 @@ module asw_isolation_check #(
 
 endmodule
 
+// one capture gate against release 1.6's pair of gates
+// Release 1.6 gated ram_clk with datapath_en, and that clock again with read_done, both gates with test_en on
+// SCE. The pair is modelled here as latches on the same signals, and the rising edges of the gate's clock and of
+// the model's are counted over each high phase of ram_clk, so that a lost, added or doubled pulse fails.
+module asw_capture_check (
+  input logic ram_clk,
+  input logic live,
+  input logic datapath_en,
+  input logic read_done,
+  input logic test_en,
+  input logic gclk
+);
+
+  logic datapath_open;
+  logic release_clk;
+  logic capture_open;
+  logic release_gclk;
+  int         pulses = 0;
+  int         release_pulses = 0;
+  int         pulses_seen = 0;
+  int         release_pulses_seen = 0;
+  logic       known = 1'b0;
+  logic [2:0] enables;
+
+  always_latch begin
+    if (!ram_clk) begin
+      datapath_open = datapath_en | test_en;
+    end
+  end
+
+  assign release_clk = ram_clk & datapath_open;
+
+  always_latch begin
+    if (!release_clk) begin
+      capture_open = read_done | test_en;
+    end
+  end
+
+  assign release_gclk = release_clk & capture_open;
+
+  always @(posedge gclk) begin
+    pulses <= pulses + 1;
+  end
+
+  always @(posedge release_gclk) begin
+    release_pulses <= release_pulses + 1;
+  end
+
+  // An unknown enable before the first reset has acted fails nothing.
+  always @(posedge ram_clk) begin
+    known <= datapath_open === 1'b0 || !$isunknown({datapath_open, capture_open});
+    enables <= {datapath_en, read_done, test_en};
+  end
+
+  always @(negedge ram_clk) begin
+    if (live && known) begin
+      assert (pulses - pulses_seen == release_pulses - release_pulses_seen)
+        else $error("capture gate %m: pulses %0d, release 1.6's gates %0d (datapath_en, read_done, test_en %b)",
+          pulses - pulses_seen, release_pulses - release_pulses_seen, enables);
+    end
+    pulses_seen <= pulses;
+    release_pulses_seen <= release_pulses;
+  end
+
+endmodule
+
 // register file read data
 module asw_regs_checks (
   input logic        aclk,
@@ -304,8 +370,13 @@ module asw_linebuf_checks #(
   parameter bit LOAD_ON_CHANGE = 1'b0
 ) (
   input logic              clk,
+  input logic              ram_clk,
+  input logic              datapath_en,
   input logic              rst_n,
   input logic              test_en,
+  input logic              read_done,
+  input logic              gclk_capture_a,
+  input logic              gclk_capture_b,
   input logic              cmd_valid,
   input logic [3:0]        cmd_rot_base,
   input logic [TAPS-1:0]   cmd_row_mask,
@@ -372,6 +443,33 @@ module asw_linebuf_checks #(
     .new_enable(e3_side_load),
     .next      ({row_mask_e2, tag_e2 & TAG_COMPARED, frame_mask_e2}),
     .current   ({col_mask, col_tag & TAG_COMPARED, frame_mask_e3})
+  );
+
+  // capture gates, from the first reset on and with test_en high too
+  logic capture_live = 1'b0;
+
+  always_ff @(posedge ram_clk) begin
+    if (!rst_n) begin
+      capture_live <= 1'b1;
+    end
+  end
+
+  asw_capture_check u_capture_a (
+    .ram_clk    (ram_clk),
+    .live       (capture_live),
+    .datapath_en(datapath_en),
+    .read_done  (read_done),
+    .test_en    (test_en),
+    .gclk       (gclk_capture_a)
+  );
+
+  asw_capture_check u_capture_b (
+    .ram_clk    (ram_clk),
+    .live       (capture_live),
+    .datapath_en(datapath_en),
+    .read_done  (read_done),
+    .test_en    (test_en),
+    .gclk       (gclk_capture_b)
   );
 
   // one tag for all commands

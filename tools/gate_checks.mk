@@ -11,30 +11,38 @@ GATE_CHECK_UNBOUND = the target of this bind does not exist
 GATE_CHECK_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
   for run in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 
+# the bench holds scan_en low, so the run scan has a harness of its own that shifts and captures
+GATE_CHECK_BENCH = --top $(BENCH_TOP) $(BENCH_FILES)
+GATE_CHECK_SCAN_FILES = tb/asw_gate_scan_tb.sv
+GATE_CHECK_SCAN = --top asw_gate_scan_tb $(GATE_CHECK_SCAN_FILES)
+gate_check_args = $(if $(filter scan,$(1)),$(GATE_CHECK_SCAN),$(GATE_CHECK_BENCH) +test=$(1))
+
 define gate_check_sim
-	timeout 900 $(CHECK_SIM) +define+FUNCTIONAL --top $(BENCH_TOP) tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v \
-	  $(BENCH_BAD_TIES) $(SRAM_MODELS) $(1) $(BENCH_FILES) $(GATE_CHECK_FILES) $(2) +period_ns=$(BENCH_BAD_PERIOD_NS)
+	timeout 900 $(CHECK_SIM) +define+FUNCTIONAL tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_and2_1.v \
+	  $(BENCH_BAD_TIES) $(SRAM_MODELS) $(1) $(GATE_CHECK_FILES) $(2) +period_ns=$(BENCH_BAD_PERIOD_NS)
 endef
 
-# every run of the bench on the rtl, with the checkers
-check-gate-checks: $(VERILOG_FILES) $(BENCH_FILES) $(GATE_CHECK_FILES)
+# every run of the bench on the rtl, and the scan run, with the checkers
+check-gate-checks: $(VERILOG_FILES) $(BENCH_FILES) $(GATE_CHECK_FILES) $(GATE_CHECK_SCAN_FILES)
 	@rm -rf $(GATE_CHECK_DIR) && mkdir -p $(GATE_CHECK_DIR)
 	@failed=0; \
-	for run in $(GATE_CHECK_RUNS); do \
-	  args=$${run//,/ }; log=$(GATE_CHECK_DIR)/$${run//+/}.log; \
+	for run in $(GATE_CHECK_RUNS) scan; do \
+	  if test $$run = scan; then args="$(GATE_CHECK_SCAN)"; else args="$(GATE_CHECK_BENCH) $${run//,/ }"; fi; \
+	  log=$(GATE_CHECK_DIR)/$${run//+/}.log; \
 	  $(call gate_check_sim,$(VERILOG_FILES),$$args) > $$log 2>&1; status=$$?; \
 	  errors=$$(grep -c '^ERROR: ' $$log); verdict=$$(grep '^BENCH' $$log | tail -1); \
-	  echo "$$args: exit $$status, $$errors errors, $${verdict:-no verdict}"; \
+	  echo "$${run//,/ }: exit $$status, $$errors errors, $${verdict:-no verdict}"; \
 	  grep -A1 '^ERROR: ' $$log | head -4; grep -F '$(GATE_CHECK_UNBOUND)' $$log; \
 	  test $$status -eq 0 && test $$errors -eq 0 && test "$$verdict" = "BENCH PASS" \
 	    && ! grep -qF '$(GATE_CHECK_UNBOUND)' $$log || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of $(words $(GATE_CHECK_RUNS)) runs failed"; test $$failed -eq 0
+	echo "$$failed of $(words $(GATE_CHECK_RUNS) scan) runs failed"; test $$failed -eq 0
 
 # bad copies of the rtl
 # Each case is a sed script on one RTL file, the shortest run that reaches the fault and the checker's
 # message, an extended regular expression that the run's first error must match. The run stops at that error.
 GATE_CHECK_BAD_CASES = read_bit read_taken input_push size_copy row_start e1_frame_mask e2_tag target_tag \
+  capture_enable capture_gate_a capture_test capture_early \
   vertical_operands horizontal_operands flag_change isolation_open horizontal_select vertical_select
 
 # register file
@@ -73,6 +81,24 @@ gate_check_file_target_tag = cutbank_asw.sv
 gate_check_run_target_tag = narrow
 gate_check_line_target_tag = dut\.u_lb_tgt\.u_checks\.g_constant_tag: cmd_tag .h[01] after .h[01], but LOAD_ON_CHANGE leaves
 
+# capture gates of the line buffers against release 1.6's pair
+# Only a scan capture raises read_done while datapath_en is low, so the first three need the run scan.
+gate_check_file_capture_enable = asw_linebuf.sv
+gate_check_run_capture_enable = scan
+gate_check_line_capture_enable = dut\.u_lb_(ref|tgt)\.u_checks\.u_capture_[ab]: pulses 1, release 1\.6.s gates 0 \(datapath_en, read_done, test_en 010\)
+
+gate_check_file_capture_gate_a = asw_linebuf.sv
+gate_check_run_capture_gate_a = scan
+gate_check_line_capture_gate_a = dut\.u_lb_(ref|tgt)\.u_checks\.u_capture_a: pulses 1, release 1\.6.s gates 0 \(datapath_en, read_done, test_en 010\)
+
+gate_check_file_capture_test = asw_linebuf.sv
+gate_check_run_capture_test = scan
+gate_check_line_capture_test = dut\.u_lb_(ref|tgt)\.u_checks\.u_capture_b: pulses 0, release 1\.6.s gates 1 \(datapath_en, read_done, test_en [01][01]1\)
+
+gate_check_file_capture_early = asw_linebuf.sv
+gate_check_run_capture_early = narrow
+gate_check_line_capture_early = dut\.u_lb_(ref|tgt)\.u_checks\.u_capture_[ab]: pulses 1, release 1\.6.s gates 0 \(datapath_en, read_done, test_en 100\)
+
 # lanes
 gate_check_file_vertical_operands = asw_lane.sv
 gate_check_run_vertical_operands = narrow
@@ -106,18 +132,18 @@ define gate_check_bad_case
 	  echo "$(1): NOT CAUGHT, the copy of $(gate_check_file_$(1)) is unchanged"; failed=$$((failed + 1)); \
 	else \
 	  $(call gate_check_sim,$(patsubst rtl/$(gate_check_file_$(1)),$$copy,$(VERILOG_FILES)),--stop-after-errors 1 \
-	    +test=$(gate_check_run_$(1))) > $$log 2>&1; status=$$?; \
+	    $(call gate_check_args,$(gate_check_run_$(1)))) > $$log 2>&1; status=$$?; \
 	  first=$$(grep -m1 '^ERROR: ' $$log); \
 	  if test $$status -ne 0 && echo "$$first" | grep -qE '^ERROR: $(GATE_CHECK_FILES):[0-9]+: .*$(gate_check_line_$(1))'; then \
-	    echo "$(1): caught by test=$(gate_check_run_$(1)), exit $$status"; echo "  $${first#ERROR: }"; \
+	    echo "$(1): caught by $(gate_check_run_$(1)), exit $$status"; echo "  $${first#ERROR: }"; \
 	  else \
-	    echo "$(1): NOT CAUGHT by test=$(gate_check_run_$(1)), exit $$status, first error: $${first:-none}, see $$log"; \
+	    echo "$(1): NOT CAUGHT by $(gate_check_run_$(1)), exit $$status, first error: $${first:-none}, see $$log"; \
 	    failed=$$((failed + 1)); \
 	  fi; \
 	fi;
 endef
 
-check-gate-checks-bad: $(VERILOG_FILES) $(BENCH_FILES) $(GATE_CHECK_FILES) $(BENCH_BAD_TIES) \
+check-gate-checks-bad: $(VERILOG_FILES) $(BENCH_FILES) $(GATE_CHECK_FILES) $(GATE_CHECK_SCAN_FILES) $(BENCH_BAD_TIES) \
   $(foreach case,$(GATE_CHECK_BAD_CASES),tests/cases/gate_check_$(case).sed)
 	@failed=0; \
 	$(foreach case,$(GATE_CHECK_BAD_CASES),$(call gate_check_bad_case,$(case))) \

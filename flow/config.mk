@@ -145,12 +145,24 @@ export SRAM_CAPTURE_MARGIN = 0.0
 # without late capture registers
 export SRAM_LATE_CAPTURE_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 export CAPTURE_DELAY_CELL = sg13g2_buf_2
-export SRAM_CLOCK_LEAD = 0.56
+export SRAM_CLOCK_LEAD = 0.545
 export SRAM_CLOCK_OTHER_LATER = 0.04
-export SRAM_CLOCK_SPAN = 0.59
+export SRAM_CLOCK_SPAN = 0.58
 export SRAM_TRIM_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SRAM_CLOCK_PINS = A_CLK B_CLK
 export SRAM_TAP_BUFFER = sg13g2_buf_8
+# capture branches: the 512x64 macros' capture gates and taps hang from one branch buffer of their own
+export SRAM_CAPTURE_BRANCH = 1
+export SRAM_BRANCH_BUFFER = sg13g2_buf_8
+export SRAM_BRANCH_SIZES = sg13g2_buf_8 sg13g2_buf_16
+export SRAM_BRANCH_TREE_GATE = u_cg_datapath.u_cg
+# the 512x64 macros' taps take one of these sizes, whose slews give the least clock-to-output, and an empty
+# value sizes them for delay
+export SRAM_TAP_SLEW_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# the capture registers' last delay buffer is sized for their target, and leaves within CLOCK_PULL_IN ns of the
+# latest other register take larger buffers
+export SRAM_CAPTURE_FINE = 1
+export CLOCK_PULL_IN = 0
 
 # clock budget at the slow corner
 export CLOCK_INSERTION_LIMIT = 2.7
@@ -166,6 +178,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # inputs up to 16 ps below the eco's figure (runs r17 and r19). The eco therefore repairs hold to 20 ps over
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
+# buffers on the clock paths of the latest ordinary registers that the ECO stage may enlarge for the span
+export ECO_LATE_BRANCHES = 12
 # Each input group gets its margin of hold slack over the mean arrival in the ECO's hold repair. The repair at
 # 6.944 ns made the AXI4-Lite read address paths 0.2 ns faster, and a margin of 0.18 ns left s_axi_araddr's hold
 # requirement 200 ps over release 1.0's view, beyond that interface's 172 ps of slack there (run r49).
@@ -175,6 +189,8 @@ export CLOCK_PIN_TOLERANCE = 0.18
 # the clk and aclk mean register arrivals stay this close, and the ECO stage resizes the balance chain among
 # these cells to keep them so
 export CLOCK_MEAN_MATCH = 0.05
+export CLOCK_MEAN_AIM = 0.0
+export CLOCK_BALANCE_AIM = -0.02
 export BALANCE_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # global route

@@ -50,6 +50,50 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts [format "clock gates moved to their sinks: %d, %.0f um in all" $gates_moved $gate_travel]
 
+# capture gates during the tree build
+# As sinks of the root, the capture gates of the 512x64 macros changed the builder's trunk and made every
+# register about 0.17 ns later. During the build they therefore hang from SRAM_BRANCH_TREE_GATE, where release
+# 1.6 clocked them, and the capture branches below move them to the tree ahead of that gate.
+if {$::env(SRAM_CAPTURE_BRANCH)} {
+    set tree_gate [$block findInst $::env(SRAM_BRANCH_TREE_GATE)]
+    if {$tree_gate eq "NULL"} {
+        fail "no instance $::env(SRAM_BRANCH_TREE_GATE) for the capture gates during the tree build"
+    }
+    set tree_gate_clock [[$tree_gate findITerm GCLK] getNet]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(SRAM_LATE_CAPTURE_MACROS)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set clock [[$load getInst] findITerm CLK]
+                if {![$load isInputSignal] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$clock getNet] getITerms] {
+                    set gate [$driver getInst]
+                    if {![$driver isOutputSignal] || [[$gate getMaster] getName] ni $::env(CLOCK_GATE_CELLS)
+                            || [$gate getName] in $moved} {
+                        continue
+                    }
+                    set gate_clock [$gate findITerm CLK]
+                    if {[[$gate_clock getNet] getBTerms] eq ""} {
+                        fail "capture gate [$gate getName] is not clocked from a clock port"
+                    }
+                    $gate_clock disconnect
+                    $gate_clock connect $tree_gate_clock
+                    lappend moved [$gate getName]
+                }
+            }
+        }
+    }
+    puts "capture gates under $::env(SRAM_BRANCH_TREE_GATE) during the tree build: $moved"
+}
+
 # clock trees
 # leaves of CTS_LEAF_BUFFER drive at most CTS_CLUSTER_SIZE sinks within CTS_CLUSTER_DIAMETER, and the levels
 # above take the cells of CTS_BUFFERS. The skew bound keeps the builder from spending skew on timing, and it
@@ -254,6 +298,56 @@ for {set round 0} {$round < 10} {incr round} {
     estimate_parasitics -placement
 }
 
+# The last balance buffer's size, or taking it out and sizing the one before, brings aclk's mean nearest
+# CLOCK_BALANCE_AIM ns after clk's. Routing put aclk's mean about 0.02 ns later than this estimate (run r52),
+# and the ECO stage can then only slow aclk down.
+proc balance_chain {} {
+    lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] \
+        {expr {[string match clock_balance* [$inst getName]] ? [$inst getName] : [continue]}}]
+}
+
+proc balance_miss {} {
+    expr {[mean_register_arrival aclk] - [mean_register_arrival clk] - $::env(CLOCK_BALANCE_AIM)}
+}
+
+set sizes [lsort -unique [concat sg13g2_buf_1 $::env(BALANCE_SIZES)]]
+if {[llength [balance_chain]]} {
+    set last [lindex [balance_chain] end]
+    set master [[[$block findInst $last] getMaster] getName]
+    set best [list $master [balance_miss]]
+    foreach size $sizes {
+        replace_cell $last $size
+        if {abs([balance_miss]) < abs([lindex $best 1])} {
+            set best [list $size [balance_miss]]
+        }
+    }
+    replace_cell $last [lindex $best 0]
+    if {[lindex $best 1] > 0 && [llength [balance_chain]] > 1} {
+        set before [lindex [balance_chain] end-1]
+        set before_master [[[$block findInst $before] getMaster] getName]
+        remove_buffers $last
+        estimate_parasitics -placement
+        set shorter [list $before_master [balance_miss]]
+        foreach size $sizes {
+            replace_cell $before $size
+            if {abs([balance_miss]) < abs([lindex $shorter 1])} {
+                set shorter [list $size [balance_miss]]
+            }
+        }
+        if {abs([lindex $shorter 1]) < abs([lindex $best 1])} {
+            replace_cell $before [lindex $shorter 0]
+            set best [list "taken out, $before [lindex $shorter 0]" [lindex $shorter 1]]
+        } else {
+            replace_cell $before $before_master
+            insert_buffer -buffer_cell [lindex $best 0] -net aclk -location [dict get $port_location aclk] \
+                -buffer_name clock_balance -net_name clock_balance
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock balance %s: %s, aclk mean %.3f ns from its aim" $last {*}$best]
+}
+
 # capture registers clocked late
 # The registers that take an SRAM's read data straight from its outputs are clocked late by design (useful
 # skew): buffers of CAPTURE_DELAY_CELL go between their clock gate and its subtree, one at least, until the mean
@@ -355,26 +449,248 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set captures_all {}
+set ::captures_all {}
 foreach registers [dict values $capture_of] {
-    lappend captures_all {*}$registers
+    lappend ::captures_all {*}$registers
 }
-set latest_other ""
-foreach clock {clk aclk} {
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set name [get_full_name [$pin instance]]
-        if {[is_macro [$pin instance]] || $name in $captures_all} {
-            continue
-        }
+proc latest_of {pins clock} {
+    set latest ""
+    foreach pin $pins {
         set late [arrival $pin $clock]
-        if {$late ne "" && ($latest_other eq "" || $late > $latest_other)} {
-            set latest_other $late
+        if {$late ne "" && ($latest eq "" || $late > $latest)} {
+            set latest $late
         }
     }
+    return $latest
 }
+
+proc other_arrivals {} {
+    set arrivals {}
+    foreach clock {clk aclk} {
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[is_macro [$pin instance]] || [get_full_name [$pin instance]] in $::captures_all} {
+                continue
+            }
+            set late [arrival $pin $clock]
+            if {$late ne ""} {
+                lappend arrivals [list $late $pin $clock]
+            }
+        }
+    }
+    lsort -real -decreasing -index 0 $arrivals
+}
+
+# late leaves pulled in
+# Leaves whose registers come within CLOCK_PULL_IN ns of the latest register other than the capture registers
+# take the larger tree buffer that makes their latest register earliest, so that the capture registers can be
+# the latest sinks of the tree without widening the span.
+if {$::env(CLOCK_PULL_IN) > 0} {
+    set arrivals [other_arrivals]
+    set latest [lindex $arrivals 0 0]
+    set leaves {}
+    foreach entry $arrivals {
+        lassign $entry late pin clock
+        if {$late < $latest - $::env(CLOCK_PULL_IN)} {
+            break
+        }
+        set driver [driver_of [[$block findITerm [get_full_name $pin]] getNet]]
+        if {$driver ne "" && [is_buffer [$driver getInst]]} {
+            dict set leaves [[$driver getInst] getName] $clock
+        }
+    }
+    set pulled 0
+    dict for {name clock} $leaves {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set pins [lmap load [input_loads [output_net $inst]] {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
+        set best [list $master [latest_of $pins $clock]]
+        set before [lindex $best 1]
+        foreach size [lrange $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}] end] {
+            replace_cell $name $size
+            set late [latest_of $pins $clock]
+            if {$late < [lindex $best 1] - 0.002} {
+                set best [list $size $late]
+            }
+        }
+        replace_cell $name [lindex $best 0]
+        if {[lindex $best 0] ne $master} {
+            incr pulled
+            puts [format "leaf %s: %s to %s, latest register %.3f to %.3f ns" $name $master {*}$best $before]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "late leaves resized: %d of %d within %.3f ns of the latest register" $pulled [dict size $leaves] \
+        $::env(CLOCK_PULL_IN)]
+}
+
+set latest_other [lindex [other_arrivals] 0 0]
 set capture_target [expr {$latest_other - $::env(SRAM_CAPTURE_MARGIN)}]
 puts [format "latest register other than the capture registers %.3f ns, capture register target %.3f ns" \
     $latest_other $capture_target]
+
+# capture branches
+# The capture gates of each SRAM_LATE_CAPTURE_MACROS macro leave their leaves for a net of their own, which a
+# branch buffer drives together with the taps of every macro whose reads those gates capture. The read paths
+# then share the tree down to the branch buffer, and the common path's credit grows with its arrival. The
+# branch buffer's tree net and size set the macro's clock pin at SRAM_CLOCK_LEAD ns before the capture
+# target, and the capture registers are brought to that target below their gates.
+proc clock_path_nets {net} {
+    set nets [list $net]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $nets
+        }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} {
+            fail "[$inst getName] drives the clock path of [[lindex $nets 0] getName] and is not a buffer"
+        }
+        set net [[$inst findITerm A] getNet]
+        lappend nets $net
+    }
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc insert_tap {iterm size} {
+    set block [ord::get_db_block]
+    lassign [pin_centre $iterm] x y
+    set side [expr {[[$iterm getInst] getOrient] eq "MX" ? 20.0 : -20.0}]
+    insert_buffer -buffer_cell $size -load_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        -location [list $x [expr {$y + $side}]] -buffer_name sram_clock_tap -net_name sram_clock
+    [driver_of [$iterm getNet]] getInst
+}
+
+proc sram_clock_iterms {inst} {
+    lmap name $::env(SRAM_CLOCK_PINS) {expr {[$inst findITerm $name] ne "NULL" ? [$inst findITerm $name] : [continue]}}
+}
+
+set placed_taps {}
+set fixed_taps {}
+set branches {}
+if {$::env(SRAM_CAPTURE_BRANCH)} {
+    set sram_target [expr {$capture_target - $::env(SRAM_CLOCK_LEAD)}]
+    set branched {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::env(SRAM_LATE_CAPTURE_MACROS) || [$inst getName] in $branched} {
+            continue
+        }
+        set gates [lsort -unique [lmap register [dict get $capture_of [$inst getName]] {[clock_gate_of $register] getName}]]
+        set members {}
+        dict for {sram registers} $capture_of {
+            foreach register $registers {
+                if {[[clock_gate_of $register] getName] in $gates} {
+                    lappend members $sram
+                    break
+                }
+            }
+        }
+        lappend branched {*}$members
+
+        # one net for the gates and clock pins, then the branch buffer on it
+        set gate_iterms [lmap gate $gates {[$block findInst $gate] findITerm CLK}]
+        set candidates [clock_path_nets [[lindex [sram_clock_iterms $inst] 0] getNet]]
+        set start [lindex $candidates 0]
+        set clock_iterms {}
+        foreach member $members {
+            lappend clock_iterms {*}[sram_clock_iterms [$block findInst $member]]
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [concat $gate_iterms [sram_clock_iterms $inst]] {
+            lassign [pin_centre $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [expr {[llength $gate_iterms] + [llength [sram_clock_iterms $inst]]}]
+        foreach iterm [concat $gate_iterms $clock_iterms] {
+            $iterm disconnect
+            $iterm connect $start
+        }
+        insert_buffer -buffer_cell $::env(SRAM_BRANCH_BUFFER) \
+            -load_pins [lmap iterm [concat $gate_iterms $clock_iterms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name sram_branch -net_name sram_branch
+        set branch [[driver_of [[lindex $gate_iterms 0] getNet]] getInst]
+
+        # taps at the clock pins
+        set main_taps {}
+        foreach iterm $clock_iterms {
+            set late_macro [expr {[[[$iterm getInst] getMaster] getName] in $::env(SRAM_LATE_CAPTURE_MACROS)}]
+            set size [expr {$late_macro && $::env(SRAM_TAP_SLEW_SIZES) ne "" ? [lindex $::env(SRAM_TAP_SLEW_SIZES) end] : $::env(SRAM_TAP_BUFFER)}]
+            set tap [insert_tap $iterm $size]
+            lappend placed_taps [$tap getName]
+            if {$late_macro} {
+                lappend main_taps [list $tap $iterm]
+                if {$::env(SRAM_TAP_SLEW_SIZES) ne ""} {
+                    lappend fixed_taps [$tap getName]
+                }
+            }
+        }
+        detailed_placement
+        estimate_parasitics -placement
+
+        # the branch buffer's tree net and size, for the macro's clock pin at the target
+        set main_pins [lmap entry $main_taps {get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName]}]
+        # a net whose driver the branch would slow past the tree's slew aim is taken only if no other serves
+        set best ""
+        foreach net $candidates {
+            set loads [llength [input_loads $net]]
+            if {$net ne [[$branch findITerm A] getNet] && $loads >= $::env(CTS_CLUSTER_SIZE)} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver eq "" || [[[[$driver getInst] findITerm A] getNet] getBTerms] ne ""} {
+                continue
+            }
+            [$branch findITerm A] disconnect
+            [$branch findITerm A] connect $net
+            foreach size $::env(SRAM_BRANCH_SIZES) {
+                replace_cell [$branch getName] $size
+                estimate_parasitics -placement
+                set late [latest_of $main_pins clk]
+                set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max_rise]
+                set over [expr {$slew > $::env(CTS_MAX_SLEW)}]
+                if {$late ne "" && ($best eq "" || $over < [lindex $best 3]
+                        || ($over == [lindex $best 3] && abs($late - $sram_target) < abs([lindex $best 2] - $sram_target)))} {
+                    set best [list $net $size $late $over $slew]
+                }
+            }
+        }
+        lassign $best net size late over slew
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $net
+        replace_cell [$branch getName] $size
+        estimate_parasitics -placement
+
+        # taps of the slew sizes take the one nearest the target
+        foreach entry $main_taps {
+            lassign $entry tap iterm
+            if {[$tap getName] ni $fixed_taps} {
+                continue
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set chosen ""
+            foreach tap_size $::env(SRAM_TAP_SLEW_SIZES) {
+                replace_cell [$tap getName] $tap_size
+                set tap_late [arrival $pin clk]
+                if {$chosen eq "" || abs($tap_late - $sram_target) < abs([lindex $chosen 1] - $sram_target)} {
+                    set chosen [list $tap_size $tap_late]
+                }
+            }
+            replace_cell [$tap getName] [lindex $chosen 0]
+            set late [lindex $chosen 1]
+        }
+        lappend branches [$branch getName]
+        puts [format "branch %s (%s) for %s from %s (slew %.3f ns): gates %s, macros %s, clock pin %.3f ns against %.3f ns" \
+            [$branch getName] $size [$inst getName] [$net getName] $slew $gates $members $late $sram_target]
+    }
+    set_dont_touch $branches
+}
 
 set capture_buffers {}
 foreach name [dict keys $capture_gates] {
@@ -407,6 +723,19 @@ foreach name [dict keys $capture_gates] {
         detailed_placement
         estimate_parasitics -placement
     }
+    # the last buffer's size brings the mean nearest the target
+    if {$::env(SRAM_CAPTURE_FINE)} {
+        set last [[[lindex [input_loads [[$gate findITerm GCLK] getNet]] 0] getInst] getName]
+        set best ""
+        foreach size [lsort -unique [concat $::env(CAPTURE_DELAY_CELL) $::env(SRAM_TRIM_SIZES)]] {
+            replace_cell $last $size
+            set mean [mean_arrival_of $captures]
+            if {$best eq "" || abs($mean - $capture_target) < abs([lindex $best 1] - $capture_target)} {
+                set best [list $size $mean]
+            }
+        }
+        replace_cell $last [lindex $best 0]
+    }
     puts [format "capture gate %s: %d registers, mean clock arrival %.3f ns after %d buffers" $name [llength $captures] \
         [mean_arrival_of $captures] $round]
 }
@@ -416,7 +745,9 @@ set_dont_touch $capture_buffers
 # each sram clock pin leaves its leaf for a buffer on the tree net whose arrival, with the buffer's own
 # delay, comes nearest to SRAM_CLOCK_LEAD ns before the mean arrival of the late capture registers, among nets
 # with room under the fanout limit. Every SRAM takes the same target, so that the faster macros, which need less
-# lead, do not widen the span. The buffers are kept from later repairs.
+# lead, do not widen the span. A macro of SRAM_LATE_CAPTURE_MACROS takes a tap of the largest of SRAM_TAP_SLEW_SIZES where that
+# is set, for the least clock-to-output, and the tree net alone then aims it. Pins on a capture branch already
+# have their taps. The buffers are kept from later repairs.
 set tap_delay 0.15
 set taps {}
 if {![llength $late_captures]} {
@@ -428,6 +759,36 @@ foreach pin [macro_clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {![llength [dict get $capture_of [[$iterm getInst] getName]]]} {
         fail "[get_full_name $pin]: the SRAM's outputs reach no register"
+    }
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "" && [[$driver getInst] getName] in $placed_taps} {
+        continue
+    }
+    if {[[[$iterm getInst] getMaster] getName] in $::env(SRAM_LATE_CAPTURE_MACROS) && $::env(SRAM_TAP_SLEW_SIZES) ne ""} {
+        set candidates [clock_path_nets [$iterm getNet]]
+        set tap [insert_tap $iterm [lindex $::env(SRAM_TAP_SLEW_SIZES) end]]
+        detailed_placement
+        set best ""
+        foreach net $candidates {
+            if {$net ne [[$tap findITerm A] getNet] && [llength [input_loads $net]] >= $::env(CTS_CLUSTER_SIZE)} {
+                continue
+            }
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            estimate_parasitics -placement
+            set late [arrival $pin clk]
+            if {$late ne "" && ($best eq "" || abs($late - $target) < abs([lindex $best 1] - $target))} {
+                set best [list $net $late]
+            }
+        }
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect [lindex $best 0]
+        estimate_parasitics -placement
+        lappend taps $tap
+        lappend fixed_taps [$tap getName]
+        puts [format "%s tapped by %s (%s) from %s, %.3f ns against %.3f ns" [get_full_name $pin] [$tap getName] \
+            [lindex $::env(SRAM_TAP_SLEW_SIZES) end] [[lindex $best 0] getName] [lindex $best 1] $target]
+        continue
     }
     set net [$iterm getNet]
     set chosen $net
@@ -476,7 +837,7 @@ foreach pin [macro_clock_pins] {
 detailed_placement
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-    if {![string match sram_clock_tap* [$inst getName]]} {
+    if {![string match sram_clock_tap* [$inst getName]] || [$inst getName] in $fixed_taps} {
         continue
     }
     set load [lindex [input_loads [output_net $inst]] 0]
@@ -495,7 +856,7 @@ foreach inst [$block getInsts] {
     replace_cell [$inst getName] [lindex $best 0]
     puts [format "%s for %s: %s, %.3f ns against %.3f ns" [$inst getName] [$sram getName] {*}$best $aim]
 }
-set_dont_touch $taps
+set_dont_touch [get_cells sram_clock_tap*]
 
 # leaves that clocked only sram pins are left without a load, and go
 set unloaded 1

@@ -69,7 +69,7 @@ global_route -start_incremental
 # Routing and extraction move aclk's mean register arrival against clk's by more than the clock tree stage
 # foresees. Whole buffers of the balance chain at aclk's root are taken out while aclk is later by more than
 # half a buffer's delay, and then single chain buffers are resized while that brings the two means closer,
-# until they lie within a quarter of CLOCK_MEAN_MATCH at the slow corner.
+# until aclk's mean lies within a quarter of CLOCK_MEAN_MATCH of CLOCK_MEAN_AIM after clk's at the slow corner.
 proc mean_arrival {clock} {
     set sum 0.0
     set count 0
@@ -85,7 +85,7 @@ proc mean_arrival {clock} {
 }
 
 proc balance_gap {} {
-    expr {[mean_arrival aclk] - [mean_arrival clk]}
+    expr {[mean_arrival aclk] - [mean_arrival clk] - $::env(CLOCK_MEAN_AIM)}
 }
 
 proc balance_chain {} {
@@ -95,7 +95,7 @@ proc balance_chain {} {
 
 set balance_tolerance [expr {$::env(CLOCK_MEAN_MATCH) / 4.0}]
 set gap [balance_gap]
-puts [format "clock balance: aclk mean %.3f ns from clk's, %d chain buffers" $gap [llength [balance_chain]]]
+puts [format "clock balance: aclk mean %.3f ns from its aim, %d chain buffers" $gap [llength [balance_chain]]]
 while {[llength [balance_chain]] > 0} {
     set last [lindex [balance_chain] end]
     set stage [expr {[get_property [get_pins $last/X] arrival_max_rise] - [get_property [get_pins $last/A] arrival_max_rise]}]
@@ -104,9 +104,9 @@ while {[llength [balance_chain]] > 0} {
     }
     remove_buffers $last
     set gap [balance_gap]
-    puts [format "clock balance: %s taken out, aclk mean %.3f ns from clk's" $last $gap]
+    puts [format "clock balance: %s taken out, aclk mean %.3f ns from its aim" $last $gap]
 }
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5 6} {
     if {abs($gap) <= $balance_tolerance} {
         break
     }
@@ -131,7 +131,7 @@ foreach round {1 2 3} {
     }
     lassign $best name size gap
     replace_cell $name $size
-    puts [format "clock balance: %s resized to %s, aclk mean %.3f ns from clk's" $name $size $gap]
+    puts [format "clock balance: %s resized to %s, aclk mean %.3f ns from its aim" $name $size $gap]
 }
 # sram lead on sign-off's parasitics
 # At 144 MHz the read paths from the SRAMs into their capture registers are the slow corner's worst, and their
@@ -176,8 +176,139 @@ proc lead_score {slack span} {
     expr {$room < 0 ? 1000.0 * $room - 10.0 : $slack + 0.1 * $room}
 }
 
+# late branches on sign-off's parasitics
+# Routing leaves a few branches of ordinary registers later than the capture registers, and they, not the reads,
+# then set the span. While the span is over SRAM_CLOCK_SPAN ns, the buffers on the clock path of the latest
+# register that captures no SRAM read, up to the first that also clocks an SRAM or a capture register, are tried
+# at larger sizes, and the one change that narrows the span most is kept, unless it also brings the earliest
+# register forward, which would widen the register skew. At most ECO_LATE_BRANCHES changes are made.
+set capture_pins {}
+foreach pin $sram_outputs {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        lappend capture_pins [get_full_name [get_cells -of_objects $load]]/CLK
+    }
+}
+
+proc register_extremes {} {
+    set latest ""
+    set earliest ""
+    foreach pin $::register_clocks {
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $late] || abs($late) > 1e6} {
+            continue
+        }
+        if {$earliest eq "" || $late < $earliest} {
+            set earliest $late
+        }
+        if {[get_full_name $pin] ni $::capture_pins && ($latest eq "" || $late > [lindex $latest 1])} {
+            set latest [list $pin $late]
+        }
+    }
+    list {*}$latest $earliest
+}
+
+proc clock_ancestors {pin} {
+    set ancestors {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            return $ancestors
+        }
+        set cell [get_cells -of_objects $driver]
+        lappend ancestors [get_full_name $cell]
+        set input [get_pins -quiet [get_full_name $cell]/A]
+        if {![llength $input]} {
+            set input [get_pins -quiet [get_full_name $cell]/CLK]
+        }
+        if {![llength $input]} {
+            return $ancestors
+        }
+        set net [get_nets -of_objects $input]
+    }
+}
+set read_clock_buffers {}
+foreach pin [concat $sram_clocks [get_pins $capture_pins]] {
+    foreach name [clock_ancestors $pin] {
+        dict set read_clock_buffers $name 1
+    }
+}
+
+proc clock_path_buffers {pin} {
+    set buffers {}
+    set net [get_nets -of_objects $pin]
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {$master in $::env(CLOCK_GATE_CELLS)} {
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+            continue
+        }
+        if {[lsearch $::env(CTS_BUFFERS) $master] < 0} {
+            break
+        }
+        if {[dict exists $::read_clock_buffers [get_full_name $cell]]} {
+            break
+        }
+        lappend buffers [get_full_name $cell]
+        set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+    }
+    return $buffers
+}
+
+# A larger buffer loads the net above it, and the registers of its sibling branches come later, which their
+# inputs' hold repair then pays for in delay cells. A change that makes any register later is not taken.
+proc register_arrivals {} {
+    lmap pin $::register_clocks {get_property $pin arrival_max_rise}
+}
+
+proc latest_rise {before after} {
+    set rise 0.0
+    foreach old $before new $after {
+        if {[string is double -strict $old] && [string is double -strict $new] && abs($old) < 1e6 && $new - $old > $rise} {
+            set rise [expr {$new - $old}]
+        }
+    }
+    return $rise
+}
+
+set pulled 0
+while {[clock_span] > $::env(SRAM_CLOCK_SPAN) && $pulled < $::env(ECO_LATE_BRANCHES)} {
+    lassign [register_extremes] pin late earliest
+    set span [clock_span]
+    set arrivals [register_arrivals]
+    set best ""
+    foreach name [clock_path_buffers $pin] {
+        set master [get_property [get_cells $name] ref_name]
+        foreach size [lrange $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}] end] {
+            replace_cell $name $size
+            lassign [register_extremes] trial_pin trial_late trial_earliest
+            set trial [clock_span]
+            if {$trial < $span - 0.002 && $trial_earliest > $earliest - 0.002 && ($best eq "" || $trial < [lindex $best 3])
+                    && [latest_rise $arrivals [register_arrivals]] < 0.003} {
+                set best [list $name $master $size $trial]
+            }
+        }
+        replace_cell $name $master
+    }
+    if {$best eq ""} {
+        puts [format "late branch of %s at %.3f ns: no larger buffer on its clock path narrows the span alone" \
+            [get_full_name $pin] $late]
+        break
+    }
+    lassign $best name master size trial
+    replace_cell $name $size
+    incr pulled
+    puts [format "late branch %s: %s to %s for %s at %.3f ns, span %.3f to %.3f ns" $name $master $size \
+        [get_full_name $pin] $late $span $trial]
+}
+
 set lead_cells [lmap inst [$block getInsts] \
-    {expr {[regexp {^(sram_clock_tap|clkbuf_capture_late)} [$inst getName]] ? [$inst getName] : [continue]}}]
+    {expr {[regexp {^(sram_clock_tap|sram_branch|clkbuf_capture_late)} [$inst getName]] ? [$inst getName] : [continue]}}]
 unset_dont_touch [get_cells $lead_cells]
 set slack [read_slack]
 set span [clock_span]

@@ -1,8 +1,10 @@
 source scripts/check_setup.tcl
 load_layout $::env(CHECK_CLOCK_DEF) $::env(SLOW_LIB_FILES)
 
-set insertion_limit 2.7
-set skew_limit 0.6
+# the release's bars on the register tree, inside the specification's budget of 2.7 ns of insertion and 0.6 ns
+# over every register and SRAM clock pin. Clock gates are nodes of the tree and count in neither.
+set insertion_limit 2.0
+set skew_limit 0.25
 
 # propagated clocks, 5% derate
 set_propagated_clock [all_clocks]
@@ -83,7 +85,7 @@ if {[llength $flop_arrivals]} {
     set skew [expr {[lindex $flop_arrivals end 0] - [lindex $flop_arrivals 0 0]}]
     puts [format "FIGURE clock_skew_ns %.3f" $skew]
     if {$skew > $skew_limit} {
-        puts [format "FAIL skew %.3f ns over the flops of both clocks, over %.1f ns" $skew $skew_limit]
+        puts [format "FAIL skew %.3f ns over the flops of both clocks, over %.2f ns" $skew $skew_limit]
         incr failures
     }
 }

@@ -44,7 +44,7 @@ proc fail {message} {
 
 # cell groups
 # a clock tree buffer is a buffer or inverter that drives a clock net, or a cell that the clock tree stage
-# named (clkbuf, clock_balance, sram_clock_tap). The spare cells, flop included, and their ties form a group
+# named (clkbuf, clock_balance, sram_clock_tap, sram_branch). The spare cells, flop included, and their ties form a group
 # of their own. The hold group takes the repair's hold buffers and every delay
 # cell, also those that the repair named load_slew or rebuffer. Fill cells draw nothing and are left out, which
 # the sum of the groups confirms.
@@ -82,7 +82,7 @@ foreach cell [get_cells -filter "ref_name !~ sg13g2_fill*"] {
         set group flops
     } elseif {[string match hold* $name] || [string match sg13g2_dlygate* $master]} {
         set group hold_delay
-    } elseif {[regexp {^(clkbuf|clock_|sram_clock)} $name]
+    } elseif {[regexp {^(clkbuf|clock_|sram_clock|sram_branch)} $name]
               || (([get_property $cell is_buffer] || [get_property $cell is_inverter]) && [drives_clock $cell])} {
         set group clock_tree
     } else {

@@ -270,7 +270,7 @@ foreach cell [all_registers -cells] {
 }
 foreach cell [$block getInsts] {
     set name [plain [$cell getName]]
-    if {[regexp {^(clkbuf|clock_balance|sram_clock_tap)} $name] && ![info exists kind($name)]} {
+    if {[regexp {^(clkbuf|clock_balance|sram_clock_tap|sram_branch)} $name] && ![info exists kind($name)]} {
         report_failure "clock tree cell $name is not on the clock network"
     }
 }

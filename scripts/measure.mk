@@ -230,3 +230,27 @@ grade-paths: scripts/grade_paths.tcl
 	failed=0; for log in $(GRADE_DIR)/*.log; do \
 	  echo "== $$log"; grep -E '^(clock|FIGURE|class|delay cells|PASS|FAIL)' $$log; tail -1 $$log | grep -q '^PASS' || failed=1; \
 	done; test $$failed -eq 0
+
+# a layout at the ECO stage's input, on the sign-off command's parasitics of the 144 MHz grade: paths by class
+# and the clock table at three corners, for judging a change to the clock tree before the ECO. LEVER_INPUT names
+# another sign-off output folder, such as a slack run on the final layout.
+LEVER_INPUT = $(ECO_INPUT)
+LEVER_DIR = $(MEASURE_DIR)/$(notdir $(LEVER_INPUT))
+LEVER_SPEF_slow = slow_1p08V_125C
+LEVER_SPEF_typ = typ_1p20V_25C
+LEVER_SPEF_fast = fast_1p32V_m40C
+
+.PHONY: lever-figures
+lever-figures: $(LEVER_INPUT)/report.json scripts/integration_timing.tcl scripts/grade_paths.tcl
+	rm -rf $(LEVER_DIR) && mkdir -p $(LEVER_DIR)
+	ln -s $(abspath $(LEVER_INPUT))/layout/final.v $(LEVER_DIR)/$(DESIGN_NAME).v
+	$(foreach corner,$(INTEGRATION_CORNERS),ln -s $(abspath $(LEVER_INPUT))/parasitics/$(LEVER_SPEF_$(corner)).spef \
+	  $(LEVER_DIR)/$(handoff_spef_$(corner));)
+	printf 'set ::clock_tree_built 1\nsource %s\n' $(abspath $(SDC_FILE)) > $(LEVER_DIR)/func_144.sdc
+	$(MAKE) --no-print-directory grade-paths GRADE_PERIOD_NS=6.944 GRADE_NETLIST=$(LEVER_INPUT)/layout/final.v \
+	  GRADE_PARASITICS=$(LEVER_INPUT)/parasitics > $(LEVER_DIR)/grade_paths.log 2>&1; echo "paths by class: status $$?"
+	grep -A1 -E '^== .*func_(slow_max|fast_min)' $(LEVER_DIR)/grade_paths.log
+	grep -E '^(class (sram_read|sram_inputs|ports)|delay cells|FIGURE (setup|hold)_wns)' $(LEVER_DIR)/grade_paths.log
+	$(foreach corner,$(INTEGRATION_CORNERS),(export CLK_PERIOD_NS=6.944; \
+	  $(call integration_timing,144,$(corner),$(LEVER_DIR)/func_144.sdc,$(LEVER_DIR)/clock_$(corner).log,$(LEVER_DIR))) \
+	  | grep -E '^(sram|FIGURE (span|clock|register|latest|earliest|mean|crossing)|PASS|FAIL)';)

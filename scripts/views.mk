@@ -165,8 +165,8 @@ handoff_spef_typ = $(DESIGN_NAME).spef
 handoff_spef_fast = $(DESIGN_NAME)_fast.spef
 grade_sdc = $(HANDOFF)/$(DESIGN_NAME).func_$(1).sdc
 
-# mean register arrivals of release 1.5 at each corner (run r44), and how far a later release may move from them
-CLOCK_MEAN_BASE = slow {clk 1.706 aclk 1.713} typ {clk 1.063 aclk 1.064} fast {clk 0.696 aclk 0.708}
+# mean register arrivals of release 1.6 at each corner (run r49), and how far a later release may move from them
+CLOCK_MEAN_BASE = slow {clk 1.666 aclk 1.681} typ {clk 1.042 aclk 1.056} fast {clk 0.686 aclk 0.715}
 CLOCK_MEAN_RISE = 0.10
 
 # the skew target, read over every register and SRAM clock pin of both clocks

@@ -8,10 +8,11 @@ from collections import Counter, defaultdict
 
 import pya
 
-TREE_NAMES = ["clkbuf_*", "clock_balance*", "sram_clock_tap*"]
+TREE_NAMES = ["clkbuf_*", "clock_balance*", "sram_clock_tap*", "sram_branch*"]
 LEAF_NAMES = ["clkbuf_*"]
 TAP_NAMES = ["sram_clock_tap*"]
 LATE_NAMES = ["clkbuf_capture_late*"]
+BRANCH_NAMES = ["sram_branch*"]
 CLOCK_GATE_MASTERS = ["sg13g2_slgcp_*", "sg13g2_lgcp_*"]
 SKIPPED_MASTERS = ["sg13g2_fill_*", "sg13g2_decap_*"]
 CELL_CLOCK_PINS = {"CLK"}
@@ -28,12 +29,15 @@ GATE_COLOUR = "#e41a1c"
 OTHER_COLOUR = "#ff9900"
 TAP_COLOUR = "#ff00ff"
 LATE_COLOUR = "#7a0dbf"
+BRANCH_COLOUR = "#00876c"
 
 # marker half widths, in text heights
 GATE_MARKER = 0.45
 OTHER_MARKER = 0.34
 TAP_MARKER = 0.5
 LATE_MARKER = 0.45
+BRANCH_MARKER = 0.8
+BRANCH_GATE_MARKER = 1.0
 # leaf style by drive strength
 LEAF_STYLES = {
     1: ("#9ecae1", 0.17),
@@ -188,7 +192,7 @@ def clock_sink(masters, components, inst, pin):
 
 
 # leaves are the clkbuf_ cells whose output net reaches a clock pin of a flip-flop, clock gate or SRAM.
-# The sram clock taps and the late capture buffers are kinds of their own.
+# The sram clock taps, the late capture buffers and the sram branch buffers are kinds of their own.
 def classify(masters, components, nets):
     kind = {}
     for name, (master, _, _, _) in components.items():
@@ -202,6 +206,8 @@ def classify(masters, components, nets):
             kind[name] = "tap"
         elif matches(name, LATE_NAMES):
             kind[name] = "late"
+        elif matches(name, BRANCH_NAMES):
+            kind[name] = "branch"
         elif matches(name, TREE_NAMES):
             kind[name] = "other"
         elif is_flop(masters, master):
@@ -210,6 +216,7 @@ def classify(masters, components, nets):
             kind[name] = "cell"
     links = defaultdict(list)
     tap_pins = defaultdict(list)
+    branch_loads = defaultdict(list)
     clocked_by = {}
     clock_nets = set()
     for net, connections in nets.items():
@@ -229,6 +236,10 @@ def classify(masters, components, nets):
                 sinks.append(inst)
         if any(inst in kind and (matches(inst, TREE_NAMES) or kind[inst] == "gate") for inst, _ in connections):
             clock_nets.add(net)
+        for driver in drivers:
+            if kind.get(driver) == "branch":
+                branch_loads[driver] += [inst for inst, pin in connections
+                                         if inst != "PIN" and inst != driver]
         if not sinks:
             continue
         for driver in drivers:
@@ -241,7 +252,7 @@ def classify(masters, components, nets):
                 kind[driver] = "leaf"
                 links[driver] += [sink for sink in sinks if kind[sink] == "flop"]
             clocked_by.update((sink, driver) for sink in sinks if kind[sink] == "flop")
-    return kind, links, tap_pins, clocked_by, clock_nets
+    return kind, links, tap_pins, branch_loads, clocked_by, clock_nets
 
 
 def colour(value):
@@ -280,7 +291,7 @@ missing = sorted({master for master, _, _, _ in components.values() if master no
 if missing:
     raise RuntimeError("no LEF view of %s" % " ".join(missing))
 
-kind, links, tap_pins, clocked_by, clock_nets = classify(masters, components, nets)
+kind, links, tap_pins, branch_loads, clocked_by, clock_nets = classify(masters, components, nets)
 boxes = {name: cell_box(masters, *components[name]) for name in kind}
 counts = Counter(kind.values())
 if not counts["gate"] or not counts["leaf"]:
@@ -288,6 +299,9 @@ if not counts["gate"] or not counts["leaf"]:
         def_file, counts["gate"], counts["leaf"]))
 if not counts["tap"]:
     raise RuntimeError("no sram_clock_tap* cell in %s" % def_file)
+if not counts["branch"]:
+    raise RuntimeError("no sram_branch* cell in %s" % def_file)
+branch_gates = sorted({load for loads in branch_loads.values() for load in loads if kind[load] == "gate"})
 
 leaf_masters = sorted({components[name][0] for name, value in kind.items() if value == "leaf"}, key=drive)
 unstyled = [master for master in leaf_masters if drive(master) not in LEAF_STYLES]
@@ -317,9 +331,14 @@ summary = "%s, %s: %d clock gates, %d leaf buffers (%s), %d other tree buffers (
 print(summary)
 for tap in sorted(name for name, value in kind.items() if value == "tap" and not tap_pins[name]):
     print("%s drives no SRAM clock pin" % tap)
+for branch in sorted(name for name, value in kind.items() if value == "branch"):
+    if not any(kind[load] == "gate" for load in branch_loads[branch]):
+        print("%s drives no clock gate" % branch)
 tapped_pins = sum(len(pins) for pins in tap_pins.values())
-print("%d sram_clock_tap* cells marked, %d joined to SRAM clock pins, %d clkbuf_capture_late* cells marked" % (
-    counts["tap"], tapped_pins, counts["late"]))
+print("%d sram_clock_tap* cells marked, %d joined to SRAM clock pins, %d clkbuf_capture_late* cells marked, "
+      "%d sram_branch* cells marked, %d joined to their loads, %d capture gates on branches" % (
+          counts["tap"], tapped_pins, counts["late"], counts["branch"],
+          sum(len(loads) for loads in branch_loads.values()), len(branch_gates)))
 
 # drawing
 dbu = 0.001
@@ -359,8 +378,42 @@ def diamond(x, y, half):
     return pya.Polygon([pya.Point(int(round(px / dbu)), int(round(py / dbu))) for px, py in points])
 
 
+def diamond_ring(x, y, half):
+    ring = diamond(x, y, half)
+    ring.insert_hole(list(diamond(x, y, half * 0.78).each_point_hull()))
+    return ring
+
+
+def star(x, y, half, points=5):
+    corners = []
+    for index in range(2 * points):
+        angle = math.pi / 2 + math.pi * index / points
+        reach = half if index % 2 == 0 else half * 0.45
+        corners.append(pya.Point(int(round((x + reach * math.cos(angle)) / dbu)),
+                                 int(round((y + reach * math.sin(angle)) / dbu))))
+    return pya.Polygon(corners)
+
+
+# the loads of a branch lie in one row along the macros, so straight lines would cover one another. Each
+# line bows away from the die centre by a sixth of its length instead.
+def bowed(x0, y0, x1, y1, steps=24):
+    length = math.hypot(x1 - x0, y1 - y0)
+    normal_x, normal_y = (y0 - y1) / length, (x1 - x0) / length
+    if normal_y * ((y0 + y1) / 2 - (die_y0 + die_y1) / 2) < 0:
+        normal_x, normal_y = -normal_x, -normal_y
+    bend = length / 3
+    control_x = (x0 + x1) / 2 + normal_x * bend
+    control_y = (y0 + y1) / 2 + normal_y * bend
+    points = []
+    for index in range(steps + 1):
+        t = index / steps
+        points.append(((1 - t) ** 2 * x0 + 2 * t * (1 - t) * control_x + t ** 2 * x1,
+                       (1 - t) ** 2 * y0 + 2 * t * (1 - t) * control_y + t ** 2 * y1))
+    return [um_edge(*points[index], *points[index + 1]) for index in range(steps)]
+
+
 layer_names = ["outline", "cell", "flop", "link", "other", "gate", "macro", "text", "tap", "tap_link", "late",
-               "late_link"] + leaf_masters
+               "late_link", "branch", "branch_link", "branch_gate"] + leaf_masters
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(layer_names)}
 
 top.shapes(layers["outline"]).insert(um_box(*die))
@@ -386,6 +439,13 @@ for tap, pins in tap_pins.items():
         top.shapes(layers["tap_link"]).insert(um_edge(x0, y0, x1, y1))
         top.shapes(layers["tap_link"]).insert(square(x1, y1, text_size * 0.15))
 
+# each sram branch buffer to its loads
+for branch, loads in branch_loads.items():
+    x0, y0 = centre(boxes[branch])
+    for load in loads:
+        for edge in bowed(x0, y0, *centre(boxes[load])):
+            top.shapes(layers["branch_link"]).insert(edge)
+
 for name, value in kind.items():
     x, y = centre(boxes[name])
     if value == "gate":
@@ -400,6 +460,10 @@ for name, value in kind.items():
         top.shapes(layers["tap"]).insert(circle(x, y, TAP_MARKER * text_size))
     elif value == "late":
         top.shapes(layers["late"]).insert(triangle(x, y, LATE_MARKER * text_size))
+    elif value == "branch":
+        top.shapes(layers["branch"]).insert(star(x, y, BRANCH_MARKER * text_size))
+for name in branch_gates:
+    top.shapes(layers["branch_gate"]).insert(diamond_ring(*centre(boxes[name]), BRANCH_GATE_MARKER * text_size))
 
 # macros with their names
 for name, value in kind.items():
@@ -441,6 +505,8 @@ left = [("gate", "clock gates %s: %s" % (thousands(counts["gate"]), ", ".join(
 left.append((None, "leaf buffers %s, by drive strength:" % thousands(counts["leaf"])))
 for master in leaf_masters:
     left.append((master, "%s %s" % (master, thousands(leaf_counts[master]))))
+left.append(("branch", "SRAM branch buffers %s, each to its gates and taps" % thousands(counts["branch"])))
+left.append(("branch_gate", "capture gates on branches %s" % thousands(len(branch_gates))))
 right = [
     ("other", "other tree buffers %s: %s" % (thousands(counts["other"]), ", ".join(
         "%s %s" % (prefix, thousands(number)) for prefix, number in sorted(other_counts.items())))),
@@ -477,6 +543,12 @@ for column, entries in enumerate((left, right)):
             top.shapes(layers[key]).insert(circle(middle_x, middle_y, TAP_MARKER * text_size))
         elif key == "late":
             top.shapes(layers[key]).insert(triangle(middle_x, middle_y, LATE_MARKER * text_size))
+        elif key == "branch":
+            top.shapes(layers["branch_link"]).insert(um_edge(x, middle_y, x + text_size * 1.6, middle_y))
+            top.shapes(layers[key]).insert(star(middle_x, middle_y, BRANCH_MARKER * text_size))
+        elif key == "branch_gate":
+            top.shapes(layers["gate"]).insert(diamond(middle_x, middle_y, GATE_MARKER * text_size))
+            top.shapes(layers[key]).insert(diamond_ring(middle_x, middle_y, 0.8 * text_size))
         elif key:
             top.shapes(layers[key]).insert(um_box(x, y - text_size, x + text_size * 1.6, y))
         indent = text_size * (2.2 if key else 0)
@@ -487,7 +559,8 @@ caption = [
     "Leaf buffers are the clkbuf_* cells whose output net reaches a clock pin: CLK of a flip-flop or clock gate,",
     "A_CLK or B_CLK of an SRAM. Other tree buffers are the other clkbuf_* and the clock_balance* cells. The",
     "sram_clock_tap* buffers clock the SRAMs early, and the clkbuf_capture_late* buffers, set apart from the leaves",
-    "and other buffers, clock the registers that capture SRAM reads late.",
+    "and other buffers, clock the registers that capture SRAM reads late. Each sram_branch* buffer drives the",
+    "capture gates and SRAM clock taps of one line buffer, its lines curved so that they do not cover one another.",
     "From %s, drawn by scripts/clock_image.py (make picture-clock-tree)." % os.path.basename(def_file),
 ]
 caption_top = legend_top - rows * line_height - text_size * 0.8
@@ -522,11 +595,14 @@ show("macro", "#ffffff", "#000000", width=2, hollow=True)
 for master in leaf_masters:
     show(master, LEAF_STYLES[drive(master)][0], "#000000")
 show("late_link", LATE_COLOUR, LATE_COLOUR)
+show("branch_link", BRANCH_COLOUR, BRANCH_COLOUR, width=3)
 show("other", OTHER_COLOUR, "#000000")
 show("gate", GATE_COLOUR, "#000000")
 show("late", LATE_COLOUR, "#000000")
 show("tap_link", TAP_COLOUR, TAP_COLOUR, width=3)
 show("tap", TAP_COLOUR, "#000000")
+show("branch_gate", BRANCH_COLOUR, "#000000")
+show("branch", BRANCH_COLOUR, "#000000")
 show("text", "#000000", "#000000")
 
 picture = top.dbbox().enlarged(text_size, text_size)

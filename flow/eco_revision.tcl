@@ -26,7 +26,7 @@ proc byte_of {variable} {
         set given $::env($variable)
     }
     if {![regexp {^0x([0-9a-fA-F]{1,2})$} $given -> digits]} {
-        fail "$variable '$given' is not one byte in hexadecimal, such as 0x17"
+        fail "$variable '$given' is not one byte in hexadecimal, such as 0x18"
     }
     scan $digits %x value
     return $value
@@ -35,16 +35,24 @@ set new_value [byte_of REVISION_VALUE]
 set base_value [byte_of REVISION_BASE_VALUE]
 
 # tie cells
-# each REVISION bit has a tie cell of its own, and each spare group has low ties for its unused inputs
+# each REVISION bit has a tie cell of its own, each spare group has low ties for its unused inputs, and the
+# free ties that the layout placed by the REVISION readers drive no load
 set tiehi [lindex $::env(TIEHI_CELL_AND_PORT) 0]
 set tielo [lindex $::env(TIELO_CELL_AND_PORT) 0]
 set bit_ties {}
 set spare_ties {}
+set free_ties {0 {} 1 {}}
 foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
     if {[regexp {^u_regs\.u_revision\.g_bit\\?\[([0-7])\\?\]\.g_tie\.u_tie$} [$inst getName] -> bit]} {
         dict set bit_ties $bit $inst
-    } elseif {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $tielo} {
+    } elseif {[string match spare_* [$inst getName]] && $master eq $tielo} {
         lappend spare_ties $inst
+    } elseif {[regexp {^revision_spare_(hi|lo)_[0-9]+$} [$inst getName] -> kind]} {
+        if {$master ne [expr {$kind eq "hi" ? $tiehi : $tielo}]} {
+            fail "free tie [$inst getName] is a $master"
+        }
+        dict lappend free_ties [expr {$kind eq "hi"}] $inst
     }
 }
 
@@ -103,6 +111,11 @@ for {set bit 0} {$bit < 8} {incr bit} {
         fail "no load pin on the tie net of REVISION bit $bit"
     }
 }
+foreach tie [concat {*}[dict values $free_ties]] {
+    if {[tie_net $tie] eq "NULL"} {
+        fail "free tie [$tie getName] has no net"
+    }
+}
 set changed [expr {$old_value ^ $new_value}]
 set record [open $::env(REPORTS_DIR)/eco_revision.rpt w]
 puts $record [format "REVISION in the layout 0x%02x, new value 0x%02x" $old_value $new_value]
@@ -119,31 +132,40 @@ if {$changed == 0} {
 
 # ties that take loads
 # a changed bit's tie is left without a load, so only the ties of the bits that keep their value take loads,
-# and for the low value the spare groups' ties too. No tie takes more than TIE_FANOUT loads.
+# and the free ties of either value, and for the low value the spare groups' ties too. No tie takes more than
+# TIE_FANOUT loads.
 set targets {0 {} 1 {}}
 for {set bit 0} {$bit < 8} {incr bit} {
     if {!(($changed >> $bit) & 1)} {
         dict lappend targets [expr {($old_value >> $bit) & 1}] [dict get $bit_ties $bit]
     }
 }
-dict set targets 0 [concat [dict get $targets 0] $spare_ties]
+dict set targets 0 [concat [dict get $targets 0] $spare_ties [dict get $free_ties 0]]
+dict set targets 1 [concat [dict get $targets 1] [dict get $free_ties 1]]
 set load_count {}
 foreach tie [concat {*}[dict values $targets]] {
     dict set load_count [$tie getName] [llength [loads_of [tie_net $tie]]]
 }
 
+# every changed bit is checked for a tie of its new value before any load is placed, so that a value with
+# none left stops on that, whichever bit comes first
+for {set bit 0} {$bit < 8} {incr bit} {
+    set value [expr {($new_value >> $bit) & 1}]
+    if {(($changed >> $bit) & 1) && [llength [dict get $targets $value]] == 0} {
+        fail "REVISION bit $bit turns to $value, and no tie of that value is left to take its loads"
+    }
+}
+
 # moves
 # each load pin of a changed bit goes to the nearest tie of the new value with room for it
 set moves {}
+set far {}
 for {set bit 0} {$bit < 8} {incr bit} {
     if {!(($changed >> $bit) & 1)} {
         continue
     }
     set value [expr {($new_value >> $bit) & 1}]
     set from [dict get $bit_ties $bit]
-    if {[llength [dict get $targets $value]] == 0} {
-        fail "REVISION bit $bit turns to $value, and no tie of that value is left to take its loads"
-    }
     foreach load [loads_of [tie_net $from]] {
         set best ""
         set best_distance 0
@@ -161,7 +183,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
             fail "REVISION bit $bit turns to $value, and every tie of that value has $::env(TIE_FANOUT) loads"
         }
         if {$best_distance > $::env(TIE_REACH)} {
-            fail [format "REVISION bit %d turns to %d, and its load %s lies %.1f um from the nearest tie of that value, over %s um" \
+            lappend far [format "REVISION bit %d turns to %d, and its load %s lies %.1f um from the nearest tie of that value, over %s um" \
                 $bit $value [$load getName] $best_distance $::env(TIE_REACH)]
         }
         dict incr load_count [$best getName]
@@ -169,9 +191,29 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
 }
 
+proc write_moves {record moves} {
+    puts $record [format "%-4s %-12s %-24s %-24s %s" bit load from to "distance (um)"]
+    foreach move $moves {
+        lassign $move bit load from to distance
+        puts $record [format "%-4s %-12s %-24s %-24s %.1f" $bit [pin_name $load] [plain [[tie_net $from] getName]] \
+            [plain [[tie_net $to] getName]] $distance]
+    }
+}
+
+# every load out of reach is named, and the report keeps the moves found, before the stage stops
+if {[llength $far]} {
+    puts $record "moves found, not made:"
+    write_moves $record $moves
+    close $record
+    foreach message [lrange $far 0 end-1] {
+        puts "error: $message"
+    }
+    fail [lindex $far end]
+}
+
 # connections
-# the REVISION and spare tie nets are dont_touch, so each is freed for its own edit and held again. The moved
-# pins take their new nets inside the incremental routing, whose wires are removed and routed anew.
+# the REVISION, spare and free tie nets are dont_touch, so each is freed for its own edit and held again. The
+# moved pins take their new nets inside the incremental routing, whose wires are removed and routed anew.
 global_route -start_incremental
 set touched {}
 foreach move $moves {
@@ -325,12 +367,7 @@ if {![regexp {worst slack max (\S+)} $worst -> setup] || ![regexp {worst slack m
 }
 
 # report
-puts $record [format "%-4s %-12s %-24s %-24s %s" bit load from to "distance (um)"]
-foreach move $moves {
-    lassign $move bit load from to distance
-    puts $record [format "%-4s %-12s %-24s %-24s %.1f" $bit [pin_name $load] [plain [[tie_net $from] getName]] \
-        [plain [[tie_net $to] getName]] $distance]
-}
+write_moves $record $moves
 puts $record ""
 puts $record "nets routed again: [join [lsort [lmap name [dict keys $touched] {plain $name}]] {, }]"
 puts $record "cells unchanged: [dict size $start_cells], none added or removed"

@@ -174,6 +174,113 @@ foreach {row column x y} $positions {
         }
     }
 }
+
+# free ties by the REVISION readers
+# Each reader keeps, for either value, a tie within TIE_SPAN um that no later change of REVISION can take from
+# it: its own bit's tie for its own value, and for the other a load held for it on a spare group's low tie or
+# a free tie. The other bits' ties do not count, since a later release may change those bits as well. Where
+# no such tie is in reach, a free tie of that value with no load goes to the free site nearest the reader.
+lassign $::env(TIEHI_CELL_AND_PORT) high_name high_port
+set free_masters [dict create 0 $tie_master 1 [$db findMaster $high_name]]
+set free_ports [dict create 0 $tie_port 1 $high_port]
+set span [expr {$::env(TIE_SPAN) * $dbu}]
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc input_loads {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set holders {}
+foreach inst $spares {
+    if {[$inst getMaster] eq $tie_master} {
+        set net [[$inst findITerm $tie_port] getNet]
+        dict set holders [$inst getName] [list $inst 0 [expr {$::env(TIE_FANOUT) - [input_loads $net]}]]
+    }
+}
+
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regs\.u_revision\.g_bit\\?\[([0-7])\\?\]\.g_tie\.u_tie$} [$inst getName] -> bit]} {
+        dict set revision_ties $bit $inst
+    }
+}
+if {[dict size $revision_ties] != 8} {
+    fail "[dict size $revision_ties] REVISION tie cells in the layout, not 8"
+}
+
+set free_ties {}
+set free_nets {}
+proc hold_tie {value at reader} {
+    set best ""
+    set best_distance 0
+    dict for {name holder} $::holders {
+        lassign $holder tie tie_value room
+        if {$tie_value != $value || $room == 0} {
+            continue
+        }
+        set length [distance $at [center $tie]]
+        if {$length <= $::span && ($best eq "" || $length < $best_distance)} {
+            set best $name
+            set best_distance $length
+        }
+    }
+    if {$best eq ""} {
+        set master [dict get $::free_masters $value]
+        set best [format "revision_spare_%s_%d" [expr {$value ? "hi" : "lo"}] [llength $::free_ties]]
+        set origin [group_origin {*}$at [$master getWidth]]
+        if {$origin eq ""} {
+            fail "free tie $best for REVISION reader $reader finds no free row"
+        }
+        lassign $origin x y orient
+        dict lappend ::kept $y [list $x [expr {$x + [$master getWidth]}]]
+        set tie [odb::dbInst_create [ord::get_db_block] $master $best]
+        $tie setOrient $orient
+        $tie setLocation $x $y
+        $tie setPlacementStatus FIRM
+        set net [odb::dbNet_create [ord::get_db_block] ${best}_net]
+        [$tie findITerm [dict get $::free_ports $value]] connect $net
+        lappend ::free_ties $tie
+        lappend ::free_nets $net
+        dict set ::holders $best [list $tie $value $::env(TIE_FANOUT)]
+        puts [format "free REVISION tie %s, value %d, at %.2f %.2f um, for reader %s" $best $value \
+            [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $reader]
+    }
+    lassign [dict get $::holders $best] tie tie_value room
+    dict set ::holders $best [list $tie $tie_value [expr {$room - 1}]]
+}
+
+set readers 0
+dict for {bit tie} [lsort -integer -stride 2 -index 0 $revision_ties] {
+    set own [expr {[$tie getMaster] eq [dict get $free_masters 1]}]
+    if {[$tie getMaster] ne [dict get $free_masters $own]} {
+        fail "the tie cell of REVISION bit $bit is a [[$tie getMaster] getName]"
+    }
+    set net [[$tie findITerm [dict get $free_ports $own]] getNet]
+    if {$net eq "NULL"} {
+        fail "the tie cell of REVISION bit $bit drives no net"
+    }
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set reader "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set at [center [$load getInst]]
+        if {[distance $at [center $tie]] > $span} {
+            hold_tie $own $at $reader
+        }
+        hold_tie [expr {!$own}] $at $reader
+        incr readers
+    }
+}
+puts "free REVISION ties: [llength $free_ties] for $readers readers"
 global_connect
 
 # the other cells make room
@@ -189,5 +296,9 @@ check_placement -verbose
 # the repairs that follow must neither size, buffer nor remove the spares
 set_dont_touch [lmap inst $spares {get_cells [$inst getName]}]
 set_dont_touch [lmap net $tie_nets {get_nets [$net getName]}]
+if {[llength $free_ties]} {
+    set_dont_touch [lmap inst $free_ties {get_cells [$inst getName]}]
+    set_dont_touch [lmap net $free_nets {get_nets [$net getName]}]
+}
 puts [format "spare cells: %d in %d groups of %.2f um, %d tie cells" [llength $spares] [expr {[llength $positions] / 4}] \
     [expr {double($group_width) / $dbu}] [llength $tie_nets]]

@@ -257,6 +257,8 @@ foreach inst [$block getInsts] {
         set kind revision
     } elseif {[regexp {^tie_(hi|lo)_[0-9]+$} $name]} {
         set kind local
+    } elseif {[regexp {^revision_spare_(hi|lo)_[0-9]+$} $name]} {
+        set kind free
     } elseif {[string match spare_* $name]} {
         set kind spare
     } elseif {[dict exists $roots $name]} {

@@ -49,7 +49,7 @@ bench_bad_line_busy_late = back-to-back poll 2 clk edges after the last frame en
 # script and line with it
 bench_bad_file_revision_value = asw_revision.sv
 bench_bad_run_revision_value = regs
-bench_bad_line_revision_value = reset value: 0x30 reads 0x00000015, expected 0x00000016
+bench_bad_line_revision_value = reset value: 0x30 reads 0x00000016, expected 0x00000017
 
 bench_bad_file_revision_slverr = asw_regs.sv
 bench_bad_run_revision_slverr = regs

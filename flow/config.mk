@@ -179,7 +179,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # sign-off's bar.
 export ECO_HOLD_MARGIN = 0.12
 # buffers on the clock paths of the latest ordinary registers that the ECO stage may enlarge for the span
-export ECO_LATE_BRANCHES = 12
+export ECO_LATE_BRANCHES = 24
 # Each input group gets its margin of hold slack over the mean arrival in the ECO's hold repair. The repair at
 # 6.944 ns made the AXI4-Lite read address paths 0.2 ns faster, and a margin of 0.18 ns left s_axi_araddr's hold
 # requirement 200 ps over release 1.0's view, beyond that interface's 172 ps of slack there (run r49).
@@ -189,8 +189,12 @@ export CLOCK_PIN_TOLERANCE = 0.18
 # the clk and aclk mean register arrivals stay this close, and the ECO stage resizes the balance chain among
 # these cells to keep them so
 export CLOCK_MEAN_MATCH = 0.05
-export CLOCK_MEAN_AIM = 0.0
-export CLOCK_BALANCE_AIM = -0.02
+# aclk's mean lands CLOCK_MEAN_AIM ns after clk's at the slow corner after the ECO, as in release 1.6 (0.015 ns
+# slow, 0.029 ns fast): with aclk 0.006 ns earlier, the hold repair of the configuration crossings from u_regs
+# into u_pix_in took 55 delay cells (run r52). The tree stage aims CLOCK_BALANCE_AIM, since routing put aclk
+# about 0.02 ns later than the tree stage's estimate and the ECO stage can only slow aclk down.
+export CLOCK_MEAN_AIM = 0.02
+export CLOCK_BALANCE_AIM = 0.0
 export BALANCE_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # global route

@@ -180,8 +180,11 @@ proc lead_score {slack span} {
 # Routing leaves a few branches of ordinary registers later than the capture registers, and they, not the reads,
 # then set the span. While the span is over SRAM_CLOCK_SPAN ns, the buffers on the clock path of the latest
 # register that captures no SRAM read, up to the first that also clocks an SRAM or a capture register, are tried
-# at larger sizes, and the one change that narrows the span most is kept, unless it also brings the earliest
-# register forward, which would widen the register skew. At most ECO_LATE_BRANCHES changes are made.
+# at larger sizes, and the one change that brings that register earliest is kept, unless it widens the span or
+# brings the earliest register forward, which would widen the register skew. Several registers often end within
+# a few ps of each other, so a change is judged by the latest register's own arrival, not by the span, which
+# narrows once all of them have come earlier (run r52). The step stops when the capture registers are the
+# latest. At most ECO_LATE_BRANCHES changes are made.
 set capture_pins {}
 foreach pin $sram_outputs {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -277,9 +280,25 @@ proc latest_rise {before after} {
 }
 
 set pulled 0
+proc latest_register {} {
+    set latest ""
+    foreach pin $::register_clocks {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6 && ($latest eq "" || $late > $latest)} {
+            set latest $late
+        }
+    }
+    return $latest
+}
+
 while {[clock_span] > $::env(SRAM_CLOCK_SPAN) && $pulled < $::env(ECO_LATE_BRANCHES)} {
     lassign [register_extremes] pin late earliest
     set span [clock_span]
+    if {$late < [latest_register] - 0.002} {
+        puts [format "late branches: the capture registers at %.3f ns are the latest, the others end at %.3f ns" \
+            [latest_register] $late]
+        break
+    }
     set arrivals [register_arrivals]
     set best ""
     foreach name [clock_path_buffers $pin] {
@@ -288,23 +307,24 @@ while {[clock_span] > $::env(SRAM_CLOCK_SPAN) && $pulled < $::env(ECO_LATE_BRANC
             replace_cell $name $size
             lassign [register_extremes] trial_pin trial_late trial_earliest
             set trial [clock_span]
-            if {$trial < $span - 0.002 && $trial_earliest > $earliest - 0.002 && ($best eq "" || $trial < [lindex $best 3])
-                    && [latest_rise $arrivals [register_arrivals]] < 0.003} {
-                set best [list $name $master $size $trial]
+            set own [get_property $pin arrival_max_rise]
+            if {$own < $late - 0.002 && $trial <= $span + 0.0005 && $trial_earliest > $earliest - 0.002
+                    && ($best eq "" || $own < [lindex $best 4]) && [latest_rise $arrivals [register_arrivals]] < 0.003} {
+                set best [list $name $master $size $trial $own]
             }
         }
         replace_cell $name $master
     }
     if {$best eq ""} {
-        puts [format "late branch of %s at %.3f ns: no larger buffer on its clock path narrows the span alone" \
+        puts [format "late branch of %s at %.3f ns: no larger buffer on its clock path brings it earlier alone" \
             [get_full_name $pin] $late]
         break
     }
-    lassign $best name master size trial
+    lassign $best name master size trial own
     replace_cell $name $size
     incr pulled
-    puts [format "late branch %s: %s to %s for %s at %.3f ns, span %.3f to %.3f ns" $name $master $size \
-        [get_full_name $pin] $late $span $trial]
+    puts [format "late branch %s: %s to %s for %s at %.3f to %.3f ns, span %.3f to %.3f ns" $name $master $size \
+        [get_full_name $pin] $late $own $span $trial]
 }
 
 set lead_cells [lmap inst [$block getInsts] \

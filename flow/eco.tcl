@@ -169,33 +169,11 @@ proc clock_span {} {
 }
 
 # a span over the bound counts before any slack, so that a layout that starts over it is first brought within it.
-# Over the bound, the span counts as the sum of every register's arrival beyond the bound after the earliest
-# SRAM clock pin: the capture registers of the four line-buffer macros end within a few ps of each other, and
-# a single change that brings one group earlier leaves the span as it was, so a score on the span alone stopped
-# 0.015 ns over the bound (run r52). Within it, a tenth of the room left counts too, so that a change which
-# narrows the span at equal slack is taken and leaves room for the next.
-proc span_excess {} {
-    set earliest ""
-    foreach pin $::sram_clocks {
-        set late [get_property $pin arrival_max_rise]
-        if {$earliest eq "" || $late < $earliest} {
-            set earliest $late
-        }
-    }
-    set bound [expr {$earliest + $::env(SRAM_CLOCK_SPAN)}]
-    set excess 0.0
-    foreach pin $::register_clocks {
-        set late [get_property $pin arrival_max_rise]
-        if {[string is double -strict $late] && abs($late) < 1e6 && $late > $bound} {
-            set excess [expr {$excess + $late - $bound}]
-        }
-    }
-    return $excess
-}
-
+# Within it, a tenth of the room left counts too, so that a change which narrows the span at equal slack is
+# taken and leaves room for the next.
 proc lead_score {slack span} {
     set room [expr {$::env(SRAM_CLOCK_SPAN) - $span}]
-    expr {$room < 0 ? -1000.0 * [span_excess] - 10.0 : $slack + 0.1 * $room}
+    expr {$room < 0 ? 1000.0 * $room - 10.0 : $slack + 0.1 * $room}
 }
 
 # late branches on sign-off's parasitics
@@ -301,7 +279,7 @@ proc latest_rise {before after} {
     return $rise
 }
 
-set ::pulled 0
+set pulled 0
 proc latest_register {} {
     set latest ""
     foreach pin $::register_clocks {
@@ -313,44 +291,41 @@ proc latest_register {} {
     return $latest
 }
 
-proc pull_late_branches {} {
-    while {[clock_span] > $::env(SRAM_CLOCK_SPAN) && $::pulled < $::env(ECO_LATE_BRANCHES)} {
-        lassign [register_extremes] pin late earliest
-        set span [clock_span]
-        if {$late < [latest_register] - 0.002} {
-            puts [format "late branches: the capture registers at %.3f ns are the latest, the others end at %.3f ns" \
-                [latest_register] $late]
-            return
-        }
-        set arrivals [register_arrivals]
-        set best ""
-        foreach name [clock_path_buffers $pin] {
-            set master [get_property [get_cells $name] ref_name]
-            foreach size [lrange $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}] end] {
-                replace_cell $name $size
-                lassign [register_extremes] trial_pin trial_late trial_earliest
-                set trial [clock_span]
-                set own [get_property $pin arrival_max_rise]
-                if {$own < $late - 0.002 && $trial <= $span + 0.0005 && $trial_earliest > $earliest - 0.002
-                        && ($best eq "" || $own < [lindex $best 4]) && [latest_rise $arrivals [register_arrivals]] < 0.003} {
-                    set best [list $name $master $size $trial $own]
-                }
-            }
-            replace_cell $name $master
-        }
-        if {$best eq ""} {
-            puts [format "late branch of %s at %.3f ns: no larger buffer on its clock path brings it earlier alone" \
-                [get_full_name $pin] $late]
-            return
-        }
-        lassign $best name master size trial own
-        replace_cell $name $size
-        incr ::pulled
-        puts [format "late branch %s: %s to %s for %s at %.3f to %.3f ns, span %.3f to %.3f ns" $name $master $size \
-            [get_full_name $pin] $late $own $span $trial]
+while {[clock_span] > $::env(SRAM_CLOCK_SPAN) && $pulled < $::env(ECO_LATE_BRANCHES)} {
+    lassign [register_extremes] pin late earliest
+    set span [clock_span]
+    if {$late < [latest_register] - 0.002} {
+        puts [format "late branches: the capture registers at %.3f ns are the latest, the others end at %.3f ns" \
+            [latest_register] $late]
+        break
     }
+    set arrivals [register_arrivals]
+    set best ""
+    foreach name [clock_path_buffers $pin] {
+        set master [get_property [get_cells $name] ref_name]
+        foreach size [lrange $::env(CTS_BUFFERS) [expr {[lsearch $::env(CTS_BUFFERS) $master] + 1}] end] {
+            replace_cell $name $size
+            lassign [register_extremes] trial_pin trial_late trial_earliest
+            set trial [clock_span]
+            set own [get_property $pin arrival_max_rise]
+            if {$own < $late - 0.002 && $trial <= $span + 0.0005 && $trial_earliest > $earliest - 0.002
+                    && ($best eq "" || $own < [lindex $best 4]) && [latest_rise $arrivals [register_arrivals]] < 0.003} {
+                set best [list $name $master $size $trial $own]
+            }
+        }
+        replace_cell $name $master
+    }
+    if {$best eq ""} {
+        puts [format "late branch of %s at %.3f ns: no larger buffer on its clock path brings it earlier alone" \
+            [get_full_name $pin] $late]
+        break
+    }
+    lassign $best name master size trial own
+    replace_cell $name $size
+    incr pulled
+    puts [format "late branch %s: %s to %s for %s at %.3f to %.3f ns, span %.3f to %.3f ns" $name $master $size \
+        [get_full_name $pin] $late $own $span $trial]
 }
-pull_late_branches
 
 set lead_cells [lmap inst [$block getInsts] \
     {expr {[regexp {^(sram_clock_tap|sram_branch|clkbuf_capture_late)} [$inst getName]] ? [$inst getName] : [continue]}}]
@@ -359,7 +334,7 @@ set slack [read_slack]
 set span [clock_span]
 puts [format "sram lead: read slack %.3f ns, span %.3f ns, %d taps and delay buffers" $slack $span [llength $lead_cells]]
 set score [lead_score $slack $span]
-for {set round 1} {$round <= 20} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     set best ""
     foreach name $lead_cells {
         set master [[[$block findInst $name] getMaster] getName]
@@ -385,8 +360,6 @@ for {set round 1} {$round <= 20} {incr round} {
     puts [format "sram lead: %s resized to %s, read slack %.3f ns, span %.3f ns" $name $size $slack $span]
 }
 set_dont_touch [get_cells $lead_cells]
-# the lead's trim brings the capture registers earlier, and ordinary registers may then set the span again
-pull_late_branches
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)

@@ -395,11 +395,29 @@ CI_STEPS = check-tools bench place equiv early check-grade-design check-grade-de
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
   check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \
   fold-equiv-bad-open fold-equiv-bad-capture fold-equiv-mutants
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# The bench step (the sign-off command's bench, coverage and mutants) needs nothing that make builds, and it
+# runs beside the other steps, which run one after another in listed order. Each lane writes its counts, and
+# the rule adds them up; the bench lane's output comes after the other lane's.
+CI_BENCH_STEPS = bench
+CI_OTHER_STEPS = $(filter-out $(CI_BENCH_STEPS),$(CI_STEPS))
+CI_LANES = $(BUILD_DIR)/ci_lanes
+
+ci_lane = passed=0; failed=0; \
+	for step in $(2); do \
 	  if $(MAKE) --no-print-directory CHECK_ISOLATION_NETLIST=$(FLOW_DIR)/3_place.v $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "failed: make $$step"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_LANES)/$(1).counts
+
+ci:
+	@rm -rf $(CI_LANES) && mkdir -p $(CI_LANES)
+	@( $(call ci_lane,bench,$(CI_BENCH_STEPS)) ) > $(CI_LANES)/bench.log 2>&1 & \
+	( $(call ci_lane,other,$(CI_OTHER_STEPS)) ); \
+	wait; cat $(CI_LANES)/bench.log; \
+	passed=0; failed=0; \
+	for lane in bench other; do \
+	  if [ ! -s $(CI_LANES)/$$lane.counts ]; then echo "lane $$lane wrote no counts"; failed=$$((failed + 1)); continue; fi; \
+	  read p f < $(CI_LANES)/$$lane.counts; passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

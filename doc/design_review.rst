@@ -18,7 +18,9 @@ that rows F1 to F12 name are those of release 1.3's commit (84c80f2). Findings P
 are the risks of the release 1.4 respin, and Q1 to Q16 those of the release 1.5 respin,
 which recovers power with a new clock tree, tighter clock gate enables and operand
 isolation in front of the lanes' operand registers. G1 to G10 are the risks of release
-1.6, which adds a 144 MHz speed grade to the same layout.
+1.6, which adds a 144 MHz speed grade to the same layout, and H1 to H10 those of release 1.7,
+which moves the line buffers' capture gates to a branch of `clk` of their own so that the
+144 MHz grade closes on a new layout.
 
 .. list-table::
    :header-rows: 1
@@ -609,3 +611,96 @@ isolation in front of the lanes' operand registers. G1 to G10 are the risks of r
        and stops on a base that does not read 0x16.
      - The release history (Release 1.5); ``make revision-bad`` on the
        release 1.6 layout
+   * - H1
+     - serious
+     - With the capture gates on `clk` in place of the datapath gate's
+       output, the capture registers could be clocked in a cycle in which
+       release 1.6 held them, in functional or scan mode.
+     - The gates' enable is ``read_done & datapath_en``, the product of the
+       two gates in series that release 1.6 had.
+     - The capture assertion in the clock gate checker's bench against
+       release 1.6's pair of gates, with its scan capture run
+       (``make check-gate-checks``, tb/asw_gate_scan_tb.sv) and its four bad
+       copies (``make check-gate-checks-bad``); the equivalence proof
+       against release 1.6, every flop paired, with
+       ``fold-equiv-bad-capture``
+   * - H2
+     - moderate
+     - The four capture gates now see every `clk` edge, also between rows,
+       and their branch buffers run while the datapath gate is closed: idle
+       power could pass its bar.
+     - The capture gates stay near their flops; the branch buffers are two.
+     - Idle power by the project's power check and the sign-off engine
+       (runs r51 and r53)
+   * - H3
+     - serious
+     - An SRAM clock taken from behind a clock gate whose enable does not
+       cover every access of that macro loses writes, the input stream's
+       writes between rows among them.
+     - The branch buffers hang from the ungated `clk` tree; no clock gate
+       lies between a branch point and an SRAM clock pin.
+     - The tree stage chooses the branch point on the walk from each SRAM
+       clock pin to the root, which stops the run at any cell that is not a
+       buffer, a clock gate among them (no bad case runs that stop);
+       gate-level bench on the routed netlist (sign-off gatesim) and the scan
+       shift run (``make check-scan``), run r52
+   * - H4
+     - moderate
+     - The capture registers as the latest sinks, and the faster macros'
+       taps later, move the port registers' clocks against the port budgets
+       at both grades.
+     - Port budgets in ns are release 1.0's; the pixel input registers are
+       not pulled earlier (lever a is not used).
+     - Interface slacks of both grades from ``make integration-timing`` and
+       the views against release 1.0 (``make check-handoff``), run r53
+   * - H5
+     - moderate
+     - Later SRAM clocks ask more hold of the SRAM inputs at the fast
+       corner, and the tree's changes move the crossings between the clocks:
+       more delay cells.
+     - The ECO repairs hold only under its margin; `aclk`'s mean is aimed
+       0.02 ns after `clk`'s, as in release 1.6.
+     - Delay cells by endpoint in run r52: 167 against release 1.6's 132,
+       open in the README
+   * - H6
+     - minor
+     - The slew-sized taps could drive the macros' clock pins past the
+       150 ps slew bar, or the ECO could size them down again for the span.
+     - Tap sizes buf_4 to buf_16 at the pins; the ECO keeps the pin slew
+       check.
+     - Clock pin slew at the typical corner (``make integration-timing``);
+       the worst read's terms in the specification (Speed grades), run r52
+   * - H7
+     - serious
+     - The designed lead does not hold after routing: routing moved a tap by
+       -0.25 to +0.07 ns against the tree stage's estimate in run r47.
+     - The taps stand at the pins and the branch buffer sets the arrival;
+       the ECO trims them on the sign-off command's parasitics.
+     - Read slack and span at the ECO's input and on the final layout, runs
+       r51 and r52
+   * - H8
+     - moderate
+     - The span over every register and SRAM clock pin exceeds 0.6 ns when
+       the capture registers are the latest and ordinary branches end with
+       them.
+     - The ECO pulls in late branches by their registers' own arrival and
+       stops when the capture registers are the latest.
+     - Clock table at three corners (``make integration-timing``), run r53:
+       0.603 ns at the slow corner, open in the README
+   * - H9
+     - minor
+     - The slow timing view differed from flat timing by 13.4 ps on the
+       setup of s_axi_awaddr[7], and a wider tolerance would hide a real
+       difference.
+     - The flat session times each input's setup with the other inputs at
+       their libraries' maximum transition, as the view's writer does; the
+       tolerance stays 10 ps.
+     - ``make compare-views`` and ``compare-views-bad``, run r53
+   * - H10
+     - minor
+     - The REVISION 0x18 trial finds no low tie within reach of every
+       reader of the bits that turn to 0.
+     - The spare cell stage places free ties of either value by each
+       REVISION reader where none is in reach.
+     - ``make revision-reach`` and ``revision-reach-bad``; the 0x18 trial's
+       sign-off at both grades, run r54

@@ -18,13 +18,126 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of release 1.6 (run r48, built from commit 1003587). Its DEF gives the
+layout of release 1.7 (run r52, built from commit 1b904da). Its DEF gives the
 geometry. The notes of earlier releases are kept in their own sections and
 in the release history.
 
 Timing uses the final SPEF of each corner, with the extracted capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast corner, as in
 sign-off, and unscaled at the typical corner.
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 is a new layout of release 1.6's function, signed off at both
+speed grades on the same build (run r52). The outline, pins, supply straps
+and port budgets in ns are release 1.0's. A top built on the 1.6 views takes
+the 1.7 GDS, netlist, SPEFs and views in their place and must be timed again
+with them.
+
+* The line buffers' capture gates take `clk` with the datapath enable folded
+  into their enable (``read_done & datapath_en``), in place of the datapath
+  gate's output. Their registers capture in exactly release 1.6's cycles, in
+  both modes; the equivalence proof against release 1.6 and the clock gate
+  checker's capture assertion show it.
+* Each line-buffer pair has an SRAM clock branch: one ``sram_branch`` buffer
+  on the `clk` tree drives the pair's two capture gates and the taps of its
+  512x64 and 512x16 macros, so that the read paths share the tree down to it.
+  No clock gate lies between a branch point and an SRAM clock pin. The
+  512x64 macros' taps stand at their pins and were sized for slew; the ECO
+  stage sized u_lb_ref.u_hi's tap down to sg13g2_buf_1 for the span (clock
+  pin slew 0.10 ns at the slow corner, against 0.06 ns at u_lb_tgt.u_hi).
+  The winner buffer keeps its two taps on the tree.
+* REVISION reads 0x17.
+* The released views are release 1.7's, and release 1.6's stand in
+  ``views/release_1.6``. Each view lies within 10 ps of the block's flat
+  timing on every compared arc, at most 4.6 ps at the slow corner: the
+  13.4 ps of release 1.6 on s_axi_awaddr[7] came from the comparison, whose
+  flat session now times each input's setup with the other inputs at their
+  maximum transition, as the view's writer does (run r53).
+* The 144 MHz grade still assumes that the SRAM macros recover within the
+  6.944 ns cycle, which the kit does not state (specification, section Speed
+  grades).
+
+Interface slacks at the slow corner (setup) and the fast corner (hold), in ns,
+from ``make integration-timing`` on the hand-off files (run r53), with
+release 1.6's (run r49) in brackets:
+
+=====================  ================  ================  ================
+Interface              Setup 120         Setup 144         Hold
+=====================  ================  ================  ================
+pixel inputs           +1.774 (+1.640)   +0.385 (+0.251)   +0.348 (+0.310)
+`pix_in_ready`         +3.831 (+3.869)   +2.442 (+2.480)   +0.259 (+0.230)
+disparity outputs      +2.368 (+2.368)   +0.979 (+0.979)   +0.252 (+0.201)
+`disp_out_ready`       +1.468 (+2.128)   +0.079 (+0.739)   +0.341 (+0.299)
+AXI4-Lite inputs       +3.181 (+3.180)   +0.403 (+0.402)   +0.403 (+0.395)
+AXI4-Lite outputs      +6.926 (+7.331)   +4.148 (+4.553)   +0.159 (+0.164)
+=====================  ================  ================  ================
+
+Every port keeps a positive slack within its grade's budget. `disp_out_ready`
+has the least at 144 MHz: its path into the output queue's read count is
+0.66 ns longer than release 1.6's, since the repair stops at zero slack. The
+hold between `clk` and `aclk` at the fast corner is +0.248 ns from `clk` to
+`aclk` and +0.192 ns from `aclk` to `clk`, beyond the 0.18 ns tolerance
+between the pins.
+
+The clock table of run r53, in ns, with release 1.6's figures (run r49) in
+brackets. The span runs over every register and SRAM clock pin of both
+clocks; the clock gates' clock pins are nodes of the tree, and the span with
+them is given for information:
+
+=======  =============  =============  =============  =============  =============  =============  ===============
+Corner   clk mean       clk latest     aclk mean      aclk latest    skew           span           span with gates
+=======  =============  =============  =============  =============  =============  =============  ===============
+slow     1.716 (1.666)  1.858 (1.803)  1.735 (1.681)  1.771 (1.715)  0.232 (0.235)  0.612 (0.578)  1.581 (1.528)
+typical  1.074 (1.042)  1.164 (1.124)  1.080 (1.056)  1.094 (1.074)  0.152 (0.137)  0.392 (0.376)  0.994 (0.956)
+fast     0.707 (0.686)  0.770 (0.751)  0.723 (0.715)  0.732 (0.724)  0.113 (0.106)  0.269 (0.274)  0.664 (0.646)
+=======  =============  =============  =============  =============  =============  =============  ===============
+
+Moves over 0.05 ns against release 1.6, all at the slow corner: `aclk`'s
+mean +0.054 ns, `clk`'s latest register +0.055 ns, `aclk`'s latest +0.056 ns,
+the span with the gates +0.053 ns, and the winner buffer's A_CLK +0.054 ns
+(below). `clk`'s mean moved +0.050 ns. The means lie 0.019, 0.005 and 0.016 ns
+apart. The span over registers and SRAM clock pins is 0.612 ns at the slow
+corner on the hand-off parasitics (0.603 ns on the sign-off command's), over
+the 0.6 ns target: the capture registers are the latest sinks, 0.59 to
+0.60 ns after their macros' pins. The worst clock pin slew at the typical
+corner is 105 ps, on a clock gate of u_pix_in.
+
+The SRAM clock pins lead the `clk` mean and the mean of the registers that
+capture their reads by the amounts below, in ns. The capture registers are
+clocked late by design and are not for the SoC to balance:
+
+=======================  ==================  ==================  ==================
+SRAM clock pin           slow                typical             fast
+                         (clk / capture)     (clk / capture)     (clk / capture)
+=======================  ==================  ==================  ==================
+u_lb_ref.u_hi, A_CLK     0.467 / 0.599       0.300 / 0.378       0.205 / 0.254
+u_lb_ref.u_lo, A_CLK     0.460 / 0.591       0.291 / 0.369       0.197 / 0.246
+u_lb_tgt.u_hi, A_CLK     0.471 / 0.591       0.303 / 0.371       0.206 / 0.248
+u_lb_tgt.u_lo, A_CLK     0.459 / 0.596       0.292 / 0.372       0.196 / 0.247
+u_winner, A_CLK          0.435 / 0.532       0.271 / 0.336       0.177 / 0.225
+u_winner, B_CLK          0.298 / 0.395       0.182 / 0.247       0.115 / 0.163
+=======================  ==================  ==================  ==================
+
+Power at the typical corner, standard cells, in mW, with clocks propagated on
+the routed SPEF. The project's power check runs the bench at each grade's
+period (run r52) and the sign-off command's engine takes the same runs (run
+r53). Release 1.6's own check at 120 MHz (run r48) is in brackets:
+
+==========  =================  =============  =============  =============
+Load        Own, 120 MHz       Own, 144 MHz   Engine, 120    Engine, 144
+==========  =================  =============  =============  =============
+full        19.595 (19.838)    23.517         24.224         29.072
+half        11.136 (11.295)    13.364         14.047         16.857
+idle        1.552 (1.611)      1.860          1.958          2.349
+half/full   56.8%              56.8%          58.0%          58.0%
+idle/full   7.9%               7.9%           8.1%           8.1%
+==========  =================  =============  =============  =============
+
+The SRAMs draw 10.0 mW at full load at 120 MHz and 12.0 mW at 144 MHz. The
+sign-off command's workload figure is 49.72 mW at 120 MHz and 59.67 mW at
+144 MHz (release 1.6: 50.02 and 60.03 mW).
 
 Changes in release 1.6
 ----------------------

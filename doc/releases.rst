@@ -9,16 +9,20 @@ new layout of the same RTL and constraints, with 585 spare cells in 39
 groups for later metal-only changes. Releases 1.2 and 1.3 are such changes,
 each made on the final layout of the release before it. Release 1.4 is a
 new layout of release 1.3's function from one RTL, release 1.5 a new
-layout of release 1.4's function built for power, and release 1.6 a new
+layout of release 1.4's function built for power, release 1.6 a new
 layout of release 1.5's function with a 144 MHz speed grade beside the
-120 MHz one. The outline, the pins,
+120 MHz one, and release 1.7 a new layout of release 1.6's function that
+signs off both grades. The outline, the pins,
 the supply straps and the port budgets of every release are those of
 release 1.0, and software tells the releases apart as the integration notes
-describe (sections Changes in release 1.3 to 1.6).
+describe (sections Changes in release 1.3 to 1.7).
 
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
+1.7      (this)   1b904da     2026-12-23  new layout of release 1.6's function    r51 to r54
+                                          signed off at 120 and 144 MHz,
+                                          REVISION 0x17
 1.6      636d87d  1003587     2026-12-23  new layout of release 1.5's function    r46 to r50
                                           with a 144 MHz grade, REVISION 0x16
 1.5      7c39812  5e5b64e     2026-12-23  new layout of release 1.4's function    r38 to r45
@@ -88,6 +92,65 @@ cutbank_asw_fast.lib       timing view, 1.32 V, -40 C
 cutbank_asw.func.sdc       functional constraints
 cutbank_asw.shift.sdc      scan shift constraints
 =========================  ====================================================
+
+Release 1.7
+-----------
+
+Release 1.7 is this commit, and its layout and views were built from
+commit 1b904da. The commits between them changed documents, pictures,
+recorded figures, the views, the pending list, the tool table and the CI
+rule, which runs the bench step beside the others. Release 1.7 is a new layout of release 1.6's
+function, built against the 144 MHz grade's constraints and signed off at
+120 MHz and 144 MHz on the same build, with REVISION reading 0x17. The
+outline, pins, supply straps and port budgets in ns are release 1.0's.
+
+* RTL: the line buffers' capture gates take `clk` with the datapath enable
+  folded into their enable; the capture registers are clocked in release
+  1.6's cycles (equivalence proof against release 1.6, clock gate checker).
+* Clock tree: each line-buffer pair's capture gates and SRAM taps hang from
+  one branch buffer of `clk`, so that the read paths share the tree down to
+  it; the 512x64 macros' taps stand at their pins, sized for slew; the ECO
+  stage pulls in late ordinary branches and aims `aclk`'s mean 0.02 ns after
+  `clk`'s.
+* The spare cell stage places free tie cells by the REVISION readers, and
+  the REVISION trial moves to 0x18.
+* The views check times each input's setup as the view's writer does.
+
+Both grades gave SIGNOFF PASS with 30 checks on the same build: setup
++1.473 ns at 120 MHz and +0.084 ns at 144 MHz, hold +0.120 ns, and every own
+check of ``make signoff`` passed (run r52). The project's own clock bars on
+the span over every register and SRAM clock pin (0.603 ns on the sign-off
+parasitics, 0.612 ns on the hand-off files, against 0.6 ns) and on the delay
+cells (167 against 132) are missed, as the README's open items say. At the
+typical corner the standard cells draw 19.595 mW at full load, 11.136 mW at
+half load and 1.552 mW at idle at 120 MHz, and 23.517, 13.364 and 1.860 mW
+at 144 MHz.
+
+======  ====================================================================
+Run     Result
+======  ====================================================================
+r51     three levers on the SRAM read path, each its own layout from
+        release 1.6's flow, judged at the ECO stage's input
+r52     six layouts that combine the levers; layout c built and signed off
+        in full at both grades with ``--record``, and the own checks
+r53     same build: hand-off checks, clock table for both grades, power of
+        both grades in both engines, pictures
+r54     metal-only trial of REVISION 0x18 on the routed layout, signed off in
+        full at both grades, not released; both release runs
+======  ====================================================================
+
+Release 1.7 is rebuilt from a clean clone of its commit as follows::
+
+    make THREADS=8 handoff
+    make THREADS=8 release-views
+    make THREADS=8 signoff SIGNOFF_ARGS=--record
+    make -k check-handoff integration-timing integration-timing-bad clock-span-bad
+    make power-engine power-engine-144 tie-report trunk-report
+    make picture picture-units picture-clock-tree
+    make -o build/flow/6_final.odb revision-layout revision-bad revision-reach revision-reach-bad
+    make revision-signoff SIGNOFF_ARGS=--record
+    signoff run signoff/cutbank_asw.toml --release
+    signoff run signoff/cutbank_asw_144.toml --release
 
 Release 1.6
 -----------

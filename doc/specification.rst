@@ -530,11 +530,22 @@ in these steps:
 #. ``clock_balance`` buffers at the root of `aclk` bring its mean register
    arrival to that of `clk`, since paths between the clocks are timed in one
    `clk` period.
+#. The tree is built with the line buffers' capture gates hung from the
+   datapath gate, where release 1.6 clocked them, since as sinks of the root
+   they made the builder's trunk 0.17 ns later everywhere (run r51). After
+   the build the last clock balance buffer is sized, or taken out and the one
+   before it sized, to bring `aclk`'s mean nearest its aim.
 #. A ``clkbuf_capture_late`` buffer goes under each clock gate of the
    registers that capture the 512x64 macros' reads, so that they are clocked
-   near the latest register, and ``sram_clock_tap`` buffers clock every SRAM
-   0.56 ns before those registers' mean, each sized for that target (see
-   Speed grades). Both kinds stay, with dont_touch.
+   near the latest register. From release 1.7, each line-buffer pair's two
+   capture gates and the clock pins of its 512x64 and 512x16 macros hang from
+   one ``sram_branch`` buffer (sg13g2_buf_8 or buf_16), taken from the tree
+   net that puts the macros' pins 0.545 ns before the capture target, so that
+   the read paths share the tree down to that buffer. The 512x64 macros'
+   ``sram_clock_tap`` buffers stand at their pins and take the largest of
+   buf_4 to buf_16 whose slew stays in the clock-to-output table's best
+   range; the two-port macro keeps a tap sized for its target (see Speed
+   grades). All stay, with dont_touch.
 #. The trunk's nets take the double-width, double-spacing rule on Metal4
    and Metal5, and the timing repair follows.
 
@@ -544,10 +555,17 @@ therefore balances the two again on the sign-off command's parasitics, before
 its repairs: it takes out buffers of the balance chain while `aclk` is later
 than `clk` by more than half a buffer's delay, and then resizes single chain
 buffers among sg13g2_buf_2 to buf_16 while that brings the two means closer,
-until they lie within 0.0125 ns at the slow corner. It then resizes the SRAM
-taps and the late capture buffers, one change a round, for the most read
-slack from the SRAMs while the span over every register and SRAM clock pin
-stays within 0.59 ns.
+until they lie within 0.0125 ns at the slow corner. From release 1.7 it aims
+`aclk`'s mean 0.02 ns after `clk`'s, as release 1.6 had it, since the
+configuration crossings from u_regs into u_pix_in otherwise take more delay
+cells (run r52). While the span is over 0.58 ns, it then enlarges buffers on
+the clock path of the latest ordinary register, one change at a time, keeping
+a change that brings that register earlier without making any register later
+by 3 ps or the earliest register earlier, and stops when the capture
+registers are the latest. Last, it resizes the SRAM taps, branch buffers and
+late capture buffers, one change a round, for the most read slack from the
+SRAMs while the span over every register and SRAM clock pin stays within
+0.58 ns.
 
 A slew aim of 0.20 ns gave fuller leaves and 0.5% less power at full load,
 but moved the mean `clk` arrival 0.2 ns later than release 1.4's (run r41).
@@ -752,8 +770,10 @@ flip-flop's setup of 0.32 ns and the 0.25 ns uncertainty, the read path of a
 
 where E is the early clock arrival at the capture registers, L the late
 arrival at the SRAM clock pin, and CRPR the credit for their common clock path
-(0.03 ns, since the SRAM clocks leave the trunk after its root buffer and the
-capture registers sit behind the datapath gate). Release 1.5's layout leads
+(0.03 ns up to release 1.6, since the SRAM clocks left the trunk after its
+root buffer and the capture registers sat behind the datapath gate; about
+0.10 ns from release 1.7, whose capture branches share the tree with the
+SRAM clock pins down to the branch buffer). Release 1.5's layout leads
 its capture registers by 0.32 to 0.34 ns there and misses by up to 0.065 ns
 (run r46).
 
@@ -769,7 +789,8 @@ over 1.05). The best read slack is then about::
 
     0.905 L - (L - 0.6) + 0.03 - 0.41 = 0.22 - 0.095 L
 
-which is +0.05 ns for L = 1.8 ns and +0.03 ns within a span of 0.58 ns. The
+which is +0.05 ns for L = 1.8 ns and +0.03 ns within a span of 0.58 ns, with
+release 1.6's credit; each 0.1 ns of common path adds about 0.0095 ns. The
 layout therefore:
 
 #. clocks the capture registers of the 512x64 macros late (useful skew), by a
@@ -787,6 +808,61 @@ On release 1.6's layout the span is 0.578 ns at the slow corner, and the
 0.04 ns after the two-port macro's, which opens the span, and a tap at the
 macro pin lands either on one level of the tree or about 0.2 ns earlier on
 the next, with no size between them (run r47).
+
+Release 1.7: common clock path, span and clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In full, the read path's slack at the slow corner is::
+
+    slack = T + E(capture) - L(SRAM clock) + CRPR - t(clock to output) - t(setup) - 0.25 ns
+
+Three levers were derived in this equation and each built as a layout of its
+own from release 1.6's flow, judged at the ECO stage's input on the sign-off
+command's parasitics (run r51):
+
+=====================  ==========================================  ============  ============
+Lever                  What it changes                             Derived       Measured
+=====================  ==========================================  ============  ============
+a, span at both ends   capture registers the latest sinks, the     +0.01 to      +0.004 ns
+                       faster macros' taps 0.08 ns later, late     +0.02 ns
+                       leaves upsized
+b, common clock path   the 512x64 macros' capture gates and their  +0.07 ns      +0.12 to
+                       macros' taps on one branch of `clk`                       +0.14 ns
+c, SRAM clock slew     taps at the pins, sized for the least       +0.004 to     +0.003 ns
+                       clock-to-output                             +0.005 ns
+=====================  ==========================================  ============  ============
+
+Lever b takes the capture gates off the datapath gate (RTL: their enable is
+``read_done & datapath_en`` on `clk`), so the common path runs to the branch
+buffer, about 1.0 ns of late arrival in place of 0.275 ns, and its own delay
+is common too: the credit grew from 0.026 to about 0.10 ns. Lever a's pull-in
+moved the routed latest registers by 0.003 ns for 0.45 mW at full load and
+0.09 mW idle, and lever c's sharper edge is worth a few ps, since release
+1.6's pins already saw 0.044 ns of slew, not the 0.095 ns assumed. Release 1.7
+takes lever b, with c's slew-sized taps as the tree stage's first choice and
+a's late-branch idea in the ECO stage, where it reads the routed tree
+(run r52).
+
+Each line-buffer pair (reference, target) has one branch buffer
+(``sram_branch``), hung from the `clk` tree at about 0.79 ns at the slow
+corner, that drives the pair's two capture gates and the taps of its 512x64
+and 512x16 macros. No other clock gate lies between the branch point and an
+SRAM clock pin, so input-stream writes keep their clock; the capture gates
+open only in release 1.6's capture cycles, in both modes (clock gate checker
+and scan capture run; equivalence proof against release 1.6).
+
+On release 1.7's layout (run r52) the worst 512x64 read, u_lb_ref.u_hi into
+u_lb_ref.capture_b[15], has these terms at the slow corner at 144 MHz: L =
+1.22 ns at the SRAM pin (slew 0.10 ns), t(clock to output) = 6.80 ns with the
+late derate, E = 1.64 ns at the capture register, CRPR = 0.10 ns, t(setup) =
+0.32 ns and 0.25 ns of uncertainty, which leave +0.08 ns. The ECO stage sized
+that macro's tap down to sg13g2_buf_1 for the span, which took back lever c
+there (0.10 ns of slew in place of 0.06 ns). The span over every register and
+SRAM clock pin is 0.603 ns at the slow corner, 0.003 ns over the 0.6 ns
+target: the capture registers end within a few ps of each other and of the
+latest ordinary registers, and the ECO stage's estimate, on the parasitics
+before its changes are routed, reads the span about 0.01 ns narrower than
+sign-off (run r52).
 
 The capture registers stay at the macros' pins. The lead moves the SRAM input
 paths too: their setup keeps over 3.6 ns at 144 MHz, and their hold, up to

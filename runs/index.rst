@@ -490,3 +490,39 @@ commits.
      - 0
      - 0
      - cells 613,331
+   * - r51
+     - f1b8cbd (levers), 02c37c7 (RTL), release 1.6's build (base)
+     - three levers on the SRAM read path, each its own layout, judged at the ECO stage's input at 144 MHz: capture branches (b2) +0.100, span +0.004 gain, slew +0.003 gain
+     - +0.100 at best (144)
+     - 0
+     - +0.047
+     - 0
+     - n/a
+     - n/a
+   * - r52
+     - 1b904da (layout c; layouts a to f on f1b8cbd, 21e2285, bc68088)
+     - six layouts with the capture branches; layout c to GDS and both grades' full sign-off with --record: SIGNOFF PASS at 120 and 144 MHz, 30 checks each; own checks passed; span 0.603 and 167 delay cells miss the own bars
+     - +1.473 (120), +0.084 (144)
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - cells 613,735
+   * - r53
+     - 1b904da, layout of r52
+     - hand-off checks passed, clock table (span 0.612 at slow on the hand-off files, over 0.6), port slacks of both grades, power in both engines, ties, trunk, pictures
+     - +0.079 port (144)
+     - 0
+     - +0.159 port
+     - 0
+     - 0
+     - cells 613,735
+   * - r54
+     - 1b904da, layout of r52
+     - REVISION 0x18 trial on the routed layout, both grades' full sign-off: SIGNOFF PASS at 120 and 144 MHz, 30 checks each; release runs: SIGNOFF PASS at both grades, 31 checks each
+     - +1.473 (120), +0.084 (144)
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - cells 613,735

@@ -83,31 +83,31 @@ cutbank_asw-rev16,setup_slack_ns,1.32434
 cutbank_asw-rev16,synth_cells,29379
 cutbank_asw-rev16,timed_endpoints,21061
 cutbank_asw-rev16,wire_length_um,1.56134e+06
-cutbank_asw-rev17,bench_cycles_per_row,7224
-cutbank_asw-rev17,cell_area_um2,613331
-cutbank_asw-rev17,core_area_um2,1.80328e+06
-cutbank_asw-rev17,die_area_um2,1.8632e+06
-cutbank_asw-rev17,excepted_endpoints,1112
-cutbank_asw-rev17,exceptions,8
-cutbank_asw-rev17,hold_slack_ns,0.119251
-cutbank_asw-rev17,max_delays_ns,20
-cutbank_asw-rev17,period_ns,8.333
-cutbank_asw-rev17,power_mw,50.0207
-cutbank_asw-rev17,setup_slack_ns,1.36856
-cutbank_asw-rev17,synth_cells,29376
-cutbank_asw-rev17,timed_endpoints,21061
-cutbank_asw-rev17,wire_length_um,1.55261e+06
-cutbank_asw-rev17_144,bench_cycles_per_row,7224
-cutbank_asw-rev17_144,cell_area_um2,613331
-cutbank_asw-rev17_144,core_area_um2,1.80328e+06
-cutbank_asw-rev17_144,die_area_um2,1.8632e+06
-cutbank_asw-rev17_144,excepted_endpoints,1112
-cutbank_asw-rev17_144,exceptions,8
-cutbank_asw-rev17_144,hold_slack_ns,0.119251
-cutbank_asw-rev17_144,max_delays_ns,20
-cutbank_asw-rev17_144,period_ns,6.944
-cutbank_asw-rev17_144,power_mw,60.0328
-cutbank_asw-rev17_144,setup_slack_ns,-0.020437
-cutbank_asw-rev17_144,synth_cells,29376
-cutbank_asw-rev17_144,timed_endpoints,21061
-cutbank_asw-rev17_144,wire_length_um,1.55261e+06
+cutbank_asw-rev18,bench_cycles_per_row,7224
+cutbank_asw-rev18,cell_area_um2,613735
+cutbank_asw-rev18,core_area_um2,1.80328e+06
+cutbank_asw-rev18,die_area_um2,1.8632e+06
+cutbank_asw-rev18,excepted_endpoints,1112
+cutbank_asw-rev18,exceptions,8
+cutbank_asw-rev18,hold_slack_ns,0.120366
+cutbank_asw-rev18,max_delays_ns,20
+cutbank_asw-rev18,period_ns,8.333
+cutbank_asw-rev18,power_mw,49.717
+cutbank_asw-rev18,setup_slack_ns,1.47341
+cutbank_asw-rev18,synth_cells,29477
+cutbank_asw-rev18,timed_endpoints,21061
+cutbank_asw-rev18,wire_length_um,1.56084e+06
+cutbank_asw-rev18_144,bench_cycles_per_row,7224
+cutbank_asw-rev18_144,cell_area_um2,613735
+cutbank_asw-rev18_144,core_area_um2,1.80328e+06
+cutbank_asw-rev18_144,die_area_um2,1.8632e+06
+cutbank_asw-rev18_144,excepted_endpoints,1112
+cutbank_asw-rev18_144,exceptions,8
+cutbank_asw-rev18_144,hold_slack_ns,0.120366
+cutbank_asw-rev18_144,max_delays_ns,20
+cutbank_asw-rev18_144,period_ns,6.944
+cutbank_asw-rev18_144,power_mw,59.6684
+cutbank_asw-rev18_144,setup_slack_ns,0.084405
+cutbank_asw-rev18_144,synth_cells,29477
+cutbank_asw-rev18_144,timed_endpoints,21061
+cutbank_asw-rev18_144,wire_length_um,1.56084e+06

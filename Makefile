@@ -395,10 +395,12 @@ CI_STEPS = check-tools bench place equiv early check-grade-design check-grade-de
   check-fullheight check-assert-startup check-assert-bad check-assert-startup-bad check-isolation check-isolation-bad \
   check-isolation-front-bad bench-bad bench-bad-revision check-gate-checks check-gate-checks-bad fold-equiv fold-equiv-bad \
   fold-equiv-bad-open fold-equiv-bad-capture fold-equiv-mutants
-# The bench step (the sign-off command's bench, coverage and mutants) needs nothing that make builds, and it
-# runs beside the other steps, which run one after another in listed order. Each lane writes its counts, and
-# the rule adds them up; the bench lane's output comes after the other lane's.
-CI_BENCH_STEPS = bench
+# The bench step (the sign-off command's bench, coverage and mutants) and the proofs against release 1.6 need
+# nothing that the other steps build, and they run in a lane of their own beside the other steps; each lane runs
+# its steps one after another in listed order. Each lane writes its counts, and the rule adds them up; the bench
+# lane's output comes after the other lane's. With the bench step alone in its lane, CI took 21.2 minutes, its
+# other lane 8 minutes longer than the bench lane.
+CI_BENCH_STEPS = bench fold-equiv fold-equiv-bad fold-equiv-bad-open fold-equiv-bad-capture fold-equiv-mutants
 CI_OTHER_STEPS = $(filter-out $(CI_BENCH_STEPS),$(CI_STEPS))
 CI_LANES = $(BUILD_DIR)/ci_lanes
 

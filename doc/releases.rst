@@ -20,7 +20,7 @@ describe (sections Changes in release 1.3 to 1.7).
 =======  =======  ==========  ==========  ======================================  ==========
 Release  Commit   Built from  Date        Change                                  Runs
 =======  =======  ==========  ==========  ======================================  ==========
-1.7      (this)   1b904da     2026-12-23  new layout of release 1.6's function    r51 to r54
+1.7      2b029fc  1b904da     2026-12-23  new layout of release 1.6's function    r51 to r54
                                           signed off at 120 and 144 MHz,
                                           REVISION 0x17
 1.6      636d87d  1003587     2026-12-23  new layout of release 1.5's function    r46 to r50
@@ -96,10 +96,14 @@ cutbank_asw.shift.sdc      scan shift constraints
 Release 1.7
 -----------
 
-Release 1.7 is this commit, and its layout and views were built from
+Release 1.7 is commit 2b029fc, and its layout and views were built from
 commit 1b904da. The commits between them changed documents, pictures,
 recorded figures, the views, the pending list, the tool table and the CI
-rule, which runs the bench step beside the others. Release 1.7 is a new layout of release 1.6's
+rule, which runs the bench step beside the others. CI (``.ci/run`` on a
+clean clone with an empty home folder) passed 35 of 35 steps in 35 minutes
+on e03da5e, in 21.2 minutes on c77561b, and 35 of 35 steps in 19.8 minutes on 045d30d, a later
+commit that puts the proofs into the bench step's lane; the commit after it
+names the release commit. Release 1.7 is a new layout of release 1.6's
 function, built against the 144 MHz grade's constraints and signed off at
 120 MHz and 144 MHz on the same build, with REVISION reading 0x17. The
 outline, pins, supply straps and port budgets in ns are release 1.0's.

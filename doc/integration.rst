@@ -463,13 +463,14 @@ Changes in release 1.2
 
 Release 1.2 adds STATUS bit 4, `frame_done`, a sticky bit that is set on the
 `clk` edge on which `busy` falls and cleared by writing 1 to it (interface
-document, sections Status, Requests on one resource and Resets). Software
-that polls more slowly than frames end reads it to count finished frames,
-since with frames back to back `busy` may never read low. The bit reads 0
-after a core reset until the next frame ends and keeps its value through
-`aresetn` alone. STATUS keeps its address, its reset value 0x0 and bits 0 to
-3. Software tells release 1.2 from 1.1 by bit 4 reading 1 after a frame has
-ended, since release 1.1 reads it as 0.
+document, sections Status, Requests on one resource and Resets). It tells
+software that cannot see `busy` low between back-to-back frames that a frame
+has ended since its last clear. It does not count frames, because two frames
+that end between clears read as one. The bit reads 0 after a core reset until
+the next frame ends and keeps its value through `aresetn` alone. STATUS keeps
+its address, its reset value 0x0 and bits 0 to 3. Software tells release 1.2
+from 1.1 by bit 4 reading 1 after a frame has ended, since release 1.1 reads
+it as 0.
 
 The change is made in metal only. Every cell of release 1.1 keeps its master
 and its place, fill included, and no cell was added or removed. 15 spare
@@ -698,10 +699,11 @@ Resets
 
 `rst_n` resets the core (the `clk` domain) and `aresetn` the register file
 (the `aclk` domain). Both are low active and may be asserted and released at
-any time, in any order and from any clock. Each passes a two-flop
-synchronizer without asynchronous clear, so its effect begins two cycles of
-its own clock after the pin falls and ends two cycles after it rises. The
-clocks must run while a reset is low.
+any time, in any order and from any clock. Each reset must stay low for at
+least two cycles of its own clock. A shorter pulse may be missed. Each passes
+a two-flop synchronizer without asynchronous clear, so its effect begins two
+cycles of its own clock after the pin falls and ends two cycles after it
+rises. The clocks must run while a reset is low.
 
 At power-up, start both clocks, hold both resets low and release them. The
 testbench holds each reset for at least 12 cycles of its own clock (24 cycles
@@ -736,8 +738,8 @@ Registers.
 After both resets, software writes the settings it needs (WIDTH to
 H_TABLE_HI) and then writes CONTROL with `enable` and `commit` both 1. The
 next pixel flagged with `pix_in_sof` starts a frame with those settings. The
-core copies them, sets status `loaded` and clears `commit` within two `clk`
-cycles.
+core copies them, sets status `loaded` and clears `commit` within three
+`clk` cycles.
 
 While `commit` reads 1, a write to a setting changes nothing and is answered
 with SLVERR. Software that gets SLVERR on a setting must wait until `commit`

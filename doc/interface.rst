@@ -118,7 +118,7 @@ Address  Name         Fields                                                 Res
 0x24     V_TABLE_HI   entry e at [4(e-8)+3:4(e-8)], e = 8 .. 15              0x01234567
 0x28     H_TABLE_LO   as V_TABLE_LO, horizontal pass                         0x89ABCDEF
 0x2C     H_TABLE_HI   as V_TABLE_HI, horizontal pass                         0x01234567
-0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x15
+0x30     REVISION     [7:4] major, [3:0] minor release number (read only;    0x17
                       added in release 1.3)
 =======  ===========  =====================================================  ==========
 
@@ -129,11 +129,13 @@ Writes
 
 A write is accepted when the address and data are both valid and no write
 response is pending. The ready flags rise one `aclk` cycle after both valid
-flags, so with `s_axi_bready` held high two accepted writes are at least
-three `aclk` cycles apart. Byte lanes whose strobe is low keep the register's
-current bytes. WIDTH, HEIGHT and RANGE are then clamped as 32-bit values to
-their limits: a value below the minimum is stored as the minimum, one above
-the maximum as the maximum, and the register reads back the stored value.
+flags, so with `s_axi_bready` held high two accepted writes are at least three
+`aclk` cycles apart. A read is accepted when no read response is pending, and
+its response is valid one `aclk` cycle later. Byte lanes whose strobe is low
+keep the register's current bytes. WIDTH, HEIGHT and RANGE are then clamped as
+unsigned 32-bit values to their limits: a value below the minimum is stored as
+the minimum, one above the maximum as the maximum, and the register reads back
+the stored value.
 
 The settings are the registers WIDTH to H_TABLE_HI. While `commit` is 1, a
 write to a setting changes nothing and is answered with SLVERR. CONTROL and
@@ -143,12 +145,13 @@ commit.
 Settings copy
 ~~~~~~~~~~~~~
 
-`enable` and `commit` are sampled when a flagged pixel leaves the input
-queue outside a frame. If the pixel starts a frame and `commit` is 1, all settings are copied
-into the core, status `loaded` is set and `commit` returns to 0 within two
-`clk` cycles. A frame uses the copied settings from its first pixel to its
-last output, so a multi-word update takes effect as a whole at one frame's
-start. A frame that starts with `commit` 0 uses the settings of the last copy.
+`enable` and `commit` are sampled when a flagged pixel leaves the input queue
+outside a frame. If the pixel starts a frame and `commit` is 1, all settings
+are copied into the core, status `loaded` is set and `commit` returns to 0
+within three `clk` cycles. A frame uses the copied settings from its first
+pixel to its last output, so a multi-word update takes effect as a whole at
+one frame's start. A frame that starts with `commit` 0 uses the settings of
+the last copy.
 
 Status
 ~~~~~~
@@ -164,15 +167,19 @@ frame_done   a frame has ended since the bit was last cleared (added in release 
 ============ ==========================================================================
 
 `sof_early` and `sof_missing` are set where the pixel that causes them leaves
-the input queue. With the queue empty, a pixel transferred on `clk` edge E
-reaches the head for edge E + 1 and sets its error on edge E + 2.
+the input queue. With the queue empty, a pixel transferred on `clk` edge E is
+at the head after edge E + 1 and can leave on edge E + 2. That edge samples
+`enable` and `commit`, sets `busy` when the pixel starts a frame, and sets its
+error.
 
 `frame_done` is set on the `clk` edge on which `busy` falls, which is one cycle
 after the edge that transfers the frame's last output word (`disp_out_eol` of
 the last row). The two bits change together, so a read that sees `busy` low
 after a frame also sees `frame_done` high until software clears it. The bit
-lets software that polls more slowly than frames end count finished frames,
-since with frames back to back `busy` may never read low.
+tells software that cannot see `busy` low between back-to-back frames that a
+frame has ended since its last clear. It does not count frames, because two
+frames that end between clears read as one and a frame that ends on the edge
+before the clear acts is cleared unseen.
 
 A write of STATUS with the strobe of byte lane 0 high clears each of
 `sof_early` (bit 2), `sof_missing` (bit 3) and `frame_done` (bit 4) whose
@@ -196,14 +203,14 @@ Revision
 ~~~~~~~~
 
 REVISION (0x30) reads the release number: the major number in bits [7:4] and
-the minor number in bits [3:0], so 0x13 in release 1.3, 0x14 in release 1.4
-and 0x15 in release 1.5. Bits [31:8] read 0. The register is read only: a write is
-accepted, changes nothing and is answered OKAY, as writes to the other
-read-only bits and unlisted addresses are. Its value does not depend on either
-reset, so a read accepted during `rst_n` or on the first `aclk` edge on which
-`aresetn` lets the port accept a read returns the release number. Releases 1.0
-to 1.2 read 0 at 0x30, as at any unlisted address, so software tells them from
-release 1.3 and later by REVISION reading 0.
+the minor number in bits [3:0], so 0x17 in release 1.7. Bits [31:8] read 0.
+The register is read only: a write is accepted, changes nothing and is
+answered OKAY, as writes to the other read-only bits and unlisted addresses
+are. Its value does not depend on either reset, so a read accepted during
+`rst_n` or on the first `aclk` edge on which `aresetn` lets the port accept a
+read returns the release number. Releases 1.0 to 1.2 read 0 at 0x30, as at any
+unlisted address, so software tells them from release 1.3 and later by
+REVISION reading 0.
 
 From release 1.4 on, each bit of the number comes from a tie cell of its own
 (``u_regs.u_revision``), which synthesis and the layout keep with its net and
@@ -224,6 +231,8 @@ one edge
 write of CONTROL on the edge where the core     `commit` reads 0 afterwards and the frame uses
 takes a commit                                  the copied settings; `enable` takes the written
                                                 value
+write of a setting on the edge where the core   SLVERR, no change
+takes a commit
 write of a setting while `commit` is 1          SLVERR, no change
 write of 1 to a status bit on the edge where    the bit reads 1 afterwards (the event wins)
 the same event sets it again
@@ -259,7 +268,8 @@ Resets
 
 The two resets are independent. Each is synchronized to its clock, so its
 effect begins two cycles of that clock after the port falls and ends two
-cycles after it rises.
+cycles after it rises. Each reset must stay low for at least two cycles of
+its own clock. A shorter pulse may be missed.
 
 =========================  ===========================================================
 Reset                      Effect

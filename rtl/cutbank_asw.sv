@@ -64,6 +64,27 @@ module cutbank_asw
   // chains are stitched in the layout
   assign scan_out = 8'd0;
 
+  // port gates
+  // A domain's synchronous reset clears its logic on the first edge that samples the synchronized reset low,
+  // and the handshake flops behind the ports fall only then. Each handshake output is therefore also held low
+  // by the synchronized reset itself, so that it is low before that edge and no transfer completes on it. In
+  // scan_mode the reset pin gates the outputs directly.
+  logic pix_ready;
+  logic disp_valid;
+  logic axi_awready;
+  logic axi_wready;
+  logic axi_bvalid;
+  logic axi_arready;
+  logic axi_rvalid;
+
+  assign pix_in_ready = pix_ready && core_rst_n;
+  assign disp_out_valid = disp_valid && core_rst_n;
+  assign s_axi_awready = axi_awready && axi_rst_n;
+  assign s_axi_wready = axi_wready && axi_rst_n;
+  assign s_axi_bvalid = axi_bvalid && axi_rst_n;
+  assign s_axi_arready = axi_arready && axi_rst_n;
+  assign s_axi_rvalid = axi_rvalid && axi_rst_n;
+
   // register file
   logic        reg_enable;
   logic        reg_commit;
@@ -86,20 +107,20 @@ module cutbank_asw
     .test_en      (scan_en),
     .s_axi_awaddr (s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
+    .s_axi_awready(axi_awready),
     .s_axi_wdata  (s_axi_wdata),
     .s_axi_wstrb  (s_axi_wstrb),
     .s_axi_wvalid (s_axi_wvalid),
-    .s_axi_wready (s_axi_wready),
+    .s_axi_wready (axi_wready),
     .s_axi_bresp  (s_axi_bresp),
-    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bvalid (axi_bvalid),
     .s_axi_bready (s_axi_bready),
     .s_axi_araddr (s_axi_araddr),
     .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
+    .s_axi_arready(axi_arready),
     .s_axi_rdata  (s_axi_rdata),
     .s_axi_rresp  (s_axi_rresp),
-    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rvalid (axi_rvalid),
     .s_axi_rready (s_axi_rready),
     .status       (status),
     .commit_taken (commit_taken),
@@ -143,7 +164,7 @@ module cutbank_asw
     .rst_n        (core_rst_n),
     .test_en      (scan_en),
     .pix_in_valid (pix_in_valid),
-    .pix_in_ready (pix_in_ready),
+    .pix_in_ready (pix_ready),
     .pix_in_data  (pix_in_data),
     .pix_in_sof   (pix_in_sof),
     .reg_enable   (reg_enable),
@@ -504,7 +525,7 @@ module cutbank_asw
     .ro_busy       (ro_busy),
     .ro_done       (ro_done),
     .frame_done    (frame_done),
-    .disp_out_valid(disp_out_valid),
+    .disp_out_valid(disp_valid),
     .disp_out_ready(disp_out_ready),
     .disp_out_data (disp_out_data),
     .disp_out_sof  (disp_out_sof),

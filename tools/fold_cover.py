@@ -24,13 +24,13 @@ reference_bits = sum(int(width) for width in re.findall(
 print(f"claim: {report['claim']}")
 print(f"registers paired one to one: {registers['paired']} of the {flops} flip-flops of the netlist, "
       f"{capture} of them capture flops of u_lb_ref and u_lb_tgt")
-print(f"stores without a partner: {registers['unpaired'][0]} in release 1.6, {registers['unpaired'][1]} in the netlist; "
-      f"release 1.6 has {reference_bits} flop bits, {reference_bits - registers['paired']} more than are paired")
-print(f"clock gates taken as enables: {report['opened_count'][0]} in release 1.6, {report['opened_count'][1]} in the netlist")
+print(f"stores without a partner: {registers['unpaired'][0]} in release 1.7, {registers['unpaired'][1]} in the netlist; "
+      f"release 1.7 has {reference_bits} flop bits, {reference_bits - registers['paired']} more than are paired")
+print(f"clock gates taken as enables: {report['opened_count'][0]} in release 1.7, {report['opened_count'][1]} in the netlist")
 print(f"compared: {counted['outputs_compared']} outputs, {counted['box_pins_compared']} macro pins "
       f"and the next state of every paired register")
-print("capture gates: release 1.6 loads the capture flops where datapath_en and then read_done open its two gates in")
-print("  series, rtl/ where read_done & datapath_en opens one gate on clk. Both are taken as the flops' enables, so the")
+print("capture gates: release 1.7 and rtl/ load the capture flops where read_done & datapath_en opens one gate on clk.")
+print("  The gates are taken as the flops' enables, so the")
 print("  proof covers the cycles in which the capture flops load, with scan_en at 0. It does not cover scan_en at 1")
 print("  nor the pulses and glitches of the gated clocks (control_rule: off). The clock gate checker's capture")
 print("  assertion compares those pulse by pulse in simulation, which is not a proof.")

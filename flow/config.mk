@@ -155,6 +155,7 @@ export SRAM_TAP_BUFFER = sg13g2_buf_8
 export SRAM_CAPTURE_BRANCH = 1
 export SRAM_BRANCH_BUFFER = sg13g2_buf_8
 export SRAM_BRANCH_SIZES = sg13g2_buf_8 sg13g2_buf_16
+export SRAM_BRANCH_DRIVER_SIZES = sg13g2_buf_8 sg13g2_buf_16
 export SRAM_BRANCH_TREE_GATE = u_cg_datapath.u_cg
 # the 512x64 macros' taps take one of these sizes, whose slews give the least clock-to-output, and an empty
 # value sizes them for delay

@@ -636,7 +636,9 @@ if {$::env(SRAM_CAPTURE_BRANCH)} {
 
         # the branch buffer's tree net and size, for the macro's clock pin at the target
         set main_pins [lmap entry $main_taps {get_pins [[[lindex $entry 1] getInst] getName]/[[[lindex $entry 1] getMTerm] getName]}]
-        # a net whose driver the branch would slow past the tree's slew aim is taken only if no other serves
+        # a net whose driver the branch would slow past the tree's slew aim is taken only if no other serves. Such
+        # a driver is first tried at the larger sizes of SRAM_BRANCH_DRIVER_SIZES, since the nets near the root
+        # give the earliest clock pin and their buffers were sized for their subtree alone.
         set best ""
         foreach net $candidates {
             set loads [llength [input_loads $net]]
@@ -647,24 +649,42 @@ if {$::env(SRAM_CAPTURE_BRANCH)} {
             if {$driver eq "" || [[[[$driver getInst] findITerm A] getNet] getBTerms] ne ""} {
                 continue
             }
+            set driver_name [[$driver getInst] getName]
+            set driver_master [[[$driver getInst] getMaster] getName]
+            set driver_sizes [list $driver_master]
+            set larger [expr {[lsearch $::env(SRAM_BRANCH_DRIVER_SIZES) $driver_master] + 1}]
+            lappend driver_sizes {*}[lrange $::env(SRAM_BRANCH_DRIVER_SIZES) $larger end]
             [$branch findITerm A] disconnect
             [$branch findITerm A] connect $net
             foreach size $::env(SRAM_BRANCH_SIZES) {
                 replace_cell [$branch getName] $size
-                estimate_parasitics -placement
-                set late [latest_of $main_pins clk]
-                set slew [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slew_max_rise]
-                set over [expr {$slew > $::env(CTS_MAX_SLEW)}]
-                if {$late ne "" && ($best eq "" || $over < [lindex $best 3]
-                        || ($over == [lindex $best 3] && abs($late - $sram_target) < abs([lindex $best 2] - $sram_target)))} {
-                    set best [list $net $size $late $over $slew]
+                foreach driver_size $driver_sizes {
+                    replace_cell $driver_name $driver_size
+                    estimate_parasitics -placement
+                    set late [latest_of $main_pins clk]
+                    set slew [get_property [get_pins $driver_name/[[$driver getMTerm] getName]] slew_max_rise]
+                    set over [expr {$slew > $::env(CTS_MAX_SLEW)}]
+                    puts [format "branch candidate %s %s for %s, driver %s: clock pin %s ns, driver slew %.3f ns" \
+                        [$net getName] $size [$inst getName] $driver_size $late $slew]
+                    if {$late ne "" && ($best eq "" || $over < [lindex $best 3]
+                            || ($over == [lindex $best 3] && abs($late - $sram_target) < abs([lindex $best 2] - $sram_target)))} {
+                        set best [list $net $size $late $over $slew $driver_name $driver_size]
+                    }
+                    if {!$over} {
+                        break
+                    }
                 }
+                replace_cell $driver_name $driver_master
             }
         }
-        lassign $best net size late over slew
+        lassign $best net size late over slew driver_name driver_size
         [$branch findITerm A] disconnect
         [$branch findITerm A] connect $net
         replace_cell [$branch getName] $size
+        if {[[[[ord::get_db_block] findInst $driver_name] getMaster] getName] ne $driver_size} {
+            puts "branch driver $driver_name resized to $driver_size"
+            replace_cell $driver_name $driver_size
+        }
         estimate_parasitics -placement
 
         # taps of the slew sizes take the one nearest the target

@@ -61,3 +61,10 @@ set_output_delay {*}$axi_edge -min 0.0 $axi_outputs
 # logic directly, so they get a bound of the port budget instead of an input delay, and no hold check.
 set_max_delay -ignore_clock_latency $port_budget -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# Each reset pin also gates its domain's handshake outputs. Like the other inputs it may change a port budget
+# after the tester's edge, and the outputs keep their own budget, so these paths get the period less one budget.
+set_max_delay -ignore_clock_latency [expr {$shift_period - $port_budget}] -from [get_ports rst_n] \
+  -to [get_ports {pix_in_ready disp_out_valid}]
+set_max_delay -ignore_clock_latency [expr {$shift_period - $port_budget}] -from [get_ports aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]

@@ -31,6 +31,7 @@ module cutbank_asw_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_QUARTER = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_HELD = 3;
 
   localparam int IDLE = 0;
   localparam int ADDRESS = 1;
@@ -51,6 +52,7 @@ module cutbank_asw_tb;
   localparam int CUT_PIXELS = 2 * 64 + 21;
   localparam int DRAIN_CYCLES = 200;
   localparam longint PAIR_READ_EDGES = 4;
+  localparam logic [7:0] UNLISTED = 8'h40;
 
   typedef struct {
     logic [15:0] data;
@@ -392,6 +394,42 @@ module cutbank_asw_tb;
   longint      axi_step_cycle;
   longint      core_rise_cycle;
   longint      axi_rise_cycle;
+
+  // reset pins as the clock edges see them
+  bit          core_pin_low;
+  longint      core_low_edge;
+  longint      core_high_edge;
+  bit          axi_pin_low;
+  longint      axi_low_edge;
+  longint      axi_high_edge;
+
+  // transfers offered edge by edge across a reset
+  bit          offers_direct;
+  bit          answers_held;
+  string       episode_reset;
+  string       origin_name;
+  longint      origin_edge;
+  longint      offer_write_latency;
+  longint      offer_read_latency;
+  longint      offer_pixel_edge;
+  longint      offer_word_edge;
+  longint      offer_write_from;
+  longint      offer_write_edge;
+  longint      offer_read_from;
+  longint      offer_read_edge;
+  longint      offer_bready_edge;
+  longint      offer_rready_edge;
+  bit          offer_write_taken;
+  bit          offer_read_taken;
+  bit          pixel_judged;
+  bit          word_judged;
+  bit          write_judged;
+  bit          read_judged;
+  bit          bready_judged;
+  bit          rready_judged;
+  longint      write_answer_due;
+  longint      read_answer_due;
+  bit          settings_held;
 
   function automatic void read_period();
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -744,6 +782,164 @@ module cutbank_asw_tb;
     r_value = s_axi_rdata;
   endfunction
 
+  // reset pins
+  // Each records the first clk edge that sees its pin low and the first that sees it high again. The pin is
+  // read after the falling edge that drives it, so a pin moved between a rising and a falling edge counts too.
+  function automatic void follow_core_pin();
+    if (!rst_n && !core_pin_low) begin
+      core_pin_low = 1;
+      core_low_edge = cycle + 1;
+      core_high_edge = NEVER;
+    end else if (rst_n && core_pin_low) begin
+      core_pin_low = 0;
+      core_high_edge = cycle + 1;
+    end
+  endfunction
+
+  function automatic void follow_axi_pin();
+    if (!aresetn && !axi_pin_low) begin
+      axi_pin_low = 1;
+      axi_low_edge = cycle + 1;
+      axi_high_edge = NEVER;
+    end else if (aresetn && axi_pin_low) begin
+      axi_pin_low = 0;
+      axi_high_edge = cycle + 1;
+    end
+  endfunction
+
+  // clk edges from the first edge that sees a pin low to the first edge on which the domain's reset acts
+  function automatic longint reset_lag(bit axi_side);
+    if (scan_mode)
+      return 0;
+    return axi_side ? 4 : 2;
+  endfunction
+
+  function automatic bit reset_acts(bit axi_side, longint at);
+    longint low;
+    longint high;
+    low = axi_side ? axi_low_edge : core_low_edge;
+    high = axi_side ? axi_high_edge : core_high_edge;
+    return at >= low + reset_lag(axi_side) && at < high + reset_lag(axi_side);
+  endfunction
+
+  function automatic bit reset_acted_after(bit axi_side, longint at);
+    longint low;
+    longint high;
+    low = axi_side ? axi_low_edge : core_low_edge;
+    high = axi_side ? axi_high_edge : core_high_edge;
+    return low + reset_lag(axi_side) <= cycle && high + reset_lag(axi_side) - 1 > at;
+  endfunction
+
+  function automatic string edge_text(longint at);
+    longint offset;
+    offset = at - origin_edge;
+    return $sformatf("edge %s%s%0d (clk edge %0d)", origin_name, offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset, at);
+  endfunction
+
+  // a transfer offered for the coming edge, or one that completes on it
+  // No transfer may complete on an edge where its domain's reset acts, and one offered for an edge where that
+  // reset does not act must complete on it.
+  function automatic void judge_transfer(string port, string what, bit axi_side, bit done, longint planned);
+    longint at;
+    string where;
+    string domain;
+    at = cycle + 1;
+    where = $sformatf("%s port, %s, %s", port, episode_reset, edge_text(at));
+    domain = "core";
+    if (axi_side)
+      domain = "AXI4-Lite";
+    if (done && reset_acts(axi_side, at))
+      fail($sformatf("%s: %s completed on an edge where the %s reset acts", where, what, domain));
+    else if (!done && at == planned && !reset_acts(axi_side, at))
+      fail($sformatf("%s: %s was offered and did not complete, although the %s reset does not act on it", where,
+                     what, domain));
+  endfunction
+
+  // pixel and disparity offers
+  function automatic void offer_stream();
+    longint at;
+    at = cycle + 1;
+    pix_in_valid = at == offer_pixel_edge;
+    pix_in_sof = pix_in_valid;
+    pix_in_data = 16'h40C0;
+    disp_out_ready = at == offer_word_edge;
+    if (pix_in_valid) begin
+      judge_transfer("pixel", "a pixel with pix_in_sof", 0, pix_in_ready === 1'b1, offer_pixel_edge);
+      pixel_judged = 1;
+    end
+    if (disp_out_ready) begin
+      judge_transfer("disparity", "an output word", 0, disp_out_valid === 1'b1, offer_word_edge);
+      word_judged = 1;
+    end
+    if (checking)
+      take_output();
+  endfunction
+
+  // AXI4-Lite offers
+  // A write or read is offered from its edge less the latency measured on the idle port, and withdrawn after
+  // that edge if the port has not taken it. With answers_held, bready and rready are raised for one edge alone.
+  function automatic void offer_axi();
+    longint at;
+    at = cycle + 1;
+    s_axi_awaddr = UNLISTED;
+    s_axi_wdata = 32'h5A5A_0F0F;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = !offer_write_taken && at >= offer_write_from && at <= offer_write_edge;
+    s_axi_wvalid = s_axi_awvalid;
+    s_axi_araddr = REVISION;
+    s_axi_arvalid = !offer_read_taken && at >= offer_read_from && at <= offer_read_edge;
+    s_axi_bready = answers_held ? at == offer_bready_edge : 1'b1;
+    s_axi_rready = answers_held ? at == offer_rready_edge : 1'b1;
+    aw_now = s_axi_awvalid && s_axi_awready === 1'b1;
+    w_now = s_axi_wvalid && s_axi_wready === 1'b1;
+    ar_now = s_axi_arvalid && s_axi_arready === 1'b1;
+    b_now = s_axi_bvalid === 1'b1 && s_axi_bready;
+    r_now = s_axi_rvalid === 1'b1 && s_axi_rready;
+    b_value = s_axi_bresp;
+    r_value = s_axi_rdata;
+
+    // requests
+    if (s_axi_awvalid) begin
+      judge_transfer("AXI4-Lite", $sformatf("a write to 0x%02h", UNLISTED), 1, aw_now || w_now, offer_write_edge);
+      write_judged |= at == offer_write_edge;
+    end
+    if (aw_now || w_now) begin
+      offer_write_taken = 1;
+      write_answer_due = at;
+    end
+    if (s_axi_arvalid) begin
+      judge_transfer("AXI4-Lite", $sformatf("a read of 0x%02h", REVISION), 1, ar_now, offer_read_edge);
+      read_judged |= at == offer_read_edge;
+    end
+    if (ar_now) begin
+      offer_read_taken = 1;
+      read_answer_due = at;
+    end
+
+    // responses
+    if (answers_held ? s_axi_bready : b_now) begin
+      judge_transfer("AXI4-Lite", "a write response", 1, b_now, answers_held ? offer_bready_edge : NEVER);
+      bready_judged |= at == offer_bready_edge;
+    end
+    if (b_now) begin
+      write_answer_due = NEVER;
+      if (s_axi_bresp !== OKAY)
+        fail($sformatf("AXI4-Lite port, %s, %s: write response %0d, expected OKAY", episode_reset, edge_text(at),
+                       s_axi_bresp));
+    end
+    if (answers_held ? s_axi_rready : r_now) begin
+      judge_transfer("AXI4-Lite", "a read response", 1, r_now, answers_held ? offer_rready_edge : NEVER);
+      rready_judged |= at == offer_rready_edge;
+    end
+    if (r_now) begin
+      read_answer_due = NEVER;
+      if (s_axi_rdata !== RELEASE_NUMBER)
+        fail($sformatf("AXI4-Lite port, %s, %s: read of 0x%02h gave 0x%08h, expected 0x%08h", episode_reset,
+                       edge_text(at), REVISION, s_axi_rdata, RELEASE_NUMBER));
+    end
+  endfunction
+
   // every port is driven and sampled on falling clk edges, where the block's outputs are settled
   always @(negedge clk) begin
     cycle++;
@@ -753,14 +949,19 @@ module cutbank_asw_tb;
     if (rst_n && core_reset_hold)
       core_fall_cycle = cycle;
     rst_n = !core_reset_hold;
+    follow_core_pin();
     if (checking)
       check_stream_protocol();
-    drive_ready();
-    drive_pixels();
-    pixel_taken = 0;
-    if (checking) begin
-      take_input();
-      take_output();
+    if (offers_direct) begin
+      offer_stream();
+    end else begin
+      drive_ready();
+      drive_pixels();
+      pixel_taken = 0;
+      if (checking) begin
+        take_input();
+        take_output();
+      end
     end
     last_valid = rst_n && disp_out_valid === 1'b1;
     last_ready = disp_out_ready;
@@ -773,14 +974,19 @@ module cutbank_asw_tb;
       if (!aresetn && !axi_reset_hold)
         axi_rise_cycle = cycle;
       aresetn = !axi_reset_hold;
+      follow_axi_pin();
       if (checking && aresetn && axi_high_ticks > 2)
         check_axi_protocol();
       else begin
         write_pending = 0;
         read_pending = 0;
       end
-      write_step();
-      read_step();
+      if (offers_direct) begin
+        offer_axi();
+      end else begin
+        write_step();
+        read_step();
+      end
       if (aw_now != w_now)
         fail("write address and write data were accepted on different edges");
       if (aw_now && write_pending)
@@ -2631,6 +2837,244 @@ module cutbank_asw_tb;
     wait_done(650000, "random frames");
   endtask
 
+  // port offers across a reset
+  function automatic void clear_offers();
+    offer_pixel_edge = NEVER;
+    offer_word_edge = NEVER;
+    offer_write_from = NEVER;
+    offer_write_edge = NEVER;
+    offer_read_from = NEVER;
+    offer_read_edge = NEVER;
+    offer_bready_edge = NEVER;
+    offer_rready_edge = NEVER;
+    offer_write_taken = 0;
+    offer_read_taken = 0;
+    pixel_judged = 0;
+    word_judged = 0;
+    write_judged = 0;
+    read_judged = 0;
+    bready_judged = 0;
+    rready_judged = 0;
+    write_answer_due = NEVER;
+    read_answer_due = NEVER;
+  endfunction
+
+  function automatic bit axi_edge(longint at);
+    return (at - 1) % 2 == axi_step_cycle % 2;
+  endfunction
+
+  function automatic void expect_offer(longint planned, bit judged, string port, string what);
+    if (planned != NEVER && !judged)
+      fail($sformatf("%s port, %s: %s was never offered for %s", port, episode_reset, what, edge_text(planned)));
+  endfunction
+
+  function automatic void expect_answer(longint accepted, string what);
+    if (accepted != NEVER && !reset_acted_after(1, accepted))
+      fail($sformatf("AXI4-Lite port, %s: %s accepted on %s got no response", episode_reset, what,
+                     edge_text(accepted)));
+  endfunction
+
+  // pause() rounds the period differently from the clock, so over a long run the test process drifts through
+  // the cycle. The steps of an episode are therefore taken on rising edges. Edge `at` is the rising edge after
+  // falling edge at - 1.
+  task automatic wait_rising(longint at);
+    while (cycle + 3 < at)
+      pause(1);
+    do
+      @(posedge clk);
+    while (cycle + 1 < at);
+    if (cycle + 1 != at)
+      fail($sformatf("%s: the episode missed clk edge %0d", episode_reset, at));
+  endtask
+
+  // In scan_mode a reset pin rises a quarter cycle after a rising edge of aclk, where neither domain samples
+  // it, so that both leave reset on a rising edge as they do through the synchronizers.
+  task automatic release_resets();
+    longint at;
+    if (scan_mode) begin
+      at = cycle + 3;
+      while (!axi_edge(at))
+        at++;
+      wait_rising(at);
+      #(period_ns / 4.0 * 1ns);
+      core_reset_hold = 0;
+      axi_reset_hold = 0;
+      rst_n = 1'b1;
+      aresetn = 1'b1;
+    end else begin
+      core_reset_hold = 0;
+      axi_reset_hold = 0;
+    end
+  endtask
+
+  // a frame in output with its next word waiting for ready
+  task automatic wait_word(settings_t s);
+    pixels_t reference;
+    pixels_t target;
+    longint limit;
+    if (expected_queue.size() == 0) begin
+      if (!settings_held) begin
+        write_settings(s);
+        settings_held = 1;
+      end
+      write_register(CONTROL, ENABLE | COMMIT);
+      source.make_images(s, 0, reference, target);
+      void'(queue_frame(s, reference, target, 1));
+      wait_input_done(20000, "frame for a waiting output word");
+    end
+    limit = cycle + 20000;
+    while (disp_out_valid !== 1'b1) begin
+      pause(1);
+      if (cycle > limit) begin
+        fail("no output word became valid for the next reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // one reset with one offer on each port
+  // Offsets count clk edges from f, the last clk edge before rst_n falls, or from e, the first aclk edge after
+  // aresetn falls. With answers, an output word, a write response and a read response wait and ready is raised
+  // for that edge alone. Without, a flagged pixel, a write and a read are offered for it.
+  task automatic reset_episode(settings_t s, bit axi_side, bit answers, int offset);
+    longint origin;
+    longint target;
+    longint first;
+    logic [31:0] control;
+    string what;
+    if (answers)
+      wait_word(s);
+    else
+      write_register(CONTROL, ENABLE | COMMIT);
+    episode_reset = "rst_n alone";
+    origin_name = "f";
+    if (axi_side) begin
+      episode_reset = "aresetn alone";
+      origin_name = "e";
+    end
+    if (scan_mode)
+      episode_reset = {episode_reset, " in scan_mode"};
+
+    // plan
+    wait_rising(cycle + 2);
+    clear_offers();
+    answers_held = answers;
+    origin = cycle + 16;
+    while (!axi_edge(axi_side ? origin : origin + offset))
+      origin++;
+    origin_edge = origin;
+    target = origin + offset;
+    if (answers) begin
+      first = cycle + 2;
+      while (!axi_edge(first))
+        first++;
+      offer_word_edge = target;
+      offer_write_from = first;
+      offer_write_edge = first + offer_write_latency;
+      offer_read_from = first;
+      offer_read_edge = first + offer_read_latency;
+      offer_bready_edge = target;
+      offer_rready_edge = target;
+    end else begin
+      offer_pixel_edge = target;
+      offer_write_from = target - offer_write_latency;
+      offer_write_edge = target;
+      offer_read_from = target - offer_read_latency;
+      offer_read_edge = target;
+    end
+    offers_direct = 1;
+
+    // the pin falls between clk edges f and f + 1, or between clk edges e - 1 and e
+    // The bench moves the pin at the next falling edge. In scan_mode the pin falls a quarter cycle after the
+    // rising edge, so that the outputs that it gates have settled at the falling edge where they are sampled.
+    wait_rising(axi_side ? origin - 1 : origin);
+    #(period_ns / 4.0 * 1ns);
+    if (answers && {disp_out_valid, s_axi_bvalid, s_axi_rvalid} !== 3'b111)
+      fail($sformatf("%s: the output word and the two responses are not all waiting as the reset falls",
+                     episode_reset));
+    if (axi_side)
+      axi_reset_hold = 1;
+    else
+      core_reset_hold = 1;
+    if (scan_mode) begin
+      aresetn = !axi_reset_hold;
+      rst_n = !core_reset_hold;
+    end
+
+    // release after the last offer, and wait until the domain is out of reset
+    wait_rising(origin + (axi_side ? 14 : 10));
+    release_resets();
+    pause(axi_side ? 16 : 10);
+    wait_rising(cycle + 2);
+    offers_direct = 0;
+    {aw_now, w_now, b_now, ar_now, r_now} = 5'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+
+    // every offer made, every response that the reset did not clear came
+    expect_offer(offer_pixel_edge, pixel_judged, "pixel", "a pixel with pix_in_sof");
+    expect_offer(offer_word_edge, word_judged, "disparity", "ready for an output word");
+    expect_offer(offer_write_edge, write_judged, "AXI4-Lite", "a write");
+    expect_offer(offer_read_edge, read_judged, "AXI4-Lite", "a read");
+    expect_offer(offer_bready_edge, bready_judged, "AXI4-Lite", "bready");
+    expect_offer(offer_rready_edge, rready_judged, "AXI4-Lite", "rready");
+    expect_answer(write_answer_due, "a write");
+    expect_answer(read_answer_due, "a read");
+
+    // state after the reset
+    what = $sformatf("after %s, offset %0d", episode_reset, offset);
+    if (!axi_side) begin
+      forget_expected();
+      expect_status(0, what);
+      if (!answers && reset_acts(0, target)) begin
+        read_register(CONTROL, control);
+        if (control !== (ENABLE | COMMIT))
+          fail($sformatf("%s: CONTROL reads 0x%08h, so the pixel offered for %s started a frame", what, control,
+                         edge_text(target)));
+      end
+    end else begin
+      settings_held = 0;
+      if (!answers) begin
+        core_reset_hold = 1;
+        pause(4);
+        release_resets();
+        pause(8);
+        expect_status(0, what);
+      end
+    end
+  endtask
+
+  // the frame that waits through the AXI4-Lite resets is cut by the first core reset
+  task automatic reset_ports_round(settings_t s, int last_core, int last_axi);
+    for (int offset = 1; offset <= last_core; offset++)
+      reset_episode(s, 0, 0, offset);
+    for (int offset = 0; offset <= last_axi; offset += 2)
+      reset_episode(s, 1, 0, offset);
+    for (int offset = 0; offset <= last_axi; offset += 2)
+      reset_episode(s, 1, 1, offset);
+    for (int offset = 1; offset <= last_core; offset++)
+      reset_episode(s, 0, 1, offset);
+  endtask
+
+  // each reset alone, then again in scan_mode with scan_en low
+  task automatic run_reset_ports();
+    settings_t s;
+    watchdog_cycles = 60000;
+    ready_mode = READY_HELD;
+    s = sized_settings(64, 8, 2);
+    write_settings(s);
+    settings_held = 1;
+    measure_latency(offer_write_latency, offer_read_latency);
+    $display("idle port: a write is accepted %0d clk edges after it is first offered, a read %0d",
+             offer_write_latency, offer_read_latency);
+    reset_ports_round(s, 5, 8);
+    scan_mode = 1'b1;
+    pause(8);
+    reset_ports_round(s, 3, 4);
+    scan_mode = 1'b0;
+    pause(8);
+  endtask
+
   // main sequence
   initial begin
     read_period();
@@ -2720,6 +3164,21 @@ module cutbank_asw_tb;
     axi_step_cycle = 0;
     core_rise_cycle = -1;
     axi_rise_cycle = -1;
+    core_pin_low = 0;
+    core_low_edge = NEVER;
+    core_high_edge = NEVER;
+    axi_pin_low = 0;
+    axi_low_edge = NEVER;
+    axi_high_edge = NEVER;
+    offers_direct = 0;
+    answers_held = 0;
+    episode_reset = "";
+    origin_name = "";
+    origin_edge = 0;
+    offer_write_latency = 0;
+    offer_read_latency = 0;
+    settings_held = 0;
+    clear_offers();
     rst_n = 1'b0;
     aresetn = 1'b0;
     pix_in_valid = 1'b0;
@@ -2768,6 +3227,7 @@ module cutbank_asw_tb;
       "regs":         run_regs();
       "random":       run_random();
       "fullheight":   run_fullheight();
+      "reset_ports":  run_reset_ports();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pause(16);

@@ -6,7 +6,8 @@
 BENCH_BAD_DIR = $(BUILD_DIR)/bench_bad
 BENCH_BAD_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_BAD_CASES = clear_both_cycles clear_beats_event clear_second_cycle clear_taken_held reset_edge_late \
-  reset_keeps_early busy_late axi_reset_clears revision_value revision_slverr
+  reset_keeps_early busy_late axi_reset_clears revision_value revision_slverr port_live_pixel port_live_disparity \
+  port_live_read
 
 # error flags' clear
 bench_bad_file_clear_both_cycles = asw_pix_in.sv
@@ -38,6 +39,19 @@ bench_bad_line_reset_keeps_early = status in the core reset: 0x04 reads 0x000000
 bench_bad_file_axi_reset_clears = asw_pix_in.sv
 bench_bad_run_axi_reset_clears = axi_reset
 bench_bad_line_axi_reset_clears = status after the clear across aresetn: 0x04 reads 0x00000010, expected 0x00000018
+
+# handshake outputs live on the edge where their domain's reset acts
+bench_bad_file_port_live_pixel = cutbank_asw.sv
+bench_bad_run_port_live_pixel = reset_ports
+bench_bad_line_port_live_pixel = pixel port, rst_n alone, edge f+3 (clk edge 270): a pixel with pix_in_sof completed on an edge where the core reset acts
+
+bench_bad_file_port_live_disparity = cutbank_asw.sv
+bench_bad_run_port_live_disparity = reset_ports
+bench_bad_line_port_live_disparity = disparity port, rst_n alone, edge f+3 (clk edge 3150): an output word completed on an edge where the core reset acts
+
+bench_bad_file_port_live_read = cutbank_asw.sv
+bench_bad_run_port_live_read = reset_ports
+bench_bad_line_port_live_read = AXI4-Lite port, aresetn alone, edge e+4 (clk edge 1594): a read response completed on an edge where the AXI4-Lite reset acts
 
 # busy between back-to-back frames
 bench_bad_file_busy_late = asw_pix_in.sv

@@ -701,9 +701,12 @@ Resets
 (the `aclk` domain). Both are low active and may be asserted and released at
 any time, in any order and from any clock. Each reset must stay low for at
 least two cycles of its own clock. A shorter pulse may be missed. Each passes
-a two-flop synchronizer without asynchronous clear, so its effect begins two
-cycles of its own clock after the pin falls and ends two cycles after it
-rises. The clocks must run while a reset is low.
+a two-flop synchronizer without asynchronous clear. With the pin falling
+between rising edges k and k + 1 of its clock, the domain's handshake outputs
+are low after edge k + 2 and its logic is cleared on edge k + 3, so no
+transfer completes on the edge on which the reset acts. With the pin rising
+between edges k and k + 1, edge k + 3 is the first on which the domain runs.
+The clocks must run while a reset is low.
 
 At power-up, start both clocks, hold both resets low and release them. The
 testbench holds each reset for at least 12 cycles of its own clock (24 cycles
@@ -959,7 +962,8 @@ capture     0          1           both from the tester, in phase
 
 During test `aclk` is not `clk` divided by two, so the SoC must switch the
 block's `aclk` pin to the tester clock. `scan_mode` bypasses the reset
-synchronizers, so that `rst_n` and `aresetn` drive their domains directly.
+synchronizers, so that `rst_n` and `aresetn` drive their domains and the
+handshake outputs' gates directly.
 `scan_en` opens every clock gate and holds the SRAMs disabled. The longest
 chain takes 684 shift cycles, 27.4 us at 25 MHz. Shift is timed as a mode of
 its own (hold +0.120 ns at the fast corner in the sign-off of run r43).

@@ -52,7 +52,10 @@ scan_out           out   8                  scan chain outputs
 
 Both streams follow the usual valid/ready rules: a transfer happens on a
 rising edge of `clk` where valid and ready are both high, and the sender holds
-valid and its data until then. The block's outputs come from flops.
+valid and its data until then. The block's outputs come from flops. The
+handshake outputs (`pix_in_ready`, `disp_out_valid` and the AXI4-Lite ready
+and valid outputs) also pass an AND gate with their domain's synchronized
+reset (section Resets).
 
 Pixel stream
 ------------
@@ -266,10 +269,20 @@ winner buffer port A and port B                 never on one address in one cycl
 Resets
 ------
 
-The two resets are independent. Each is synchronized to its clock, so its
-effect begins two cycles of that clock after the port falls and ends two
-cycles after it rises. Each reset must stay low for at least two cycles of
-its own clock. A shorter pulse may be missed.
+The two resets are independent. Each passes two flops of its own clock. With
+the port falling between rising edges k and k + 1 of that clock, the
+domain's handshake outputs are low after edge k + 2 and its logic is cleared
+on edge k + 3, so no transfer completes on the edge on which the reset acts
+or while it holds. With the port rising between edges k and k + 1, edge k + 3
+is the first on which the domain runs. Each reset must stay low for at least
+two cycles of its own clock. A shorter pulse may be missed. In `scan_mode`
+the port drives its domain directly, so the handshake outputs follow it low
+at once and the logic is cleared on the first edge after it falls.
+
+A write or read that the AXI4-Lite port accepted before `aresetn` acts gets
+its response only if the response is transferred on an earlier edge than the
+one on which the reset acts. Otherwise the response is dropped with the
+reset, and the master must not wait for it.
 
 =========================  ===========================================================
 Reset                      Effect

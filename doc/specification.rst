@@ -228,9 +228,12 @@ system, and a path between them has one `clk` period.
 
 Each domain's reset goes through two flops without asynchronous clear, so that
 both its assertion and its release are timed, and the whole domain resets
-synchronously from their output. In `scan_mode` the synchronizer is bypassed
-and the reset port drives the domain directly. What each reset does at the
-ports is given in the interface specification.
+synchronously from their output. The same output gates the domain's handshake
+outputs at the top, because the flops behind them fall only on the edge on
+which the domain resets and would leave the port live on that edge. In
+`scan_mode` the synchronizer is bypassed and the reset port drives the domain
+and the gates directly. What each reset does at the ports is given in the
+interface specification.
 
 A register that the other clock reads (the settings, `commit`, the status bits
 and `commit_taken`) changes only on its own domain's clock edge, so every

@@ -41,7 +41,6 @@
       "+test=idle",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=reset_ports",
       "+test=backpressure",
       "+test=align",
       "+test=narrow",

@@ -867,6 +867,8 @@ module cutbank_asw_tb;
     if (pix_in_valid) begin
       judge_transfer("pixel", "a pixel with pix_in_sof", 0, pix_in_ready === 1'b1, offer_pixel_edge);
       pixel_judged = 1;
+      if (pix_in_ready === 1'b1)
+        pixels_accepted++;
     end
     if (disp_out_ready) begin
       judge_transfer("disparity", "an output word", 0, disp_out_valid === 1'b1, offer_word_edge);
@@ -1474,6 +1476,7 @@ module cutbank_asw_tb;
     expect_register(STATUS, LOADED, "status at the end");
     core_reset_frame_done(s);
     run_core_reset_sticky();
+    core_reset_ports();
   endtask
 
   // a core reset in mid-frame with frame_done set, then a read and a clear on the first aclk edge after it
@@ -1689,6 +1692,7 @@ module cutbank_asw_tb;
     expect_register(STATUS, 0, "status at the end");
     axi_reset_frame_done();
     axi_reset_clear_in_flight();
+    axi_reset_ports();
   endtask
 
   // an AXI4-Lite reset in mid-frame keeps frame_done, and a read and a clear come on the first edge after it
@@ -3044,22 +3048,8 @@ module cutbank_asw_tb;
     end
   endtask
 
-  // the frame that waits through the AXI4-Lite resets is cut by the first core reset
-  task automatic reset_ports_round(settings_t s, int last_core, int last_axi);
-    for (int offset = 1; offset <= last_core; offset++)
-      reset_episode(s, 0, 0, offset);
-    for (int offset = 0; offset <= last_axi; offset += 2)
-      reset_episode(s, 1, 0, offset);
-    for (int offset = 0; offset <= last_axi; offset += 2)
-      reset_episode(s, 1, 1, offset);
-    for (int offset = 1; offset <= last_core; offset++)
-      reset_episode(s, 0, 1, offset);
-  endtask
-
-  // each reset alone, then again in scan_mode with scan_en low
-  task automatic run_reset_ports();
-    settings_t s;
-    watchdog_cycles = 60000;
+  // the core idle, and the settings of a 64 x 8 frame in the registers
+  task automatic reset_ports_setup(output settings_t s);
     ready_mode = READY_HELD;
     s = sized_settings(64, 8, 2);
     write_settings(s);
@@ -3067,12 +3057,53 @@ module cutbank_asw_tb;
     measure_latency(offer_write_latency, offer_read_latency);
     $display("idle port: a write is accepted %0d clk edges after it is first offered, a read %0d",
              offer_write_latency, offer_read_latency);
-    reset_ports_round(s, 5, 8);
-    scan_mode = 1'b1;
+  endtask
+
+  // moved a quarter cycle after a rising edge, where the clock gates' latches are closed
+  task automatic set_scan_mode(bit level);
+    @(posedge clk);
+    #(period_ns / 4.0 * 1ns);
+    scan_mode = level;
     pause(8);
-    reset_ports_round(s, 3, 4);
-    scan_mode = 1'b0;
-    pause(8);
+  endtask
+
+  task automatic core_reset_round(settings_t s, int last);
+    for (int offset = 1; offset <= last; offset++)
+      reset_episode(s, 0, 0, offset);
+    for (int offset = 1; offset <= last; offset++)
+      reset_episode(s, 0, 1, offset);
+  endtask
+
+  // The frame whose words wait through the resets is drained and checked at the end, so that the next pixel
+  // offer meets an idle core.
+  task automatic axi_reset_round(settings_t s, int last);
+    for (int offset = 0; offset <= last; offset += 2)
+      reset_episode(s, 1, 0, offset);
+    for (int offset = 0; offset <= last; offset += 2)
+      reset_episode(s, 1, 1, offset);
+    ready_mode = READY_ALWAYS;
+    wait_done(20000, "frame held through the AXI4-Lite resets");
+    ready_mode = READY_HELD;
+  endtask
+
+  // rst_n alone, then again in scan_mode with scan_en low
+  task automatic core_reset_ports();
+    settings_t s;
+    reset_ports_setup(s);
+    core_reset_round(s, 5);
+    set_scan_mode(1);
+    core_reset_round(s, 3);
+    set_scan_mode(0);
+  endtask
+
+  // aresetn alone, then again in scan_mode with scan_en low
+  task automatic axi_reset_ports();
+    settings_t s;
+    reset_ports_setup(s);
+    axi_reset_round(s, 8);
+    set_scan_mode(1);
+    axi_reset_round(s, 4);
+    set_scan_mode(0);
   endtask
 
   // main sequence
@@ -3227,7 +3258,6 @@ module cutbank_asw_tb;
       "regs":         run_regs();
       "random":       run_random();
       "fullheight":   run_fullheight();
-      "reset_ports":  run_reset_ports();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     pause(16);

@@ -42,16 +42,16 @@ bench_bad_line_axi_reset_clears = status after the clear across aresetn: 0x04 re
 
 # handshake outputs live on the edge where their domain's reset acts
 bench_bad_file_port_live_pixel = cutbank_asw.sv
-bench_bad_run_port_live_pixel = reset_ports
-bench_bad_line_port_live_pixel = pixel port, rst_n alone, edge f+3 (clk edge 270): a pixel with pix_in_sof completed on an edge where the core reset acts
+bench_bad_run_port_live_pixel = core_reset
+bench_bad_line_port_live_pixel = pixel port, rst_n alone, edge f+3 (clk edge 46790): a pixel with pix_in_sof completed on an edge where the core reset acts
 
 bench_bad_file_port_live_disparity = cutbank_asw.sv
-bench_bad_run_port_live_disparity = reset_ports
-bench_bad_line_port_live_disparity = disparity port, rst_n alone, edge f+3 (clk edge 3150): an output word completed on an edge where the core reset acts
+bench_bad_run_port_live_disparity = core_reset
+bench_bad_line_port_live_disparity = disparity port, rst_n alone, edge f+3 (clk edge 48912): an output word completed on an edge where the core reset acts
 
 bench_bad_file_port_live_read = cutbank_asw.sv
-bench_bad_run_port_live_read = reset_ports
-bench_bad_line_port_live_read = AXI4-Lite port, aresetn alone, edge e+4 (clk edge 1594): a read response completed on an edge where the AXI4-Lite reset acts
+bench_bad_run_port_live_read = axi_reset
+bench_bad_line_port_live_read = AXI4-Lite port, aresetn alone, edge e+4 (clk edge 28364): a read response completed on an edge where the AXI4-Lite reset acts
 
 # busy between back-to-back frames
 bench_bad_file_busy_late = asw_pix_in.sv

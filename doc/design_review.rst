@@ -20,7 +20,8 @@ which recovers power with a new clock tree, tighter clock gate enables and opera
 isolation in front of the lanes' operand registers. G1 to G10 are the risks of release
 1.6, which adds a 144 MHz speed grade to the same layout, and H1 to H10 those of release 1.7,
 which moves the line buffers' capture gates to a branch of `clk` of their own so that the
-144 MHz grade closes on a new layout.
+144 MHz grade closes on a new layout. J1 to J6 are the risks of the head's new layout, in
+which each handshake output is also held low by its domain's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -704,3 +705,56 @@ which moves the line buffers' capture gates to a branch of `clk` of their own so
        REVISION reader where none is in reach.
      - ``make revision-reach`` and ``revision-reach-bad``; the 0x18 trial's
        sign-off at both grades, run r54
+   * - J1
+     - serious
+     - A port stays live on the edge where its domain's reset acts: a pixel
+       taken on the edge that clears the input queue is lost, a word taken
+       on the edge that clears the output queue is lost, and a read taken
+       on the edge that resets the register file is never answered.
+     - Each handshake output passes an AND gate with its domain's
+       synchronized reset, which is low one edge before the domain's logic
+       is cleared; in scan_mode with the reset pin.
+     - Bench ``core_reset`` and ``axi_reset``: each reset alone, an offer on
+       every edge from the fall to two edges past the edge where the reset
+       acts, on all three ports, also in scan_mode; bad copies
+       port_live_pixel, port_live_disparity and port_live_read
+   * - J2
+     - moderate
+     - The gates change more than the seven outputs.
+     - The gates stand at the top, and the units and their flops are
+       unchanged.
+     - Equivalence proof against release 1.7 with the gates set aside,
+       every flop paired, and its bad case naming the seven outputs
+       (``make fold-equiv``, ``fold-equiv-bad``)
+   * - J3
+     - moderate
+     - The outputs no longer come from flops alone: the synchronized reset
+       reaches them through its buffer tree, and in scan_mode the reset pin
+       reaches them combinationally.
+     - The outputs keep their port budgets at both grades. The shift
+       constraints give each reset pin's path to its outputs the shift
+       period less one port budget.
+     - Sign-off slack in func and shift at both grades; ``make
+       integration-timing`` port slacks (run r56)
+   * - J4
+     - serious
+     - A new netlist gives a new placement and tree, and the 144 MHz grade
+       closed on release 1.7's layout by 0.084 ns.
+     - The tree stage may upsize a tree buffer near the root so that each
+       capture branch meets its target within the slew aim.
+     - Run r55 (layouts a and b); full sign-off at both grades, run r56
+   * - J5
+     - moderate
+     - A write or read accepted just before `aresetn` acts is dropped with
+       its response, and a master that waits for it hangs.
+     - The interface specification (Resets) states which responses are
+       dropped and that the master must not wait for them.
+     - Bench ``axi_reset``: requests accepted before the reset acts may go
+       unanswered, every other one must be answered
+   * - J6
+     - minor
+     - The head reads REVISION 0x17, as release 1.7 does, so software
+       cannot tell the two apart.
+     - Not mended: the head is not a numbered release. A later number is
+       set in metal alone.
+     - Open item in the overview

@@ -181,6 +181,10 @@ export HOLD_SLACK_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.12
 # buffers on the clock paths of the latest ordinary registers that the ECO stage may enlarge for the span
 export ECO_LATE_BRANCHES = 24
+# the ECO stage delays early ordinary branches while the register skew is over ECO_REGISTER_SKEW ns, inside the
+# release's 0.25 ns bar on the register tree, with at most ECO_EARLY_BRANCHES changes
+export ECO_REGISTER_SKEW = 0.20
+export ECO_EARLY_BRANCHES = 24
 # Each input group gets its margin of hold slack over the mean arrival in the ECO's hold repair. The repair at
 # 6.944 ns made the AXI4-Lite read address paths 0.2 ns faster, and a margin of 0.18 ns left s_axi_araddr's hold
 # requirement 200 ps over release 1.0's view, beyond that interface's 172 ps of slack there (run r49).

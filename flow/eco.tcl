@@ -361,6 +361,58 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 set_dont_touch [get_cells $lead_cells]
 
+# early branches on sign-off's parasitics
+# The capture registers are the latest registers by design, so the earliest ordinary branch alone sets the
+# register skew. The step follows the lead's changes, which move the capture registers, and aims under the
+# release's bar by the estimate's error (0.043 ns in run r56). While it is over ECO_REGISTER_SKEW ns, the buffers on the clock path of the earliest register
+# are tried at smaller sizes, and the one change that brings that register latest is kept, unless it makes the
+# latest register later. At most ECO_EARLY_BRANCHES changes are made.
+proc earliest_register {} {
+    set earliest ""
+    foreach pin $::register_clocks {
+        set late [get_property $pin arrival_max_rise]
+        if {[string is double -strict $late] && abs($late) < 1e6 && ($earliest eq "" || $late < [lindex $earliest 1])} {
+            set earliest [list $pin $late]
+        }
+    }
+    return $earliest
+}
+
+set delayed 0
+while {$delayed < $::env(ECO_EARLY_BRANCHES)} {
+    lassign [earliest_register] pin early
+    set latest [latest_register]
+    if {$latest - $early <= $::env(ECO_REGISTER_SKEW)} {
+        puts [format "early branches: register skew %.3f ns, from %s at %.3f ns to %.3f ns" [expr {$latest - $early}] \
+            [get_full_name $pin] $early $latest]
+        break
+    }
+    set best ""
+    foreach name [clock_path_buffers $pin] {
+        set master [get_property [get_cells $name] ref_name]
+        foreach size [lrange $::env(CTS_BUFFERS) 0 [expr {[lsearch $::env(CTS_BUFFERS) $master] - 1}]] {
+            replace_cell $name $size
+            set own [get_property $pin arrival_max_rise]
+            if {$own > $early + 0.002 && [latest_register] <= $latest + 0.0005
+                    && ($best eq "" || $own > [lindex $best 3])} {
+                set best [list $name $master $size $own]
+            }
+        }
+        replace_cell $name $master
+    }
+    if {$best eq ""} {
+        puts [format "early branch of %s at %.3f ns: no smaller buffer on its clock path brings it later alone" \
+            [get_full_name $pin] $early]
+        break
+    }
+    lassign $best name master size own
+    replace_cell $name $size
+    incr delayed
+    lassign [earliest_register] next_pin next_early
+    puts [format "early branch %s: %s to %s for %s at %.3f to %.3f ns, register skew %.3f to %.3f ns" $name $master \
+        $size [get_full_name $pin] $early $own [expr {$latest - $early}] [expr {[latest_register] - $next_early}]]
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 

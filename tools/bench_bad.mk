@@ -132,7 +132,7 @@ bench-bad-revision: $(VERILOG_FILES) $(BENCH_FILES) design.json signoff/cutbank_
 	    log=$(BENCH_BAD_REVISION_OUT)/bench/$${name/\//.}.log; \
 	    case $$name in run/*) ;; *) echo "$$name failed, which is not a run"; exit 1;; esac; \
 	    grep '^FAIL cycle [0-9]*: ' $$log | grep -E 'revision|: 0x30 ' || { echo "$$name: no revision failure in $$log"; exit 1; }; \
-	    test $$(grep '^FAIL cycle [0-9]*: ' $$log | grep -cvE 'revision|: 0x30 ') -eq 0 \
+	    test $$(grep '^FAIL cycle [0-9]*: ' $$log | grep -cvE 'revision|: 0x30 | of 0x30 gave |further failures are only counted$$') -eq 0 \
 	      || { echo "$$name: failures other than the revision in $$log"; exit 1; }; \
 	  done; \
 	  echo "sign-off's bench fails on the revision reads in $$failing"

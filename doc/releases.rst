@@ -93,6 +93,18 @@ cutbank_asw.func.sdc       functional constraints
 cutbank_asw.shift.sdc      scan shift constraints
 =========================  ====================================================
 
+After release 1.7
+-----------------
+
+The head after release 1.7 holds each handshake output low with its domain's
+synchronized reset, so that no port takes a transfer on the edge on which its
+domain's reset acts, and lays the block out anew (runs r55 and r56). It reads
+REVISION 0x17 and is not a release. Main no longer rebuilds release 1.7's
+layout, since the tree stage may upsize the capture branches' drivers and
+the ECO stage delays early branches. Release 1.7 is rebuilt from its own
+commit, as below; a worktree of commit 31c8a05 rebuilt its layout c at
+``THREADS=7`` (run r55).
+
 Release 1.7
 -----------
 

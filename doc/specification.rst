@@ -544,7 +544,10 @@ in these steps:
    capture gates and the clock pins of its 512x64 and 512x16 macros hang from
    one ``sram_branch`` buffer (sg13g2_buf_8 or buf_16), taken from the tree
    net that puts the macros' pins 0.545 ns before the capture target, so that
-   the read paths share the tree down to that buffer. The 512x64 macros'
+   the read paths share the tree down to that buffer. A net whose driver the
+   branch would slow past the tree's slew aim is tried with that driver at
+   sg13g2_buf_8 and buf_16 before it is ranked, since the nets near the root
+   give the earliest pins (run r55). The 512x64 macros'
    ``sram_clock_tap`` buffers stand at their pins and take the largest of
    buf_4 to buf_16 whose slew stays in the clock-to-output table's best
    range; the two-port macro keeps a tap sized for its target (see Speed

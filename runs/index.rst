@@ -7,15 +7,15 @@ ns. Area is the design area (cells and macros) in square micrometres, or the
 standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
-the run's name. `signoff.csv` holds the figures of release 1.6 (rows
-cutbank_asw and cutbank_asw_144, run r48), of release 1.2 (rows cutbank_asw-eco, run r24), of
+the run's name. `signoff.csv` holds the figures of the head (rows cutbank_asw and
+cutbank_asw_144, run r56), of release 1.2 (rows cutbank_asw-eco, run r24), of
 release 1.3 (rows cutbank_asw-eco13, run r28), of the REVISION 0x15 trial on
-release 1.4 (rows cutbank_asw-rev15, run r37) and of the REVISION 0x16 trial
-on release 1.5 (rows cutbank_asw-rev16, run r45) and of the REVISION 0x17
-trial on release 1.6 (rows cutbank_asw-rev17 and cutbank_asw-rev17_144, run
-r50) as the sign-off command wrote them with its --record option. The rows of
-releases 1.1 (run r19), 1.4 (run r34) and 1.5 (run r43) stand at their release
-commits.
+release 1.4 (rows cutbank_asw-rev15, run r37), of the REVISION 0x16 trial on
+release 1.5 (rows cutbank_asw-rev16, run r45) and of the REVISION 0x18 trial on
+release 1.7 (rows cutbank_asw-rev18 and cutbank_asw-rev18_144, run r54) as the
+sign-off command wrote them with its --record option. The rows of releases 1.1
+(run r19), 1.4 (run r34), 1.5 (run r43), 1.6 (run r48) and 1.7 (run r52) stand
+at their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +526,21 @@ commits.
      - 0
      - 0
      - cells 613,735
+   * - r55
+     - 62399bd, d961751, 0c4ad7b; release 1.7 rebuilt from 31c8a05
+     - layouts of the reset-gated RTL: a misses 144 MHz at the flow's final report (-0.021, capture branch late); b with the branch drivers upsized meets it; sign-off slack fails shift mode's reset-to-output paths until the shift constraints bound them (b')
+     - +0.080 (144, b')
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - not recorded
+   * - r56
+     - 56863ba (layout b'), then 343add2
+     - layout b': both grades SIGNOFF PASS, own clock check fails on register skew 0.280; ECO early-branch step; the head's layout: both grades' full sign-off with --record, own checks, hand-off checks (views against flat fail on AXI4-Lite inputs), integration timing (span 0.640 over 0.6), power, clean-clone rebuild
+     - +1.469 (120), +0.080 (144)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - cells 614,374

@@ -32,8 +32,8 @@ b'      0c4ad7b, shift constraints (below)        1.778      +0.079     0.624   
 ======  ========================================  =========  =========  ======  ======  ======
 
 Capture registers, read slack and span are the ECO stage's own figures at its
-input; setup is the flow's final report. Layout b' is the one signed off
-(run r56).
+input; setup is the flow's final report. Layout b' was signed off first, and
+run r56 adds an ECO step for the register skew on top of it.
 
 Cause in layout a
 -----------------

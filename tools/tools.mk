@@ -6,6 +6,7 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # router hooks, sourced by the layout scripts
 export HOLD_REPAIR_HOOK = tools/hold_repair.tcl
+export VIEW_TIMING_HOOK = tools/view_timing.tcl
 
 # equivalence of the placed netlist against the rtl
 # the checker refuses paths through links and inputs in its own folder, so it runs in the real folder of

@@ -201,7 +201,7 @@ $(VIEWS)/$(DESIGN_NAME)_views.sdc: $(VIEWS)/$(DESIGN_NAME).func_144.sdc flow/vie
 
 # timing views and abstract
 $(SUMS)/views.sum: $(FLOW_DIR)/6_final.odb $(FINAL_SPEFS) $(VIEWS)/$(DESIGN_NAME)_views.sdc flow/abstract.tcl \
-  $(SETUP) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)
+  $(VIEW_TIMING_HOOK) $(SETUP) $(SLOW_LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES)
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(SUMS)/views.sum
 	@mkdir -p $(VIEWS)
 	$(call run_stage,CORNERS=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_views.sdc VIEW_SPEF=$(corner_spef_$*) \

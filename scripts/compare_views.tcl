@@ -282,6 +282,8 @@ if {$session eq "flat"} {
     read_db $::env(RESULTS_DIR)/6_final.odb
     read_constraints $constraints
     read_spef $::env(COMPARE_SPEF)
+    # the inputs of a gate that carry one signal are timed one by one, as in the view writer's session
+    source $::env(VIEW_TIMING_HOOK)
     puts "read $::env(RESULTS_DIR)/6_final.odb, $::env(COMPARE_SPEF) and $constraints"
     find_input_limits
     finish

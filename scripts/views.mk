@@ -4,13 +4,14 @@
 # the flat figures come from the router's session with one corner's libraries and parasitics, and each view
 # is then timed as the one cell of a small top in OpenSTA. As the view's writer does, the flat session times the
 # setup of each input with the other inputs at their max transition, and every other arc with all inputs at 0.
+# Both sessions time the inputs of a gate that carry one signal one by one, as a top's timer does.
 COMPARE_DIR ?= $(CHECKS_DIR)/compare_views
 COMPARE_CORNERS = slow fast
 COMPARE_SDC = $(VIEWS)/$(DESIGN_NAME)_views.sdc
 COMPARE_TOP = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/compare_views.tcl
 
 $(COMPARE_DIR)/flat_%.txt: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final_%.spef $(COMPARE_SDC) scripts/compare_views.tcl \
-  flow/setup.tcl
+  flow/setup.tcl $(VIEW_TIMING_HOOK)
 	@mkdir -p $(@D)
 	CORNERS=$* COMPARE_SESSION=flat COMPARE_CORNER=$* COMPARE_SDC=$(COMPARE_SDC) COMPARE_SPEF=$(FLOW_DIR)/6_final_$*.spef \
 	  COMPARE_DIR=$(COMPARE_DIR) COMPARE_FLAT=$@ timeout 1800 $(PNR) scripts/compare_views.tcl > $(COMPARE_DIR)/flat_$*.log 2>&1 \

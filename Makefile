@@ -21,7 +21,7 @@ export SYNTH_NETLIST = $(FLOW_DIR)/1_synth.v
 export SYNTH_STAGES = $(FLOW_DIR)/synth_stages
 export SYNTH_REPORT = $(REPORTS_DIR)/1_synth.rpt
 
-.PHONY: all synth floorplan place cts route eco gds handoff signoff check-cts-faults equiv early check-floorplan check-floorplan-bad check-place-faults bench ci clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco span-trim gds handoff signoff check-cts-faults equiv early check-floorplan check-floorplan-bad check-place-faults bench ci clean-flow FORCE
 all: place
 
 # content sums
@@ -135,14 +135,39 @@ $(ECO_INPUT)/report.json: $(SUMS)/eco_input.sum
 	  --out $(ECO_INPUT) > $(LOG_DIR)/5_3_eco_input.log 2>&1; test $$? -le 1
 	tail -3 $(LOG_DIR)/5_3_eco_input.log
 
-$(SUMS)/eco.sum: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUT)/report.json flow/eco.tcl $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE)
+$(SUMS)/eco.sum: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUT)/report.json flow/eco.tcl flow/eco_steps.tcl $(HOLD_REPAIR_HOOK) \
+  $(SETUP) $(SHIFT_SDC_FILE)
 $(FLOW_DIR)/5_3_eco.odb: $(SUMS)/eco.sum
 	$(call run_stage,ECO_PARASITICS=$(ECO_INPUT)/parasitics $(PNR) flow/eco.tcl,5_3_eco)
 
 eco: $(FLOW_DIR)/5_3_eco.odb
 
+# span trim on the extracted ECO result, in two passes
+# each pass reads the extraction of the routed stage before it, made as the final stage extracts
+TRIM_SCRIPTS = flow/span_trim.tcl flow/eco_steps.tcl $(HOLD_REPAIR_HOOK) $(SETUP) $(SHIFT_SDC_FILE)
+
+$(SUMS)/eco_extract.sum: $(FLOW_DIR)/5_3_eco.odb flow/eco_extract.tcl flow/extract.tcl $(SETUP) $(RCX_RULES)
+$(FLOW_DIR)/5_3_eco_slow.spef: $(SUMS)/eco_extract.sum
+	$(call run_stage,EXTRACT_STAGE=5_3_eco $(PNR) flow/eco_extract.tcl,5_4_extract)
+$(FLOW_DIR)/5_3_eco_fast.spef: $(FLOW_DIR)/5_3_eco_slow.spef
+
+$(SUMS)/span_trim.sum: $(FLOW_DIR)/5_3_eco.odb $(FLOW_DIR)/5_3_eco_slow.spef $(FLOW_DIR)/5_3_eco_fast.spef $(TRIM_SCRIPTS)
+$(FLOW_DIR)/5_4_span.odb: $(SUMS)/span_trim.sum
+	$(call run_stage,SPAN_TRIM_FROM=5_3_eco SPAN_TRIM_TO=5_4_span $(PNR) flow/span_trim.tcl,5_4_span)
+
+$(SUMS)/span_extract.sum: $(FLOW_DIR)/5_4_span.odb flow/eco_extract.tcl flow/extract.tcl $(SETUP) $(RCX_RULES)
+$(FLOW_DIR)/5_4_span_slow.spef: $(SUMS)/span_extract.sum
+	$(call run_stage,EXTRACT_STAGE=5_4_span $(PNR) flow/eco_extract.tcl,5_5_extract)
+$(FLOW_DIR)/5_4_span_fast.spef: $(FLOW_DIR)/5_4_span_slow.spef
+
+$(SUMS)/span_trim_2.sum: $(FLOW_DIR)/5_4_span.odb $(FLOW_DIR)/5_4_span_slow.spef $(FLOW_DIR)/5_4_span_fast.spef $(TRIM_SCRIPTS)
+$(FLOW_DIR)/5_5_span.odb: $(SUMS)/span_trim_2.sum
+	$(call run_stage,SPAN_TRIM_FROM=5_4_span SPAN_TRIM_TO=5_5_span $(PNR) flow/span_trim.tcl,5_5_span)
+
+span-trim: $(FLOW_DIR)/5_5_span.odb
+
 # final layout, netlist, parasitics and gds
-$(SUMS)/finish.sum: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl $(SETUP) $(RCX_RULES)
+$(SUMS)/finish.sum: $(FLOW_DIR)/5_5_span.odb flow/finish.tcl flow/extract.tcl $(SETUP) $(RCX_RULES)
 $(FLOW_DIR)/6_final.def: $(SUMS)/finish.sum
 	$(call run_stage,$(PNR) flow/finish.tcl,6_1_finish)
 

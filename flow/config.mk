@@ -185,6 +185,13 @@ export ECO_LATE_BRANCHES = 24
 # release's 0.25 ns bar on the register tree, with at most ECO_EARLY_BRANCHES changes
 export ECO_REGISTER_SKEW = 0.20
 export ECO_EARLY_BRANCHES = 24
+# span trim on the extracted ECO result (flow/span_trim.tcl): the skew target's span aim, the read slack that no
+# SRAM may lose below, and the credit that read slack over that floor earns against the span
+export SPAN_TRIM_TARGET = 0.58
+export SPAN_TRIM_READ_FLOOR = 0.065
+export SPAN_TRIM_SLACK_WEIGHT = 0.05
+export SPAN_TRIM_SLACK_CAP = 0.12
+export SPAN_TRIM_ROUNDS = 40
 # Each input group gets its margin of hold slack over the mean arrival in the ECO's hold repair. The repair at
 # 6.944 ns made the AXI4-Lite read address paths 0.2 ns faster, and a margin of 0.18 ns left s_axi_araddr's hold
 # requirement 200 ps over release 1.0's view, beyond that interface's 172 ps of slack there (run r49).

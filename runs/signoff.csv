@@ -1,32 +1,18 @@
 name,figure,value
 cutbank_asw,bench_cycles_per_row,7224
-cutbank_asw,cell_area_um2,614374
+cutbank_asw,cell_area_um2,614851
 cutbank_asw,core_area_um2,1.80328e+06
 cutbank_asw,die_area_um2,1.8632e+06
 cutbank_asw,excepted_endpoints,1133
 cutbank_asw,exceptions,10
-cutbank_asw,hold_slack_ns,0.11897
+cutbank_asw,hold_slack_ns,0.117606
 cutbank_asw,max_delays_ns,44
 cutbank_asw,period_ns,8.333
-cutbank_asw,power_mw,49.8718
-cutbank_asw,setup_slack_ns,1.46934
+cutbank_asw,power_mw,49.928
+cutbank_asw,setup_slack_ns,1.46041
 cutbank_asw,synth_cells,29416
 cutbank_asw,timed_endpoints,21061
-cutbank_asw,wire_length_um,1.56593e+06
-cutbank_asw_144,bench_cycles_per_row,7224
-cutbank_asw_144,cell_area_um2,614374
-cutbank_asw_144,core_area_um2,1.80328e+06
-cutbank_asw_144,die_area_um2,1.8632e+06
-cutbank_asw_144,excepted_endpoints,1133
-cutbank_asw_144,exceptions,10
-cutbank_asw_144,hold_slack_ns,0.11897
-cutbank_asw_144,max_delays_ns,44
-cutbank_asw_144,period_ns,6.944
-cutbank_asw_144,power_mw,59.8542
-cutbank_asw_144,setup_slack_ns,0.080338
-cutbank_asw_144,synth_cells,29416
-cutbank_asw_144,timed_endpoints,21061
-cutbank_asw_144,wire_length_um,1.56593e+06
+cutbank_asw,wire_length_um,1.56633e+06
 cutbank_asw-eco,bench_cycles_per_row,7224
 cutbank_asw-eco,cell_area_um2,597415
 cutbank_asw-eco,core_area_um2,1.80328e+06
@@ -111,3 +97,17 @@ cutbank_asw-rev18_144,setup_slack_ns,0.084405
 cutbank_asw-rev18_144,synth_cells,29477
 cutbank_asw-rev18_144,timed_endpoints,21061
 cutbank_asw-rev18_144,wire_length_um,1.56084e+06
+cutbank_asw_144,bench_cycles_per_row,7224
+cutbank_asw_144,cell_area_um2,614851
+cutbank_asw_144,core_area_um2,1.80328e+06
+cutbank_asw_144,die_area_um2,1.8632e+06
+cutbank_asw_144,excepted_endpoints,1133
+cutbank_asw_144,exceptions,10
+cutbank_asw_144,hold_slack_ns,0.117606
+cutbank_asw_144,max_delays_ns,44
+cutbank_asw_144,period_ns,6.944
+cutbank_asw_144,power_mw,59.9216
+cutbank_asw_144,setup_slack_ns,0.071406
+cutbank_asw_144,synth_cells,29416
+cutbank_asw_144,timed_endpoints,21061
+cutbank_asw_144,wire_length_um,1.56633e+06

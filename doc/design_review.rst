@@ -21,7 +21,8 @@ isolation in front of the lanes' operand registers. G1 to G10 are the risks of r
 1.6, which adds a 144 MHz speed grade to the same layout, and H1 to H10 those of release 1.7,
 which moves the line buffers' capture gates to a branch of `clk` of their own so that the
 144 MHz grade closes on a new layout. J1 to J6 are the risks of the head's new layout, in
-which each handshake output is also held low by its domain's synchronized reset.
+which each handshake output is also held low by its domain's synchronized reset, and K1
+to K3 those of its timing views and of the span trim that brings its clock span under 0.6 ns.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +736,7 @@ which each handshake output is also held low by its domain's synchronized reset.
        constraints give each reset pin's path to its outputs the shift
        period less one port budget.
      - Sign-off slack in func and shift at both grades; ``make
-       integration-timing`` port slacks (run r56)
+       integration-timing`` port slacks (runs r56 and r58)
    * - J4
      - serious
      - A new netlist gives a new placement and tree, and the 144 MHz grade
@@ -758,3 +759,33 @@ which each handshake output is also held low by its domain's synchronized reset.
      - Not mended: the head is not a numbered release. A later number is
        set in metal alone.
      - Open item in the overview
+   * - K1
+     - moderate
+     - The timing views of some AXI4-Lite inputs lay up to 48 ps above the
+       block's flat timing: the router's view writer timed the inputs of a
+       gate that carry one signal as switching together on one reconvergent
+       path of the register file, and its flat session did not.
+     - The view writer and the comparison's flat session time such inputs one
+       by one, as a top's timer does; the tolerance stays 10 ps.
+     - ``make compare-views`` and ``compare-views-bad`` at both corners on
+       524 arcs, runs r57 and r58
+   * - K2
+     - serious
+     - The span over every register and SRAM clock pin went to 0.640 ns on a
+       new layout: the ECO stage judges it on parasitics from before its own
+       changes, and its tap and capture buffer resizes could not narrow it.
+     - Two span trim passes after the ECO, each on the extraction of the
+       routed stage before it, resize and put in clock buffers on the SRAM
+       pins' and capture registers' clock paths, with a floor on each SRAM's
+       read slack, then repair hold and route the changed nets.
+     - Clock table at three corners (``make integration-timing``), run r58:
+       0.587 ns at the slow corner
+   * - K3
+     - moderate
+     - The trim spends read slack and moves capture registers and SRAM clock
+       pins, which takes setup and hold slack from the paths around them.
+     - A floor of 0.065 ns on each SRAM's read slack and on the worst setup
+       slack in the trial's timing; hold repaired to the ECO's margin in both
+       modes after the trim.
+     - Full sign-off at both grades, the own clock check (register skew) and
+       the port slacks, run r58

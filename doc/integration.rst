@@ -18,7 +18,7 @@ Liberty views are also kept under version control as the released views, and
 every sign-off run compares them with a rebuild.
 
 Unless a figure names another source, layout figures come from the final
-layout of the head (run r56, built from commit 343add2). Its DEF gives the
+layout of the head (run r58, built from commit 652f2e9). Its DEF gives the
 geometry. The notes of earlier releases are kept in their own sections and
 in the release history.
 
@@ -31,7 +31,7 @@ Changes after release 1.7
 
 The head is a new layout of release 1.7's function in which each handshake
 output is also held low by its domain's synchronized reset, signed off at
-both speed grades on the same build (run r56). It reads REVISION 0x17, as
+both speed grades on the same build (run r58). It reads REVISION 0x17, as
 release 1.7 does, and is not a numbered release. The outline, pins, supply
 straps and port budgets in ns are release 1.0's. A top built on the 1.7
 views takes the head's GDS, netlist, SPEFs and views in their place and must
@@ -56,53 +56,62 @@ be timed again with them.
   the response is transferred before that edge.
 * The capture branches' drivers near the tree's root may be upsized, so that
   each branch meets its target within the slew aim, and the ECO stage delays
-  early ordinary branches for the register skew (runs r55 and r56). The
-  layout has 127 delay cells (release 1.7: 167).
+  early ordinary branches for the register skew (runs r55 and r56).
+* Two span trim passes after the ECO stage change the clock paths of the
+  SRAM clock pins and of their capture registers, on the extraction of the
+  routed layout (run r58). The winner buffer's B_CLK and A_CLK each have a
+  buffer ahead of them or of their tap, and the tree above the winner's read
+  registers (u_winner.stored) has one more buffer, so that they come later;
+  tree buffers below the capture gates of the 512x64 macros are resized, so
+  that those registers come earlier. Three buffers named clkbuf_span_trim*
+  stand in the tree. The layout has 128 delay cells (release 1.7: 167).
 * The released views are the head's, and release 1.7's stand in
-  ``views/release_1.7``. The views of the AXI4-Lite inputs lie 33.9 ps
-  (setup) and 48.2 ps (hold) above the block's flat timing at the slow
-  corner and 14.3 and 18.6 ps at the fast corner, over the comparison's
-  10 ps, on the pessimistic side. Every other compared arc lies within
-  4.3 ps.
+  ``views/release_1.7``. Each view lies within 10 ps of the block's flat
+  timing on every compared arc at both corners, at most 4.3 ps. The views
+  and their flat figures time the inputs of a gate that carry one signal one
+  by one, as a top's timer does; timed as switching together, as the router
+  does by default, the slow view's AXI4-Lite inputs lay up to 48.2 ps above
+  flat timing (run r57), and their arcs are now that much lower than in the
+  views first written for the head.
 
 Interface slacks at the slow corner (setup) and the fast corner (hold), in ns,
-from ``make integration-timing`` on the hand-off files (run r56), with
+from ``make integration-timing`` on the hand-off files (run r58), with
 release 1.7's (run r53) in brackets:
 
 =====================  ================  ================  ================
 Interface              Setup 120         Setup 144         Hold
 =====================  ================  ================  ================
-pixel inputs           +1.566 (+1.774)   +0.177 (+0.385)   +0.309 (+0.348)
-`pix_in_ready`         +2.750 (+3.831)   +1.361 (+2.442)   +0.352 (+0.259)
-disparity outputs      +2.205 (+2.368)   +0.816 (+0.979)   +0.212 (+0.252)
-`disp_out_ready`       +1.912 (+1.468)   +0.523 (+0.079)   +0.328 (+0.341)
+pixel inputs           +1.567 (+1.774)   +0.178 (+0.385)   +0.311 (+0.348)
+`pix_in_ready`         +2.749 (+3.831)   +1.360 (+2.442)   +0.353 (+0.259)
+disparity outputs      +2.196 (+2.368)   +0.807 (+0.979)   +0.218 (+0.252)
+`disp_out_ready`       +1.920 (+1.468)   +0.531 (+0.079)   +0.328 (+0.341)
 AXI4-Lite inputs       +3.369 (+3.181)   +0.591 (+0.403)   +0.389 (+0.403)
 AXI4-Lite outputs      +6.385 (+6.926)   +3.607 (+4.148)   +0.179 (+0.159)
 =====================  ================  ================  ================
 
 The pixel inputs have the least slack at 144 MHz. The hold between `clk` and
-`aclk` at the fast corner is +0.233 ns from `clk` to `aclk` and +0.199 ns
+`aclk` at the fast corner is +0.235 ns from `clk` to `aclk` and +0.202 ns
 from `aclk` to `clk`, beyond the 0.18 ns tolerance between the pins.
 
-The clock table of run r56, in ns, with release 1.7's figures (run r53) in
+The clock table of run r58, in ns, with release 1.7's figures (run r53) in
 brackets. The span runs over every register and SRAM clock pin of both
 clocks, and the span with the clock gates is given for information:
 
 =======  =============  =============  =============  =============  =============  =============  ===============
 Corner   clk mean       clk latest     aclk mean      aclk latest    skew           span           span with gates
 =======  =============  =============  =============  =============  =============  =============  ===============
-slow     1.682 (1.716)  1.837 (1.858)  1.690 (1.735)  1.721 (1.771)  0.249 (0.232)  0.640 (0.612)  1.570 (1.581)
-typical  1.048 (1.074)  1.130 (1.164)  1.058 (1.080)  1.077 (1.094)  0.138 (0.152)  0.392 (0.392)  0.968 (0.994)
-fast     0.686 (0.707)  0.738 (0.770)  0.712 (0.723)  0.724 (0.732)  0.084 (0.113)  0.278 (0.269)  0.637 (0.664)
+slow     1.683 (1.716)  1.824 (1.858)  1.690 (1.735)  1.721 (1.771)  0.236 (0.232)  0.587 (0.612)  1.558 (1.581)
+typical  1.049 (1.074)  1.128 (1.164)  1.058 (1.080)  1.077 (1.094)  0.136 (0.152)  0.380 (0.392)  0.966 (0.994)
+fast     0.687 (0.707)  0.738 (0.770)  0.712 (0.723)  0.724 (0.732)  0.084 (0.113)  0.270 (0.269)  0.637 (0.664)
 =======  =============  =============  =============  =============  =============  =============  ===============
 
-Moves over 0.05 ns against release 1.7, both at the slow corner: the winner
-buffer's A_CLK -0.082 ns and its B_CLK -0.221 ns. `aclk`'s latest register
-moved -0.050 ns. The means lie 0.008, 0.010 and 0.026 ns apart, `aclk`'s
-after `clk`'s. The span over registers and SRAM clock pins is 0.640 ns at the
-slow corner, over the 0.6 ns target, from the winner buffer's B_CLK at
-1.197 ns to a u_lb_ref capture register at 1.837 ns. The worst clock pin slew at the typical corner
-is 135 ps, on a clock gate of lane 1.
+Moves over 0.05 ns against release 1.7, at the slow corner: the winner
+buffer's B_CLK -0.094 ns, and `aclk`'s latest register -0.050 ns. The means
+lie 0.007, 0.009 and 0.025 ns apart, `aclk`'s after `clk`'s. The span over
+registers and SRAM clock pins is 0.587 ns at the slow corner, within the
+0.6 ns target, from u_lb_ref.u_hi's A_CLK at 1.237 ns to a u_lb_ref capture
+register at 1.824 ns. The worst clock pin slew at the typical corner is
+135 ps, on a clock gate of lane 1.
 
 The SRAM clock pins lead the `clk` mean and the mean of the registers that
 capture their reads by the amounts below, in ns. The capture registers are
@@ -112,31 +121,33 @@ clocked late by design and are not for the SoC to balance:
 SRAM clock pin           slow                typical             fast
                          (clk / capture)     (clk / capture)     (clk / capture)
 =======================  ==================  ==================  ==================
-u_lb_ref.u_hi, A_CLK     0.458 / 0.601       0.310 / 0.381       0.226 / 0.257
-u_lb_ref.u_lo, A_CLK     0.440 / 0.592       0.292 / 0.372       0.210 / 0.249
-u_lb_tgt.u_hi, A_CLK     0.447 / 0.582       0.292 / 0.365       0.206 / 0.244
-u_lb_tgt.u_lo, A_CLK     0.441 / 0.586       0.286 / 0.365       0.200 / 0.242
-u_winner, A_CLK          0.484 / 0.517       0.308 / 0.325       0.208 / 0.216
-u_winner, B_CLK          0.485 / 0.519       0.309 / 0.327       0.209 / 0.217
+u_lb_ref.u_hi, A_CLK     0.446 / 0.578       0.301 / 0.369       0.219 / 0.253
+u_lb_ref.u_lo, A_CLK     0.423 / 0.548       0.278 / 0.345       0.199 / 0.234
+u_lb_tgt.u_hi, A_CLK     0.445 / 0.568       0.291 / 0.358       0.205 / 0.241
+u_lb_tgt.u_lo, A_CLK     0.440 / 0.568       0.285 / 0.359       0.199 / 0.242
+u_winner, A_CLK          0.397 / 0.526       0.253 / 0.330       0.171 / 0.220
+u_winner, B_CLK          0.359 / 0.488       0.229 / 0.306       0.154 / 0.203
 =======================  ==================  ==================  ==================
 
 Power at the typical corner, standard cells, in mW, with clocks propagated on
 the routed SPEF, by the project's power check at each grade's period (run
-r56). Release 1.7's own check at 120 MHz (run r52) is in brackets. The
-sign-off command's engine at the three loads gave no figure on the head:
+r58). Release 1.7's own check at 120 MHz (run r52) is in brackets. The
+sign-off command's engine on the same bench runs gives 24.375, 14.118 and
+1.948 mW at 120 MHz and 29.253, 16.943 and 2.336 mW at 144 MHz (57.9% and
+8.0% of full load):
 
 ==========  =================  =============
 Load        Own, 120 MHz       Own, 144 MHz
 ==========  =================  =============
-full        19.704 (19.595)    23.648
-half        11.181 (11.136)    13.417
-idle        1.533 (1.552)      1.839
-half/full   56.7%              56.7%
+full        19.749 (19.595)    23.701
+half        11.210 (11.136)    13.452
+idle        1.542 (1.552)      1.849
+half/full   56.8%              56.8%
 idle/full   7.8%               7.8%
 ==========  =================  =============
 
 The SRAMs draw 10.0 mW at full load at 120 MHz and 12.0 mW at 144 MHz. The
-sign-off command's workload figure is 49.87 mW at 120 MHz and 59.85 mW at
+sign-off command's workload figure is 49.93 mW at 120 MHz and 59.92 mW at
 144 MHz (release 1.7: 49.72 and 59.67 mW).
 
 Changes in release 1.7

@@ -98,12 +98,16 @@ After release 1.7
 
 The head after release 1.7 holds each handshake output low with its domain's
 synchronized reset, so that no port takes a transfer on the edge on which its
-domain's reset acts, and lays the block out anew (runs r55 and r56). It reads
-REVISION 0x17 and is not a release. Main no longer rebuilds release 1.7's
-layout, since the tree stage may upsize the capture branches' drivers and
-the ECO stage delays early branches. Release 1.7 is rebuilt from its own
-commit, as below; a worktree of commit 31c8a05 rebuilt its layout c at
-``THREADS=7`` (run r55).
+domain's reset acts, and lays the block out anew (runs r55 and r56). Two span
+trim passes after the ECO stage bring the span over every register and SRAM
+clock pin from 0.640 to 0.587 ns, and the timing views time the inputs of a
+gate that carry one signal one by one, so that every view arc lies within
+10 ps of flat timing (runs r57 and r58). The head's layout and views were
+built from commit 652f2e9. It reads REVISION 0x17 and is not a release. Main
+no longer rebuilds release 1.7's layout, since the tree stage may upsize the
+capture branches' drivers, the ECO stage delays early branches and the span
+trim follows the ECO. Release 1.7 is rebuilt from its own commit, as below; a
+worktree of commit 31c8a05 rebuilt its layout c at ``THREADS=7`` (run r55).
 
 Release 1.7
 -----------

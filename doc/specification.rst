@@ -573,6 +573,23 @@ late capture buffers, one change a round, for the most read slack from the
 SRAMs while the span over every register and SRAM clock pin stays within
 0.58 ns.
 
+The ECO stage reads the span on the parasitics of the layout before its own
+changes are routed, 0.016 to 0.02 ns under the final layout's, and its moves
+can leave it over 0.6 ns (0.640 ns on the layout of run r56). A span trim
+(``flow/span_trim.tcl``) therefore follows it in two passes. Each pass
+extracts the routed stage before it as the final stage does, measures the span
+over every register and SRAM clock pin as the integration check does, and
+changes the clock paths of the SRAM clock pins and of the registers that
+capture their reads, one change a round: a tap, capture delay buffer or tree
+buffer below a capture gate resized among sg13g2_buf_1 to buf_16, or a buffer
+put in ahead of one of them or of an SRAM clock pin. A round takes the change
+that lowers the span, less a credit for each SRAM's read slack over 0.065 ns,
+and no change takes an SRAM's read slack under 0.065 ns. The rounds stop at a
+span of 0.58 ns. The second pass corrects the first one's estimates of the
+buffers that it put in, which have no extracted wires until routed. Each pass
+then repairs hold in both modes as the ECO stage does and routes the changed
+nets. On the layout of run r58 the span is 0.587 ns at the slow corner.
+
 A slew aim of 0.20 ns gave fuller leaves and 0.5% less power at full load,
 but moved the mean `clk` arrival 0.2 ns later than release 1.4's (run r41).
 

@@ -8,7 +8,7 @@ standard-cell area where the row says so. Runs r01 and r02 have ideal clocks;
 from r03 on the figures are the sign-off command's, with extracted
 parasitics. A run that decided something has a record of its own, titled with
 the run's name. `signoff.csv` holds the figures of the head (rows cutbank_asw and
-cutbank_asw_144, run r56), of release 1.2 (rows cutbank_asw-eco, run r24), of
+cutbank_asw_144, run r58), of release 1.2 (rows cutbank_asw-eco, run r24), of
 release 1.3 (rows cutbank_asw-eco13, run r28), of the REVISION 0x15 trial on
 release 1.4 (rows cutbank_asw-rev15, run r37), of the REVISION 0x16 trial on
 release 1.5 (rows cutbank_asw-rev16, run r45) and of the REVISION 0x18 trial on
@@ -544,3 +544,21 @@ at their release commits.
      - 0
      - 0
      - cells 614,374
+   * - r57
+     - d94c5bd, 84b5d4c on the layout of r56
+     - views against flat timing: the AXI4-Lite inputs' views 48.2 ps off traced to reconvergent gate inputs timed as switching together by the view writer alone; with inputs timed one by one, every arc within 0.1 ps on the s_axi groups
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not recorded
+   * - r58
+     - 652f2e9, views 4fcbdad
+     - span trim in two passes after the ECO: span 0.640 to 0.587 ns at the slow corner; both grades' full sign-off with --record (SIGNOFF PASS, 30 checks each), own checks, hand-off checks, integration timing, revision reach, pictures, rebuild in a second folder byte for byte
+     - +1.460 (120), +0.071 (144)
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - cells 614,851
